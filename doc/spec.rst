@@ -173,6 +173,7 @@ Offset   Name         Acc   Fields
 0x020    FLAGGED      RO    points below floor since reset, 16 bits, saturating
 0x024    REJECTED     RO    (point, target) pairs rejected since reset, 16 bits, saturating
 0x028    ERRORS       RO    bits 15:0 window packets of unknown type since reset, saturating
+0x02C    CONFIG       RO    bits 2:0 LANES, bits 6:4 slices - 1 (3)
 =======  ===========  ====  ==============================================================
 
 RW registers reset to zero, except IMAGE, which resets to W = 640 and H = 480. Writing CTRL with start set starts a run in every slice, and with drain set a drain of every slice. A start or drain written while any slice is busy, or during the clear pass, is ignored. Both bits set together start a run, and the drain is ignored. The registers are in the ``clk`` domain and are reset by ``rst_n``.

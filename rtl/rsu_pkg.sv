@@ -1,5 +1,8 @@
 package rsu_pkg;
 
+  // FP32 multiply-add lanes per slice, chosen from the first synthesis
+  localparam int SLICE_LANES = 4;
+
   // slice load kinds
   localparam logic [1:0] LD_POINT = 2'd0;
   localparam logic [1:0] LD_PAIR = 2'd1;

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan against the requirements added cases W1 to W5. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or layout run that covers it. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One 256-entry memory per host: a host with 300 points wraps onto its own point 0 while the other host's memory stays empty.
+     - serious
+     - The two memories form one 512-entry store with a 9-bit index, and each record carries its host.
+     - ``loads`` (300 and 40 points, and 512 and 0)
+   * - R2
+     - A point seen only across a pure rotation, or on flat image, has a zero depth Hessian, and its reciprocal spreads NaN into about 560 sums. A point with no target never reaches its last target.
+     - serious
+     - A register-set prior is added to H_dd. Below a register-set floor the Schur update is skipped and the depth packet flagged. A point with no target is skipped and counted.
+     - ``reject`` (zero translation, flat image, empty mask, no NaN drained)
+   * - R3
+     - A core reset in mid-packet leaves the loader and the solver out of step with their streams.
+     - serious
+     - ``win_last`` and ``sol_last`` mark packet ends, and the source and solver are reset with the unit, so both streams restart at a packet boundary.
+     - ``core_reset``
+   * - R4
+     - An APB access during a long core reset waits for the reset to end and then takes effect.
+     - serious
+     - The ``clk`` half of the handshake belongs to the APB reset and answers every request, with ``apb_pslverr`` and no effect while the core is in reset.
+     - ``core_reset``
+   * - R5
+     - Over a slice the top has only vertical M7, so the 708 sample pins cannot leave through the spine and channels alone.
+     - serious
+     - Port bands of about 8 um at the north and south edges hold the port registers and spread the pins. The north slices' sample buses may use M7 over the spine-side edge of the south slices.
+     - top pin placement and global route
+   * - R6
+     - A synchronized ``presetn`` leaves the APB slave two cycles behind the bus, so it misses the first setup phase.
+     - moderate
+     - ``presetn`` resets the ``pclk`` side directly.
+     - ``apb_reset``
+   * - R7
+     - The kit's SRAM models OR a write into the old word, and the 64x256 has no model, so the clear pass stores X and sums are wrong.
+     - moderate
+     - Each SRAM wrapper's macro has the project's own model, which overwrites and starts from random contents.
+     - every run (random memory contents)
+   * - R8
+     - The wait for the depth reciprocal inside each point takes four lanes over the throughput goal.
+     - moderate
+     - The next point's expansion issues during the wait, from an operand register file for two points.
+     - ``workload`` (``FIGURE cycles_per_point``)
+   * - R9
+     - The SRAM inputs need 50 ps of hold at every corner, which an adjacent flip-flop misses by about 25 ps at FF.
+     - moderate
+     - About five delay cells an input are budgeted, mostly in the lane channel.
+     - slice hold at FF after routing
+   * - R10
+     - A slice timing view written with a driving cell on the clock hides about 25 ps of hold at the top.
+     - moderate
+     - Views are written one corner a session from constraints without driving cells, and boundary registers keep 25 ps of hold margin.
+     - flat hold across spine and slice port registers
+   * - R11
+     - With an odd lane count the unpaired lane would update half a word one cycle after its partner.
+     - minor
+     - The unpaired lane takes operations that update no sum, or single-half updates under the same word rules.
+     - accumulator model, ``workload`` at the chosen ``LANES``
+   * - R12
+     - The macro columns leave no rows above and below them in a 172 um slice, so short rows get no taps.
+     - minor
+     - The slice is 176 um tall.
+     - tap rule in the early sign-off of the placed slice
+   * - W1
+     - A pattern pixel that projects outside the image or behind the camera sends a wrapped coordinate to the cache, and its residual enters the sums.
+     - serious
+     - Image size registers and a positive-depth test. A target with any pixel outside is rejected for that point, counted, and makes no terms.
+     - ``reject``
+   * - W2
+     - A window load during a run can mix old and new entries of one pair.
+     - serious
+     - ``win_ready`` is low while any slice runs or drains, and a start waits until the loader is between packets and its records are written.
+     - ``loads``, ``core_reset``
+   * - W3
+     - Nothing defines which entries a start processes, so points of a retired keyframe return after a reload with fewer points.
+     - serious
+     - Every entry has a valid bit, cleared by core reset and by a host clear packet. A run processes valid entries only.
+     - ``loads`` (host clear, then reload with fewer points)
+   * - W4
+     - The top's IR-drop analysis could load the mesh with the spine alone, since the slices' SRAMs are hidden in the partition.
+     - moderate
+     - The top analysis takes each slice's power from the slice's own sign-off run, whose power includes its SRAMs at 2.0 and 3.0 mW.
+     - top ``ir`` in the whole sign-off run
+   * - W5
+     - A core reset of two cycles is taken by the source but reaches the unit late, so the unit drops the new header.
+     - moderate
+     - ``rst_n`` must stay low for at least eight ``clk`` cycles, longer than the synchronizer and distribution depth.
+     - ``core_reset`` (a reset of exactly eight cycles)

@@ -1,0 +1,34 @@
+include = "signoff/rsu_slice.limits.toml"
+design = "designs/rsu_slice.json"
+patience = 3
+
+[files]
+synth = "build/flow/rsu_slice/1_synth.v"
+def = "build/flow/rsu_slice/final.def"
+gds = "build/flow/rsu_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsu_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
