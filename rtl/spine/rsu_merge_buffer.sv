@@ -1,0 +1,97 @@
+module rsu_merge_buffer (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic slice_out_valid,
+  output logic slice_out_ready,
+  input  logic [63:0] slice_out_data,
+  input  logic slice_out_last,
+
+  output logic head_valid,
+  output logic [255:0] head_data,
+  output logic head_last,
+  input  logic release_head
+);
+
+  localparam logic [3:0] SLOTS = 4'd8;
+
+  logic beat_valid;
+  logic [63:0] beat_data;
+  logic beat_last;
+  logic [1:0] ready_delay;
+  logic accept;
+
+  logic [1:0][255:0] beats;
+  logic [1:0] beats_last;
+  logic [1:0] full;
+  logic write_select;
+  logic [1:0] quarter;
+  logic read_select;
+  logic [3:0] used;
+  logic [3:0] claimed;
+
+  // slice pin registers
+  // no reset, because the slice's out_valid register is reset on the same edge
+  always_ff @(posedge clk) begin
+    beat_valid <= slice_out_valid;
+    beat_data <= slice_out_data;
+    beat_last <= slice_out_last;
+  end
+
+  // the slice moves a beat when its own copy of out_ready is high, which is the spine's
+  // out_ready of two cycles before the beat reaches beat_valid here
+  assign accept = beat_valid & ready_delay[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_delay <= '0;
+    end else begin
+      ready_delay <= {ready_delay[0], slice_out_ready};
+    end
+  end
+
+  // ready credit
+  assign claimed = used + 4'(accept) + 4'(ready_delay[0]) + 4'(slice_out_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_out_ready <= 1'b0;
+    end else begin
+      slice_out_ready <= claimed < SLOTS;
+    end
+  end
+
+  // assembly of solver beats
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beats[write_select][quarter * 64 +: 64] <= beat_data;
+      beats_last[write_select] <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= '0;
+      write_select <= 1'b0;
+      quarter <= '0;
+      read_select <= 1'b0;
+      used <= '0;
+    end else begin
+      if (accept & (quarter == 2'd3)) begin
+        full[write_select] <= 1'b1;
+        write_select <= !write_select;
+      end
+      if (release_head) begin
+        full[read_select] <= 1'b0;
+        read_select <= !read_select;
+      end
+      quarter <= quarter + 2'(accept);
+      used <= used + 4'(accept) - (release_head ? 4'd4 : 4'd0);
+    end
+  end
+
+  assign head_valid = full[read_select];
+  assign head_data = beats[read_select];
+  assign head_last = beats_last[read_select];
+
+endmodule
