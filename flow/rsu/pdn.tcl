@@ -1,0 +1,42 @@
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# sample lanes kept free of M7 straps
+# The lanes run over the spine-side edge of the south slices and down through the south band.
+set lane_top [expr {$band + $slice_height}]
+set lane_blockages {}
+foreach {west east} [list [expr {$slice_width - $sample_lane_width}] $slice_width \
+    [expr {$die_width - $slice_width}] [expr {$die_width - $slice_width + $sample_lane_width}]] {
+  lappend lane_blockages [odb::dbObstruction_create $block [$tech findLayer M7] \
+    [expr {round($west * $micron)}] 0 [expr {round($east * $micron)}] [expr {round($lane_top * $micron)}]]
+}
+
+# grid of the spine, channels and bands, with M7 over the whole unit and the M8 and M9 mesh
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 1.2
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch_m7 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $mesh_pitch -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 arrays at the default pitch break the cut spacing rule, and V8 arrays the GDS wire check
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# slices: M7 straps down to their M6 supply pins
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rsu_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+foreach blockage $lane_blockages {
+  odb::dbObstruction_destroy $blockage
+}

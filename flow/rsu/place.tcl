@@ -1,0 +1,142 @@
+source flow/rsu/setup.tcl
+source flow/rsu/scan.tcl
+
+read_top_corners
+read_top_physical
+read_db $out/2_floorplan.odb
+read_top_constraints
+set_top_layers
+set block [ord::get_db_block]
+
+# Clocks are ideal until the tree, while each slice view already holds the slice's own insertion.
+# The slice clock pins are set that much early, so that slice and spine registers meet on the same
+# edge as they will once the tree balances them.
+set_clock_latency [expr {-$slice_insertion}] [get_pins u_slice*/clk]
+
+# first placement, for the chain order
+global_placement -density $place_density
+
+# scan chains: three in clk and one in pclk
+set domains [scan_domains]
+foreach clock [dict keys $domains] {
+  if {$clock ni {clk pclk}} {
+    error "place: scan flops on clock port $clock"
+  }
+}
+set pairs [synchronizer_pairs $domains [dict create rst_n none presetn pclk]]
+puts "scan: [llength $pairs] synchronizer pairs kept together"
+stitch_scan_chains [dict get $domains clk] $core_scan_ports $core_scan_outputs $scan_band $pairs
+stitch_scan_chains [dict get $domains pclk] $bus_scan_ports $bus_scan_outputs $scan_band $pairs
+if {[llength [open_scan_flops]]} {
+  error "place: [llength [open_scan_flops]] scan flops left out of the chains"
+}
+set report [open $out/reports/3_place.scan.rpt w]
+foreach pair $pairs {
+  puts $report "synchronizer [join $pair { -> }]"
+}
+set first_stages [lmap pair $pairs { lindex $pair 0 }]
+foreach port [concat $core_scan_outputs $bus_scan_outputs] {
+  set last NULL
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set last [$iterm getInst]
+    }
+  }
+  if {$last eq "NULL" || [$last findITerm SI] eq "NULL"} {
+    error "place: $port is not driven by a scan flop"
+  }
+  if {[$last getName] in $first_stages} {
+    error "place: chain to $port ends on the synchronizer stage [$last getName]"
+  }
+  puts $report "$port ends at [$last getName]"
+}
+close $report
+
+# timing-driven placement with the chains in
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# functional timing at the slow corner
+set ::env(SDC_MODE) func
+read_sdc $sdc
+set_clock_latency [expr {-$slice_insertion}] [get_pins u_slice*/clk]
+estimate_parasitics -placement
+report_stage_timing 3_place
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+  -fields {slew cap fanout} > $out/reports/3_place.slow.rpt
+set enable_buffers 0
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set widest 0
+while {[llength $enable_nets]} {
+  set enable_nets [lassign $enable_nets net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      incr enable_buffers
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend enable_nets [$pin getNet]
+        }
+      }
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+set report [open $out/reports/3_place.scan.rpt a]
+puts $report "scan_en tree: $enable_buffers buffers, largest fanout $widest"
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/3_place.electrical.rpt
+
+# worst setup ends by the RTL instance that holds them
+proc instance_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(.*)/[^/]+$} $name -> inst]} {
+    if {[regexp {^(.*)[./][^./]*$} $inst -> parent]} {
+      return $parent
+    }
+    return $inst
+  }
+  return "port $name"
+}
+set worst {}
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -sort_by_slack] {
+  lappend worst [list [get_property $end slack] [get_property $end startpoint] [get_property $end endpoint]]
+}
+set report [open $out/reports/3_place.modules.rpt w]
+puts $report [format "%9s  %-24s %-24s %s" slack from to endpoint]
+foreach entry [lrange [lsort -real -index 0 $worst] 0 19] {
+  lassign $entry slack from to
+  puts $report [format "%9.1f  %-24s %-24s %s" $slack [instance_of $from] [instance_of $to] [get_full_name $to]]
+}
+close $report
+
+# utilization of the rows that the slices leave
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set die [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
+set report [open $out/reports/3_place.utilization.rpt w]
+puts $report [format "die %.3f x %.3f um" [expr {[$die dx] / double($micron)}] [expr {[$die dy] / double($micron)}]]
+puts $report [format "rows %.0f um2, spine cells and taps %.0f um2, utilization %.1f%%" \
+  [expr {$row_area / $micron / $micron}] [expr {$cell_area / $micron / $micron}] [expr {100 * $cell_area / $row_area}]]
+close $report
+
+save_stage 3_place
