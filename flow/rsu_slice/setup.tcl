@@ -1,0 +1,33 @@
+source flow/common/session.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+source flow/common/reports.tcl
+
+set block_name rsu_slice
+set sdc constraints/rsu_slice.sdc
+
+# floorplan
+set slice_height [expr {652 * $row_height}]
+set start_utilization 0.62
+set macro_halo 1.0
+set tap_distance 25
+# lanes, forwarding and SRAM hold buffers
+set lane_channel 30.0
+set interface_band 20.0
+set least_row_piece 14.0
+
+# pins
+set pin_pitch 0.192
+set pin_layers {M4 M6}
+
+# power grid
+set strap_pitch_m5 5.4
+set strap_pitch_m6 10.8
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.6
+set setup_margin 10

@@ -1,0 +1,338 @@
+"""Holds a placed design and its flow settings to the floorplan and scan targets."""
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+LEFS = [
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram_256x64.lef",
+    "fakeram_256x128.lef",
+    "fakeram7_64x256.lef",
+]
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# targets by level
+TARGETS = {
+    "slice": {
+        "start_utilization": 0.62,
+        # taps, port buffers and repair by the end of placement
+        "utilization_growth": 0.12,
+        "top_layer": "M6",
+        "pin_layers": {"M4", "M6"},
+        "supply_layer": "M6",
+        "scan_chains": 8,
+        "least_row_piece": 14.0,
+    },
+    "top": {
+        "top_layer": "M7",
+    },
+}
+
+failures = []
+
+
+def report(name, ok, detail):
+    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+    if not ok:
+        failures.append(name)
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def number(settings, name):
+    if name not in settings:
+        raise KeyError(f"setting {name} is missing from the flow settings")
+    return float(settings[name])
+
+
+def load(def_path):
+    if not os.path.isfile(def_path):
+        raise FileNotFoundError(def_path)
+    db = odb.dbDatabase.create()
+    for lef in LEFS:
+        odb.read_lef(db, os.path.join(KIT, lef))
+    odb.read_def(db.getTech(), def_path)
+    block = db.getChip().getBlock()
+    return db, block
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def layer_index(name):
+    return LAYER_ORDER.index(name) if name in LAYER_ORDER else -1
+
+
+def is_physical(master):
+    return master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST") or \
+        master.getName().startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+def check_utilization(block, settings, targets):
+    die = block.getCoreArea()
+    core = microns(block, die.dx()) * microns(block, die.dy())
+    used = 0.0
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        used += microns(block, box.getDX()) * microns(block, box.getDY())
+    start = number(settings, "start_utilization")
+    report("start utilization setting", abs(start - targets["start_utilization"]) < 1e-6,
+           f"{start:.2f} against {targets['start_utilization']:.2f}")
+    share = used / core
+    high = targets["start_utilization"] + targets["utilization_growth"]
+    report("placed utilization", targets["start_utilization"] <= share <= high,
+           f"{share * 100:.1f}% of {core:.0f} um2, between {targets['start_utilization'] * 100:.0f}% and {high * 100:.0f}%")
+
+
+def check_keepouts(block, settings, targets):
+    halo = number(settings, "macro_halo")
+    report("macro halo setting", halo > 0, f"{halo:.2f} um")
+    dbu = block.getDbUnitsPerMicron()
+    margin = int(round(halo * dbu))
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    inside = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for macro in macros:
+            keep = macro.getBBox()
+            if box.xMin() < keep.xMax() + margin and box.xMax() > keep.xMin() - margin and \
+                    box.yMin() < keep.yMax() + margin and box.yMax() > keep.yMin() - margin:
+                inside += 1
+                break
+    report("macro keep-out", inside == 0, f"{inside} cells within {halo:.2f} um of a macro")
+    core = block.getCoreArea()
+    grid = int(0.048 * dbu)
+    loose = []
+    for macro in macros:
+        box = macro.getBBox()
+        at_edge = box.xMin() == core.xMin() or box.yMin() == core.yMin() or core.yMax() - box.yMax() <= grid
+        abutted = any(box.xMin() == other.getBBox().xMax() or box.xMax() == other.getBBox().xMin()
+                      for other in macros if other != macro)
+        if not (at_edge or abutted):
+            loose.append(macro.getName())
+    report("macros flush with the core edge or a neighbour", not loose, ", ".join(loose) or "all")
+    least = targets["least_row_piece"]
+    short = [row.getName() for row in block.getRows() if microns(block, row.getBBox().dx()) < least]
+    report("row pieces", not short, f"{len(short)} rows under {least:.0f} um")
+
+
+def check_macros(block):
+    banks = [i for i in block.getInsts() if i.getMaster().getName() == "fakeram_256x64"]
+    points = [i for i in block.getInsts() if i.getMaster().getName() == "fakeram_256x128"]
+    pairs = [i for i in block.getInsts() if i.getMaster().getName() == "fakeram7_64x256"]
+    report("macro count", (len(banks), len(points), len(pairs)) == (8, 2, 1),
+           f"{len(banks)} banks, {len(points)} point memories, {len(pairs)} pair tables")
+    if not banks:
+        return
+    columns = sorted({b.getBBox().xMin() for b in banks})
+    west = [b for b in banks if b.getBBox().xMin() == columns[0]]
+    east = [b for b in banks if b.getBBox().xMin() != columns[0]]
+    expected = [(west, "MY", "west banks"), (east, "R0", "east banks"), (points, "MY", "point memories"),
+                (pairs, "R0", "pair table")]
+    for group, orient, label in expected:
+        wrong = [i.getName() for i in group if i.getOrient() != orient]
+        report(f"orientation of {label}", group and not wrong,
+               f"{len(group)} in {orient}" + (f", turned: {', '.join(wrong)}" if wrong else ""))
+    order = [min(i.getBBox().xMin() for i in g) for g in (west, east, points)]
+    report("macro columns west to east", len(columns) == 2 and order == sorted(order),
+           "west banks, east banks, point memories")
+    if pairs:
+        top = pairs[0].getBBox().yMax()
+        die = block.getDieArea().yMax()
+        report("pair table at the north edge", die - top <= int(0.048 * block.getDbUnitsPerMicron()),
+               f"{microns(block, die - top):.3f} um below the edge")
+
+
+def pin_box(bterm):
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            return box
+    return None
+
+
+def check_pins_slice(block, targets):
+    die = block.getDieArea()
+    height = die.yMax() - die.yMin()
+    off_edge, wrong_layer, unplaced = [], [], []
+    south, north = [], []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = pin_box(bterm)
+        if box is None:
+            unplaced.append(bterm.getName())
+            continue
+        if box.xMax() != die.xMax():
+            off_edge.append(bterm.getName())
+        if box.getTechLayer().getName() not in targets["pin_layers"]:
+            wrong_layer.append(bterm.getName())
+        middle = (box.yMin() + box.yMax()) / 2 - die.yMin()
+        name = bterm.getName()
+        if name.startswith("smp_"):
+            south.append(middle)
+        elif name != "clk":
+            north.append(middle)
+        else:
+            clock = middle
+    report("pins placed", not unplaced, ", ".join(unplaced[:5]) or "all")
+    report("pins on the east edge", not off_edge, ", ".join(off_edge[:5]) or "all")
+    report("pin layers", not wrong_layer, ", ".join(wrong_layer[:5]) or "M4 and M6")
+    report("sample pins at the south end", south and max(south) < height / 2, f"{len(south)} pins")
+    report("other pins at the north end", north and min(north) > height / 2, f"{len(north)} pins")
+    if "clock" in locals():
+        report("clock at mid-height", abs(clock - height / 2) < 0.05 * height,
+               f"{microns(block, clock):.2f} um of {microns(block, height):.2f}")
+    else:
+        report("clock at mid-height", False, "no clk pin")
+    supply = {box.getTechLayer().getName()
+              for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")
+              for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+    report("supply pins", targets["supply_layer"] in supply,
+           f"on {', '.join(sorted(supply)) or 'no layer'}")
+
+
+def scan_ports(block, name):
+    found = {}
+    for bterm in block.getBTerms():
+        match = re.match(rf"{name}\[(\d+)\]$", bterm.getName())
+        if match:
+            found[int(match.group(1))] = bterm
+    return found
+
+
+def next_links(net):
+    """Scan inputs and ports that a net reaches through buffers and inverters."""
+    pins, ports, nets, seen = [], [], [net], set()
+    while nets:
+        current = nets.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        ports += [bterm.getName() for bterm in current.getBTerms()]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster()
+            if iterm.getMTerm().getName() == "SI":
+                pins.append(iterm.getInst())
+            elif master.getName().startswith(("BUF", "INV", "HB")):
+                nets += [t.getNet() for t in iterm.getInst().getITerms() if t.isOutputSignal()]
+    return pins, ports
+
+
+def trace_chain(start):
+    """Follows a chain from a scan input port to the port where it ends."""
+    members = []
+    net = start.getNet()
+    while True:
+        pins, ports = next_links(net)
+        if len(pins) > 1:
+            return members, [f"{len(pins)} scan inputs"]
+        if not pins:
+            return members, [name for name in ports if name.startswith("scan_out")]
+        flop = pins[0]
+        if flop in members:
+            return members, ["a loop"]
+        members.append(flop)
+        net = flop.findITerm("QN").getNet()
+
+
+def check_scan(block, targets):
+    inputs = scan_ports(block, "scan_in")
+    outputs = scan_ports(block, "scan_out")
+    scan_flops = [i for i in block.getInsts() if i.findITerm("SI") is not None]
+    plain = [i for i in block.getInsts() if i.getMaster().getName().startswith(("DFF", "DHL", "DLL"))]
+    report("flops are scan flops", not plain and scan_flops,
+           f"{len(scan_flops)} scan flops, {len(plain)} plain")
+    report("scan ports", len(inputs) == targets["scan_chains"] and len(outputs) == targets["scan_chains"],
+           f"{len(inputs)} in, {len(outputs)} out")
+    covered = set()
+    lengths = []
+    for bit, port in sorted(inputs.items()):
+        members, ends = trace_chain(port)
+        lengths.append(len(members))
+        expected = f"scan_out[{bit}]"
+        report(f"scan chain {bit}", members and expected in ends and not covered & {m.getId() for m in members},
+               f"{len(members)} flops from scan_in[{bit}] to {', '.join(ends) or 'nothing'}")
+        covered |= {m.getId() for m in members}
+    report("every scan flop in a chain", len(covered) == len(scan_flops),
+           f"{len(covered)} of {len(scan_flops)}")
+    if lengths and min(lengths) > 0:
+        report("chain balance", max(lengths) <= 1.05 * min(lengths) + 1, f"{min(lengths)} to {max(lengths)} flops")
+    enable = block.findBTerm("scan_en")
+    loads = 0
+    if enable is not None and enable.getNet() is not None:
+        loads = len([t for t in enable.getNet().getITerms() if t.isInputSignal()])
+    report("scan_en buffered", 0 < loads <= 64, f"the port drives {loads} pins")
+
+
+def check_layers(block, settings, targets):
+    top = targets["top_layer"]
+    setting = settings.get("signal_layers", "")
+    report("routing layer setting", setting.endswith("-" + top), f"signal_layers {setting or 'missing'}")
+    above = set()
+    decoder = odb.dbWireDecoder()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            decoder.begin(wire)
+            while decoder.next() != odb.dbWireDecoder.END_DECODE:
+                layer = decoder.getLayer()
+                if layer is not None and layer_index(layer.getName()) > layer_index(top):
+                    above.add(layer.getName())
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and layer_index(box.getTechLayer().getName()) > layer_index(top):
+                    above.add(box.getTechLayer().getName())
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if layer_index(box.getTechLayer().getName()) > layer_index(top):
+                    above.add(box.getTechLayer().getName())
+    report("nothing above the top layer", not above, ", ".join(sorted(above)) or f"all at {top} or below")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", choices=sorted(TARGETS), required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+    targets = TARGETS[args.level]
+    try:
+        settings = read_settings(args.settings)
+        db, block = load(args.def_path)
+        if args.level == "slice":
+            check_utilization(block, settings, targets)
+            check_keepouts(block, settings, targets)
+            check_macros(block)
+            check_pins_slice(block, targets)
+            check_scan(block, targets)
+        check_layers(block, settings, targets)
+    except Exception as error:
+        print(f"FAIL unreadable: {type(error).__name__}: {error}")
+        sys.exit(2)
+    print(f"{len(failures)} checks failed" if failures else "all checks passed")
+    sys.exit(1 if failures else 0)
+
+
+main()
