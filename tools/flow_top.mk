@@ -1,0 +1,89 @@
+# top level rsu: synthesis by gatesyn, layout by laypnr, pictures by openroad
+
+TOP_DIR := $(BUILD)/flow/rsu
+TOP_RTL ?= rtl/rsu_pkg.sv $(filter-out rtl/common/rsu_sram_%,$(wildcard rtl/common/*.sv)) \
+  $(wildcard rtl/spine/*.sv) rtl/rsu.sv
+TOP_SETUP := flow/rsu/setup.tcl $(FLOW_COMMON) constraints/rsu.sdc /opt/signoff/sdc.tcl
+
+.PHONY: slice-views-top synth-top floorplan-top place-top
+
+define top_logged
+	@mkdir -p $(TOP_DIR)/logs
+	/usr/bin/time -f '$(1) %e s, %M kB' -o $(TOP_DIR)/logs/$(1).time $(2) > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
+	@cat $(TOP_DIR)/logs/$(1).time
+endef
+
+# slice views
+# The slice flow's abstract and timing views are used once it writes them. Until then a stand-in
+# abstract, view and port declaration are made from its floorplan.
+SLICE_ABSTRACT ?= $(SLICE_DIR)/rsu_slice.lef
+SLICE_VIEW_SLOW ?= $(SLICE_DIR)/rsu_slice_slow.lib
+SLICE_VIEW_FAST ?= $(SLICE_DIR)/rsu_slice_fast.lib
+ifneq ($(wildcard $(SLICE_ABSTRACT) $(SLICE_VIEW_SLOW) $(SLICE_VIEW_FAST)),)
+TOP_SLICE_LEF := $(SLICE_ABSTRACT)
+TOP_SLICE_SLOW := $(SLICE_VIEW_SLOW)
+TOP_SLICE_FAST := $(SLICE_VIEW_FAST)
+else
+TOP_SLICE_LEF := $(TOP_DIR)/slice/rsu_slice.lef
+TOP_SLICE_SLOW := $(TOP_DIR)/slice/rsu_slice.lib
+TOP_SLICE_FAST := $(TOP_DIR)/slice/rsu_slice.lib
+endif
+ifneq ($(wildcard rtl/slice/rsu_slice.sv),)
+TOP_SLICE_PORTS := rtl/slice/rsu_slice.sv
+else
+TOP_SLICE_PORTS := $(TOP_DIR)/slice/rsu_slice.sv
+endif
+
+$(TOP_DIR)/stamps/slice-views: $(SLICE_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(SLICE_DIR)/2_floorplan.def flow/rsu/slice_standin.tcl flow/common/kit.tcl,$(shell laypnr -version))
+
+$(TOP_DIR)/slice/rsu_slice.lef $(TOP_DIR)/slice/rsu_slice.lib $(TOP_DIR)/slice/rsu_slice.sv &: $(TOP_DIR)/stamps/slice-views
+	@mkdir -p $(TOP_DIR)/slice
+	$(call top_logged,slice_standin,env SLICE_DEF=$(SLICE_DIR)/2_floorplan.def SLICE_LEF=$(TOP_DIR)/slice/rsu_slice.lef \
+	  SLICE_LIB=$(TOP_DIR)/slice/rsu_slice.lib SLICE_STUB=$(TOP_DIR)/slice/rsu_slice.sv \
+	  laypnr -threads $(THREADS) -exit flow/rsu/slice_standin.tcl)
+
+slice-views-top: $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST) $(TOP_SLICE_PORTS)
+
+TOP_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST)
+TOP_ENV := FLOW_OUT=$(TOP_DIR) SDC_MODE=merged SLICE_LEF=$(TOP_SLICE_LEF) \
+  SLICE_LIB_SLOW=$(TOP_SLICE_SLOW) SLICE_LIB_FAST=$(TOP_SLICE_FAST)
+
+# synthesis, with the slices as black boxes
+$(TOP_DIR)/stamps/synth: $(TOP_SLICE_PORTS) FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SLICE_PORTS) tools/synth.tcl flow/common/kit.tcl constraints/rsu.sdc /opt/signoff/sdc.tcl,$(SYNTH_EFFORT) $(shell gatesyn --version | head -1))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth
+	@mkdir -p $(TOP_DIR)/reports
+	$(call top_logged,1_synth,env SYNTH_TOP=rsu SYNTH_OUT=$(TOP_DIR) SYNTH_SDC=constraints/rsu.sdc \
+	  SYNTH_FILES="$(TOP_RTL) $(TOP_SLICE_PORTS)" SYNTH_BLACKBOXES=rsu_slice SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  THREADS=$(THREADS) SDC_MODE=merged gatesyn tools/synth.tcl)
+	@cat $(TOP_DIR)/reports/synth_mix.rpt
+
+synth-top: $(TOP_DIR)/1_synth.v
+
+# floorplan, slices, power grid, pins and scan flops
+$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/1_synth.v $(TOP_VIEWS) FORCE
+	$(call stamp,$< $(TOP_VIEWS) $(TOP_SETUP) flow/rsu/floorplan.tcl flow/rsu/pdn.tcl,$(THREADS) $(shell laypnr -version))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	$(call top_logged,2_floorplan,env $(TOP_ENV) laypnr -threads $(THREADS) -exit flow/rsu/floorplan.tcl)
+
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+
+# placement of the spine, scan chains and timing repair
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(TOP_DIR)/2_floorplan.def $(TOP_SETUP) flow/rsu/scan.tcl flow/rsu/place.tcl,$(THREADS) $(shell laypnr -version))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place
+	$(call top_logged,3_place,env $(TOP_ENV) laypnr -threads $(THREADS) -exit flow/rsu/place.tcl)
+
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/rsu/picture.tcl
+	$(call top_logged,3_place_picture,env QT_QPA_PLATFORM=offscreen SLICE_LEF=$(TOP_SLICE_LEF) \
+	  PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_ZOOM="140 0 240 40" \
+	  openroad -threads $(THREADS) -no_splash -gui -exit flow/rsu/picture.tcl)
+
+place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png
+	@cat $(TOP_DIR)/reports/3_place.slack.rpt $(TOP_DIR)/reports/3_place.utilization.rpt \
+	  $(TOP_DIR)/reports/3_place.cells.rpt
