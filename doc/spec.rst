@@ -194,7 +194,7 @@ computed exactly in fixed point. The warped position is x = px / pz, y = py / pz
 
 The target is rejected for this point, and counted in REJECTED, when any pattern pixel has pz below 2^-8, or floor(x) outside 0 to W-2, or floor(y) outside 0 to H-2. A rejected target makes no residual, no sum and no depth term, and is not a used target. A point whose targets are all rejected counts as skipped.
 
-Requests for all eight pixels of a target are issued before the rejection is known only where their responses are discarded. No request of a rejected target reaches the sample port with coordinates outside the image.
+No request of a rejected target reaches the sample port with coordinates outside the image.
 
 Residual
 ~~~~~~~~
@@ -227,7 +227,7 @@ Each is formed in fixed point to 2^-8 of its unit or better, and converted to FP
 Expansion
 ~~~~~~~~~
 
-The rest is FP32 arithmetic. Multiplications and additions round to nearest even. Subnormal inputs and results are flushed to zero with their sign. A NaN result is 0x7FC00000.
+The rest is FP32 arithmetic. Multiplications and additions round to nearest even. Subnormal inputs are taken as zero with their sign. A result is rounded first, and is flushed to zero with its sign when its rounded magnitude is below 2^-126. A NaN result is 0x7FC00000.
 
 The centre pixel (k = 4) gives xc, yc and zinv = 1 / pz. With rho' = rho zinv, un = (xc - cx) / fx and vn = (yc - cy) / fy (using the table's 1/fx and 1/fy), the geometric Jacobian is
 
