@@ -283,13 +283,14 @@ A drain sends the drained block packet of host 2i, then that of host 2i+1, from 
 Slice ports
 -----------
 
-Every slice pin is registered on both sides: a flip-flop in the slice and a flip-flop in the spine, with no logic between.
+Every slice pin is registered on both sides, a flip-flop in the slice and a flip-flop in the spine, with no logic between. The exceptions are the clock, the scan pins and ``slice_index``, which the top ties to the instance's number, so one partition serves all four places.
 
 =====================  =====  =====  ==============================================
 Pin                    Dir    Width  Use
 =====================  =====  =====  ==============================================
 ``clk``                in     1      core clock
 ``rst_n``              in     1      synchronous reset from the spine, active low
+``slice_index``        in     2      slice number i, tied at the top
 ``scan_en``            in     1      scan shift enable
 ``scan_in``            in     8      scan chain inputs
 ``scan_out``           out    8      scan chain outputs
