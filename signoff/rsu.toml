@@ -1,0 +1,46 @@
+include = "signoff/rsu.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/rsu/1_synth.v"
+def = "build/flow/rsu/final.def"
+gds = "build/flow/rsu/final.gds"
+
+[[macro]]
+name = "rsu_slice"
+lef = "build/flow/rsu_slice/rsu_slice.lef"
+gds = "build/flow/rsu_slice/final.gds"
+lib = { slow = "build/flow/rsu_slice/rsu_slice_slow.lib", fast = "build/flow/rsu_slice/rsu_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsu.sdc"]
+
+# every port, clocks included, is driven by a BUFx4 and loaded with 5 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
