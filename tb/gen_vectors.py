@@ -1,0 +1,542 @@
+#!/usr/bin/env python3
+"""Writes the testbench's stimulus and expected results into tb/vectors/."""
+
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import rsu_model as rm  # noqa: E402
+
+FX = FY = 300.0
+CX, CY = 320.0, 240.0
+INTRINSICS = (FX, FY, CX, CY)
+FLAT_X = 568
+TOLERANCE = 2.0 ** -10
+MAX_PHASES = 32
+RECORD_WORDS = 16
+WIN_BEATS_MAX = 4096
+SOL_BEATS_MAX = 8192
+
+
+def rotation(yaw, pitch):
+    cy, sy = math.cos(yaw), math.sin(yaw)
+    cp, sp = math.cos(pitch), math.sin(pitch)
+    ry = np.array([[cy, 0, sy], [0, 1, 0], [-sy, 0, cy]])
+    rx = np.array([[1, 0, 0], [0, cp, -sp], [0, sp, cp]])
+    return ry @ rx
+
+
+class Scene:
+    """Eight keyframes moving right and forward, slot 7 turned in place of slot 6."""
+
+    def __init__(self, seed):
+        rng = np.random.default_rng(seed)
+        self.k = np.array([[FX, 0, CX], [0, FY, CY], [0, 0, 1]])
+        self.poses = []
+        for c in range(8):
+            yaw = 0.015 * (c - 3.5)
+            pitch = 0.01 * ((c % 3) - 1)
+            position = np.array([0.1 * c, 0.01 * (c % 2), 0.03 * c])
+            self.poses.append((rotation(yaw, pitch), position))
+        rotation6, position6 = self.poses[6]
+        self.poses[7] = (rotation6 @ rotation(0.04, -0.01), position6.copy())
+        coeffs = []
+        for _ in range(8):
+            coeffs.append([int(rng.integers(900, 1100)), 3, 2,
+                           int(rng.integers(4, 12)), int(rng.integers(0, 6)), int(rng.integers(100, 300)),
+                           int(rng.integers(0, 6)), int(rng.integers(4, 12)), int(rng.integers(100, 300))])
+        self.image = rm.SyntheticImage(coeffs, FLAT_X)
+        self.affine = {}
+        for h in range(8):
+            for t in range(8):
+                gain = 1.0 + rng.uniform(-0.004, 0.004)
+                self.affine[h, t] = (gain, coeffs[t][0] - gain * coeffs[h][0] + rng.uniform(-2.0, 2.0))
+
+    def relative(self, host, target):
+        rh, ph = self.poses[host]
+        rt, pt = self.poses[target]
+        return rt.T @ rh, rt.T @ (ph - pt)
+
+    def entries(self, host, target):
+        rot, trans = self.relative(host, target)
+        matrix = self.k @ rot @ np.linalg.inv(self.k)
+        kvec = self.k @ trans
+        return rm.pair_entries(matrix, kvec, self.affine[host, target], INTRINSICS)
+
+    def project(self, host, target, u, v, inverse_depth):
+        rot, trans = self.relative(host, target)
+        ray = np.linalg.inv(self.k) @ np.array([u, v, 1.0])
+        p = self.k @ (rot @ ray + trans * inverse_depth)
+        return p[0] / p[2], p[1] / p[2], p[2]
+
+
+def pair_packets(scene, pairs):
+    packets = []
+    for host, target in pairs:
+        beats = rm.pair_packet(host, target, scene.entries(host, target))
+        packets.append(beats)
+    return packets
+
+
+def as_stream(packets):
+    beats = []
+    for packet in packets:
+        for n, data in enumerate(packet):
+            beats.append((data, n == len(packet) - 1))
+    return beats
+
+
+def block_tolerances(words, kind):
+    values = np.abs(np.array([rm.bits_f32(w) for w in words]))
+    tol = np.zeros(len(words))
+    if kind == rm.SOL_DEPTH:
+        tol[:] = values.max() * TOLERANCE
+    else:
+        for low, high in rm.drain_blocks():
+            tol[low:high] = values[low:high].max() * TOLERANCE
+    return tol
+
+
+def packet_words(packet):
+    return [rm.field(beat, 32 * n, 32) for beat in packet[1:] for n in range(8)]
+
+
+def margin_ratio(expected, other):
+    """Largest error of other against expected, in units of the comparison tolerance."""
+    if expected[0] != other[0] or len(expected) != len(other):
+        return math.inf
+    kind = rm.field(expected[0], 252, 4)
+    exp_words, got_words = packet_words(expected), packet_words(other)
+    tol = block_tolerances(exp_words, kind)
+    worst = 0.0
+    for e, g, t in zip(exp_words, got_words, tol):
+        diff = abs(rm.bits_f32(g) - rm.bits_f32(e))
+        if diff == 0:
+            continue
+        worst = max(worst, math.inf if t == 0 else diff / t)
+    return worst
+
+
+class Script:
+    """One bench run: the window stream, the expected solver stream and a record per start."""
+
+    def __init__(self, name, scene, margin):
+        self.name = name
+        self.scene = scene
+        self.margin = margin
+        self.exact = rm.Rsu(scene.image)
+        self.design = [rm.Rsu(scene.image, arith="design", seed=s) for s in (1, 2)]
+        self.win = []
+        self.sol = []
+        self.records = []
+        self.phase = 0
+        self.worst = 0.0
+
+    @property
+    def models(self):
+        return [self.exact] + self.design
+
+    def configure(self, huber=None, prior=None, floor=None, image=None):
+        for model in self.models:
+            for addr, value in ((rm.REG_HUBER, huber), (rm.REG_PRIOR, prior), (rm.REG_FLOOR, floor),
+                                (rm.REG_IMAGE, image)):
+                if value is not None:
+                    model.write_reg(addr, value)
+
+    def send(self, packets, tail=None):
+        """Queue packets as one segment; tail is a cut packet sent after them, without its last beat."""
+        beats = as_stream(packets)
+        if tail:
+            beats += [(data, False) for data in tail]
+        for model in self.models:
+            model.load(beats)
+        self.win += [(data, last, n == len(beats) - 1) for n, (data, last) in enumerate(beats)]
+
+    def expect(self, results):
+        for s, result in enumerate(results):
+            for packet in result["packets"]:
+                for n, beat in enumerate(packet):
+                    self.sol.append((beat, n == len(packet) - 1, s, self.phase))
+        self.phase += 1
+
+    def check_margin(self, exact, others):
+        for other in others:
+            for s in range(4):
+                got = other[s]["packets"]
+                want = exact[s]["packets"]
+                if len(got) != len(want):
+                    raise SystemExit(f"{self.name}: slice {s} decides differently under unit rounding")
+                for e, g in zip(want, got):
+                    ratio = margin_ratio(e, g)
+                    self.worst = max(self.worst, ratio)
+                    if ratio > self.margin:
+                        raise SystemExit(f"{self.name}: slice {s} packet {e[0] >> 231:#x} moves {ratio:.2f} "
+                                         f"of the tolerance under unit rounding")
+
+    def run(self):
+        exact = self.exact.start()
+        for s, result in enumerate(exact):
+            if result["flags"]:
+                raise SystemExit(f"{self.name}: slice {s} point near a limit: {result['flags'][:3]}")
+        self.check_margin(exact, [m.start() for m in self.design])
+        self.expect(exact)
+        addresses = (rm.REG_HUBER, rm.REG_PRIOR, rm.REG_FLOOR, rm.REG_IMAGE,
+                     rm.REG_SKIPPED, rm.REG_FLAGGED, rm.REG_REJECTED, rm.REG_ERRORS)
+        record = [self.exact.read_reg(addr) for addr in addresses]
+        record += [len(r["requests"]) for r in exact]
+        record += [len(r["requests"]) + 8 * r["rejected"] for r in exact]
+        self.records.append(record)
+        return exact
+
+    def drain(self):
+        exact = self.exact.drain()
+        self.check_margin(exact, [m.drain() for m in self.design])
+        self.expect(exact)
+        return exact
+
+    def reset(self):
+        for model in self.models:
+            model.reset()
+
+    def write(self, folder, seed):
+        if len(self.win) > WIN_BEATS_MAX or len(self.sol) > SOL_BEATS_MAX or self.phase > MAX_PHASES:
+            raise SystemExit(f"{self.name}: vectors exceed the bench's memories")
+        note = f"// generated by tb/gen_vectors.py (seed {seed}); do not edit\n"
+        with open(os.path.join(folder, f"{self.name}_win.hex"), "w") as out:
+            out.write(note)
+            for data, last, end in self.win:
+                out.write(f"{(int(end) << 129) | (int(last) << 128) | data:033x}\n")
+        with open(os.path.join(folder, f"{self.name}_sol.hex"), "w") as out:
+            out.write(note)
+            for data, last, s, phase in self.sol:
+                out.write(f"{(phase << 259) | (s << 257) | (int(last) << 256) | data:066x}\n")
+        with open(os.path.join(folder, f"{self.name}_chk.hex"), "w") as out:
+            out.write(note)
+            head = [len(self.win), len(self.sol), len(self.records)] + [0] * (RECORD_WORDS - 3)
+            for record in [head] + self.records:
+                out.write(" ".join(f"{w & 0xFFFFFFFF:08x}" for w in record) + "\n")
+
+
+class PointMaker:
+    """Draws points of a wanted kind and keeps only those the model finds clear of every limit."""
+
+    def __init__(self, script, rng):
+        self.script = script
+        self.scene = script.scene
+        self.rng = rng
+        self.model = rm.Rsu(self.scene.image)
+        every = [(h, t) for h in range(8) for t in range(8) if t != h]
+        self.model.load(as_stream(pair_packets(self.scene, every)))
+
+    def intensities(self, host, targets, u, v, rho):
+        huber = self.script.exact.regs[rm.REG_HUBER] / 16.0 or 64.0
+        base = []
+        for target in targets:
+            x, y, _ = self.scene.project(host, target, u, v, rho / 4096.0)
+            intensity = self.scene.image.pixel(target, int(min(max(x, 0), 639)), int(min(max(y, 0), 479)))[0]
+            a, b = self.scene.affine[host, target]
+            base.append((intensity - b) / a)
+        level = float(np.mean(base)) if base else 1000.0
+        sign = self.rng.choice((-1, 1))
+        values = []
+        for _ in range(8):
+            if self.rng.random() < 0.6:
+                offset = sign * self.rng.uniform(0.05, 0.5) * huber
+            else:
+                offset = sign * self.rng.uniform(1.35, 1.75) * huber
+            values.append(int(min(max(round((level - offset) / 16.0), 0), 255)))
+        return values
+
+    def candidate(self, region):
+        u_low, u_high, v_low, v_high, z_low, z_high = region
+        u = int(self.rng.integers(u_low, u_high))
+        v = int(self.rng.integers(v_low, v_high))
+        rho = int(round(4096.0 / self.rng.uniform(z_low, z_high)))
+        return u, v, rho
+
+    def make(self, slice_index, index, host, mask, used, rejected=(), region=None, flat=False, tries=4000):
+        """A point of host slot host whose accepted targets are exactly used."""
+        regions = region if isinstance(region, list) else [region or (24, 540, 24, 456, 3.0, 9.0)]
+        for attempt in range(tries):
+            u, v, rho = self.candidate(regions[attempt % len(regions)])
+            record = rm.point_record(host % 2, mask, u, v, rho, self.intensities(host, used, u, v, rho))
+            self.model.regs = dict(self.script.exact.regs)
+            result = self.model.evaluate(slice_index, index, record)
+            if result.flags or sorted(result.used) != sorted(used) or sorted(result.rejected) != sorted(rejected):
+                continue
+            columns = [x for t in result.used for x, _ in result.positions[t]]
+            if flat != (bool(columns) and min(columns) >= FLAT_X + 1):
+                continue
+            if not flat and columns and max(columns) >= FLAT_X - 4:
+                continue
+            return record
+        raise SystemExit(f"{self.script.name}: no point found for host {host}, mask {mask:#x}, used {used}")
+
+
+def visible_targets(scene, host, count, rng, exclude=()):
+    others = [t for t in range(8) if t != host and t not in exclude]
+    return sorted(int(t) for t in rng.choice(others, size=count, replace=False))
+
+
+def f32(value):
+    return rm.f32_bits(value)
+
+
+def image_reg(width, height):
+    return (height << 16) | width
+
+
+STANDARD = dict(huber=64 * 16, prior=f32(2.0e6), floor=f32(100.0))
+ZERO_TRANSLATION = {(6, 7), (7, 6)}
+
+
+def points_packet(host, first, records):
+    return [rm.points_header(host, first, len(records))] + records
+
+
+def all_pairs(hosts, exclude=ZERO_TRANSLATION):
+    return [(h, t) for h in hosts for t in range(8) if t != h and (h, t) not in exclude]
+
+
+def workload(scene, seed, margin):
+    script = Script("workload", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    script.configure(**STANDARD)
+    packets = pair_packets(scene, all_pairs(range(8)))
+    for host in range(8):
+        records = []
+        for n in range(12):
+            targets = visible_targets(scene, host, 4, rng, exclude={7 if host == 6 else 6 if host == 7 else host})
+            mask = sum(1 << t for t in targets)
+            index = 12 * (host % 2) + n
+            records.append(maker.make(host // 2, index, host, mask, targets))
+        packets.append(points_packet(host, 12 * (host % 2), records))
+    script.send(packets)
+    script.run()
+    script.drain()
+    return script
+
+
+def backpressure(scene, seed, margin):
+    script = Script("backpressure", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    script.configure(**STANDARD)
+    allowed = {h: [(h + 1) % 8, (h + 3) % 8, (h + 5) % 8] for h in range(8)}
+    allowed[6] = [0, 1, 3]
+    allowed[7] = [1, 2, 4]
+    packets = pair_packets(scene, [(h, t) for h in range(8) for t in allowed[h]])
+    for host in range(8):
+        records = []
+        for n in range(4):
+            targets = sorted(int(t) for t in rng.choice(allowed[host], size=2, replace=False))
+            records.append(maker.make(host // 2, 4 * (host % 2) + n, host, sum(1 << t for t in targets), targets))
+        packets.append(points_packet(host, 4 * (host % 2), records))
+    script.send(packets)
+    script.run()
+    script.drain()
+    return script
+
+
+EDGES = [(600, 638, 24, 456, 2.0, 9.0), (2, 40, 24, 456, 2.0, 9.0)]
+
+
+def two_target_pairs():
+    return {h: [(h + 2) % 8, (h + 5) % 8] for h in range(8)}
+
+
+def mixed_points(maker, host, first, count, keep, allowed):
+    """Points of one host, accepted at the listed positions, else alternately skipped and rejected."""
+    slice_index = host // 2
+    records = []
+    for n in range(count):
+        index = (first + n) % 512
+        if n in keep:
+            targets = sorted(allowed)
+            records.append(maker.make(slice_index, index, host, sum(1 << t for t in targets), targets))
+        elif n % 2:
+            mask = 1 << host if n % 4 == 1 else 0
+            records.append(rm.point_record(host % 2, mask, 100 + n % 300, 200, 1000, [64] * 8))
+        else:
+            target = allowed[0]
+            records.append(maker.make(slice_index, index, host, 1 << target, [], rejected=[target],
+                                      region=EDGES))
+    return records
+
+
+def loads(scene, seed, margin):
+    script = Script("loads", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    script.configure(**STANDARD)
+    allowed = two_target_pairs()
+    pairs = pair_packets(scene, [(h, t) for h in range(8) for t in allowed[h]])
+
+    def keep(count, step, extra):
+        return set(range(0, count, step)) | {n for n in extra if n < count}
+
+    host0 = mixed_points(maker, 0, 0, 300, keep(300, 24, {1, 255, 256, 257, 299}), allowed[0])
+    host1 = mixed_points(maker, 1, 300, 40, keep(40, 8, {39}), allowed[1])
+    host2_high = mixed_points(maker, 2, 400, 212, keep(212, 48, {111, 112, 211}), allowed[2])
+    host2_low = mixed_points(maker, 2, 100, 300, keep(300, 48, {0, 299}), allowed[2])
+    host4 = [maker.make(2, 10 + n, 4, sum(1 << t for t in allowed[4]), allowed[4]) for n in range(3)]
+    extra = [maker.make(2, 13 + n, 4, sum(1 << t for t in allowed[4]), allowed[4]) for n in range(2)]
+    host5 = [maker.make(2, 20 + n, 5, sum(1 << t for t in allowed[5]), allowed[5]) for n in range(2)]
+    host6 = [maker.make(3, 40 + n, 6, sum(1 << t for t in allowed[6]), allowed[6]) for n in range(3)]
+    host7 = [maker.make(3, 0 + n, 7, sum(1 << t for t in allowed[7]), allowed[7]) for n in range(3)]
+    unknown = [[(0 << 124) | 5, 7, 8], [9 << 124]]
+    short = [rm.points_header(5, 20, 6)] + host5
+    packets = pairs + [points_packet(0, 0, host0[:200]), points_packet(0, 200, host0[200:]),
+                       points_packet(1, 300, host1), points_packet(2, 400, host2_high),
+                       points_packet(2, 100, host2_low), points_packet(4, 10, host4) + extra, unknown[0], short,
+                       unknown[1], points_packet(6, 40, host6), points_packet(7, 0, host7)]
+    script.send(packets)
+    script.run()
+    script.drain()
+
+    fewer = [maker.make(0, n, 0, sum(1 << t for t in allowed[0]), allowed[0]) for n in range(20)]
+    script.send([[rm.clear_header(0)], [rm.clear_header(2)], points_packet(0, 0, fewer)])
+    script.run()
+    script.drain()
+    return script
+
+
+def apb(scene, seed, margin):
+    script = Script("apb", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    script.configure(**STANDARD)
+    allowed = two_target_pairs()
+    pairs = pair_packets(scene, [(h, t) for h in range(8) for t in allowed[h]])
+    first = []
+    for host in range(0, 8, 2):
+        records = [maker.make(host // 2, n, host, sum(1 << t for t in allowed[host]), allowed[host])
+                   for n in range(3)]
+        first.append(points_packet(host, 0, records))
+    cut = first[-1]
+    script.send(pairs + first[:-1], tail=cut[:2])
+    script.send([cut[2:]])
+    script.run()
+    late = [maker.make(3, 100 + n, 7, sum(1 << t for t in allowed[7]), allowed[7]) for n in range(2)]
+    script.send([points_packet(7, 100, late)])
+    script.drain()
+    script.run()
+    script.drain()
+    return script
+
+
+def core_reset(scene, seed, margin):
+    script = Script("core_reset", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    allowed = two_target_pairs()
+    pairs = pair_packets(scene, [(h, t) for h in range(8) for t in allowed[h]])
+    script.configure(**STANDARD)
+    window = []
+    for host in range(8):
+        records = [maker.make(host // 2, 8 * (host % 2) + n, host, sum(1 << t for t in allowed[host]),
+                              allowed[host]) for n in range(3)]
+        window.append(points_packet(host, 8 * (host % 2), records))
+
+    script.send(pairs[:4], tail=window[0][:3])
+    script.reset()
+    script.configure(**STANDARD)
+    script.send(pairs + window)
+    script.run()
+    script.drain()
+    script.reset()
+
+    script.configure(**STANDARD)
+    script.send(pairs + window)
+    script.run()
+    script.reset()
+
+    script.configure(**STANDARD)
+    script.send(pairs + window)
+    script.run()
+    script.drain()
+    return script
+
+
+def apb_reset(scene, seed, margin):
+    script = Script("apb_reset", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    allowed = two_target_pairs()
+    script.configure(**STANDARD)
+    packets = pair_packets(scene, [(h, t) for h in range(8) for t in allowed[h]])
+    for host in range(8):
+        records = [maker.make(host // 2, 8 * (host % 2) + n, host, sum(1 << t for t in allowed[host]),
+                              allowed[host]) for n in range(4)]
+        packets.append(points_packet(host, 8 * (host % 2), records))
+    script.send(packets)
+    script.run()
+    script.drain()
+    return script
+
+
+def reject(scene, seed, margin):
+    script = Script("reject", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    height = 400
+    script.configure(huber=64 * 16, prior=f32(0.5), floor=f32(100.0), image=image_reg(640, height))
+    allowed = two_target_pairs()
+    pairs = [(h, t) for h in range(8) for t in allowed[h]] + [(6, 7), (0, 4), (0, 5), (4, 1)]
+    pairs = pair_packets(scene, sorted(set(pairs)))
+    low = (24, 540, 404, 470, 3.0, 9.0)
+    close = (40, 600, 40, 440, 0.08, 0.1)
+    records = {s: [] for s in range(8)}
+
+    def add(host, mask, used, rejected=(), region=None, flat=False):
+        index = len(records[host]) + 16 * (host % 2)
+        records[host].append(maker.make(host // 2, index, host, mask, list(used), list(rejected), region, flat))
+
+    for host in range(8):
+        add(host, sum(1 << t for t in allowed[host]), allowed[host])
+    add(0, 1 << 2, [], [2], EDGES)
+    add(0, 1 << 2, [], [2], low)
+    add(0, (1 << 4) | (1 << 5), [], [4, 5], close)
+    add(0, (1 << 2) | (1 << 5), [2], [5], (8, 90, 24, 456, 2.0, 6.0))
+    records[1].append(rm.point_record(1, 0, 300, 200, 800, [64] * 8))
+    records[1].append(rm.point_record(1, 1 << 1, 300, 200, 800, [64] * 8))
+    add(6, 1 << 7, [7])
+    add(4, 1 << 1, [1], region=(FLAT_X - 60, 636, 60, 380, 2.0, 9.0), flat=True)
+    script.send(pairs + [points_packet(h, 16 * (h % 2), records[h]) for h in range(8)])
+    script.run()
+    script.drain()
+    return script
+
+
+TESTS = [workload, backpressure, loads, apb, core_reset, apb_reset, reject]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "vectors"))
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--margin", type=float, default=0.5,
+                        help="largest error under unit rounding, as a share of the tolerance")
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    scene = Scene(args.seed)
+    with open(os.path.join(args.out, "image.hex"), "w") as out:
+        out.write(f"// generated by tb/gen_vectors.py (seed {args.seed}); do not edit\n")
+        out.write(" ".join(f"{w:08x}" for w in scene.image.words()) + "\n")
+    for number, test in enumerate(TESTS):
+        if args.only and test.__name__ not in args.only:
+            continue
+        script = test(scene, args.seed * 100 + number, args.margin)
+        script.write(args.out, args.seed)
+        print(f"{script.name}: {len(script.win)} window beats, {len(script.sol)} solver beats, "
+              f"{len(script.records)} runs, worst {script.worst:.3f} of tolerance")
+
+
+if __name__ == "__main__":
+    main()
