@@ -1,5 +1,5 @@
 BACKEND_BUILD := $(BUILD)/backend
-BACKEND_LANES ?= 4
+BACKEND_LANE_COUNTS ?= 4 2
 
 BACKEND_RTL := \
   rtl/rsu_pkg.sv \
@@ -29,17 +29,20 @@ backend-rom-check:
 	python3 rtl/slice/gen/gen_seq_rom.py --out $(BACKEND_BUILD)/rom
 	diff -q $(BACKEND_BUILD)/rom/rsu_seq_rom.sv rtl/slice/rsu_seq_rom.sv
 
-$(BACKEND_BUILD)/lanes$(BACKEND_LANES)/Vtb_backend: $(BACKEND_RTL) tests/backend/tb_backend.sv
+$(BACKEND_BUILD)/lanes%/Vtb_backend: $(BACKEND_RTL) tests/backend/tb_backend.sv
 	mkdir -p $(dir $@)
 	verilator --binary --timing -j 2 -Wno-fatal --assert --x-initial unique \
-	  -GLANES=$(BACKEND_LANES) --top-module tb_backend --Mdir $(dir $@) \
+	  -GLANES=$* --top-module tb_backend --Mdir $(dir $@) \
 	  $(BACKEND_RTL) tests/backend/tb_backend.sv
 
 $(BACKEND_BUILD)/stim_%.txt: tests/backend/gen_vectors.py
 	python3 tests/backend/gen_vectors.py --test $* --out $(BACKEND_BUILD)
 
-test-backend: backend-rom-check $(BACKEND_BUILD)/lanes$(BACKEND_LANES)/Vtb_backend $(BACKEND_TESTS:%=$(BACKEND_BUILD)/stim_%.txt)
-	$(BACKEND_BUILD)/lanes$(BACKEND_LANES)/Vtb_backend +stim=$(BACKEND_BUILD)/stim_basic.txt \
-	  +expect=$(BACKEND_BUILD)/expect_basic.txt +backpressure=1 +verilator+rand+reset+2
-	$(BACKEND_BUILD)/lanes$(BACKEND_LANES)/Vtb_backend +stim=$(BACKEND_BUILD)/stim_throughput.txt \
-	  +expect=$(BACKEND_BUILD)/expect_throughput.txt +verilator+rand+reset+2
+# every lane count runs both tests
+test-backend: backend-rom-check $(BACKEND_LANE_COUNTS:%=$(BACKEND_BUILD)/lanes%/Vtb_backend) $(BACKEND_TESTS:%=$(BACKEND_BUILD)/stim_%.txt)
+	set -e; for lanes in $(BACKEND_LANE_COUNTS); do \
+	  $(BACKEND_BUILD)/lanes$$lanes/Vtb_backend +stim=$(BACKEND_BUILD)/stim_basic.txt \
+	    +expect=$(BACKEND_BUILD)/expect_basic.txt +backpressure=1 +verilator+rand+reset+2; \
+	  $(BACKEND_BUILD)/lanes$$lanes/Vtb_backend +stim=$(BACKEND_BUILD)/stim_throughput.txt \
+	    +expect=$(BACKEND_BUILD)/expect_throughput.txt +verilator+rand+reset+2; \
+	done

@@ -73,7 +73,13 @@ module rsu_backend import rsu_pkg::*; #(
   logic [UNITS-1:0][10:0] rom_word_addr;
   logic [5:1][UNITS-1:0] ahead_word_valid;
   logic [5:1][UNITS-1:0][10:0] ahead_word_addr;
+  logic [UNITS-1:0] fetch_word_valid;
+  logic [UNITS-1:0][10:0] fetch_word_addr;
   logic [LANES-1:0] ahead_lane_busy;
+  logic [LANES-1:0][63:0] reads_a;
+  logic [LANES-1:0][63:0] reads_b;
+  logic [LANES-1:0][63:0] reads_c;
+  logic [LANES-1:0][63:0] writes;
   logic expand_active;
   logic tt_ready_raw;
 
@@ -188,7 +194,13 @@ module rsu_backend import rsu_pkg::*; #(
     .issue_word_addr(rom_word_addr),
     .ahead_word_valid(ahead_word_valid),
     .ahead_word_addr(ahead_word_addr),
+    .fetch_word_valid(fetch_word_valid),
+    .fetch_word_addr(fetch_word_addr),
     .ahead_lane_busy(ahead_lane_busy),
+    .reads_a(reads_a),
+    .reads_b(reads_b),
+    .reads_c(reads_c),
+    .writes(writes),
     .active(expand_active)
   );
 
@@ -247,6 +259,8 @@ module rsu_backend import rsu_pkg::*; #(
     .ahead_lane_busy(ahead_lane_busy),
     .ahead_word_valid(ahead_word_valid),
     .ahead_word_addr(ahead_word_addr),
+    .fetch_word_valid(fetch_word_valid),
+    .fetch_word_addr(fetch_word_addr),
     .issued_word_valid(acc_valid),
     .issued_word_addr(acc_addr),
     .vector_slot(vector_slot),
@@ -279,6 +293,10 @@ module rsu_backend import rsu_pkg::*; #(
     .src_a(rom_src_a),
     .src_b(rom_src_b),
     .src_c(rom_src_c),
+    .reads_a(reads_a),
+    .reads_b(reads_b),
+    .reads_c(reads_c),
+    .writes(writes),
     .value_a(value_a),
     .value_b(value_b),
     .value_c(value_c),

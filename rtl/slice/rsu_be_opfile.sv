@@ -12,6 +12,10 @@ module rsu_be_opfile import rsu_pkg::*; #(
   input  logic [LANES-1:0][6:0] src_a,
   input  logic [LANES-1:0][6:0] src_b,
   input  logic [LANES-1:0][6:0] src_c,
+  input  logic [LANES-1:0][63:0] reads_a,
+  input  logic [LANES-1:0][63:0] reads_b,
+  input  logic [LANES-1:0][63:0] reads_c,
+  input  logic [LANES-1:0][63:0] writes,
   output logic [LANES-1:0][31:0] value_a,
   output logic [LANES-1:0][31:0] value_b,
   output logic [LANES-1:0][31:0] value_c,
@@ -75,36 +79,61 @@ module rsu_be_opfile import rsu_pkg::*; #(
     end
   end
 
-  // program operands
-  function automatic logic [31:0] source(input logic [6:0] code);
-    logic [31:0] value;
-    value = 32'd0;
-    if (code == 7'd1) begin
-      value = 32'h3f800000;
-    end else if (code == 7'd2) begin
-      value = issue_first ? cfg_prior : hdd[issue_slot];
-    end else if (code == 7'd3) begin
-      value = issue_first ? 32'd0 : bd[issue_slot];
-    end else if (code >= 7'd4 && code < 7'(4 + FIELDS)) begin
-      value = record[issue_entry][code - 7'd4];
-    end else if (code >= 7'd32 && code < 7'(32 + TEMPS)) begin
-      value = temp[code - 7'd32];
+  // program operands, each lane port wired only to the sources its program reads
+  logic [63:0][31:0] source;
+  logic [FIELDS-1:0][31:0] fields;
+
+  assign fields = record[issue_entry];
+
+  always_comb begin
+    source = '0;
+    source[1] = 32'h3f800000;
+    source[2] = issue_first ? cfg_prior : hdd[issue_slot];
+    source[3] = issue_first ? 32'd0 : bd[issue_slot];
+    for (int f = 0; f < FIELDS; f++) begin
+      source[4+f] = fields[f];
     end
-    return value;
+    for (int t = 0; t < TEMPS; t++) begin
+      source[32+t] = temp[t];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      value_a[l] = '0;
+      value_b[l] = '0;
+      value_c[l] = '0;
+      for (int code = 1; code < 64; code++) begin
+        if (reads_a[l][code] && src_a[l] == 7'(code)) begin
+          value_a[l] = value_a[l] | source[code];
+        end
+        if (reads_b[l][code] && src_b[l] == 7'(code)) begin
+          value_b[l] = value_b[l] | source[code];
+        end
+        if (reads_c[l][code] && src_c[l] == 7'(code)) begin
+          value_c[l] = value_c[l] | source[code];
+        end
+      end
+    end
+  end
+
+  // scaling reads, lane l scaling the words whose index is l modulo the lane count
+  function automatic logic scales(input int lane, input int word);
+    return (8 % LANES != 0) || ((word + 1) % LANES == lane);
   endfunction
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      value_a[l] = source(src_a[l]);
-      value_b[l] = source(src_b[l]);
-      value_c[l] = source(src_c[l]);
-    end
-  end
-
-  // scaling reads
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      scale_value[l] = scale_depth[l] ? bd[scale_slot] : coupling[scale_slot][scale_k[l]][scale_i[l]];
+      scale_value[l] = '0;
+      if (scale_depth[l]) begin
+        scale_value[l] = (l == 0) ? bd[scale_slot] : 32'd0;
+      end else begin
+        for (int i = 0; i < 8; i++) begin
+          if (scales(l, i) && scale_i[l] == 3'(i)) begin
+            scale_value[l] = scale_value[l] | coupling[scale_slot][scale_k[l]][i];
+          end
+        end
+      end
     end
   end
 
@@ -123,21 +152,34 @@ module rsu_be_opfile import rsu_pkg::*; #(
 
   assign finish_hdd = hdd[finish_slot];
 
-  // write-back
+  // write-back, each register from the lanes whose program writes it
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      case (wb_kind[l])
-        WB_TEMP: temp[wb_index[l]] <= wb_value[l];
-        WB_COUPLING: coupling[wb_slot[l]][wb_k[l]][wb_index[l][2:0]] <= wb_value[l];
-        WB_HDD: hdd[wb_slot[l]] <= wb_value[l];
-        WB_BD: bd[wb_slot[l]] <= wb_value[l];
-        WB_SCALED: scaled[wb_k[l]][wb_index[l][2:0]] <= wb_value[l];
-        WB_SCALED_DEPTH: scaled_bd <= wb_value[l];
-        default: begin
+      for (int t = 0; t < TEMPS; t++) begin
+        if (writes[l][t] && wb_kind[l] == WB_TEMP && wb_index[l] == 5'(t)) begin
+          temp[t] <= wb_value[l];
         end
-      endcase
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (writes[l][32+i] && wb_kind[l] == WB_COUPLING && wb_index[l][2:0] == 3'(i)) begin
+          coupling[wb_slot[l]][wb_k[l]][i] <= wb_value[l];
+        end
+      end
+      if (writes[l][40] && wb_kind[l] == WB_HDD) begin
+        hdd[wb_slot[l]] <= wb_value[l];
+      end
+      if (writes[l][41] && wb_kind[l] == WB_BD) begin
+        bd[wb_slot[l]] <= wb_value[l];
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (scales(l, i) && wb_kind[l] == WB_SCALED && wb_index[l][2:0] == 3'(i)) begin
+          scaled[wb_k[l]][i] <= wb_value[l];
+        end
+      end
+      if (l == 0 && wb_kind[l] == WB_SCALED_DEPTH) begin
+        scaled_bd <= wb_value[l];
+      end
     end
   end
-
 
 endmodule

@@ -38,7 +38,13 @@ module rsu_seq_expand import rsu_pkg::*; #(
   output logic [UNITS-1:0][10:0] issue_word_addr,
   output logic [5:1][UNITS-1:0] ahead_word_valid,
   output logic [5:1][UNITS-1:0][10:0] ahead_word_addr,
+  output logic [UNITS-1:0] fetch_word_valid,
+  output logic [UNITS-1:0][10:0] fetch_word_addr,
   output logic [LANES-1:0] ahead_lane_busy,
+  output logic [LANES-1:0][63:0] reads_a,
+  output logic [LANES-1:0][63:0] reads_b,
+  output logic [LANES-1:0][63:0] reads_c,
+  output logic [LANES-1:0][63:0] writes,
   output logic active
 );
 
@@ -223,7 +229,11 @@ module rsu_seq_expand import rsu_pkg::*; #(
     .src_b(rom_src_b),
     .src_c(rom_src_c),
     .dst(rom_dst),
-    .word(rom_word)
+    .word(rom_word),
+    .reads_a(reads_a),
+    .reads_b(reads_b),
+    .reads_c(reads_c),
+    .writes(writes)
   );
 
   // diagonal region base, 24 words a target and 840 a host
@@ -255,6 +265,9 @@ module rsu_seq_expand import rsu_pkg::*; #(
       fetched.word_valid[u] = running && (fetched.word_halves[u] != 2'b00);
     end
   end
+
+  assign fetch_word_valid = fetched.word_valid;
+  assign fetch_word_addr = fetched.word_addr;
 
   // lookahead queue, entry d issues in d cycles
   always_ff @(posedge clk) begin

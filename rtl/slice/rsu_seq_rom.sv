@@ -13,7 +13,11 @@ module rsu_seq_rom #(
   output logic [LANES-1:0][6:0] src_b,
   output logic [LANES-1:0][6:0] src_c,
   output logic [LANES-1:0][5:0] dst,
-  output logic [UNITS-1:0][4:0] word
+  output logic [UNITS-1:0][4:0] word,
+  output logic [LANES-1:0][63:0] reads_a,
+  output logic [LANES-1:0][63:0] reads_b,
+  output logic [LANES-1:0][63:0] reads_c,
+  output logic [LANES-1:0][63:0] writes
 );
 
   if (LANES == 1) begin : g_lanes1
@@ -897,6 +901,11 @@ module rsu_seq_rom #(
         end
       endcase
     end
+
+    assign reads_a[0] = 64'h000036ff67fe0ff0;
+    assign reads_b[0] = 64'h05ff3eff18f13082;
+    assign reads_c[0] = 64'h03dfc1280000c36c;
+    assign writes[0] = 64'h000003ff07ffffff;
   end else if (LANES == 2) begin : g_lanes2
     always_comb begin
       last_pc = 7'd69;
@@ -1625,6 +1634,15 @@ module rsu_seq_rom #(
         end
       endcase
     end
+
+    assign reads_a[0] = 64'h00001bf722ae07c0;
+    assign reads_a[1] = 64'h00001bff455e0ab0;
+    assign reads_b[0] = 64'h0006ffff18f11002;
+    assign reads_b[1] = 64'h000cffff18f12082;
+    assign reads_c[0] = 64'h0009e40000008320;
+    assign reads_c[1] = 64'h000764040000404c;
+    assign writes[0] = 64'h000002a9000af7af;
+    assign writes[1] = 64'h000001560005ec5e;
   end else if (LANES == 3) begin : g_lanes3
     always_comb begin
       last_pc = 7'd60;
@@ -2331,6 +2349,19 @@ module rsu_seq_rom #(
         end
       endcase
     end
+
+    assign reads_a[0] = 64'h000027ff222e01c0;
+    assign reads_a[1] = 64'h000027e7450e0b10;
+    assign reads_a[2] = 64'h0000041f00de06a0;
+    assign reads_b[0] = 64'h0001db7d18f10002;
+    assign reads_b[1] = 64'h0001fd9f18f02082;
+    assign reads_b[2] = 64'h00006cbf00011002;
+    assign reads_c[0] = 64'h0003440000008008;
+    assign reads_c[1] = 64'h0004982000000240;
+    assign reads_c[2] = 64'h000bd00400004124;
+    assign writes[0] = 64'h000002210005da5d;
+    assign writes[1] = 64'h000000140003dcaf;
+    assign writes[2] = 64'h000001ca000bed2e;
   end else if (LANES == 4) begin : g_lanes4
     always_comb begin
       last_pc = 7'd44;
@@ -2998,6 +3029,23 @@ module rsu_seq_rom #(
         end
       endcase
     end
+
+    assign reads_a[0] = 64'h000033fd020e0680;
+    assign reads_a[1] = 64'h000033cf050e0040;
+    assign reads_a[2] = 64'h000033c7208e0b00;
+    assign reads_a[3] = 64'h000033ef407601b0;
+    assign reads_b[0] = 64'h0000defe18f00002;
+    assign reads_b[1] = 64'h0001edaf18f11002;
+    assign reads_b[2] = 64'h0000ee7c18d02002;
+    assign reads_b[3] = 64'h0001dd3f18b10082;
+    assign reads_c[0] = 64'h0001c0000000002c;
+    assign reads_c[1] = 64'h00020a1000008300;
+    assign reads_c[2] = 64'h0004c40000000040;
+    assign reads_c[3] = 64'h0000841800004000;
+    assign writes[0] = 64'h000002200000cc73;
+    assign writes[1] = 64'h0000000600055d0c;
+    assign writes[2] = 64'h000000880002e23b;
+    assign writes[3] = 64'h000001510001c49c;
   end else if (LANES == 5) begin : g_lanes5
     always_comb begin
       last_pc = 7'd43;
@@ -3655,6 +3703,27 @@ module rsu_seq_rom #(
         end
       endcase
     end
+
+    assign reads_a[0] = 64'h000009fd020c0010;
+    assign reads_a[1] = 64'h00001bcf050e01c0;
+    assign reads_a[2] = 64'h00001bff200c0a00;
+    assign reads_a[3] = 64'h00001bcb40ae0600;
+    assign reads_a[4] = 64'h00000142005e01a0;
+    assign reads_b[0] = 64'h000435f518b00082;
+    assign reads_b[1] = 64'h000c6d7d18210002;
+    assign reads_b[2] = 64'h00006c3718d02002;
+    assign reads_b[3] = 64'h0000623f18f01002;
+    assign reads_b[4] = 64'h000032bc00010000;
+    assign reads_c[0] = 64'h0011400000000004;
+    assign reads_c[1] = 64'h0002a00000008000;
+    assign reads_c[2] = 64'h0001440000000148;
+    assign reads_c[3] = 64'h0000a00000000020;
+    assign reads_c[4] = 64'h0020460000004200;
+    assign writes[0] = 64'h00000100000b6444;
+    assign writes[1] = 64'h000000200005a438;
+    assign writes[2] = 64'h000002120001d51e;
+    assign writes[3] = 64'h000000890020e8a7;
+    assign writes[4] = 64'h0000004400106619;
   end else begin : g_unsupported
     $error("rsu_seq_rom: LANES must be 1 to 5");
   end

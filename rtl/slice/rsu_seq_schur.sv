@@ -16,6 +16,8 @@ module rsu_seq_schur #(
   input  logic [LANES-1:0] ahead_lane_busy,
   input  logic [5:1][UNITS-1:0] ahead_word_valid,
   input  logic [5:1][UNITS-1:0][10:0] ahead_word_addr,
+  input  logic [UNITS-1:0] fetch_word_valid,
+  input  logic [UNITS-1:0][10:0] fetch_word_addr,
   input  logic [UNITS-1:0] issued_word_valid,
   input  logic [UNITS-1:0][10:0] issued_word_addr,
   output logic vector_slot,
@@ -89,13 +91,14 @@ module rsu_seq_schur #(
   logic [6:0][2:0] index;
   logic [31:0] scale;
 
-  logic [5:0] scale_next;
+  logic [LANES-1:0][5:0] scale_next;
+  logic [LANES-1:0][5:0] scale_after;
+  logic [5:0] scale_floor;
+  logic scale_done;
   logic [5:0] scale_total;
   logic [6:0] target_ready;
   logic depth_ready;
-  logic [READY_DELAY-1:0] ready_depth_pipe;
-  logic [READY_DELAY-1:0] ready_target_pipe;
-  logic [READY_DELAY-1:0][2:0] ready_k_pipe;
+  logic [READY_DELAY-1:0][5:0] floor_pipe;
 
   logic [2:0] block_a;
   logic [2:0] block_b;
@@ -111,25 +114,36 @@ module rsu_seq_schur #(
   logic [BANKS-1:0][1:0] cursor_word;
   logic [BANKS-1:0] candidate;
   logic [BANKS-1:0][10:0] candidate_addr;
-  logic [BANKS-1:0] blocked;
+  half_pick_t [BANKS-1:0] candidate_low;
+  half_pick_t [BANKS-1:0] candidate_high;
+  logic [BANKS-1:0] next_candidate;
+  logic [BANKS-1:0] next_blocked;
+  logic [BANKS-1:0][10:0] next_addr;
+  logic [BANKS-1:0] next_entry;
+  half_pick_t [BANKS-1:0] next_low;
+  half_pick_t [BANKS-1:0] next_high;
   logic [2:0] rotate;
 
-  logic [3:1][UNITS-1:0] history_valid;
-  logic [3:1][UNITS-1:0][10:0] history_addr;
+  logic [2:1][UNITS-1:0] history_valid;
+  logic [2:1][UNITS-1:0][10:0] history_addr;
 
   logic [LANES-1:0] lane_free;
   logic [LANES-1:0] pick_scale;
   logic [LANES-1:0][5:0] pick_scale_index;
-  logic [5:0] scale_taken;
   logic [UNITS-1:0] pick_word;
   logic [UNITS-1:0][2:0] pick_bank;
   logic [BANKS-1:0] bank_taken;
   logic retire;
+  logic head;
   logic load;
   logic load_entry;
   logic next_diag;
   logic [10:0] next_base;
   logic [4:0] pair_index;
+  logic [2:0] block_a_after;
+  logic [2:0] block_b_after;
+  logic diag_after;
+  logic [10:0] base_after;
 
   logic [UNITS-1:0] word_valid_q;
   logic [UNITS-1:0][10:0] word_addr_q;
@@ -160,54 +174,47 @@ module rsu_seq_schur #(
   end
 
   // the slot is free once every block is in the window, so the next job scales while the last blocks drain
-  assign job_done = active && !blocks_left && scale_next == scale_total;
+  assign job_done = active && !blocks_left && scale_done;
 
-  // scaled vectors first, on every free lane
+  // scaled vectors first, lane l taking the indices l, l + LANES and so on
   always_comb begin
-    scale_taken = 6'd0;
+    scale_floor = scale_total;
+    scale_done = 1'b1;
     for (int l = 0; l < LANES; l++) begin
       lane_free[l] = !ahead_lane_busy[l];
-      pick_scale_index[l] = scale_next + scale_taken;
-      pick_scale[l] = active && lane_free[l] && (scale_next + scale_taken < scale_total);
-      if (pick_scale[l]) begin
-        scale_taken = scale_taken + 6'd1;
+      pick_scale_index[l] = scale_next[l];
+      if (scale_next[l] < scale_total) begin
+        scale_done = 1'b0;
+      end
+      pick_scale[l] = active && lane_free[l] && scale_next[l] < scale_total;
+      scale_after[l] = pick_scale[l] ? scale_next[l] + 6'(LANES) : scale_next[l];
+      if (scale_after[l] < scale_floor) begin
+        scale_floor = scale_after[l];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || job_take) begin
-      scale_next <= 6'd0;
-    end else begin
-      scale_next <= scale_next + scale_taken;
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst_n || job_take) begin
+        scale_next[l] <= 6'(l);
+      end else begin
+        scale_next[l] <= scale_after[l];
+      end
     end
   end
 
-  // vectors become readable eight cycles after their last scaling pick
+  // every index below the floor was picked, and its result is written eight cycles later
   always_ff @(posedge clk) begin
     if (!rst_n || job_take) begin
-      ready_depth_pipe <= '0;
-      ready_target_pipe <= '0;
+      floor_pipe <= '0;
       target_ready <= '0;
       depth_ready <= 1'b0;
     end else begin
-      ready_depth_pipe <= {ready_depth_pipe[READY_DELAY-2:0], 1'b0};
-      ready_target_pipe <= {ready_target_pipe[READY_DELAY-2:0], 1'b0};
-      ready_k_pipe <= {ready_k_pipe[READY_DELAY-2:0], 3'd0};
-      for (int l = 0; l < LANES; l++) begin
-        if (pick_scale[l] && pick_scale_index[l] == 6'd0) begin
-          ready_depth_pipe[0] <= 1'b1;
-        end
-        if (pick_scale[l] && pick_scale_index[l] != 6'd0 && pick_scale_index[l][2:0] == 3'd0) begin
-          ready_target_pipe[0] <= 1'b1;
-          ready_k_pipe[0] <= 3'(pick_scale_index[l][5:3] - 3'd1);
-        end
-      end
-      if (ready_depth_pipe[READY_DELAY-1]) begin
-        depth_ready <= 1'b1;
-      end
-      if (ready_target_pipe[READY_DELAY-1]) begin
-        target_ready[ready_k_pipe[READY_DELAY-1]] <= 1'b1;
+      floor_pipe <= {floor_pipe[READY_DELAY-2:0], scale_floor};
+      depth_ready <= floor_pipe[READY_DELAY-1] != 6'd0;
+      for (int k = 0; k < 7; k++) begin
+        target_ready[k] <= floor_pipe[READY_DELAY-1] > 6'(8 * k + 8);
       end
     end
   end
@@ -224,9 +231,36 @@ module rsu_seq_schur #(
     return base + 5'(col) - 5'(row) - 5'd1;
   endfunction
 
-  assign next_diag = block_a == block_b;
-  assign pair_index = pair_of(index[block_a], index[block_b]);
-  assign next_base = (host ? 11'd840 : 11'd0) + (next_diag ? 11'(index[block_a]) * 11'd24 : 11'd168 + 11'(pair_index) * 11'd32);
+  // the next block's base is registered from the block indices as they will stand
+  always_comb begin
+    logic [6:0][2:0] index_after;
+    logic host_after;
+    block_a_after = block_a;
+    block_b_after = block_b;
+    index_after = index;
+    host_after = host;
+    if (job_take) begin
+      block_a_after = 3'd0;
+      block_b_after = 3'd0;
+      index_after = job_index;
+      host_after = job_host;
+    end else if (load) begin
+      if (block_b + 3'd1 < count) begin
+        block_b_after = block_b + 3'd1;
+      end else begin
+        block_a_after = block_a + 3'd1;
+        block_b_after = block_a + 3'd1;
+      end
+    end
+    diag_after = block_a_after == block_b_after;
+    pair_index = pair_of(index_after[block_a_after], index_after[block_b_after]);
+    base_after = (host_after ? 11'd840 : 11'd0) + (diag_after ? 11'(index_after[block_a_after]) * 11'd24 : 11'd168 + 11'(pair_index) * 11'd32);
+  end
+
+  always_ff @(posedge clk) begin
+    next_diag <= diag_after;
+    next_base <= base_after;
+  end
   assign vector_slot = slot;
   assign vector_k = block_a;
   assign scaled_k = block_b;
@@ -241,42 +275,41 @@ module rsu_seq_schur #(
   end
 
   assign load_entry = entry_valid[0];
-  assign load = active && !retire && blocks_left && !entry_valid[1] && target_ready[block_b] && (!next_diag || depth_ready);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || job_take) begin
-      block_a <= 3'd0;
-      block_b <= 3'd0;
-    end else if (load) begin
-      if (block_b + 3'd1 < count) begin
-        block_b <= block_b + 3'd1;
-      end else begin
-        block_a <= block_a + 3'd1;
-        block_b <= block_a + 3'd1;
-      end
-    end
-  end
+  assign load = active && blocks_left && !entry_valid[1] && target_ready[block_b] && (!next_diag || depth_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= 2'b00;
-    end else if (retire) begin
-      entry_valid <= {1'b0, entry_valid[1]};
-    end else if (load) begin
-      entry_valid[load_entry] <= 1'b1;
+      block_a <= 3'd0;
+      block_b <= 3'd0;
+    end else begin
+      block_a <= block_a_after;
+      block_b <= block_b_after;
+    end
+  end
+
+  // the window is a ring of two, so a retire moves the head and no data
+  always_ff @(posedge clk) begin
+    logic [1:0] valid_next;
+    valid_next = entry_valid;
+    if (load) begin
+      valid_next[load_entry] = 1'b1;
     end
     if (retire) begin
-      entry_diag[0] <= entry_diag[1];
-      entry_base[0] <= entry_base[1];
-      entry_u[0] <= entry_u[1];
-      entry_v[0] <= entry_v[1];
-      entry_depth[0] <= entry_depth[1];
-    end else if (load) begin
-      entry_diag[load_entry] <= next_diag;
-      entry_base[load_entry] <= next_base;
-      entry_u[load_entry] <= coupling_vector;
-      entry_v[load_entry] <= scaled_vector;
-      entry_depth[load_entry] <= scaled_depth;
+      valid_next = {1'b0, valid_next[1]};
+    end
+    if (!rst_n) begin
+      entry_valid <= 2'b00;
+      head <= 1'b0;
+    end else begin
+      entry_valid <= valid_next;
+      head <= head ^ retire;
+    end
+    if (load) begin
+      entry_diag[head ^ load_entry] <= next_diag;
+      entry_base[head ^ load_entry] <= next_base;
+      entry_u[head ^ load_entry] <= coupling_vector;
+      entry_v[head ^ load_entry] <= scaled_vector;
+      entry_depth[head ^ load_entry] <= scaled_depth;
     end
   end
 
@@ -287,33 +320,84 @@ module rsu_seq_schur #(
     end else begin
       history_valid[1] <= issued_word_valid;
       history_valid[2] <= history_valid[1];
-      history_valid[3] <= history_valid[2];
     end
     history_addr[1] <= issued_word_addr;
     history_addr[2] <= history_addr[1];
-    history_addr[3] <= history_addr[2];
   end
 
-  // candidates, one word a bank
+  // candidates for the next cycle, one word a bank, from the window as it will stand before any pick
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [1:0] e;
+      logic [1:0] m;
+      logic [4:0] w;
+      logic source_valid;
+      logic source_diag;
+      logic [10:0] source_base;
       logic [2:0] words;
       e = cursor_entry[b];
-      words = (entry_diag[e[0]] && b >= 6) ? 3'd2 : (entry_diag[e[0]] ? 3'd3 : 3'd4);
-      candidate_addr[b] = entry_base[e[0]] + 11'(b) + {6'd0, cursor_word[b], 3'd0};
-      candidate[b] = e != 2'd2 && entry_valid[e[0]] && 3'(cursor_word[b]) < words;
-      blocked[b] = 1'b0;
+      m = cursor_word[b];
+      w = {m, 3'(b)};
+      if (load && e == {1'b0, load_entry}) begin
+        source_valid = 1'b1;
+        source_diag = next_diag;
+        source_base = next_base;
+        next_entry[b] = head ^ load_entry;
+      end else begin
+        source_valid = e != 2'd2 && entry_valid[e[0]];
+        source_diag = entry_diag[head ^ e[0]];
+        source_base = entry_base[head ^ e[0]];
+        next_entry[b] = head ^ e[0];
+      end
+      words = (source_diag && b >= 6) ? 3'd2 : (source_diag ? 3'd3 : 3'd4);
+      next_addr[b] = {source_base[10:3] + 8'(m), 3'(b)};
+      next_candidate[b] = source_valid && 3'(m) < words && !bank_taken[b];
+      if (source_diag) begin
+        next_low[b].row = DIAG_ROW[2*w][2:0];
+        next_low[b].gradient = DIAG_ROW[2*w][3];
+        next_low[b].col = DIAG_COL[2*w];
+        next_high[b].row = DIAG_ROW[2*w+1][2:0];
+        next_high[b].gradient = DIAG_ROW[2*w+1][3];
+        next_high[b].col = DIAG_COL[2*w+1];
+      end else begin
+        next_low[b].row = w[4:2];
+        next_low[b].gradient = 1'b0;
+        next_low[b].col = {w[1:0], 1'b0};
+        next_high[b].row = w[4:2];
+        next_high[b].gradient = 1'b0;
+        next_high[b].col = {w[1:0], 1'b1};
+      end
+      next_low[b].entry = next_entry[b];
+      next_high[b].entry = next_entry[b];
+    end
+  end
+
+  // port and spacing rules against the words around the next cycle's issue
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      next_blocked[b] = 1'b0;
       for (int u = 0; u < UNITS; u++) begin
-        if (ahead_word_valid[1][u] && ahead_word_addr[1][u][2:0] == 3'(b)) blocked[b] = 1'b1;
-        if (ahead_word_valid[5][u] && ahead_word_addr[5][u][2:0] == 3'(b)) blocked[b] = 1'b1;
-        if (history_valid[3][u] && history_addr[3][u][2:0] == 3'(b)) blocked[b] = 1'b1;
-        if (ahead_word_valid[2][u] && ahead_word_addr[2][u] == candidate_addr[b]) blocked[b] = 1'b1;
-        if (ahead_word_valid[3][u] && ahead_word_addr[3][u] == candidate_addr[b]) blocked[b] = 1'b1;
-        if (issued_word_valid[u] && issued_word_addr[u] == candidate_addr[b]) blocked[b] = 1'b1;
-        if (history_valid[1][u] && history_addr[1][u] == candidate_addr[b]) blocked[b] = 1'b1;
+        if (ahead_word_valid[2][u] && ahead_word_addr[2][u][2:0] == 3'(b)) next_blocked[b] = 1'b1;
+        if (fetch_word_valid[u] && fetch_word_addr[u][2:0] == 3'(b)) next_blocked[b] = 1'b1;
+        if (history_valid[2][u] && history_addr[2][u][2:0] == 3'(b)) next_blocked[b] = 1'b1;
+        if (ahead_word_valid[3][u] && ahead_word_addr[3][u] == next_addr[b]) next_blocked[b] = 1'b1;
+        if (ahead_word_valid[4][u] && ahead_word_addr[4][u] == next_addr[b]) next_blocked[b] = 1'b1;
+        if (ahead_word_valid[1][u] && ahead_word_addr[1][u] == next_addr[b]) next_blocked[b] = 1'b1;
+        if (issued_word_valid[u] && issued_word_addr[u] == next_addr[b]) next_blocked[b] = 1'b1;
       end
     end
+  end
+
+  // a bank picked in this cycle sits out the next one, so no pick waits on its own cursor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate <= '0;
+    end else begin
+      candidate <= next_candidate & ~next_blocked;
+    end
+    candidate_addr <= next_addr;
+    candidate_low <= next_low;
+    candidate_high <= next_high;
   end
 
   // each free lane pair takes the first open bank after the rotating start
@@ -324,7 +408,7 @@ module rsu_seq_schur #(
       pick_bank[u] = 3'd0;
       if (2 * u + 1 < LANES && lane_free[2*u] && lane_free[2*u+1] && !pick_scale[2*u] && !pick_scale[2*u+1]) begin
         for (int step = BANKS - 1; step >= 0; step--) begin
-          if (candidate[rotate + 3'(step)] && !blocked[rotate + 3'(step)] && !bank_taken[rotate + 3'(step)]) begin
+          if (candidate[rotate + 3'(step)] && !bank_taken[rotate + 3'(step)]) begin
             pick_word[u] = 1'b1;
             pick_bank[u] = rotate + 3'(step);
           end
@@ -351,7 +435,7 @@ module rsu_seq_schur #(
         logic [2:0] words;
         e = cursor_entry[b];
         m = cursor_word[b];
-        words = (entry_diag[e[0]] && b >= 6) ? 3'd2 : (entry_diag[e[0]] ? 3'd3 : 3'd4);
+        words = (entry_diag[head ^ e[0]] && b >= 6) ? 3'd2 : (entry_diag[head ^ e[0]] ? 3'd3 : 3'd4);
         if (bank_taken[b]) begin
           if (3'(m) + 3'd1 == words) begin
             e = e + 2'd1;
@@ -379,30 +463,9 @@ module rsu_seq_schur #(
       scale_valid <= pick_scale;
     end
     for (int u = 0; u < UNITS; u++) begin
-      logic [2:0] b;
-      logic [1:0] e;
-      logic [4:0] w;
-      b = pick_bank[u];
-      e = cursor_entry[b];
-      w = {cursor_word[b], b};
-      word_addr_q[u] <= candidate_addr[b];
-      low_q[u].entry <= e[0] ^ retire;
-      high_q[u].entry <= e[0] ^ retire;
-      if (entry_diag[e[0]]) begin
-        low_q[u].row <= DIAG_ROW[2*w][2:0];
-        low_q[u].gradient <= DIAG_ROW[2*w][3];
-        low_q[u].col <= DIAG_COL[2*w];
-        high_q[u].row <= DIAG_ROW[2*w+1][2:0];
-        high_q[u].gradient <= DIAG_ROW[2*w+1][3];
-        high_q[u].col <= DIAG_COL[2*w+1];
-      end else begin
-        low_q[u].row <= w[4:2];
-        low_q[u].gradient <= 1'b0;
-        low_q[u].col <= {w[1:0], 1'b0};
-        high_q[u].row <= w[4:2];
-        high_q[u].gradient <= 1'b0;
-        high_q[u].col <= {w[1:0], 1'b1};
-      end
+      word_addr_q[u] <= candidate_addr[pick_bank[u]];
+      low_q[u] <= candidate_low[pick_bank[u]];
+      high_q[u] <= candidate_high[pick_bank[u]];
     end
     for (int l = 0; l < LANES; l++) begin
       logic [5:0] n;

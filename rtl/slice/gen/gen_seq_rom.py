@@ -5,7 +5,9 @@ The expansion of one (point, target) record is a fixed list of lane
 operations. This script lists them, checks them in FP32 against a double
 precision evaluation of the specification's formulas, schedules them on the
 lanes, allocates the temporary registers and writes one SystemVerilog module per
-schedule:
+schedule. Each table also lists, for every lane, the sources that its operand
+ports read and the registers that it writes, so that the operand file wires a
+lane only to those:
 
     python3 rtl/slice/gen/gen_seq_rom.py --out rtl/slice
 
@@ -562,6 +564,22 @@ def emit_table(program, length, lanes, assign, out):
     out("        end")
     out("      endcase")
     out("    end")
+    out("")
+    reads = {port: [0] * lanes for port in "abc"}
+    writes = [0] * lanes
+    for op in program.ops:
+        for port, name in (("a", op.a), ("b", op.b), ("c", op.c)):
+            if op.kind == KIND_RF or port != "c":
+                code = encode_src(name, assign)
+                if code != SRC_ZERO:
+                    reads[port][op.lane] |= 1 << code
+        if op.kind == KIND_RF:
+            writes[op.lane] |= 1 << encode_dst(op, assign)
+    for port in "abc":
+        for lane in range(lanes):
+            out("    assign reads_%s[%d] = 64'h%016x;" % (port, lane, reads[port][lane]))
+    for lane in range(lanes):
+        out("    assign writes[%d] = 64'h%016x;" % (lane, writes[lane]))
 
 
 def emit(tables, path):
@@ -582,7 +600,11 @@ def emit(tables, path):
     out("  output logic [LANES-1:0][6:0] src_b,")
     out("  output logic [LANES-1:0][6:0] src_c,")
     out("  output logic [LANES-1:0][5:0] dst,")
-    out("  output logic [UNITS-1:0][4:0] word")
+    out("  output logic [UNITS-1:0][4:0] word,")
+    out("  output logic [LANES-1:0][63:0] reads_a,")
+    out("  output logic [LANES-1:0][63:0] reads_b,")
+    out("  output logic [LANES-1:0][63:0] reads_c,")
+    out("  output logic [LANES-1:0][63:0] writes")
     out(");")
     out("")
     for index, (lanes, program, length, assign) in enumerate(tables):
