@@ -1,7 +1,7 @@
 package rsu_pkg;
 
   // FP32 multiply-add lanes per slice, chosen from the first synthesis
-  localparam int SLICE_LANES = 4;
+  localparam int SLICE_LANES = 2;
 
   // slice load kinds
   localparam logic [1:0] LD_POINT = 2'd0;
