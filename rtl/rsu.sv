@@ -129,6 +129,7 @@ module rsu (
   rsu_slice u_slice0 (
     .clk(clk),
     .rst_n(slice_rst_n[0]),
+    .slice_index(2'd0),
     .scan_en(scan_en),
     .scan_in(scan_in[7:0]),
     .scan_out(scan_out[7:0]),
@@ -159,6 +160,7 @@ module rsu (
   rsu_slice u_slice1 (
     .clk(clk),
     .rst_n(slice_rst_n[1]),
+    .slice_index(2'd1),
     .scan_en(scan_en),
     .scan_in(scan_in[15:8]),
     .scan_out(scan_out[15:8]),
@@ -189,6 +191,7 @@ module rsu (
   rsu_slice u_slice2 (
     .clk(clk),
     .rst_n(slice_rst_n[2]),
+    .slice_index(2'd2),
     .scan_en(scan_en),
     .scan_in(scan_in[23:16]),
     .scan_out(scan_out[23:16]),
@@ -219,6 +222,7 @@ module rsu (
   rsu_slice u_slice3 (
     .clk(clk),
     .rst_n(slice_rst_n[3]),
+    .slice_index(2'd3),
     .scan_en(scan_en),
     .scan_in(scan_in[31:24]),
     .scan_out(scan_out[31:24]),

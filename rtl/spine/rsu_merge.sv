@@ -26,7 +26,9 @@ module rsu_merge (
   logic send;
 
   for (genvar i = 0; i < 4; i++) begin : g_buffer
-    rsu_merge_buffer u_buffer (
+    rsu_merge_buffer #(
+      .SLICE(i)
+    ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),
       .slice_out_valid(slice_out_valid[i]),

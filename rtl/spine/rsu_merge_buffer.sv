@@ -1,4 +1,6 @@
-module rsu_merge_buffer (
+module rsu_merge_buffer #(
+  parameter int SLICE = 0
+) (
   input  logic clk,
   input  logic rst_n,
 
@@ -29,6 +31,8 @@ module rsu_merge_buffer (
   logic read_select;
   logic [3:0] used;
   logic [3:0] claimed;
+  logic packet_head;
+  logic [63:0] stored_beat;
 
   // slice pin registers
   // no reset, because the slice's out_valid register is reset on the same edge
@@ -61,10 +65,18 @@ module rsu_merge_buffer (
     end
   end
 
+  // the slice leaves the slice-number bits of its headers (251:250) at zero
+  always_comb begin
+    stored_beat = beat_data;
+    if (packet_head & (quarter == 2'd3)) begin
+      stored_beat[59:58] = 2'(SLICE);
+    end
+  end
+
   // assembly of solver beats
   always_ff @(posedge clk) begin
     if (accept) begin
-      beats[write_select][quarter * 64 +: 64] <= beat_data;
+      beats[write_select][quarter * 64 +: 64] <= stored_beat;
       beats_last[write_select] <= beat_last;
     end
   end
@@ -72,12 +84,14 @@ module rsu_merge_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full <= '0;
+      packet_head <= 1'b1;
       write_select <= 1'b0;
       quarter <= '0;
       read_select <= 1'b0;
       used <= '0;
     end else begin
       if (accept & (quarter == 2'd3)) begin
+        packet_head <= beat_last;
         full[write_select] <= 1'b1;
         write_select <= !write_select;
       end
