@@ -1,5 +1,5 @@
 module rsu_backend import rsu_pkg::*; #(
-  parameter int LANES = 4
+  parameter int LANES = SLICE_LANES
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -34,7 +34,6 @@ module rsu_backend import rsu_pkg::*; #(
   localparam logic [2:0] WB_HDD = 3'd3;
   localparam logic [2:0] WB_BD = 3'd4;
   localparam logic [2:0] WB_SCALED = 3'd5;
-  localparam logic [2:0] WB_SCALED_DEPTH = 3'd6;
 
   typedef struct packed {
     logic [2:0] kind;
@@ -45,7 +44,7 @@ module rsu_backend import rsu_pkg::*; #(
 
   // expansion program
   logic record_write;
-  logic record_entry;
+  logic [26:0] late_fields;
   logic [1:0] slot_free;
   logic point_open;
   logic open_slot;
@@ -64,7 +63,8 @@ module rsu_backend import rsu_pkg::*; #(
   logic [LANES-1:0][6:0] rom_src_b;
   logic [LANES-1:0][6:0] rom_src_c;
   logic [LANES-1:0][5:0] rom_dst;
-  logic rom_entry;
+  logic rom_copy;
+  logic rom_late;
   logic rom_slot;
   logic [2:0] rom_k;
   logic rom_first;
@@ -96,12 +96,11 @@ module rsu_backend import rsu_pkg::*; #(
   logic vector_slot;
   logic [2:0] vector_k;
   logic [7:0][31:0] coupling_vector;
-  logic [2:0] scaled_k;
-  logic [7:0][31:0] scaled_vector;
-  logic [31:0] scaled_depth;
+  logic [31:0] depth_vector;
+  logic [1:0][7:0][31:0] scaled_rows;
   logic [LANES-1:0] scale_valid;
-  logic [LANES-1:0] scale_depth;
   logic [LANES-1:0][2:0] scale_k;
+  logic [LANES-1:0] scale_buffer;
   logic [LANES-1:0][2:0] scale_i;
   logic scale_slot;
   logic [31:0] scale_factor;
@@ -166,7 +165,6 @@ module rsu_backend import rsu_pkg::*; #(
     .tt_kind(tt_kind),
     .tt_data(tt_data),
     .record_write(record_write),
-    .record_entry(record_entry),
     .slot_free(slot_free),
     .point_open(point_open),
     .open_slot(open_slot),
@@ -185,7 +183,9 @@ module rsu_backend import rsu_pkg::*; #(
     .issue_src_b(rom_src_b),
     .issue_src_c(rom_src_c),
     .issue_dst(rom_dst),
-    .issue_entry(rom_entry),
+    .issue_copy(rom_copy),
+    .issue_late(rom_late),
+    .late_fields(late_fields),
     .issue_slot(rom_slot),
     .issue_k(rom_k),
     .issue_first(rom_first),
@@ -266,12 +266,11 @@ module rsu_backend import rsu_pkg::*; #(
     .vector_slot(vector_slot),
     .vector_k(vector_k),
     .coupling_vector(coupling_vector),
-    .scaled_k(scaled_k),
-    .scaled_vector(scaled_vector),
-    .scaled_depth(scaled_depth),
+    .depth_vector(depth_vector),
+    .scaled_rows(scaled_rows),
     .scale_valid(scale_valid),
-    .scale_depth(scale_depth),
     .scale_k(scale_k),
+    .scale_buffer(scale_buffer),
     .scale_i(scale_i),
     .scale_slot(scale_slot),
     .scale_factor(scale_factor),
@@ -284,10 +283,11 @@ module rsu_backend import rsu_pkg::*; #(
   rsu_be_opfile #(.LANES(LANES)) u_file (
     .clk(clk),
     .record_write(record_write),
-    .record_entry(record_entry),
     .record_data(tt_data),
     .cfg_prior(cfg_prior),
-    .issue_entry(rom_entry),
+    .issue_copy(rom_copy),
+    .issue_late(rom_late),
+    .late_fields(late_fields),
     .issue_slot(rom_slot),
     .issue_first(rom_first),
     .src_a(rom_src_a),
@@ -301,16 +301,14 @@ module rsu_backend import rsu_pkg::*; #(
     .value_b(value_b),
     .value_c(value_c),
     .scale_slot(scale_slot),
-    .scale_depth(scale_depth),
     .scale_k(scale_k),
     .scale_i(scale_i),
     .scale_value(scale_value),
     .vector_slot(vector_slot),
     .vector_k(vector_k),
     .coupling_vector(coupling_vector),
-    .scaled_k(scaled_k),
-    .scaled_vector(scaled_vector),
-    .scaled_depth(scaled_depth),
+    .depth_vector(depth_vector),
+    .scaled_rows(scaled_rows),
     .packet_slot(read_slot),
     .packet_k(read_k),
     .packet_pair(read_pair),
@@ -358,7 +356,8 @@ module rsu_backend import rsu_pkg::*; #(
       end else if (scale_valid[l]) begin
         lane_a[l] = scale_value[l];
         lane_b[l] = scale_factor;
-        issue_tag[l].kind = scale_depth[l] ? WB_SCALED_DEPTH : WB_SCALED;
+        issue_tag[l].kind = WB_SCALED;
+        issue_tag[l].slot = scale_buffer[l];
         issue_tag[l].k = scale_k[l];
         issue_tag[l].index = {2'b00, scale_i[l]};
       end else if (word_valid[l/2]) begin

@@ -3,10 +3,11 @@ module rsu_be_opfile import rsu_pkg::*; #(
 ) (
   input  logic clk,
   input  logic record_write,
-  input  logic record_entry,
   input  target_terms_t record_data,
   input  logic [31:0] cfg_prior,
-  input  logic issue_entry,
+  input  logic issue_copy,
+  input  logic issue_late,
+  input  logic [26:0] late_fields,
   input  logic issue_slot,
   input  logic issue_first,
   input  logic [LANES-1:0][6:0] src_a,
@@ -20,16 +21,14 @@ module rsu_be_opfile import rsu_pkg::*; #(
   output logic [LANES-1:0][31:0] value_b,
   output logic [LANES-1:0][31:0] value_c,
   input  logic scale_slot,
-  input  logic [LANES-1:0] scale_depth,
   input  logic [LANES-1:0][2:0] scale_k,
   input  logic [LANES-1:0][2:0] scale_i,
   output logic [LANES-1:0][31:0] scale_value,
   input  logic vector_slot,
   input  logic [2:0] vector_k,
   output logic [7:0][31:0] coupling_vector,
-  input  logic [2:0] scaled_k,
-  output logic [7:0][31:0] scaled_vector,
-  output logic [31:0] scaled_depth,
+  output logic [31:0] depth_vector,
+  output logic [1:0][7:0][31:0] scaled_rows,
   input  logic packet_slot,
   input  logic [2:0] packet_k,
   input  logic [1:0] packet_pair,
@@ -52,15 +51,14 @@ module rsu_be_opfile import rsu_pkg::*; #(
   localparam logic [2:0] WB_HDD = 3'd3;
   localparam logic [2:0] WB_BD = 3'd4;
   localparam logic [2:0] WB_SCALED = 3'd5;
-  localparam logic [2:0] WB_SCALED_DEPTH = 3'd6;
 
-  logic [1:0][FIELDS-1:0][31:0] record;
+  logic [FIELDS-1:0][31:0] record;
+  logic [FIELDS-1:0][31:0] late;
   logic [TEMPS-1:0][31:0] temp;
   logic [1:0][6:0][7:0][31:0] coupling;
   logic [1:0][31:0] hdd;
   logic [1:0][31:0] bd;
-  logic [6:0][7:0][31:0] scaled;
-  logic [31:0] scaled_bd;
+  logic [1:0][7:0][31:0] scaled;
   logic [FIELDS-1:0][31:0] incoming;
 
   assign incoming = {
@@ -75,7 +73,16 @@ module rsu_be_opfile import rsu_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (record_write) begin
-      record[record_entry] <= incoming;
+      record <= incoming;
+    end
+  end
+
+  // fields read after the copy, kept only where the program has a late read
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < FIELDS; f++) begin
+      if (issue_copy && late_fields[f]) begin
+        late[f] <= record[f];
+      end
     end
   end
 
@@ -83,7 +90,11 @@ module rsu_be_opfile import rsu_pkg::*; #(
   logic [63:0][31:0] source;
   logic [FIELDS-1:0][31:0] fields;
 
-  assign fields = record[issue_entry];
+  always_comb begin
+    for (int f = 0; f < FIELDS; f++) begin
+      fields[f] = (issue_late && late_fields[f]) ? late[f] : record[f];
+    end
+  end
 
   always_comb begin
     source = '0;
@@ -119,27 +130,23 @@ module rsu_be_opfile import rsu_pkg::*; #(
 
   // scaling reads, lane l scaling the words whose index is l modulo the lane count
   function automatic logic scales(input int lane, input int word);
-    return (8 % LANES != 0) || ((word + 1) % LANES == lane);
+    return (8 % LANES != 0) || (word % LANES == lane);
   endfunction
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       scale_value[l] = '0;
-      if (scale_depth[l]) begin
-        scale_value[l] = (l == 0) ? bd[scale_slot] : 32'd0;
-      end else begin
-        for (int i = 0; i < 8; i++) begin
-          if (scales(l, i) && scale_i[l] == 3'(i)) begin
-            scale_value[l] = scale_value[l] | coupling[scale_slot][scale_k[l]][i];
-          end
+      for (int i = 0; i < 8; i++) begin
+        if (scales(l, i) && scale_i[l] == 3'(i)) begin
+          scale_value[l] = scale_value[l] | coupling[scale_slot][scale_k[l]][i];
         end
       end
     end
   end
 
   assign coupling_vector = coupling[vector_slot][vector_k];
-  assign scaled_vector = scaled[scaled_k];
-  assign scaled_depth = scaled_bd;
+  assign depth_vector = bd[vector_slot];
+  assign scaled_rows = scaled;
 
   // depth packet words
   always_comb begin
@@ -173,11 +180,8 @@ module rsu_be_opfile import rsu_pkg::*; #(
       end
       for (int i = 0; i < 8; i++) begin
         if (scales(l, i) && wb_kind[l] == WB_SCALED && wb_index[l][2:0] == 3'(i)) begin
-          scaled[wb_k[l]][i] <= wb_value[l];
+          scaled[wb_slot[l]][i] <= wb_value[l];
         end
-      end
-      if (l == 0 && wb_kind[l] == WB_SCALED_DEPTH) begin
-        scaled_bd <= wb_value[l];
       end
     end
   end

@@ -37,7 +37,7 @@ module rsu_be_point (
 );
 
   // the reciprocal's latency, with its input held until the result is taken
-  localparam int RECIP_LATENCY = 4;
+  localparam int RECIP_LATENCY = 6;
   localparam int RECIP_WAIT = RECIP_LATENCY + 2;
 
   logic [1:0] used;
@@ -63,6 +63,7 @@ module rsu_be_point (
   logic [31:0] recip_in;
   logic [31:0] recip_out;
   logic below;
+  logic [31:0] floor_key;
   logic recip_check;
   logic [31:0] recip_sample;
 
@@ -73,7 +74,12 @@ module rsu_be_point (
     return v[31] ? ~v : {1'b1, v[30:0]};
   endfunction
 
-  assign below = (order_key(finish_hdd) < order_key(cfg_floor)) || finish_hdd[30:23] == 8'hff;
+  // the floor is static during a run, so its key is registered to keep the input off the compare
+  always_ff @(posedge clk) begin
+    floor_key <= order_key(cfg_floor);
+  end
+
+  assign below = (order_key(finish_hdd) < floor_key) || finish_hdd[30:23] == 8'hff;
 
   // point records per slot
   always_ff @(posedge clk) begin

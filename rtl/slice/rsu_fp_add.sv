@@ -14,6 +14,15 @@ module rsu_fp_add (
     end
   endfunction
 
+  function automatic logic [4:0] trailing_zeros(input logic [25:0] value);
+    trailing_zeros = 5'd26;
+    for (int i = 25; i >= 0; i--) begin
+      if (value[i]) begin
+        trailing_zeros = 5'(i);
+      end
+    end
+  endfunction
+
   // operand classes
   logic [7:0] exp_a;
   logic [7:0] exp_b;
@@ -41,7 +50,6 @@ module rsu_fp_add (
   logic [7:0] exp_big;
   logic sign_big;
   logic [23:0] mant_big;
-  logic [23:0] mant_small;
   logic subtract;
 
   assign diff_ab = {1'b0, exp_a} - {1'b0, exp_b};
@@ -51,40 +59,65 @@ module rsu_fp_add (
   assign exp_big = a_first ? exp_a : exp_b;
   assign sign_big = a_first ? a[31] : b[31];
   assign mant_big = a_first ? mant_a : mant_b;
-  assign mant_small = a_first ? mant_b : mant_a;
   assign subtract = a[31] ^ b[31];
 
-  // far path alignment
-  logic [4:0] shift;
-  logic [25:0] shifted;
-  logic [25:0] lost_mask;
-  logic sticky;
+  // far path alignment, both ways at once so the exponent order only picks the result
+  logic [4:0] shift_ab;
+  logic [4:0] shift_ba;
+  logic [25:0] shifted_a;
+  logic [25:0] shifted_b;
+  logic [4:0] zeros_a;
+  logic [4:0] zeros_b;
+  logic sticky_a;
+  logic sticky_b;
   logic [26:0] aligned;
   logic [27:3] far_x;
   logic [27:0] far_y;
 
-  assign shift = distance > 8'd26 ? 5'd26 : distance[4:0];
-  assign shifted = {mant_small, 2'b00} >> shift;
-  assign lost_mask = ~(26'h3ffffff << shift);
-  assign sticky = |({mant_small, 2'b00} & lost_mask);
-  assign aligned = {shifted, sticky};
+  assign shift_ab = diff_ab[7:0] > 8'd26 ? 5'd26 : diff_ab[4:0];
+  assign shift_ba = diff_ba[7:0] > 8'd26 ? 5'd26 : diff_ba[4:0];
+  assign shifted_b = {mant_b, 2'b00} >> shift_ab;
+  assign shifted_a = {mant_a, 2'b00} >> shift_ba;
+
+  // a bit is lost when the shift passes the trailing zeros
+  assign zeros_a = trailing_zeros({mant_a, 2'b00});
+  assign zeros_b = trailing_zeros({mant_b, 2'b00});
+  assign sticky_b = mant_b != 24'd0 && diff_ab[7:0] > 8'(zeros_b);
+  assign sticky_a = mant_a != 24'd0 && diff_ba[7:0] > 8'(zeros_a);
+  assign aligned = a_first ? {shifted_b, sticky_b} : {shifted_a, sticky_a};
 
   // a subtraction is doubled so both operations normalize into the same two binades
   assign far_x = subtract ? {mant_big, 1'b0} : {1'b0, mant_big};
   assign far_y = subtract ? {~aligned, 1'b1} : {1'b0, aligned};
 
-  // near path subtraction
+  // near path, one difference for each order that can cancel
+  // The exponents' low bits pick the difference, which is right because the near result is taken only at distance 0 or 1.
   logic near;
-  logic [24:0] near_x;
-  logic [24:0] near_y;
-  logic [25:0] near_forward;
-  logic [25:0] near_reverse;
+  logic [25:0] near_equal;
+  logic [25:0] near_equal_reverse;
+  logic [25:0] near_a_above;
+  logic [25:0] near_b_above;
+  logic [24:0] near_diff;
+  logic near_sign;
 
   assign near = subtract && distance <= 8'd1;
-  assign near_x = {mant_big, 1'b0};
-  assign near_y = distance[0] ? {1'b0, mant_small} : {mant_small, 1'b0};
-  assign near_forward = {1'b0, near_x} - {1'b0, near_y};
-  assign near_reverse = {1'b0, near_y} - {1'b0, near_x};
+  assign near_equal = {1'b0, mant_a, 1'b0} - {1'b0, mant_b, 1'b0};
+  assign near_equal_reverse = {1'b0, mant_b, 1'b0} - {1'b0, mant_a, 1'b0};
+  assign near_a_above = {1'b0, mant_a, 1'b0} - {2'b00, mant_b};
+  assign near_b_above = {1'b0, mant_b, 1'b0} - {2'b00, mant_a};
+
+  always_comb begin
+    if (exp_a[0] == exp_b[0]) begin
+      near_diff = near_equal[25] ? near_equal_reverse[24:0] : near_equal[24:0];
+      near_sign = a[31] ^ near_equal[25];
+    end else if (a_first) begin
+      near_diff = near_a_above[24:0];
+      near_sign = a[31];
+    end else begin
+      near_diff = near_b_above[24:0];
+      near_sign = b[31];
+    end
+  end
 
   // first stage register
   logic nan_q;
@@ -111,8 +144,8 @@ module rsu_fp_add (
     exp_big_q <= exp_big;
     far_x_q <= far_x;
     far_y_q <= far_y;
-    near_diff_q <= near_forward[25] ? near_reverse[24:0] : near_forward[24:0];
-    near_sign_q <= sign_big ^ near_forward[25];
+    near_diff_q <= near_diff;
+    near_sign_q <= near_sign;
   end
 
   // far path rounded sums

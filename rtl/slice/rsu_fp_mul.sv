@@ -150,15 +150,15 @@ module rsu_fp_mul (
     end
   end
 
-  // exponent range
-  logic signed [9:0] exp_final;
+  // exponent range for both normalizations, so the carry only selects
+  logic [7:0] exp_next;
   logic overflow;
   logic underflow;
   logic up_to_normal;
 
-  assign exp_final = exponent_q + 10'(carry_up);
-  assign overflow = exp_final >= 10'sd255;
-  assign underflow = exp_final <= 10'sd0;
+  assign exp_next = exponent_q[7:0] + 8'd1;
+  assign overflow = carry_up ? exponent_q >= 10'sd254 : exponent_q >= 10'sd255;
+  assign underflow = carry_up ? exponent_q <= -10'sd1 : exponent_q <= 10'sd0;
 
   // a product that rounds to the smallest normal at subnormal precision is kept, although 24 bits would round it below
   assign up_to_normal = exponent_q == 10'sd0 && round_high[47];
@@ -174,7 +174,7 @@ module rsu_fp_mul (
     end else if (underflow) begin
       y <= {sign_q, 8'd1, 23'd0};
     end else begin
-      y <= {sign_q, exp_final[7:0], frac};
+      y <= {sign_q, carry_up ? exp_next : exponent_q[7:0], frac};
     end
   end
 

@@ -5,7 +5,7 @@ module rsu_fp_recip (
 );
 
   // cycles from a to y
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 6;
 
   // result classes
   localparam logic [1:0] KIND_FINITE = 2'd0;
@@ -60,9 +60,26 @@ module rsu_fp_recip (
   // a power of two inverts exactly, any other significand gives a quotient below one
   assign exp_result = (frac_zero ? 9'd254 : 9'd253) - {1'b0, exp_a};
 
+  // stage 0, segment lookup
+  logic [16:0] intercept_0;
+  logic [11:0] slope_0;
+  logic sign_0;
+  logic [1:0] kind_0;
+  logic exact_0;
+  logic [8:0] exp_0;
+  logic [22:0] frac_0;
+
+  always_ff @(posedge clk) begin
+    sign_0 <= a[31];
+    kind_0 <= kind;
+    exact_0 <= frac_zero;
+    exp_0 <= exp_result;
+    frac_0 <= frac_a;
+    intercept_0 <= INTERCEPT[frac_a[22:17]];
+    slope_0 <= SLOPE[frac_a[22:17]];
+  end
+
   // stage 1, chord estimate y0
-  logic [16:0] intercept;
-  logic [11:0] slope;
   logic [21:0] chord_drop;
   logic sign_1;
   logic [1:0] kind_1;
@@ -71,18 +88,16 @@ module rsu_fp_recip (
   logic [22:0] frac_1;
   logic [16:0] estimate_1;
 
-  assign intercept = INTERCEPT[frac_a[22:17]];
-  assign slope = SLOPE[frac_a[22:17]];
   // ten bits of the offset are enough for the slope term, since the newton step absorbs the error
-  assign chord_drop = slope * frac_a[16:7];
+  assign chord_drop = slope_0 * frac_0[16:7];
 
   always_ff @(posedge clk) begin
-    sign_1 <= a[31];
-    kind_1 <= kind;
-    exact_1 <= frac_zero;
-    exp_1 <= exp_result;
-    frac_1 <= frac_a;
-    estimate_1 <= intercept - 17'(chord_drop[21:12]);
+    sign_1 <= sign_0;
+    kind_1 <= kind_0;
+    exact_1 <= exact_0;
+    exp_1 <= exp_0;
+    frac_1 <= frac_0;
+    estimate_1 <= intercept_0 - 17'(chord_drop[21:12]);
   end
 
   // stage 2, error 1 - m y0
@@ -135,21 +150,41 @@ module rsu_fp_recip (
   logic [26:0] midpoint_check;
   logic [22:0] frac_result;
 
+  logic sign_4;
+  logic [1:0] kind_4;
+  logic exact_4;
+  logic [8:0] exp_4;
+  logic round_up_4;
+  logic [22:0] quotient_4;
+  logic [22:0] quotient_up_4;
+
   assign midpoint_check = {1'b1, frac_3} * {quotient_3, 1'b1};
-  assign frac_result = midpoint_check[26] ? quotient_3[22:0] + 23'd1 : quotient_3[22:0];
 
   always_ff @(posedge clk) begin
-    case (kind_3)
-      KIND_INF: y <= {sign_3, 8'hff, 23'd0};
-      KIND_ZERO: y <= {sign_3, 31'd0};
+    sign_4 <= sign_3;
+    kind_4 <= kind_3;
+    exact_4 <= exact_3;
+    exp_4 <= exp_3;
+    round_up_4 <= midpoint_check[26];
+    quotient_4 <= quotient_3[22:0];
+    quotient_up_4 <= quotient_3[22:0] + 23'd1;
+  end
+
+  // stage 5, pack
+  assign frac_result = round_up_4 ? quotient_up_4 : quotient_4;
+
+  always_ff @(posedge clk) begin
+    case (kind_4)
+      KIND_INF: y <= {sign_4, 8'hff, 23'd0};
+      KIND_ZERO: y <= {sign_4, 31'd0};
       KIND_NAN: y <= 32'h7fc00000;
       default: begin
-        if (exp_3[8] || exp_3 == 9'd0) begin
-          y <= {sign_3, 31'd0};
-        end else if (exact_3) begin
-          y <= {sign_3, exp_3[7:0], 23'd0};
+        if (exp_4[8] || exp_4 == 9'd0) begin
+          y <= {sign_4, 31'd0};
+        end else if (exact_4) begin
+          y <= {sign_4, exp_4[7:0], 23'd0};
         end else begin
-          y <= {sign_3, exp_3[7:0], frac_result};
+          y <= {sign_4, exp_4[7:0], frac_result};
         end
       end
     endcase

@@ -10,7 +10,6 @@ module rsu_seq_expand import rsu_pkg::*; #(
   input  logic tt_kind,
   input  target_terms_t tt_data,
   output logic record_write,
-  output logic record_entry,
   input  logic [1:0] slot_free,
   output logic point_open,
   output logic open_slot,
@@ -29,7 +28,9 @@ module rsu_seq_expand import rsu_pkg::*; #(
   output logic [LANES-1:0][6:0] issue_src_b,
   output logic [LANES-1:0][6:0] issue_src_c,
   output logic [LANES-1:0][5:0] issue_dst,
-  output logic issue_entry,
+  output logic issue_copy,
+  output logic issue_late,
+  output logic [26:0] late_fields,
   output logic issue_slot,
   output logic [2:0] issue_k,
   output logic issue_first,
@@ -54,6 +55,8 @@ module rsu_seq_expand import rsu_pkg::*; #(
     logic valid;
     logic last;
     logic entry;
+    logic copy;
+    logic late;
     logic slot;
     logic [2:0] k;
     logic first;
@@ -70,6 +73,8 @@ module rsu_seq_expand import rsu_pkg::*; #(
 
   logic [1:0] held;
   logic [1:0] consumed;
+  logic record_free;
+  logic held_write;
   logic [1:0] held_kind;
   logic [1:0][8:0] held_point;
   logic [1:0] held_host;
@@ -94,6 +99,7 @@ module rsu_seq_expand import rsu_pkg::*; #(
 
   logic [6:0] last_pc;
   logic [4:0] settle;
+  logic [6:0] copy_pc;
   logic [LANES-1:0][1:0] rom_kind;
   logic [LANES-1:0] rom_negate;
   logic [LANES-1:0] rom_half;
@@ -116,10 +122,21 @@ module rsu_seq_expand import rsu_pkg::*; #(
   logic [2:0] next_index;
   logic [10:0] region_base;
 
-  // record queue, two entries
-  assign tt_ready = rst_n && !held[write_pointer];
-  assign record_write = tt_valid && tt_ready;
-  assign record_entry = write_pointer;
+  // record queue, two entries of control and one of data, the data entry freed once the program has copied its late fields
+  // A point end waits for the data entry too, so that the ready never depends on the record's kind.
+  assign tt_ready = rst_n && !held[write_pointer] && record_free;
+  assign held_write = tt_valid && tt_ready;
+  assign record_write = held_write && tt_kind == TT_TARGET;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_free <= 1'b1;
+    end else if (record_write) begin
+      record_free <= 1'b0;
+    end else if (queue[0].valid && queue[0].copy) begin
+      record_free <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,7 +147,7 @@ module rsu_seq_expand import rsu_pkg::*; #(
       if (start_target) begin
         consumed[start_pointer] <= 1'b1;
       end
-      if (record_write) begin
+      if (held_write) begin
         held[write_pointer] <= 1'b1;
         write_pointer <= !write_pointer;
       end
@@ -142,7 +159,7 @@ module rsu_seq_expand import rsu_pkg::*; #(
         held[start_pointer] <= 1'b0;
       end
     end
-    if (record_write) begin
+    if (held_write) begin
       held_kind[write_pointer] <= tt_kind;
       held_point[write_pointer] <= tt_data.point;
       held_host[write_pointer] <= tt_data.host;
@@ -222,6 +239,8 @@ module rsu_seq_expand import rsu_pkg::*; #(
     .pc(pc),
     .last_pc(last_pc),
     .settle(settle),
+    .copy_pc(copy_pc),
+    .late_fields(late_fields),
     .kind(rom_kind),
     .negate(rom_negate),
     .half(rom_half),
@@ -244,6 +263,8 @@ module rsu_seq_expand import rsu_pkg::*; #(
     fetched.valid = running;
     fetched.last = running && pc == last_pc;
     fetched.entry = run_entry;
+    fetched.copy = running && pc == copy_pc;
+    fetched.late = pc > copy_pc;
     fetched.slot = run_slot;
     fetched.k = run_k;
     fetched.first = run_first;
@@ -290,7 +311,8 @@ module rsu_seq_expand import rsu_pkg::*; #(
     issue_src_b = queue[0].src_b;
     issue_src_c = queue[0].src_c;
     issue_dst = queue[0].dst;
-    issue_entry = queue[0].entry;
+    issue_copy = queue[0].valid && queue[0].copy;
+    issue_late = queue[0].late;
     issue_slot = queue[0].slot;
     issue_k = queue[0].k;
     issue_first = queue[0].first;

@@ -6,6 +6,8 @@ module rsu_seq_rom #(
   input  logic [6:0] pc,
   output logic [6:0] last_pc,
   output logic [4:0] settle,
+  output logic [6:0] copy_pc,
+  output logic [26:0] late_fields,
   output logic [LANES-1:0][1:0] kind,
   output logic [LANES-1:0] negate,
   output logic [LANES-1:0] half,
@@ -21,6 +23,9 @@ module rsu_seq_rom #(
 );
 
   if (LANES == 1) begin : g_lanes1
+    assign copy_pc = 7'd51;
+    assign late_fields = 27'h7cf0000;
+
     always_comb begin
       last_pc = 7'd127;
       settle = 5'd1;
@@ -907,6 +912,9 @@ module rsu_seq_rom #(
     assign reads_c[0] = 64'h03dfc1280000c36c;
     assign writes[0] = 64'h000003ff07ffffff;
   end else if (LANES == 2) begin : g_lanes2
+    assign copy_pc = 7'd33;
+    assign late_fields = 27'h19f0000;
+
     always_comb begin
       last_pc = 7'd69;
       settle = 5'd1;
@@ -1644,6 +1652,9 @@ module rsu_seq_rom #(
     assign writes[0] = 64'h000002a9000af7af;
     assign writes[1] = 64'h000001560005ec5e;
   end else if (LANES == 3) begin : g_lanes3
+    assign copy_pc = 7'd32;
+    assign late_fields = 27'h19f0000;
+
     always_comb begin
       last_pc = 7'd60;
       settle = 5'd1;
@@ -2363,6 +2374,9 @@ module rsu_seq_rom #(
     assign writes[1] = 64'h000000140003dcaf;
     assign writes[2] = 64'h000001ca000bed2e;
   end else if (LANES == 4) begin : g_lanes4
+    assign copy_pc = 7'd31;
+    assign late_fields = 27'h10f0000;
+
     always_comb begin
       last_pc = 7'd44;
       settle = 5'd4;
@@ -3047,6 +3061,9 @@ module rsu_seq_rom #(
     assign writes[2] = 64'h000000880002e23b;
     assign writes[3] = 64'h000001510001c49c;
   end else if (LANES == 5) begin : g_lanes5
+    assign copy_pc = 7'd30;
+    assign late_fields = 27'h10f0000;
+
     always_comb begin
       last_pc = 7'd43;
       settle = 5'd4;

@@ -23,12 +23,11 @@ module rsu_seq_schur #(
   output logic vector_slot,
   output logic [2:0] vector_k,
   input  logic [7:0][31:0] coupling_vector,
-  output logic [2:0] scaled_k,
-  input  logic [7:0][31:0] scaled_vector,
-  input  logic [31:0] scaled_depth,
+  input  logic [31:0] depth_vector,
+  input  logic [1:0][7:0][31:0] scaled_rows,
   output logic [LANES-1:0] scale_valid,
-  output logic [LANES-1:0] scale_depth,
   output logic [LANES-1:0][2:0] scale_k,
+  output logic [LANES-1:0] scale_buffer,
   output logic [LANES-1:0][2:0] scale_i,
   output logic scale_slot,
   output logic [31:0] scale_factor,
@@ -39,7 +38,7 @@ module rsu_seq_schur #(
 );
 
   localparam int BANKS = 8;
-  localparam int READY_DELAY = 8;
+  localparam int READY_DELAY = 6;
 
   // row and column of each diagonal-region sum, gradient sums flagged by row 8
   function automatic logic [43:0][3:0] diag_rows();
@@ -79,8 +78,9 @@ module rsu_seq_schur #(
 
   typedef struct packed {
     logic entry;
-    logic [2:0] row;
-    logic [2:0] col;
+    logic buffer;
+    logic [2:0] u_index;
+    logic [2:0] v_index;
     logic gradient;
   } half_pick_t;
 
@@ -90,14 +90,15 @@ module rsu_seq_schur #(
   logic host;
   logic [6:0][2:0] index;
   logic [31:0] scale;
+  logic buffer_base;
 
   logic [LANES-1:0][5:0] scale_next;
   logic [LANES-1:0][5:0] scale_after;
   logic [5:0] scale_floor;
   logic scale_done;
   logic [5:0] scale_total;
+  logic [1:0] buffer_busy;
   logic [6:0] target_ready;
-  logic depth_ready;
   logic [READY_DELAY-1:0][5:0] floor_pipe;
 
   logic [2:0] block_a;
@@ -105,8 +106,8 @@ module rsu_seq_schur #(
   logic blocks_left;
   logic [1:0] entry_valid;
   logic [1:0] entry_diag;
+  logic [1:0] entry_buffer;
   logic [1:0][10:0] entry_base;
-  logic [1:0][7:0][31:0] entry_u;
   logic [1:0][7:0][31:0] entry_v;
   logic [1:0][31:0] entry_depth;
 
@@ -136,14 +137,12 @@ module rsu_seq_schur #(
   logic retire;
   logic head;
   logic load;
+  logic load_q;
   logic load_entry;
   logic next_diag;
+  logic next_buffer;
   logic [10:0] next_base;
   logic [4:0] pair_index;
-  logic [2:0] block_a_after;
-  logic [2:0] block_b_after;
-  logic diag_after;
-  logic [10:0] base_after;
 
   logic [UNITS-1:0] word_valid_q;
   logic [UNITS-1:0][10:0] word_addr_q;
@@ -152,21 +151,24 @@ module rsu_seq_schur #(
 
   assign busy = active || entry_valid != 2'b00;
   assign job_take = job_valid && !active;
-  assign scale_total = {count, 3'd0} + 6'd1;
+  assign scale_total = {count, 3'd0};
   assign blocks_left = block_a < count;
 
   // job registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
+      count <= 3'd0;
+      buffer_base <= 1'b0;
     end else if (job_take) begin
       active <= 1'b1;
+      count <= job_count;
+      buffer_base <= buffer_base ^ count[0];
     end else if (job_done) begin
       active <= 1'b0;
     end
     if (job_take) begin
       slot <= job_slot;
-      count <= job_count;
       host <= job_host;
       index <= job_index;
       scale <= job_scale;
@@ -176,21 +178,30 @@ module rsu_seq_schur #(
   // the slot is free once every block is in the window, so the next job scales while the last blocks drain
   assign job_done = active && !blocks_left && scale_done;
 
-  // scaled vectors first, lane l taking the indices l, l + LANES and so on
+  // a row buffer is busy while a window entry reads it
   always_comb begin
-    scale_floor = scale_total;
+    buffer_busy = 2'b00;
+    for (int e = 0; e < 2; e++) begin
+      if (entry_valid[e]) begin
+        buffer_busy[entry_buffer[head ^ 1'(e)]] = 1'b1;
+      end
+    end
+  end
+
+  // each row scaled into the buffer its row before last has left, lane l taking the indices l, l + LANES and so on
+  always_comb begin
     scale_done = 1'b1;
     for (int l = 0; l < LANES; l++) begin
+      logic [2:0] row;
+      row = scale_next[l][5:3];
       lane_free[l] = !ahead_lane_busy[l];
       pick_scale_index[l] = scale_next[l];
       if (scale_next[l] < scale_total) begin
         scale_done = 1'b0;
       end
-      pick_scale[l] = active && lane_free[l] && scale_next[l] < scale_total;
+      pick_scale[l] = active && lane_free[l] && scale_next[l] < scale_total
+        && (row < 3'd2 || block_a >= row - 3'd1) && !buffer_busy[buffer_base ^ row[0]];
       scale_after[l] = pick_scale[l] ? scale_next[l] + 6'(LANES) : scale_next[l];
-      if (scale_after[l] < scale_floor) begin
-        scale_floor = scale_after[l];
-      end
     end
   end
 
@@ -204,17 +215,24 @@ module rsu_seq_schur #(
     end
   end
 
-  // every index below the floor was picked, and its result is written eight cycles later
+  // every index below the floor was picked before this cycle, and its result is written six cycles later
+  always_comb begin
+    scale_floor = scale_next[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (scale_next[l] < scale_floor) begin
+        scale_floor = scale_next[l];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || job_take) begin
       floor_pipe <= '0;
       target_ready <= '0;
-      depth_ready <= 1'b0;
     end else begin
       floor_pipe <= {floor_pipe[READY_DELAY-2:0], scale_floor};
-      depth_ready <= floor_pipe[READY_DELAY-1] != 6'd0;
       for (int k = 0; k < 7; k++) begin
-        target_ready[k] <= floor_pipe[READY_DELAY-1] > 6'(8 * k + 8);
+        target_ready[k] <= floor_pipe[READY_DELAY-1] > 6'(8 * k + 7);
       end
     end
   end
@@ -231,39 +249,17 @@ module rsu_seq_schur #(
     return base + 5'(col) - 5'(row) - 5'd1;
   endfunction
 
-  // the next block's base is registered from the block indices as they will stand
-  always_comb begin
-    logic [6:0][2:0] index_after;
-    logic host_after;
-    block_a_after = block_a;
-    block_b_after = block_b;
-    index_after = index;
-    host_after = host;
-    if (job_take) begin
-      block_a_after = 3'd0;
-      block_b_after = 3'd0;
-      index_after = job_index;
-      host_after = job_host;
-    end else if (load) begin
-      if (block_b + 3'd1 < count) begin
-        block_b_after = block_b + 3'd1;
-      end else begin
-        block_a_after = block_a + 3'd1;
-        block_b_after = block_a + 3'd1;
-      end
-    end
-    diag_after = block_a_after == block_b_after;
-    pair_index = pair_of(index_after[block_a_after], index_after[block_b_after]);
-    base_after = (host_after ? 11'd840 : 11'd0) + (diag_after ? 11'(index_after[block_a_after]) * 11'd24 : 11'd168 + 11'(pair_index) * 11'd32);
-  end
+  // the next block's fields follow the block registers a cycle late, so no load follows a load or a job start
+  assign pair_index = pair_of(index[block_a], index[block_b]);
 
   always_ff @(posedge clk) begin
-    next_diag <= diag_after;
-    next_base <= base_after;
+    next_diag <= block_a == block_b;
+    next_buffer <= buffer_base ^ block_a[0];
+    next_base <= (host ? 11'd840 : 11'd0) + (block_a == block_b ? 11'(index[block_a]) * 11'd24 : 11'd168 + 11'(pair_index) * 11'd32);
   end
+
   assign vector_slot = slot;
-  assign vector_k = block_a;
-  assign scaled_k = block_b;
+  assign vector_k = block_b;
 
   always_comb begin
     retire = entry_valid[0];
@@ -275,15 +271,26 @@ module rsu_seq_schur #(
   end
 
   assign load_entry = entry_valid[0];
-  assign load = active && blocks_left && !entry_valid[1] && target_ready[block_b] && (!next_diag || depth_ready);
+  assign load = active && blocks_left && !entry_valid[1] && target_ready[block_a] && !load_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_a <= 3'd0;
       block_b <= 3'd0;
+      load_q <= 1'b0;
     end else begin
-      block_a <= block_a_after;
-      block_b <= block_b_after;
+      load_q <= load;
+      if (job_take) begin
+        block_a <= 3'd0;
+        block_b <= 3'd0;
+      end else if (load) begin
+        if (block_b + 3'd1 < count) begin
+          block_b <= block_b + 3'd1;
+        end else begin
+          block_a <= block_a + 3'd1;
+          block_b <= block_a + 3'd1;
+        end
+      end
     end
   end
 
@@ -306,10 +313,10 @@ module rsu_seq_schur #(
     end
     if (load) begin
       entry_diag[head ^ load_entry] <= next_diag;
+      entry_buffer[head ^ load_entry] <= next_buffer;
       entry_base[head ^ load_entry] <= next_base;
-      entry_u[head ^ load_entry] <= coupling_vector;
-      entry_v[head ^ load_entry] <= scaled_vector;
-      entry_depth[head ^ load_entry] <= scaled_depth;
+      entry_v[head ^ load_entry] <= coupling_vector;
+      entry_depth[head ^ load_entry] <= depth_vector;
     end
   end
 
@@ -333,6 +340,7 @@ module rsu_seq_schur #(
       logic [4:0] w;
       logic source_valid;
       logic source_diag;
+      logic source_buffer;
       logic [10:0] source_base;
       logic [2:0] words;
       e = cursor_entry[b];
@@ -341,11 +349,13 @@ module rsu_seq_schur #(
       if (load && e == {1'b0, load_entry}) begin
         source_valid = 1'b1;
         source_diag = next_diag;
+        source_buffer = next_buffer;
         source_base = next_base;
         next_entry[b] = head ^ load_entry;
       end else begin
         source_valid = e != 2'd2 && entry_valid[e[0]];
         source_diag = entry_diag[head ^ e[0]];
+        source_buffer = entry_buffer[head ^ e[0]];
         source_base = entry_base[head ^ e[0]];
         next_entry[b] = head ^ e[0];
       end
@@ -353,22 +363,24 @@ module rsu_seq_schur #(
       next_addr[b] = {source_base[10:3] + 8'(m), 3'(b)};
       next_candidate[b] = source_valid && 3'(m) < words && !bank_taken[b];
       if (source_diag) begin
-        next_low[b].row = DIAG_ROW[2*w][2:0];
         next_low[b].gradient = DIAG_ROW[2*w][3];
-        next_low[b].col = DIAG_COL[2*w];
-        next_high[b].row = DIAG_ROW[2*w+1][2:0];
+        next_low[b].u_index = DIAG_ROW[2*w][3] ? DIAG_COL[2*w] : DIAG_ROW[2*w][2:0];
+        next_low[b].v_index = DIAG_COL[2*w];
         next_high[b].gradient = DIAG_ROW[2*w+1][3];
-        next_high[b].col = DIAG_COL[2*w+1];
+        next_high[b].u_index = DIAG_ROW[2*w+1][3] ? DIAG_COL[2*w+1] : DIAG_ROW[2*w+1][2:0];
+        next_high[b].v_index = DIAG_COL[2*w+1];
       end else begin
-        next_low[b].row = w[4:2];
         next_low[b].gradient = 1'b0;
-        next_low[b].col = {w[1:0], 1'b0};
-        next_high[b].row = w[4:2];
+        next_low[b].u_index = w[4:2];
+        next_low[b].v_index = {w[1:0], 1'b0};
         next_high[b].gradient = 1'b0;
-        next_high[b].col = {w[1:0], 1'b1};
+        next_high[b].u_index = w[4:2];
+        next_high[b].v_index = {w[1:0], 1'b1};
       end
       next_low[b].entry = next_entry[b];
       next_high[b].entry = next_entry[b];
+      next_low[b].buffer = source_buffer;
+      next_high[b].buffer = source_buffer;
     end
   end
 
@@ -468,11 +480,9 @@ module rsu_seq_schur #(
       high_q[u] <= candidate_high[pick_bank[u]];
     end
     for (int l = 0; l < LANES; l++) begin
-      logic [5:0] n;
-      n = pick_scale_index[l] - 6'd1;
-      scale_depth[l] <= pick_scale_index[l] == 6'd0;
-      scale_k[l] <= n[5:3];
-      scale_i[l] <= n[2:0];
+      scale_k[l] <= pick_scale_index[l][5:3];
+      scale_i[l] <= pick_scale_index[l][2:0];
+      scale_buffer[l] <= buffer_base ^ pick_scale_index[l][3];
     end
   end
 
@@ -486,13 +496,8 @@ module rsu_seq_schur #(
     for (int l = 0; l < LANES; l++) begin
       half_pick_t h;
       h = (l % 2 == 1) ? high_q[l/2] : low_q[l/2];
-      if (h.gradient) begin
-        word_a[l] = entry_u[h.entry][h.col];
-        word_b[l] = entry_depth[h.entry];
-      end else begin
-        word_a[l] = entry_u[h.entry][h.row];
-        word_b[l] = entry_v[h.entry][h.col];
-      end
+      word_a[l] = scaled_rows[h.buffer][h.u_index];
+      word_b[l] = h.gradient ? entry_depth[h.entry] : entry_v[h.entry][h.v_index];
     end
   end
 

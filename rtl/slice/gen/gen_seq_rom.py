@@ -5,7 +5,9 @@ The expansion of one (point, target) record is a fixed list of lane
 operations. This script lists them, checks them in FP32 against a double
 precision evaluation of the specification's formulas, schedules them on the
 lanes, allocates the temporary registers and writes one SystemVerilog module per
-schedule. Each table also lists, for every lane, the sources that its operand
+schedule. Each table also names the cycle at which the record is copied into
+the late fields, and which fields those are, so that one record entry serves
+the running program while the next record arrives. Each table also lists, for every lane, the sources that its operand
 ports read and the registers that it writes, so that the operand file wires a
 lane only to those:
 
@@ -517,12 +519,37 @@ def encode_dst(op, assign):
     return assign[op.name]
 
 
+def late_split(program, length):
+    """Program cycle after which the record entry is copied and freed, and
+    the fields read after it, which come from the copy. The cycle is the one
+    with the fewest such fields that still frees the entry a dozen cycles
+    before the program ends, so the next record is taken in time."""
+    last = {}
+    for op in program.ops:
+        for src in (op.a, op.b, op.c):
+            if src in FIELDS:
+                last[src] = max(last.get(src, -1), op.time)
+    best = None
+    for pc in range(0, length - 12):
+        late = [name for name in FIELDS if last.get(name, -1) > pc]
+        if best is None or len(late) < len(best[1]):
+            best = (pc, late)
+    mask = 0
+    for name in best[1]:
+        mask |= 1 << FIELDS.index(name)
+    return best[0], mask, len(best[1])
+
+
 def emit_table(program, length, lanes, assign, out):
     by_time = {}
     for op in program.ops:
         by_time.setdefault(op.time, []).append(op)
     last_rf = max(op.time for op in program.ops if op.kind == KIND_RF)
     settle = max(1, last_rf - (length - 1) + 12)
+    copy_pc, late_mask, _ = late_split(program, length)
+    out("    assign copy_pc = 7'd%d;" % copy_pc)
+    out("    assign late_fields = 27'h%07x;" % late_mask)
+    out("")
     out("    always_comb begin")
     out("      last_pc = 7'd%d;" % (length - 1))
     out("      settle = 5'd%d;" % settle)
@@ -593,6 +620,8 @@ def emit(tables, path):
     out("  input  logic [6:0] pc,")
     out("  output logic [6:0] last_pc,")
     out("  output logic [4:0] settle,")
+    out("  output logic [6:0] copy_pc,")
+    out("  output logic [26:0] late_fields,")
     out("  output logic [LANES-1:0][1:0] kind,")
     out("  output logic [LANES-1:0] negate,")
     out("  output logic [LANES-1:0] half,")
@@ -663,10 +692,12 @@ def main():
         tables.append((lanes, program, length, assign))
         rf_ops = sum(1 for op in program.ops if op.kind == KIND_RF)
         acc_ops = sum(1 for op in program.ops if op.kind == KIND_ACC)
+        copy_pc, _, late = late_split(program, length)
         print("lanes %d: %d cycles, %d register ops, %d sum products, "
-              "%d temporaries, %d split lane pairs, worst relative error %.2g"
+              "%d temporaries, %d split lane pairs, %d fields copied at "
+              "cycle %d, worst relative error %.2g"
               % (lanes, length, rf_ops, acc_ops, used,
-                 split_holes(program, length, lanes), worst))
+                 split_holes(program, length, lanes), late, copy_pc, worst))
     emit(tables, os.path.join(args.out, "rsu_seq_rom.sv"))
 
 
