@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan against the requirements added cases W1 to W5. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or layout run that covers it. Testbench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan against the requirements added cases W1 to W5, and the first synthesis added W6. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or layout run that covers it. Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - ``rst_n`` must stay low for at least eight ``clk`` cycles, longer than the synchronizer and distribution depth.
      - ``core_reset`` (a reset of exactly eight cycles)
+   * - W6
+     - The first complete synthesis gave 24,077 um2 of cells and macros a slice. At 62% in a 176 um slice that is 220.6 um of width, and the unit becomes about 460 x 376 um, 1.22 wide over high.
+     - serious
+     - The slice is 681 rows (183.87 um) tall, which gives about 211 um of width and a unit near 1.12.
+     - aspect ratio in the floorplan check of the top

@@ -7,7 +7,9 @@ set block_name rsu_slice
 set sdc constraints/rsu_slice.sdc
 
 # floorplan
-set slice_height [expr {652 * $row_height}]
+# 681 rows (183.87 um), taller than the macro columns need, so that the unit stays within its aspect
+# ratio at the synthesized slice area
+set slice_height [expr {681 * $row_height}]
 set start_utilization 0.62
 set macro_halo 1.0
 set tap_distance 25
