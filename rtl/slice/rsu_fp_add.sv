@@ -5,6 +5,8 @@ module rsu_fp_add (
   output logic [31:0] y
 );
 
+  localparam int LATENCY = 3;
+
   function automatic logic [4:0] leading_zeros(input logic [24:0] value);
     leading_zeros = 5'd25;
     for (int i = 0; i < 25; i++) begin
@@ -14,77 +16,82 @@ module rsu_fp_add (
     end
   endfunction
 
-  function automatic logic [4:0] trailing_zeros(input logic [25:0] value);
-    trailing_zeros = 5'd26;
-    for (int i = 25; i >= 0; i--) begin
-      if (value[i]) begin
-        trailing_zeros = 5'(i);
-      end
-    end
-  endfunction
-
-  // operand classes
+  // input register, with the exponent order and the alignment shift taken a cycle early
+  logic [8:0] diff_ab;
+  logic [8:0] diff_ba;
+  logic [7:0] distance_next;
+  logic sign_a;
+  logic sign_b;
   logic [7:0] exp_a;
   logic [7:0] exp_b;
+  logic [23:0] mant_a;
+  logic [23:0] mant_b;
   logic inf_a;
   logic inf_b;
   logic nan_a;
   logic nan_b;
-  logic [23:0] mant_a;
-  logic [23:0] mant_b;
+  logic [1:0] a_first_small;
+  logic [1:0] a_first_big;
+  logic a_first_near;
+  logic close;
+  logic [1:0][4:0] shift;
+  logic kill;
 
-  assign exp_a = a[30:23];
-  assign exp_b = b[30:23];
-  assign inf_a = exp_a == 8'd255 && a[22:0] == 23'd0;
-  assign inf_b = exp_b == 8'd255 && b[22:0] == 23'd0;
-  assign nan_a = exp_a == 8'd255 && a[22:0] != 23'd0;
-  assign nan_b = exp_b == 8'd255 && b[22:0] != 23'd0;
-  assign mant_a = exp_a == 8'd0 ? 24'd0 : {1'b1, a[22:0]};
-  assign mant_b = exp_b == 8'd0 ? 24'd0 : {1'b1, b[22:0]};
+  assign diff_ab = {1'b0, a[30:23]} - {1'b0, b[30:23]};
+  assign diff_ba = {1'b0, b[30:23]} - {1'b0, a[30:23]};
+  assign distance_next = diff_ab[8] ? diff_ba[7:0] : diff_ab[7:0];
+
+  // Every order and shift bit is registered in copies of about a dozen loads each, because synthesis leaves one register driving the whole alignment.
+  always_ff @(posedge clk) begin
+    sign_a <= a[31];
+    sign_b <= b[31];
+    exp_a <= a[30:23];
+    exp_b <= b[30:23];
+    mant_a <= a[30:23] == 8'd0 ? 24'd0 : {1'b1, a[22:0]};
+    mant_b <= b[30:23] == 8'd0 ? 24'd0 : {1'b1, b[22:0]};
+    inf_a <= a[30:23] == 8'd255 && a[22:0] == 23'd0;
+    inf_b <= b[30:23] == 8'd255 && b[22:0] == 23'd0;
+    nan_a <= a[30:23] == 8'd255 && a[22:0] != 23'd0;
+    nan_b <= b[30:23] == 8'd255 && b[22:0] != 23'd0;
+    a_first_small <= {2{!diff_ab[8]}};
+    a_first_big <= {2{!diff_ab[8]}};
+    a_first_near <= !diff_ab[8];
+    close <= diff_ab[8:1] == 8'd0 || diff_ba[8:1] == 8'd0;
+    shift <= {2{distance_next[4:0]}};
+    kill <= distance_next[7:5] != 3'd0;
+  end
 
   // order by exponent alone, so equal exponents leave the sign of the difference open
-  logic [8:0] diff_ab;
-  logic [8:0] diff_ba;
-  logic a_first;
-  logic [7:0] distance;
   logic [7:0] exp_big;
   logic sign_big;
   logic [23:0] mant_big;
+  logic [23:0] mant_small;
   logic subtract;
 
-  assign diff_ab = {1'b0, exp_a} - {1'b0, exp_b};
-  assign diff_ba = {1'b0, exp_b} - {1'b0, exp_a};
-  assign a_first = !diff_ab[8];
-  assign distance = a_first ? diff_ab[7:0] : diff_ba[7:0];
-  assign exp_big = a_first ? exp_a : exp_b;
-  assign sign_big = a_first ? a[31] : b[31];
-  assign mant_big = a_first ? mant_a : mant_b;
-  assign subtract = a[31] ^ b[31];
+  assign exp_big = a_first_big[0] ? exp_a : exp_b;
+  assign sign_big = a_first_big[0] ? sign_a : sign_b;
+  assign mant_big[23:12] = a_first_big[0] ? mant_a[23:12] : mant_b[23:12];
+  assign mant_big[11:0] = a_first_big[1] ? mant_a[11:0] : mant_b[11:0];
+  assign mant_small[23:12] = a_first_small[0] ? mant_b[23:12] : mant_a[23:12];
+  assign mant_small[11:0] = a_first_small[1] ? mant_b[11:0] : mant_a[11:0];
+  assign subtract = sign_a ^ sign_b;
 
-  // far path alignment, both ways at once so the exponent order only picks the result
-  logic [4:0] shift_ab;
-  logic [4:0] shift_ba;
-  logic [25:0] shifted_a;
-  logic [25:0] shifted_b;
-  logic [4:0] zeros_a;
-  logic [4:0] zeros_b;
-  logic sticky_a;
-  logic sticky_b;
+  // far path alignment
+  // A shift of 26 to 31 clears the 26 bits anyway, so only a distance of 32 or more is killed.
+  logic [25:0] shifted;
+  logic [25:0] lost;
+  logic sticky;
   logic [26:0] aligned;
   logic [27:3] far_x;
   logic [27:0] far_y;
 
-  assign shift_ab = diff_ab[7:0] > 8'd26 ? 5'd26 : diff_ab[4:0];
-  assign shift_ba = diff_ba[7:0] > 8'd26 ? 5'd26 : diff_ba[4:0];
-  assign shifted_b = {mant_b, 2'b00} >> shift_ab;
-  assign shifted_a = {mant_a, 2'b00} >> shift_ba;
+  assign shifted[25:13] = kill ? 13'd0 : 13'({mant_small, 2'b00} >> shift[0] >> 13);
+  assign shifted[12:0] = kill ? 13'd0 : 13'({mant_small, 2'b00} >> shift[1]);
 
-  // a bit is lost when the shift passes the trailing zeros
-  assign zeros_a = trailing_zeros({mant_a, 2'b00});
-  assign zeros_b = trailing_zeros({mant_b, 2'b00});
-  assign sticky_b = mant_b != 24'd0 && diff_ab[7:0] > 8'(zeros_b);
-  assign sticky_a = mant_a != 24'd0 && diff_ba[7:0] > 8'(zeros_a);
-  assign aligned = a_first ? {shifted_b, sticky_b} : {shifted_a, sticky_a};
+  // sticky from the bits shifted out
+  assign lost = {mant_small, 2'b00} & ~(26'h3ffffff << shift[1]);
+  assign sticky = kill ? mant_small != 24'd0 : lost != 26'd0;
+  assign aligned = {shifted, sticky};
 
   // a subtraction is doubled so both operations normalize into the same two binades
   assign far_x = subtract ? {mant_big, 1'b0} : {1'b0, mant_big};
@@ -100,7 +107,7 @@ module rsu_fp_add (
   logic [24:0] near_diff;
   logic near_sign;
 
-  assign near = subtract && distance <= 8'd1;
+  assign near = subtract && close;
   assign near_equal = {1'b0, mant_a, 1'b0} - {1'b0, mant_b, 1'b0};
   assign near_equal_reverse = {1'b0, mant_b, 1'b0} - {1'b0, mant_a, 1'b0};
   assign near_a_above = {1'b0, mant_a, 1'b0} - {2'b00, mant_b};
@@ -109,13 +116,13 @@ module rsu_fp_add (
   always_comb begin
     if (exp_a[0] == exp_b[0]) begin
       near_diff = near_equal[25] ? near_equal_reverse[24:0] : near_equal[24:0];
-      near_sign = a[31] ^ near_equal[25];
-    end else if (a_first) begin
+      near_sign = sign_a ^ near_equal[25];
+    end else if (a_first_near) begin
       near_diff = near_a_above[24:0];
-      near_sign = a[31];
+      near_sign = sign_a;
     end else begin
       near_diff = near_b_above[24:0];
-      near_sign = b[31];
+      near_sign = sign_b;
     end
   end
 
@@ -136,8 +143,8 @@ module rsu_fp_add (
   always_ff @(posedge clk) begin
     nan_q <= nan_a || nan_b || (inf_a && inf_b && subtract);
     inf_q <= inf_a || inf_b;
-    inf_sign_q <= inf_a ? a[31] : b[31];
-    zero_sign_q <= a[31] && b[31];
+    inf_sign_q <= inf_a ? sign_a : sign_b;
+    zero_sign_q <= sign_a && sign_b;
     subtract_q <= subtract;
     near_q <= near;
     sign_big_q <= sign_big;

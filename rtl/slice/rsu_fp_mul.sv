@@ -2,6 +2,7 @@ module rsu_fp_mul (
   input  logic clk,
   input  logic [31:0] a,
   input  logic [31:0] b,
+  input  logic [22:0] b_copy,
   output logic [31:0] y
 );
 
@@ -34,34 +35,46 @@ module rsu_fp_mul (
 
   // radix-4 booth rows
   logic [23:0] mant_a;
-  logic [26:0] recode;
-  logic [2:0] triplet [13];
-  logic [12:0] digit_negative;
-  logic [12:0] digit_one;
-  logic [12:0] digit_two;
+  logic [1:0][26:0] recode;
+  logic [2:0] triplet [2][13];
+  logic [1:0][12:0] digit_negative;
+  logic [1:0][12:0] digit_one;
+  logic [1:0][12:0] digit_two;
+  logic [24:0] digit_one_mask;
+  logic [24:0] digit_two_mask;
+  logic [24:0] digit_negative_mask;
   logic [24:0] field [13];
   logic [47:0] row [13];
 
   assign mant_a = {1'b1, a[22:0]};
-  assign recode = {3'b001, b[22:0], 1'b0};
+  assign recode[0] = {3'b001, b[22:0], 1'b0};
+  assign recode[1] = {3'b001, b_copy, 1'b0};
 
+  // The significand comes twice, one copy recoded for each half of the rows, because one register and one digit gate would each drive about 25 loads.
   always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int j = 0; j < 13; j++) begin
+        triplet[c][j] = recode[c][2 * j +: 3];
+        digit_negative[c][j] = triplet[c][j][2] && !(triplet[c][j][1] && triplet[c][j][0]);
+        digit_one[c][j] = triplet[c][j][1] ^ triplet[c][j][0];
+        digit_two[c][j] = triplet[c][j] == 3'b100 || triplet[c][j] == 3'b011;
+      end
+    end
     for (int j = 0; j < 13; j++) begin
-      triplet[j] = recode[2 * j +: 3];
-      digit_negative[j] = triplet[j][2] && !(triplet[j][1] && triplet[j][0]);
-      digit_one[j] = triplet[j][1] ^ triplet[j][0];
-      digit_two[j] = triplet[j] == 3'b100 || triplet[j] == 3'b011;
-      field[j] = ({25{digit_one[j]}} & {1'b0, mant_a}) | ({25{digit_two[j]}} & {mant_a, 1'b0});
-      field[j] = field[j] ^ {25{digit_negative[j]}};
+      digit_one_mask = {{13{digit_one[0][j]}}, {12{digit_one[1][j]}}};
+      digit_two_mask = {{13{digit_two[0][j]}}, {12{digit_two[1][j]}}};
+      digit_negative_mask = {{13{digit_negative[0][j]}}, {12{digit_negative[1][j]}}};
+      field[j] = (digit_one_mask & {1'b0, mant_a}) | (digit_two_mask & {mant_a, 1'b0});
+      field[j] = field[j] ^ digit_negative_mask;
     end
   end
 
   // the sign of each row is folded into a constant prefix, and its two's complement bit rides in the next row
   always_comb begin
-    row[0] = {20'd0, !digit_negative[0], digit_negative[0], digit_negative[0], field[0]};
+    row[0] = {20'd0, !digit_negative[0][0], digit_negative[0][0], digit_negative[0][0], field[0]};
     for (int j = 1; j < 13; j++) begin
-      row[j] = 48'({1'b1, !digit_negative[j], field[j]}) << (2 * j);
-      row[j][2 * j - 2] = digit_negative[j - 1];
+      row[j] = 48'({1'b1, !digit_negative[0][j], field[j]}) << (2 * j);
+      row[j][2 * j - 2] = digit_negative[1][j - 1];
     end
   end
 

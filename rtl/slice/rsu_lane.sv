@@ -11,6 +11,7 @@ module rsu_lane (
 
   logic [31:0] a_q;
   logic [31:0] b_q;
+  logic [22:0] b_copy_q;
   logic [31:0] c_q;
   logic [31:0] c_d1;
   logic [31:0] c_d2;
@@ -18,13 +19,12 @@ module rsu_lane (
   logic use_sum_d1;
   logic use_sum_d2;
   logic [31:0] product;
-  logic [31:0] add_a_q;
-  logic [31:0] add_b_q;
 
   // operand registers
   always_ff @(posedge clk) begin
     a_q <= {op_a[31] ^ negate, op_a[30:0]};
     b_q <= op_b;
+    b_copy_q <= op_b[22:0];
     c_q <= op_c;
     use_sum_q <= use_sum;
   end
@@ -33,6 +33,7 @@ module rsu_lane (
     .clk(clk),
     .a(a_q),
     .b(b_q),
+    .b_copy(b_copy_q),
     .y(product)
   );
 
@@ -44,16 +45,11 @@ module rsu_lane (
     use_sum_d2 <= use_sum_d1;
   end
 
-  // adder input register, end of A1
-  always_ff @(posedge clk) begin
-    add_a_q <= product;
-    add_b_q <= use_sum_d2 ? sum_in : c_d2;
-  end
-
+  // the adder's input register ends A1
   rsu_fp_add u_add (
     .clk(clk),
-    .a(add_a_q),
-    .b(add_b_q),
+    .a(product),
+    .b(use_sum_d2 ? sum_in : c_d2),
     .y(y)
   );
 

@@ -39,6 +39,7 @@ module fp_tb;
     .clk(clk),
     .a(mul_a),
     .b(mul_b),
+    .b_copy(mul_b[22:0]),
     .y(mul_y)
   );
 
@@ -197,7 +198,7 @@ module fp_tb;
     recip_total = recip_vectors.size() + (sweep ? SWEEP_COUNT : 0);
     last_cycle = recip_total + recip_latency;
     foreach (sizes[i]) begin
-      last_cycle = sizes[i] + ARITH_LATENCY > last_cycle ? sizes[i] + ARITH_LATENCY : last_cycle;
+      last_cycle = sizes[i] + u_add.LATENCY > last_cycle ? sizes[i] + u_add.LATENCY : last_cycle;
     end
   end
 
@@ -237,9 +238,6 @@ module fp_tb;
     if (k >= 0 && k < mul_vectors.size()) begin
       compare(0, mul_vectors[k].a, mul_vectors[k].b, mul_y, mul_vectors[k].y);
     end
-    if (k >= 0 && k < add_vectors.size()) begin
-      compare(1, add_vectors[k].a, add_vectors[k].b, add_y, add_vectors[k].y);
-    end
     if (k >= 0 && k < wide_vectors.size()) begin
       compare(3, wide_vectors[k].a, '0, wide_y, wide_vectors[k].y);
     end
@@ -251,6 +249,10 @@ module fp_tb;
     end
     if (k >= 0 && k < record_vectors.size()) begin
       compare(6, record_vectors[k].a, '0, record_y, record_vectors[k].y);
+    end
+    k = cycle - u_add.LATENCY - 1;
+    if (k >= 0 && k < add_vectors.size()) begin
+      compare(1, add_vectors[k].a, add_vectors[k].b, add_y, add_vectors[k].y);
     end
     k = cycle - recip_latency - 1;
     if (k >= 0 && k < recip_vectors.size()) begin
