@@ -1,7 +1,6 @@
-module rsu_fe_bilinear #(
-  parameter bit SIGNED = 1'b1
-) (
+module rsu_fe_bilinear (
   input  logic clk,
+  input  logic signed_values,
   input  logic [11:0] value0,
   input  logic [11:0] value1,
   input  logic [11:0] value2,
@@ -15,32 +14,54 @@ module rsu_fe_bilinear #(
   logic signed [12:0] extended1;
   logic signed [12:0] extended2;
   logic signed [12:0] extended3;
-  logic signed [8:0] weight_x;
-  logic signed [8:0] weight_y;
+
+  logic signed [12:0] left_top;
+  logic signed [12:0] left_bottom;
+  logic signed [13:0] step_top;
+  logic signed [13:0] step_bottom;
+  logic [7:0] frac_x_held;
+  logic [7:0] frac_y_held;
+
   logic signed [21:0] top;
   logic signed [21:0] bottom;
-  logic [7:0] frac_y_held;
-  logic signed [22:0] vertical_difference;
+  logic [7:0] frac_y_late;
 
-  assign extended0 = {SIGNED & value0[11], value0};
-  assign extended1 = {SIGNED & value1[11], value1};
-  assign extended2 = {SIGNED & value2[11], value2};
-  assign extended3 = {SIGNED & value3[11], value3};
-  assign weight_x = $signed({1'b0, frac_x});
-  assign weight_y = $signed({1'b0, frac_y_held});
+  logic signed [21:0] top_held;
+  logic signed [22:0] step_vertical;
+  logic [7:0] frac_y_last;
 
-  // horizontal pass, exact in 256ths
+  assign extended0 = {signed_values & value0[11], value0};
+  assign extended1 = {signed_values & value1[11], value1};
+  assign extended2 = {signed_values & value2[11], value2};
+  assign extended3 = {signed_values & value3[11], value3};
+
+  // horizontal differences
   always_ff @(posedge clk) begin
-    top <= 22'(extended0) * 256 + 22'(weight_x * (22'(extended1) - 22'(extended0)));
-    bottom <= 22'(extended2) * 256 + 22'(weight_x * (22'(extended3) - 22'(extended2)));
+    left_top <= extended0;
+    left_bottom <= extended2;
+    step_top <= 14'(extended1) - 14'(extended0);
+    step_bottom <= 14'(extended3) - 14'(extended2);
+    frac_x_held <= frac_x;
     frac_y_held <= frac_y;
   end
 
-  // vertical pass, exact in 65536ths
-  assign vertical_difference = 23'(bottom) - 23'(top);
-
+  // horizontal pass, exact in 256ths
   always_ff @(posedge clk) begin
-    result <= 29'(32'(top) * 256 + 32'(weight_y * vertical_difference));
+    top <= 22'(left_top) * 256 + 22'($signed({1'b0, frac_x_held}) * step_top);
+    bottom <= 22'(left_bottom) * 256 + 22'($signed({1'b0, frac_x_held}) * step_bottom);
+    frac_y_late <= frac_y_held;
+  end
+
+  // vertical difference
+  always_ff @(posedge clk) begin
+    top_held <= top;
+    step_vertical <= 23'(bottom) - 23'(top);
+    frac_y_last <= frac_y_late;
+  end
+
+  // vertical pass, exact in 65536ths
+  always_ff @(posedge clk) begin
+    result <= 29'(32'(top_held) * 256 + 32'($signed({1'b0, frac_y_last}) * step_vertical));
   end
 
 endmodule

@@ -21,37 +21,58 @@ module rsu_fe_div #(
   logic [19:0] bits [STAGES+1];
   logic [TAG_WIDTH-1:0] tag [STAGES+1];
 
-  assign valid[0] = in_valid;
-  assign remainder[0] = in_remainder;
-  assign divisor[0] = in_divisor;
-  assign bits[0] = {in_low, 8'd0};
-  assign tag[0] = in_tag;
+  // inputs registered, so that the caller's select stays out of the first stage
+  always_ff @(posedge clk) begin
+    remainder[0] <= in_remainder;
+    divisor[0] <= in_divisor;
+    bits[0] <= {in_low, 8'd0};
+    tag[0] <= in_tag;
+  end
 
-  // two restoring steps a stage; dividend bits shift out of bits as quotient bits shift in
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid[0] <= 1'b0;
+    end else begin
+      valid[0] <= in_valid;
+    end
+  end
+
+  // two restoring steps a stage, taken at once: the shifted remainder is compared with d, 2d and 3d
+  // in parallel, so that no subtraction waits for another; dividend bits shift out of bits as
+  // quotient bits shift in
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    logic [26:0] first_shifted;
-    logic [26:0] first_difference;
-    logic [25:0] first_remainder;
-    logic first_bit;
-    logic [26:0] second_shifted;
-    logic [26:0] second_difference;
-    logic [25:0] second_remainder;
-    logic second_bit;
+    logic [27:0] shifted;
+    logic [28:0] less_one;
+    logic [28:0] less_two;
+    logic [28:0] less_three;
+    logic [1:0] digit;
+    logic [25:0] next_remainder;
 
-    assign first_shifted = {remainder[stage], bits[stage][19]};
-    assign first_difference = first_shifted - {1'b0, divisor[stage]};
-    assign first_bit = !first_difference[26];
-    assign first_remainder = first_bit ? first_difference[25:0] : first_shifted[25:0];
+    assign shifted = {remainder[stage], bits[stage][19:18]};
+    assign less_one = {1'b0, shifted} - {3'd0, divisor[stage]};
+    assign less_two = {1'b0, shifted} - {2'd0, divisor[stage], 1'b0};
+    assign less_three = {1'b0, shifted} - {3'd0, divisor[stage]} - {2'd0, divisor[stage], 1'b0};
 
-    assign second_shifted = {first_remainder, bits[stage][18]};
-    assign second_difference = second_shifted - {1'b0, divisor[stage]};
-    assign second_bit = !second_difference[26];
-    assign second_remainder = second_bit ? second_difference[25:0] : second_shifted[25:0];
+    always_comb begin
+      if (!less_three[28]) begin
+        digit = 2'd3;
+        next_remainder = less_three[25:0];
+      end else if (!less_two[28]) begin
+        digit = 2'd2;
+        next_remainder = less_two[25:0];
+      end else if (!less_one[28]) begin
+        digit = 2'd1;
+        next_remainder = less_one[25:0];
+      end else begin
+        digit = 2'd0;
+        next_remainder = shifted[25:0];
+      end
+    end
 
     always_ff @(posedge clk) begin
-      remainder[stage+1] <= second_remainder;
+      remainder[stage+1] <= next_remainder;
       divisor[stage+1] <= divisor[stage];
-      bits[stage+1] <= {bits[stage][17:0], first_bit, second_bit};
+      bits[stage+1] <= {bits[stage][17:0], digit};
       tag[stage+1] <= tag[stage];
     end
 

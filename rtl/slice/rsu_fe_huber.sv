@@ -48,7 +48,6 @@ module rsu_fe_huber #(
       divisor <= in_divisor;
       bits <= in_low;
       inlier <= in_inlier;
-      saturate <= in_high >= in_divisor;
       side <= in_side;
     end else if (active) begin
       remainder <= second_remainder;
@@ -70,6 +69,13 @@ module rsu_fe_huber #(
         active <= step_count != 3'd6;
         step_count <= step_count + 1'b1;
       end
+    end
+  end
+
+  // the compare waits for the first step so that it starts from registers
+  always_ff @(posedge clk) begin
+    if (active & (step_count == 3'd0)) begin
+      saturate <= remainder >= divisor;
     end
   end
 

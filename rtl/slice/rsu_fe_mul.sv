@@ -1,7 +1,7 @@
 module rsu_fe_mul #(
   parameter int A_WIDTH = 32,
   parameter int B_WIDTH = 16,
-  parameter int SPLIT = 8
+  parameter int SLICES = 2
 ) (
   input  logic clk,
   input  logic signed [A_WIDTH-1:0] a,
@@ -9,24 +9,44 @@ module rsu_fe_mul #(
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
-  localparam int HIGH_WIDTH = B_WIDTH - SPLIT;
+  localparam int SLICE = (B_WIDTH + SLICES - 1) / SLICES;
+  localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
 
-  logic signed [A_WIDTH+SPLIT:0] low_product;
-  logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_product;
-  logic signed [SPLIT:0] b_low;
-  logic signed [HIGH_WIDTH-1:0] b_high;
+  logic signed [A_WIDTH-1:0] a_held;
+  logic signed [SLICES*SLICE-1:0] b_held;
+  logic signed [A_WIDTH+SLICE:0] partial [SLICES];
+  logic signed [PRODUCT_WIDTH-1:0] total;
 
-  // b splits into an unsigned low part and a signed high part, one partial product each
-  assign b_low = $signed({1'b0, b[SPLIT-1:0]});
-  assign b_high = b[B_WIDTH-1:SPLIT];
-
+  // operands are registered so that the callers' selects stay out of the product cycle
   always_ff @(posedge clk) begin
-    low_product <= a * b_low;
-    high_product <= a * b_high;
+    a_held <= a;
+    b_held <= (SLICES*SLICE)'(b);
+  end
+
+  // b splits into unsigned low slices and a signed top slice, one partial product each
+  for (genvar part = 0; part < SLICES; part++) begin : g_part
+    logic signed [SLICE:0] b_part;
+
+    if (part == SLICES - 1) begin : g_top
+      assign b_part = (SLICE+1)'(signed'(b_held[SLICES*SLICE-1 -: SLICE]));
+    end else begin : g_low
+      assign b_part = $signed({1'b0, b_held[part*SLICE +: SLICE]});
+    end
+
+    always_ff @(posedge clk) begin
+      partial[part] <= a_held * b_part;
+    end
+  end
+
+  always_comb begin
+    total = '0;
+    for (int part = 0; part < SLICES; part++) begin
+      total = total + (PRODUCT_WIDTH'(partial[part]) <<< (part * SLICE));
+    end
   end
 
   always_ff @(posedge clk) begin
-    product <= (A_WIDTH+B_WIDTH)'(high_product) * (2 ** SPLIT) + (A_WIDTH+B_WIDTH)'(low_product);
+    product <= total;
   end
 
 endmodule

@@ -15,8 +15,8 @@ module rsu_fe_residual (
   output logic desc_space,
   input  logic result_valid,
   input  logic [28:0] result_intensity,
-  input  logic [28:0] result_gradient_x,
-  input  logic [28:0] result_gradient_y,
+  input  logic signed [21:0] result_gradient_x,
+  input  logic signed [21:0] result_gradient_y,
   input  logic [7:0] result_byte,
   output logic result_pop,
   output logic pair_request,
@@ -61,7 +61,7 @@ module rsu_fe_residual (
   logic signed [31:0] brightness_a;
   logic signed [31:0] brightness_b;
   logic [2:0] pixel_count;
-  logic [1:0] pace;
+  logic [2:0] pace;
   logic snapshot_claimed;
   logic pixel_start;
   logic [4:0] stage_valid;
@@ -73,7 +73,8 @@ module rsu_fe_residual (
   logic [7:0] byte_0;
   logic last_0;
 
-  logic signed [40:0] prediction_1;
+  logic signed [36:0] prediction_low_1;
+  logic signed [36:0] prediction_high_1;
   logic signed [31:0] offset_1;
   logic [28:0] intensity_1;
   logic signed [21:0] gradient_x_1;
@@ -81,6 +82,7 @@ module rsu_fe_residual (
   logic [7:0] byte_1;
   logic last_1;
 
+  logic signed [42:0] difference_2;
   logic signed [34:0] residual_2;
   logic signed [21:0] gradient_x_2;
   logic signed [21:0] gradient_y_2;
@@ -143,7 +145,7 @@ module rsu_fe_residual (
   assign desc_pop = (state == R_WAIT) & pair_data_valid | (state == R_IDLE) & desc_not_empty & !head_has_target & !snapshot_claimed;
 
   // the last pixel claims the snapshot, so a target never overwrites one that is still being read
-  assign pixel_start = (state == R_RUN) & result_valid & (pace == 2'd0) & ((pixel_count != 3'd7) | !snapshot_claimed);
+  assign pixel_start = (state == R_RUN) & result_valid & (pace == 3'd0) & ((pixel_count != 3'd7) | !snapshot_claimed);
   assign result_pop = pixel_start;
 
   always_ff @(posedge clk) begin
@@ -152,8 +154,8 @@ module rsu_fe_residual (
       pixel_count <= '0;
       pace <= '0;
     end else begin
-      if (pace != 2'd0) begin
-        pace <= pace - 2'd1;
+      if (pace != 3'd0) begin
+        pace <= pace - 3'd1;
       end
       case (state)
         R_IDLE: begin
@@ -175,7 +177,7 @@ module rsu_fe_residual (
         R_RUN: begin
           if (pixel_start) begin
             pixel_count <= pixel_count + 3'd1;
-            pace <= 2'd3;
+            pace <= 3'd5;
             if (pixel_count == 3'd7) begin
               state <= R_IDLE;
             end
@@ -224,7 +226,7 @@ module rsu_fe_residual (
     end
   end
 
-  // r0: pixel taken, gradients cut to ten fractional bits
+  // r0: pixel taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -235,15 +237,16 @@ module rsu_fe_residual (
 
   always_ff @(posedge clk) begin
     intensity_0 <= result_intensity;
-    gradient_x_0 <= 22'(signed'(result_gradient_x) >>> 6);
-    gradient_y_0 <= 22'(signed'(result_gradient_y) >>> 6);
+    gradient_x_0 <= result_gradient_x;
+    gradient_y_0 <= result_gradient_y;
     byte_0 <= result_byte;
     last_0 <= pixel_count == 3'd7;
   end
 
-  // r1: a Ih, with Ih = 16 x byte
+  // r1: a Ih, with Ih = 16 x byte, as two partial products of four byte bits
   always_ff @(posedge clk) begin
-    prediction_1 <= brightness_a * $signed({1'b0, byte_0});
+    prediction_low_1 <= brightness_a * $signed({1'b0, byte_0[3:0]});
+    prediction_high_1 <= brightness_a * $signed({1'b0, byte_0[7:4]});
     offset_1 <= brightness_b;
     intensity_1 <= intensity_0;
     gradient_x_1 <= gradient_x_0;
@@ -253,8 +256,13 @@ module rsu_fe_residual (
   end
 
   // r2: r = I - (a Ih + b), sixteen fractional bits
+  // The 255 turns the floor of the prediction's shift into the floor of the whole difference, so the
+  // partial products go into one adder with I and b.
+  assign difference_2 = 43'(signed'({1'b0, intensity_1})) * 256 - 43'(offset_1) * 256 - 43'(prediction_high_1) * 16
+                        - 43'(prediction_low_1) + 43'd255;
+
   always_ff @(posedge clk) begin
-    residual_2 <= 35'(signed'({1'b0, intensity_1})) - 35'(prediction_1 >>> 8) - 35'(offset_1);
+    residual_2 <= 35'(difference_2 >>> 8);
     gradient_x_2 <= gradient_x_1;
     gradient_y_2 <= gradient_y_1;
     byte_2 <= byte_1;

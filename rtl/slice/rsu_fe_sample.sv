@@ -15,8 +15,8 @@ module rsu_fe_sample #(
   input  logic [143:0] response,
   output logic result_valid,
   output logic [28:0] result_intensity,
-  output logic [28:0] result_gradient_x,
-  output logic [28:0] result_gradient_y,
+  output logic signed [21:0] result_gradient_x,
+  output logic signed [21:0] result_gradient_y,
   output logic [7:0] result_byte,
   input  logic result_pop,
   output logic idle
@@ -26,6 +26,7 @@ module rsu_fe_sample #(
   localparam int SAMPLE_ROUND_TRIP = 9;
   localparam int RESPONSE_DELAY = SAMPLE_ROUND_TRIP + 1;
   localparam int COUNT_WIDTH = $clog2(RESULT_DEPTH + 1);
+  localparam int INTERPOLATE_LATENCY = 4;
 
   logic [50:0] ring [16];
   logic [4:0] read_pointer;
@@ -39,12 +40,22 @@ module rsu_fe_sample #(
   logic [COUNT_WIDTH-1:0] track_count;
   logic track_not_empty;
   logic response_valid;
-  logic [1:0] interpolate_valid;
-  logic [7:0] byte_stage1;
-  logic [7:0] byte_stage2;
-  logic signed [28:0] intensity;
-  logic signed [28:0] gradient_x;
-  logic signed [28:0] gradient_y;
+  logic [1:0] spacing;
+  logic [95:0] gradients_held;
+  logic [23:0] track_held;
+  logic [7:0] byte_late;
+  logic [1:0] quantity;
+  logic [11:0] value0;
+  logic [11:0] value1;
+  logic [11:0] value2;
+  logic [11:0] value3;
+  logic [7:0] frac_x;
+  logic [7:0] frac_y;
+  logic signed [28:0] interpolated;
+  logic [INTERPOLATE_LATENCY+1:0] interpolate_valid;
+  logic [27:0] intensity;
+  logic [27:0] result_intensity_held;
+  logic signed [21:0] gradient_x;
   logic [COUNT_WIDTH-1:0] result_count;
 
   // position ring: a reserved target of eight entries sits above the committed ones
@@ -74,8 +85,9 @@ module rsu_fe_sample #(
     end
   end
 
-  // a request issues only with a result entry free for its response
-  assign request_valid = (used != '0) & (outstanding < COUNT_WIDTH'(RESULT_DEPTH));
+  // a request issues only with a result entry free for its response, and three cycles after the last,
+  // so that one interpolator serves the intensity and both gradients of every response
+  assign request_valid = (used != '0) & (outstanding < COUNT_WIDTH'(RESULT_DEPTH)) & (spacing == '0);
   assign request = {5'd0, ring_head[50:48], ring_head[39:28], ring_head[19:8]};
 
   always_ff @(posedge clk) begin
@@ -83,7 +95,9 @@ module rsu_fe_sample #(
       read_pointer <= '0;
       outstanding <= '0;
       response_due <= '0;
+      spacing <= '0;
     end else begin
+      spacing <= request_valid ? 2'd2 : spacing - 2'(spacing != '0);
       read_pointer <= read_pointer + 5'(request_valid);
       outstanding <= outstanding + COUNT_WIDTH'(request_valid) - COUNT_WIDTH'(result_pop);
       response_due <= {response_due[RESPONSE_DELAY-2:0], request_valid};
@@ -107,79 +121,99 @@ module rsu_fe_sample #(
     .count(track_count)
   );
 
-  // interpolation of the four neighbours
-  rsu_fe_bilinear #(
-    .SIGNED(1'b0)
-  ) u_intensity (
-    .clk(clk),
-    .value0(response[11:0]),
-    .value1(response[47:36]),
-    .value2(response[83:72]),
-    .value3(response[119:108]),
-    .frac_x(track_head[7:0]),
-    .frac_y(track_head[15:8]),
-    .result(intensity)
-  );
+  // interpolation: intensity in the response cycle, then the gradients from a held copy
+  always_ff @(posedge clk) begin
+    if (response_valid) begin
+      gradients_held <= {response[143:132], response[107:96], response[71:60], response[35:24],
+                         response[131:120], response[95:84], response[59:48], response[23:12]};
+      track_held <= track_head;
+    end
+  end
 
-  rsu_fe_bilinear #(
-    .SIGNED(1'b1)
-  ) u_gradient_x (
-    .clk(clk),
-    .value0(response[23:12]),
-    .value1(response[59:48]),
-    .value2(response[95:84]),
-    .value3(response[131:120]),
-    .frac_x(track_head[7:0]),
-    .frac_y(track_head[15:8]),
-    .result(gradient_x)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quantity <= '0;
+    end else begin
+      quantity <= {quantity[0], response_valid};
+    end
+  end
 
-  rsu_fe_bilinear #(
-    .SIGNED(1'b1)
-  ) u_gradient_y (
+  always_comb begin
+    if (quantity[0]) begin
+      value0 = gradients_held[11:0];
+      value1 = gradients_held[23:12];
+      value2 = gradients_held[35:24];
+      value3 = gradients_held[47:36];
+    end else if (quantity[1]) begin
+      value0 = gradients_held[59:48];
+      value1 = gradients_held[71:60];
+      value2 = gradients_held[83:72];
+      value3 = gradients_held[95:84];
+    end else begin
+      value0 = response[11:0];
+      value1 = response[47:36];
+      value2 = response[83:72];
+      value3 = response[119:108];
+    end
+    frac_x = response_valid ? track_head[7:0] : track_held[7:0];
+    frac_y = response_valid ? track_head[15:8] : track_held[15:8];
+  end
+
+  rsu_fe_bilinear u_interpolate (
     .clk(clk),
-    .value0(response[35:24]),
-    .value1(response[71:60]),
-    .value2(response[107:96]),
-    .value3(response[143:132]),
-    .frac_x(track_head[7:0]),
-    .frac_y(track_head[15:8]),
-    .result(gradient_y)
+    .signed_values(!response_valid),
+    .value0(value0),
+    .value1(value1),
+    .value2(value2),
+    .value3(value3),
+    .frac_x(frac_x),
+    .frac_y(frac_y),
+    .result(interpolated)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       interpolate_valid <= '0;
     end else begin
-      interpolate_valid <= {interpolate_valid[0], response_valid};
+      interpolate_valid <= {interpolate_valid[INTERPOLATE_LATENCY:0], response_valid};
     end
   end
 
+  // results gather over three cycles; gradients keep ten fractional bits
   always_ff @(posedge clk) begin
-    byte_stage1 <= track_head[23:16];
-    byte_stage2 <= byte_stage1;
+    if (interpolate_valid[2]) begin
+      byte_late <= track_held[23:16];
+    end
+    if (interpolate_valid[INTERPOLATE_LATENCY-1]) begin
+      intensity <= interpolated[27:0];
+    end
+    if (interpolate_valid[INTERPOLATE_LATENCY]) begin
+      gradient_x <= 22'(interpolated >>> 6);
+    end
   end
 
   rsu_fe_fifo #(
-    .WIDTH(95),
+    .WIDTH(80),
     .DEPTH(RESULT_DEPTH)
   ) u_results (
     .clk(clk),
     .rst_n(rst_n),
-    .push(interpolate_valid[1]),
-    .push_data({byte_stage2, gradient_y, gradient_x, intensity}),
+    .push(interpolate_valid[INTERPOLATE_LATENCY+1]),
+    .push_data({byte_late, 22'(interpolated >>> 6), gradient_x, intensity}),
     .pop(result_pop),
-    .head({result_byte, result_gradient_y, result_gradient_x, result_intensity}),
+    .head({result_byte, result_gradient_y, result_gradient_x, result_intensity_held}),
     .not_empty(result_valid),
     .count(result_count)
   );
+
+  assign result_intensity = {1'b0, result_intensity_held};
 
   assign idle = (used == '0) & (outstanding == '0) & !reserved;
 
   // a response always finds its tracking entry and a free result entry
   assert property (@(posedge clk) disable iff (!rst_n) !response_valid | track_not_empty)
     else $error("sample response without a request in flight");
-  assert property (@(posedge clk) disable iff (!rst_n) !interpolate_valid[1] | (result_count < COUNT_WIDTH'(RESULT_DEPTH)) | result_pop)
+  assert property (@(posedge clk) disable iff (!rst_n) !interpolate_valid[INTERPOLATE_LATENCY+1] | (result_count < COUNT_WIDTH'(RESULT_DEPTH)) | result_pop)
     else $error("sample result buffer overrun");
   assert property (@(posedge clk) disable iff (!rst_n) track_count <= COUNT_WIDTH'(RESULT_DEPTH))
     else $error("sample tracking overrun");

@@ -27,22 +27,21 @@ module rsu_fe_sums (
   localparam int SRA = 12;
   localparam int SRB = 13;
   localparam int SRR = 14;
+  localparam int PHASES = 13;
 
-  logic [9:0] phase;
-  logic [9:0] last_phase;
+  logic [PHASES-1:0] phase;
+  logic [PHASES-1:0] last_phase;
 
   logic [14:0] weight_a;
   logic signed [21:0] gradient_x_a;
   logic signed [21:0] gradient_y_a;
   logic signed [27:0] residual_a;
   logic [7:0] byte_a;
-  logic [22:0] weight_byte;
 
   logic signed [21:0] gradient_x_b;
   logic signed [21:0] gradient_y_b;
   logic signed [27:0] residual_b;
   logic [7:0] byte_b;
-  logic [22:0] weight_byte_b;
 
   logic signed [15:0] scale_a;
   logic signed [27:0] scale_b;
@@ -50,13 +49,11 @@ module rsu_fe_sums (
   logic signed [26:0] weighted_x;
   logic signed [26:0] weighted_y;
   logic signed [26:0] weighted_r;
+  logic [22:0] weight_byte;
 
-  logic signed [26:0] first_a;
-  logic signed [27:0] first_b;
-  logic signed [54:0] first_product;
-  logic signed [26:0] second_a;
-  logic signed [27:0] second_b;
-  logic signed [54:0] second_product;
+  logic signed [26:0] main_a;
+  logic signed [27:0] main_b;
+  logic signed [54:0] main_product;
   logic signed [26:0] byte_lane_a;
   logic signed [8:0] byte_lane_b;
   logic signed [35:0] byte_product;
@@ -66,20 +63,19 @@ module rsu_fe_sums (
   logic [14:0] update_last;
   logic signed [45:0] update_value [15];
 
-  logic signed [45:0] weight_lane_sum;
-  logic signed [45:0] trivial_lane_sum;
-  logic signed [45:0] first_lane_sum;
-  logic signed [45:0] second_lane_sum;
+  logic signed [45:0] main_lane_sum;
   logic signed [45:0] byte_lane_sum;
+  logic signed [45:0] trivial_lane_sum;
 
-  // phase of the pixel in flight; pixels are at least four cycles apart
+  // phase of the pixel in flight; pixels are at least six cycles apart, and every lane and operand
+  // select below uses each phase slot modulo six once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
       last_phase <= '0;
     end else begin
-      phase <= {phase[8:0], pixel_load};
-      last_phase <= {last_phase[8:0], pixel_load & pixel_last};
+      phase <= {phase[PHASES-2:0], pixel_load};
+      last_phase <= {last_phase[PHASES-2:0], pixel_load & pixel_last};
     end
   end
 
@@ -91,19 +87,15 @@ module rsu_fe_sums (
       residual_a <= pixel_residual;
       byte_a <= pixel_byte;
     end
-    if (phase[0]) begin
-      weight_byte <= weight_a * byte_a;
-    end
     if (phase[3]) begin
       gradient_x_b <= gradient_x_a;
       gradient_y_b <= gradient_y_a;
       residual_b <= residual_a;
       byte_b <= byte_a;
-      weight_byte_b <= weight_byte;
     end
   end
 
-  // weighted terms w gx, w gy and w r
+  // weighted terms w gx, w gy, w r and w Ih, three cycles through the multiplier
   assign scale_a = {1'b0, weight_a};
 
   always_comb begin
@@ -111,15 +103,17 @@ module rsu_fe_sums (
       scale_b = 28'(gradient_x_a);
     end else if (phase[1]) begin
       scale_b = 28'(gradient_y_a);
-    end else begin
+    end else if (phase[2]) begin
       scale_b = residual_a;
+    end else begin
+      scale_b = {20'd0, byte_a};
     end
   end
 
   rsu_fe_mul #(
     .A_WIDTH(16),
     .B_WIDTH(28),
-    .SPLIT(14)
+    .SLICES(4)
   ) u_scale (
     .clk(clk),
     .a(scale_a),
@@ -128,39 +122,56 @@ module rsu_fe_sums (
   );
 
   always_ff @(posedge clk) begin
-    if (phase[2]) begin
+    if (phase[3]) begin
       weighted_x <= 27'(scale_product >>> 12);
     end
-    if (phase[3]) begin
+    if (phase[4]) begin
       weighted_y <= 27'(scale_product >>> 12);
     end
-    if (phase[4]) begin
+    if (phase[5]) begin
       weighted_r <= 27'(scale_product >>> 12);
+    end
+    if (phase[6]) begin
+      weight_byte <= scale_product[22:0];
     end
   end
 
-  // products of the weighted terms with gx, gy, r and the host byte
+  // products of the weighted terms with gx, gy and r
   always_comb begin
     if (phase[4]) begin
-      first_a = weighted_x;
-      first_b = 28'(gradient_x_b);
+      main_a = weighted_x;
+      main_b = 28'(gradient_x_b);
     end else if (phase[5]) begin
-      first_a = weighted_x;
-      first_b = 28'(gradient_y_b);
-    end else begin
-      first_a = weighted_r;
-      first_b = 28'(gradient_x_b);
-    end
-    if (phase[5]) begin
-      second_a = weighted_y;
-      second_b = 28'(gradient_y_b);
+      main_a = weighted_x;
+      main_b = 28'(gradient_y_b);
     end else if (phase[6]) begin
-      second_a = weighted_r;
-      second_b = 28'(gradient_y_b);
+      main_a = weighted_y;
+      main_b = 28'(gradient_y_b);
+    end else if (phase[7]) begin
+      main_a = weighted_r;
+      main_b = 28'(gradient_x_b);
+    end else if (phase[8]) begin
+      main_a = weighted_r;
+      main_b = 28'(gradient_y_b);
     end else begin
-      second_a = weighted_r;
-      second_b = residual_b;
+      main_a = weighted_r;
+      main_b = residual_b;
     end
+  end
+
+  rsu_fe_mul #(
+    .A_WIDTH(27),
+    .B_WIDTH(28),
+    .SLICES(4)
+  ) u_main (
+    .clk(clk),
+    .a(main_a),
+    .b(main_b),
+    .product(main_product)
+  );
+
+  // products with the host byte
+  always_comb begin
     if (phase[4]) begin
       byte_lane_a = weighted_x;
     end else if (phase[5]) begin
@@ -168,37 +179,15 @@ module rsu_fe_sums (
     end else if (phase[6]) begin
       byte_lane_a = weighted_r;
     end else begin
-      byte_lane_a = 27'(weight_byte_b);
+      byte_lane_a = 27'(weight_byte);
     end
     byte_lane_b = {1'b0, byte_b};
   end
 
   rsu_fe_mul #(
     .A_WIDTH(27),
-    .B_WIDTH(28),
-    .SPLIT(14)
-  ) u_first (
-    .clk(clk),
-    .a(first_a),
-    .b(first_b),
-    .product(first_product)
-  );
-
-  rsu_fe_mul #(
-    .A_WIDTH(27),
-    .B_WIDTH(28),
-    .SPLIT(14)
-  ) u_second (
-    .clk(clk),
-    .a(second_a),
-    .b(second_b),
-    .product(second_product)
-  );
-
-  rsu_fe_mul #(
-    .A_WIDTH(27),
     .B_WIDTH(9),
-    .SPLIT(4)
+    .SLICES(3)
   ) u_byte (
     .clk(clk),
     .a(byte_lane_a),
@@ -208,40 +197,40 @@ module rsu_fe_sums (
 
   // one adder a lane, each sum fixed to one lane and phase, twelve fractional bits
   always_comb begin
-    weight_lane_sum = phase[1] ? accumulator[SBB] + 46'({weight_a[14:2]}) : accumulator[SAB] + 46'({weight_byte, 2'b00});
-
-    if (phase[3]) begin
-      trivial_lane_sum = accumulator[SXB] - 46'(weighted_x);
-    end else if (phase[4]) begin
-      trivial_lane_sum = accumulator[SYB] - 46'(weighted_y);
+    if (phase[7]) begin
+      main_lane_sum = accumulator[SXX] + 46'(main_product >>> 10);
+    end else if (phase[8]) begin
+      main_lane_sum = accumulator[SXY] + 46'(main_product >>> 10);
+    end else if (phase[9]) begin
+      main_lane_sum = accumulator[SYY] + 46'(main_product >>> 10);
+    end else if (phase[10]) begin
+      main_lane_sum = accumulator[SRX] + 46'(main_product >>> 10);
+    end else if (phase[11]) begin
+      main_lane_sum = accumulator[SRY] + 46'(main_product >>> 10);
     end else begin
-      trivial_lane_sum = accumulator[SRB] - 46'(weighted_r);
-    end
-
-    if (phase[6]) begin
-      first_lane_sum = accumulator[SXX] + 46'(first_product >>> 10);
-    end else if (phase[7]) begin
-      first_lane_sum = accumulator[SXY] + 46'(first_product >>> 10);
-    end else begin
-      first_lane_sum = accumulator[SRX] + 46'(first_product >>> 10);
+      main_lane_sum = accumulator[SRR] + 46'(main_product >>> 10);
     end
 
     if (phase[7]) begin
-      second_lane_sum = accumulator[SYY] + 46'(second_product >>> 10);
-    end else if (phase[8]) begin
-      second_lane_sum = accumulator[SRY] + 46'(second_product >>> 10);
-    end else begin
-      second_lane_sum = accumulator[SRR] + 46'(second_product >>> 10);
-    end
-
-    if (phase[6]) begin
       byte_lane_sum = accumulator[SXA] - 46'(byte_product) * 16;
-    end else if (phase[7]) begin
-      byte_lane_sum = accumulator[SYA] - 46'(byte_product) * 16;
     end else if (phase[8]) begin
+      byte_lane_sum = accumulator[SYA] - 46'(byte_product) * 16;
+    end else if (phase[9]) begin
       byte_lane_sum = accumulator[SRA] - 46'(byte_product) * 16;
     end else begin
       byte_lane_sum = accumulator[SAA] + 46'(byte_product) * 64;
+    end
+
+    if (phase[2]) begin
+      trivial_lane_sum = accumulator[SBB] + 46'(weight_a[14:2]);
+    end else if (phase[5]) begin
+      trivial_lane_sum = accumulator[SXB] - 46'(weighted_x);
+    end else if (phase[6]) begin
+      trivial_lane_sum = accumulator[SYB] - 46'(weighted_y);
+    end else if (phase[7]) begin
+      trivial_lane_sum = accumulator[SRB] - 46'(weighted_r);
+    end else begin
+      trivial_lane_sum = accumulator[SAB] + 46'({weight_byte, 2'b00});
     end
   end
 
@@ -252,55 +241,53 @@ module rsu_fe_sums (
       update_value[index] = '0;
     end
 
-    update[SBB] = phase[1];
-    update_last[SBB] = last_phase[1];
-    update_value[SBB] = weight_lane_sum;
-    update[SAB] = phase[2];
-    update_last[SAB] = last_phase[2];
-    update_value[SAB] = weight_lane_sum;
+    update[SXX] = phase[7];
+    update_last[SXX] = last_phase[7];
+    update_value[SXX] = main_lane_sum;
+    update[SXY] = phase[8];
+    update_last[SXY] = last_phase[8];
+    update_value[SXY] = main_lane_sum;
+    update[SYY] = phase[9];
+    update_last[SYY] = last_phase[9];
+    update_value[SYY] = main_lane_sum;
+    update[SRX] = phase[10];
+    update_last[SRX] = last_phase[10];
+    update_value[SRX] = main_lane_sum;
+    update[SRY] = phase[11];
+    update_last[SRY] = last_phase[11];
+    update_value[SRY] = main_lane_sum;
+    update[SRR] = phase[12];
+    update_last[SRR] = last_phase[12];
+    update_value[SRR] = main_lane_sum;
 
-    update[SXB] = phase[3];
-    update_last[SXB] = last_phase[3];
-    update_value[SXB] = trivial_lane_sum;
-    update[SYB] = phase[4];
-    update_last[SYB] = last_phase[4];
-    update_value[SYB] = trivial_lane_sum;
-    update[SRB] = phase[5];
-    update_last[SRB] = last_phase[5];
-    update_value[SRB] = trivial_lane_sum;
-
-    update[SXX] = phase[6];
-    update_last[SXX] = last_phase[6];
-    update_value[SXX] = first_lane_sum;
-    update[SXY] = phase[7];
-    update_last[SXY] = last_phase[7];
-    update_value[SXY] = first_lane_sum;
-    update[SRX] = phase[8];
-    update_last[SRX] = last_phase[8];
-    update_value[SRX] = first_lane_sum;
-
-    update[SYY] = phase[7];
-    update_last[SYY] = last_phase[7];
-    update_value[SYY] = second_lane_sum;
-    update[SRY] = phase[8];
-    update_last[SRY] = last_phase[8];
-    update_value[SRY] = second_lane_sum;
-    update[SRR] = phase[9];
-    update_last[SRR] = last_phase[9];
-    update_value[SRR] = second_lane_sum;
-
-    update[SXA] = phase[6];
-    update_last[SXA] = last_phase[6];
+    update[SXA] = phase[7];
+    update_last[SXA] = last_phase[7];
     update_value[SXA] = byte_lane_sum;
-    update[SYA] = phase[7];
-    update_last[SYA] = last_phase[7];
+    update[SYA] = phase[8];
+    update_last[SYA] = last_phase[8];
     update_value[SYA] = byte_lane_sum;
-    update[SRA] = phase[8];
-    update_last[SRA] = last_phase[8];
+    update[SRA] = phase[9];
+    update_last[SRA] = last_phase[9];
     update_value[SRA] = byte_lane_sum;
-    update[SAA] = phase[9];
-    update_last[SAA] = last_phase[9];
+    update[SAA] = phase[10];
+    update_last[SAA] = last_phase[10];
     update_value[SAA] = byte_lane_sum;
+
+    update[SBB] = phase[2];
+    update_last[SBB] = last_phase[2];
+    update_value[SBB] = trivial_lane_sum;
+    update[SXB] = phase[5];
+    update_last[SXB] = last_phase[5];
+    update_value[SXB] = trivial_lane_sum;
+    update[SYB] = phase[6];
+    update_last[SYB] = last_phase[6];
+    update_value[SYB] = trivial_lane_sum;
+    update[SRB] = phase[7];
+    update_last[SRB] = last_phase[7];
+    update_value[SRB] = trivial_lane_sum;
+    update[SAB] = phase[9];
+    update_last[SAB] = last_phase[9];
+    update_value[SAB] = trivial_lane_sum;
   end
 
   // the last pixel of a target writes the snapshot and restarts its sum from zero
@@ -330,7 +317,7 @@ module rsu_fe_sums (
     if (!rst_n) begin
       sums_done <= 1'b0;
     end else begin
-      sums_done <= last_phase[9];
+      sums_done <= last_phase[PHASES-1];
     end
   end
 

@@ -83,8 +83,8 @@ module rsu_fe_warp (
   logic signed [49:0] base_z;
 
   logic [3:0] base_count;
-  logic [1:0] product_valid;
-  logic [1:0][1:0] product_row;
+  logic [2:0] product_valid;
+  logic [2:0][1:0] product_row;
   logic signed [31:0] multiplier_a;
   logic signed [16:0] multiplier_b;
   logic signed [48:0] product;
@@ -237,7 +237,7 @@ module rsu_fe_warp (
   rsu_fe_mul #(
     .A_WIDTH(32),
     .B_WIDTH(17),
-    .SPLIT(8)
+    .SLICES(3)
   ) u_base_multiplier (
     .clk(clk),
     .a(multiplier_a),
@@ -246,23 +246,23 @@ module rsu_fe_warp (
   );
 
   always_ff @(posedge clk) begin
-    product_valid <= {product_valid[0], (state == W_BASE) & (base_count < 4'd9)};
-    product_row <= {product_row[0], base_count < 4'd3 ? 2'd0 : base_count < 4'd6 ? 2'd1 : 2'd2};
+    product_valid <= {product_valid[1:0], (state == W_BASE) & (base_count < 4'd9)};
+    product_row <= {product_row[1:0], base_count < 4'd3 ? 2'd0 : base_count < 4'd6 ? 2'd1 : 2'd2};
   end
 
   always_ff @(posedge clk) begin
     if (pair_data_valid & !entry_pending) begin
       base_x <= 50'(signed'(pair_data[223:192])) * 4096;
       base_y <= 50'(signed'(pair_data[255:224])) * 4096;
-    end else if (product_valid[1] & (product_row[1] == 2'd0)) begin
+    end else if (product_valid[2] & (product_row[2] == 2'd0)) begin
       base_x <= base_x + 50'(product);
     end
     if (pair_data_valid & entry_pending) begin
       base_z <= 50'(signed'(pair_data[31:0])) * 4096;
-    end else if (product_valid[1] & (product_row[1] == 2'd2)) begin
+    end else if (product_valid[2] & (product_row[2] == 2'd2)) begin
       base_z <= base_z + 50'(product);
     end
-    if (product_valid[1] & (product_row[1] == 2'd1)) begin
+    if (product_valid[2] & (product_row[2] == 2'd1)) begin
       base_y <= base_y + 50'(product);
     end
   end
@@ -421,8 +421,8 @@ module rsu_fe_warp (
     p2_x_low <= x_shifted[11:0];
     p2_y_high <= y_shifted[37:12];
     p2_y_low <= y_shifted[11:0];
-    p2_x_ok <= p1_z_ok & p1_x_ok & (x_shifted[53:38] == '0) & (x_shifted[37:12] < divisor);
-    p2_y_ok <= p1_z_ok & p1_y_ok & (y_shifted[53:38] == '0) & (y_shifted[37:12] < divisor);
+    p2_x_ok <= p1_z_ok & p1_x_ok & (x_shifted[53:38] == '0);
+    p2_y_ok <= p1_z_ok & p1_y_ok & (y_shifted[53:38] == '0);
     p3_pixel <= p2_pixel;
     p3_divisor <= p2_divisor;
     p3_y_high <= p2_y_high;
@@ -434,19 +434,20 @@ module rsu_fe_warp (
     end
   end
 
-  // divider issue: x, then y a cycle later, then 1/pz for the centre pixel
+  // divider issue: x, then y a cycle later, then 1/pz for the centre pixel; the quotient must stay
+  // below 2^12, which is checked here from registers rather than behind the shifters
   always_comb begin
     divide_valid = p2_valid | p3_valid | p4_valid;
     if (p2_valid) begin
       divide_remainder = p2_x_high;
       divide_low = p2_x_low;
       divide_divisor = p2_divisor;
-      divide_tag = {KIND_X, p2_pixel, p2_x_ok};
+      divide_tag = {KIND_X, p2_pixel, p2_x_ok & (p2_x_high < p2_divisor)};
     end else if (p3_valid) begin
       divide_remainder = p3_y_high;
       divide_low = p3_y_low;
       divide_divisor = p3_divisor;
-      divide_tag = {KIND_Y, p3_pixel, p3_y_ok};
+      divide_tag = {KIND_Y, p3_pixel, p3_y_ok & (p3_y_high < p3_divisor)};
     end else begin
       divide_remainder = 26'h1000000;
       divide_low = '0;

@@ -109,8 +109,8 @@ module rsu_slice import rsu_pkg::*; #(
   logic [31:0] request;
   logic result_valid;
   logic [28:0] result_intensity;
-  logic [28:0] result_gradient_x;
-  logic [28:0] result_gradient_y;
+  logic signed [21:0] result_gradient_x;
+  logic signed [21:0] result_gradient_y;
   logic [7:0] result_byte;
   logic result_pop;
   logic sample_idle;
