@@ -30,6 +30,14 @@ if {[info exists ::env(SYNTH_KEEP)] && [string trim $::env(SYNTH_KEEP)] ne ""} {
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# gatesyn keeps no margin of its own, so leave room for what layout loses: a late derate 5% over
+# the layout's and a setup allowance on top of the constraints' uncertainty
+set setup_margin [expr {[info exists ::env(SYNTH_SETUP_MARGIN)] ? $::env(SYNTH_SETUP_MARGIN) : 100}]
+foreach clock [all_clocks] {
+  set_clock_uncertainty -setup [expr {30 + $setup_margin}] $clock
+}
+set_timing_derate -late 1.10
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_netlist $out/1_synth.v
 
