@@ -79,7 +79,7 @@ module rsu_merge (
       sol_last <= 1'b0;
     end else if (load) begin
       sol_valid <= available;
-      sol_last <= head_last[pick];
+      sol_last <= available & head_last[pick];
     end
   end
 
