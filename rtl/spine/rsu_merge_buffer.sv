@@ -74,10 +74,17 @@ module rsu_merge_buffer #(
   end
 
   // assembly of solver beats
+  // constant indexes on the left-hand side, which every reader of the RTL takes alike
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beats[write_select][quarter * 64 +: 64] <= stored_beat;
-      beats_last[write_select] <= beat_last;
+    for (int entry = 0; entry < 2; entry++) begin
+      for (int part = 0; part < 4; part++) begin
+        if (accept & (write_select == 1'(entry)) & (quarter == 2'(part))) begin
+          beats[entry][part * 64 +: 64] <= stored_beat;
+        end
+      end
+      if (accept & (write_select == 1'(entry))) begin
+        beats_last[entry] <= beat_last;
+      end
     end
   end
 
