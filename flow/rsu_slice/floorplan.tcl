@@ -123,7 +123,7 @@ source flow/rsu_slice/pdn.tcl
 set sample_ports [concat [bus_ports smp_req_valid] [bus_ports smp_req] [bus_ports smp_rsp]]
 set north_ports {}
 foreach name {ld_valid ld_kind ld_addr ld_data out_valid out_ready out_last out_data rst_n start drain busy
-    ev_skip ev_flag ev_reject cfg_huber cfg_prior cfg_floor cfg_width cfg_height scan_en scan_in scan_out} {
+    ev_skip ev_flag ev_reject cfg_huber cfg_prior cfg_floor cfg_width cfg_height slice_index scan_en scan_in scan_out} {
   lappend north_ports {*}[bus_ports $name]
 }
 place_edge_pins east $sample_ports 1.0 $pin_pitch $pin_layers
