@@ -79,7 +79,7 @@ Bits       Header field
 
 A pair packet has eight record beats after its header: the four 256-bit entries of the pair (host slot, target slot), each as its low half then its high half. A point packet has one record beat for each point, written at indices first, first+1 and so on, modulo 512. The record's host bit is replaced by bit 0 of the header's host slot. A host clear packet is its header alone, and marks every point of that host in its slice invalid. A packet whose beat count does not match its header is taken as it comes: records past the stated count are dropped, and a packet that ends early writes what it carried. A packet of type 0 or 4 to 15 is read to its last beat and dropped, and ``ERRORS.window`` counts it.
 
-``win_ready`` is low while the core is in reset, while the clear pass runs, and while any slice is running or draining. A start (``CTRL.start``) is held back until the loader is between packets and every record it has taken is written. Tables and points therefore never change during a run.
+``win_ready`` is low while the core is in reset, while the clear pass runs, while any slice is running or draining, and until every packet of the run or drain has left the spine for the solver port. A start (``CTRL.start``) is held back until the loader is between packets and every record it has taken is written. Tables and points therefore never change during a run.
 
 Point record
 ~~~~~~~~~~~~

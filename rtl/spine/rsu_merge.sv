@@ -10,13 +10,15 @@ module rsu_merge (
   output logic sol_valid,
   input  logic sol_ready,
   output logic [255:0] sol_data,
-  output logic sol_last
+  output logic sol_last,
+  output logic holding
 );
 
   logic [3:0] head_valid;
   logic [3:0][255:0] head_data;
   logic [3:0] head_last;
   logic [3:0] release_head;
+  logic [3:0] buffer_holding;
 
   logic [1:0] owner;
   logic locked;
@@ -38,7 +40,8 @@ module rsu_merge (
       .head_valid(head_valid[i]),
       .head_data(head_data[i]),
       .head_last(head_last[i]),
-      .release_head(release_head[i])
+      .release_head(release_head[i]),
+      .holding(buffer_holding[i])
     );
   end
 
@@ -71,6 +74,9 @@ module rsu_merge (
       locked <= !head_last[pick];
     end
   end
+
+  // a run's output is still in the unit
+  assign holding = (|buffer_holding) | sol_valid;
 
   // solver port registers
   always_ff @(posedge clk) begin

@@ -12,7 +12,8 @@ module rsu_merge_buffer #(
   output logic head_valid,
   output logic [255:0] head_data,
   output logic head_last,
-  input  logic release_head
+  input  logic release_head,
+  output logic holding
 );
 
   localparam logic [3:0] SLOTS = 4'd8;
@@ -112,6 +113,7 @@ module rsu_merge_buffer #(
   end
 
   assign head_valid = full[read_select];
+  assign holding = beat_valid | (used != '0);
   assign head_data = beats[read_select];
   assign head_last = beats_last[read_select];
 

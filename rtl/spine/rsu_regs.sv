@@ -13,6 +13,7 @@ module rsu_regs (
   input  logic loader_idle,
   input  logic loader_error,
   output logic loader_stop,
+  input  logic merge_holding,
 
   output logic [3:0] slice_start,
   output logic [3:0] slice_drain,
@@ -190,7 +191,7 @@ module rsu_regs (
       loader_stop <= 1'b1;
       cfg_hold <= 1'b0;
     end else begin
-      loader_stop <= command_blocked;
+      loader_stop <= command_blocked | merge_holding;
       cfg_hold <= start_pending | drain_pending | launch | (busy_any & !clearing);
     end
   end

@@ -89,6 +89,7 @@ module rsu_spine (
   logic loader_idle;
   logic loader_error;
   logic loader_stop;
+  logic merge_holding;
 
   // scan chains are stitched by the flow
   assign scan_out = '0;
@@ -155,6 +156,7 @@ module rsu_spine (
     .loader_idle(loader_idle),
     .loader_error(loader_error),
     .loader_stop(loader_stop),
+    .merge_holding(merge_holding),
     .slice_start(slice_start),
     .slice_drain(slice_drain),
     .slice_busy(slice_busy),
@@ -195,7 +197,8 @@ module rsu_spine (
     .sol_valid(sol_valid),
     .sol_ready(sol_ready),
     .sol_data(sol_data),
-    .sol_last(sol_last)
+    .sol_last(sol_last),
+    .holding(merge_holding)
   );
 
   // sample relays

@@ -484,6 +484,16 @@ module tb_spine;
     return {8'(slice), 8'ha0, 16'(packet), 16'(beat), 16'(slice * 4096 + packet * 64 + beat)};
   endfunction
 
+  // the merge writes the slice number into header bits 251:250
+  function automatic logic [63:0] expected_beat(input int slice, input int packet, input int n, input int m);
+    logic [63:0] beat;
+    beat = slice_beat(slice, packet, 4 * n + m);
+    if (n == 0 && m == 3) begin
+      beat[59:58] = 2'(slice);
+    end
+    return beat;
+  endfunction
+
   task automatic queue_packet(input int slice, input int packet, input int beats);
     for (int b = 0; b < beats; b++) begin
       out_queue[slice].push_back({b == beats - 1, slice_beat(slice, packet, b)});
@@ -534,7 +544,7 @@ module tb_spine;
         end
         word = sol_log[position + n];
         for (int m = 0; m < 4; m++) begin
-          if (word[64 * m +: 64] != slice_beat(slice, packet, 4 * n + m)) begin
+          if (word[64 * m +: 64] != expected_beat(slice, packet, n, m)) begin
             fail($sformatf("slice %0d packet %0d solver beat %0d word %0d wrong or interleaved", slice, packet, n, m));
           end
         end
