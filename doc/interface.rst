@@ -67,7 +67,7 @@ Handshake
 
 - The core is in reset, or the clear pass that follows the reset has not ended.
 - A start or drain is held back and the loader is between packets.
-- A run or drain is in progress.
+- A run or drain is in progress, or packets of it are still in the spine on their way to the solver port.
 
 The loader takes one beat in every cycle in which ``win_ready`` is high. A start or drain written while the loader is inside a packet waits for the packet's last beat, and ``win_ready`` stays high until that beat is taken. Because ``win_ready`` is registered, up to two beats can be taken after a start or drain has been written. They stay in the loader's input buffer and are decoded only after the run or drain has ended, so the tables and points never change during a run.
 
