@@ -318,6 +318,10 @@ Pin                    Dir    Width  Use
 ``smp_rsp``            in     144    sample response
 =====================  =====  =====  ==============================================
 
+Both ends of ``out_valid`` and ``out_ready`` are registered, so a beat moves when ``out_valid`` and the slice's registered copy of ``out_ready`` are both high. The spine counts the beat by its own ``out_ready`` of two cycles before, and keeps room in its buffer for every beat that its last two readies can still bring.
+
+A start or drain keeps the window closed from the cycle it is sent until the spine sees ``busy``, because ``busy`` reaches the spine three cycles after the pulse. After a core reset the spine takes the slices as busy until a settling time has passed and every ``busy`` is low, so no beat or command reaches a slice during its clear pass.
+
 A slice packet is the solver packet cut into 64-bit beats, beat 4n+m carrying bits 64m+63:64m of solver beat n, so every slice packet is a multiple of four beats. ``out_ready`` reaches the slice through its pin register, so the slice keeps a skid buffer of at least two beats behind ``out_valid``. ``busy`` rises in the cycle after ``start`` or ``drain`` reaches the slice's pin register, and falls only when the last packet beat of the run or drain has left the slice and every accumulator update is written. ``start`` and ``drain`` while ``busy`` is high are ignored. The configuration pins are static during a run.
 
 The sample round trip is nine cycles in every slice, from the edge that launches the request from the slice's pin register to the edge that captures the response in it. A slice therefore issues a request only when its response buffer has a free entry reserved for it.
