@@ -25,6 +25,7 @@ TARGETS = {
         # taps, port buffers and repair by the end of placement
         "utilization_growth": 0.12,
         "top_layer": "M6",
+        "supply_top_layer": "M6",
         "pin_layers": {"M4", "M6"},
         "supply_layer": "M6",
         "scan_chains": 8,
@@ -32,6 +33,13 @@ TARGETS = {
     },
     "top": {
         "top_layer": "M7",
+        "supply_top_layer": "M9",
+        "aspect": (1.0, 1.2),
+        "channel": 10.0,
+        "spine_utilization": 0.66,
+        "scan_chains": 4,
+        "slices": {"u_slice0": ("south", "west", "R0"), "u_slice1": ("north", "west", "R0"),
+                   "u_slice2": ("north", "east", "MY"), "u_slice3": ("south", "east", "MY")},
     },
 }
 
@@ -60,12 +68,16 @@ def number(settings, name):
     return float(settings[name])
 
 
-def load(def_path):
+def load(def_path, extra_lefs=()):
     if not os.path.isfile(def_path):
         raise FileNotFoundError(def_path)
     db = odb.dbDatabase.create()
     for lef in LEFS:
         odb.read_lef(db, os.path.join(KIT, lef))
+    for lef in extra_lefs:
+        if not os.path.isfile(lef):
+            raise FileNotFoundError(lef)
+        odb.read_lef(db, lef)
     odb.read_def(db.getTech(), def_path)
     block = db.getChip().getBlock()
     return db, block
@@ -290,25 +302,122 @@ def check_layers(block, settings, targets):
     setting = settings.get("signal_layers", "")
     report("routing layer setting", setting.endswith("-" + top), f"signal_layers {setting or 'missing'}")
     above = set()
+    supply_top = targets["supply_top_layer"]
     decoder = odb.dbWireDecoder()
     for net in block.getNets():
+        limit = supply_top if net.getSigType() in ("POWER", "GROUND") else top
         wire = net.getWire()
         if wire is not None:
             decoder.begin(wire)
             while decoder.next() != odb.dbWireDecoder.END_DECODE:
                 layer = decoder.getLayer()
-                if layer is not None and layer_index(layer.getName()) > layer_index(top):
-                    above.add(layer.getName())
+                if layer is not None and layer_index(layer.getName()) > layer_index(limit):
+                    above.add(f"{layer.getName()} ({net.getName()})")
         for swire in net.getSWires():
             for box in swire.getWires():
-                if not box.isVia() and layer_index(box.getTechLayer().getName()) > layer_index(top):
-                    above.add(box.getTechLayer().getName())
+                if not box.isVia() and layer_index(box.getTechLayer().getName()) > layer_index(limit):
+                    above.add(f"{box.getTechLayer().getName()} ({net.getName()})")
     for bterm in block.getBTerms():
+        limit = supply_top if bterm.getSigType() in ("POWER", "GROUND") else top
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
-                if layer_index(box.getTechLayer().getName()) > layer_index(top):
-                    above.add(box.getTechLayer().getName())
-    report("nothing above the top layer", not above, ", ".join(sorted(above)) or f"all at {top} or below")
+                if layer_index(box.getTechLayer().getName()) > layer_index(limit):
+                    above.add(f"{box.getTechLayer().getName()} ({bterm.getName()})")
+    report("nothing above the top layers", not above,
+           ", ".join(sorted(above)[:6]) or f"signals at {top} or below, supplies at {supply_top} or below")
+
+
+def check_top(block, targets):
+    die = block.getDieArea()
+    width, height = microns(block, die.dx()), microns(block, die.dy())
+    low, high = targets["aspect"]
+    report("aspect ratio", low <= width / height <= high, f"{width:.3f} x {height:.3f} um, {width / height:.3f}")
+
+    slices = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == "rsu_slice"}
+    report("slice instances", sorted(slices) == sorted(targets["slices"]), ", ".join(sorted(slices)) or "none")
+    middle_x, middle_y = (die.xMin() + die.xMax()) / 2, (die.yMin() + die.yMax()) / 2
+    for name, (row, side, orient) in targets["slices"].items():
+        inst = slices.get(name)
+        if inst is None:
+            continue
+        box = inst.getBBox()
+        at_row = box.yMax() <= middle_y if row == "south" else box.yMin() >= middle_y
+        at_side = box.xMax() <= middle_x if side == "west" else box.xMin() >= middle_x
+        report(f"{name} place", bool(at_row and at_side and inst.getOrient() == orient),
+               f"{row}-{side} {orient} expected, {inst.getOrient()} at ({microns(block, box.xMin()):.3f}, "
+               f"{microns(block, box.yMin()):.3f})")
+    if len(slices) == 4:
+        boxes = {name: inst.getBBox() for name, inst in slices.items()}
+        west = microns(block, boxes["u_slice1"].yMin() - boxes["u_slice0"].yMax())
+        east = microns(block, boxes["u_slice2"].yMin() - boxes["u_slice3"].yMax())
+        report("north-south channels", 0 < west <= targets["channel"] and 0 < east <= targets["channel"],
+               f"{west:.3f} um west, {east:.3f} um east")
+        spine_low = max(boxes["u_slice0"].xMax(), boxes["u_slice1"].xMax())
+        spine_high = min(boxes["u_slice2"].xMin(), boxes["u_slice3"].xMin())
+        spine = microns(block, spine_high - spine_low)
+        cells = 0.0
+        for inst in block.getInsts():
+            box = inst.getBBox()
+            master = inst.getMaster()
+            if master.isBlock() or is_physical(master):
+                continue
+            if box.xMin() >= spine_low and box.xMax() <= spine_high:
+                cells += microns(block, box.getDX()) * microns(block, box.getDY())
+        strip = spine * height
+        report("spine logic utilization", cells / strip >= targets["spine_utilization"],
+               f"{cells / strip * 100:.1f}% of the {spine:.3f} um spine strip, target {targets['spine_utilization'] * 100:.0f}%")
+
+    edges = {"north": [], "south": [], "west": [], "east": []}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = pin_box(bterm)
+        if box is None:
+            edges.setdefault("unplaced", []).append(bterm.getName())
+            continue
+        if box.yMax() == die.yMax():
+            edges["north"].append((bterm.getName(), box))
+        elif box.yMin() == die.yMin():
+            edges["south"].append((bterm.getName(), box))
+        elif box.xMin() == die.xMin():
+            edges["west"].append((bterm.getName(), box))
+        else:
+            edges["east"].append((bterm.getName(), box))
+    rules = [("north", ("win_", "sol_", "scan_", "clk", "rst_n")), ("south", ("smp",)),
+             ("west", ("apb_", "pclk", "presetn"))]
+    for edge, prefixes in rules:
+        names = [name for name, _ in edges[edge]]
+        wrong = [name for name in names if not name.startswith(prefixes)]
+        report(f"{edge} pins", names and not wrong, f"{len(names)} pins" + (f", not expected: {', '.join(wrong[:4])}" if wrong else ""))
+    report("no pin on the east edge or unplaced", not edges["east"] and not edges.get("unplaced"),
+           ", ".join([n for n, _ in edges["east"]][:4] + edges.get("unplaced", [])[:4]) or "none")
+    spans = []
+    for slice_number in range(4):
+        xs = [box.xMin() for name, box in edges["south"] if name.startswith(f"smp{slice_number}_")]
+        spans.append((min(xs), max(xs)) if xs else None)
+    ordered = all(spans) and all(spans[i][1] < spans[i + 1][0] for i in range(3))
+    report("sample pins in slice order", ordered, "smp0 to smp3 west to east" if ordered else "overlapping or missing")
+    if len(slices) == 4:
+        bottom = microns(block, slices["u_slice1"].getBBox().yMin())
+        top = microns(block, slices["u_slice0"].getBBox().yMax())
+        ys = [microns(block, (box.yMin() + box.yMax()) / 2) for _, box in edges["west"]]
+        report("APB pins at the west channel", ys and min(ys) >= top - 1.0 and max(ys) <= bottom + 1.0,
+               f"{min(ys):.2f} to {max(ys):.2f} um, channel {top:.2f} to {bottom:.2f} um" if ys else "none")
+
+    inputs = scan_ports(block, "scan_in")
+    outputs = scan_ports(block, "scan_out")
+    report("scan ports", len(inputs) == 36 and len(outputs) == 36, f"{len(inputs)} in, {len(outputs)} out")
+    covered = set()
+    for bit in range(32, 36):
+        if bit not in inputs:
+            report(f"scan chain {bit}", False, "no port")
+            continue
+        members, ends = trace_chain(inputs[bit])
+        report(f"scan chain {bit}", members and f"scan_out[{bit}]" in ends,
+               f"{len(members)} flops from scan_in[{bit}] to {', '.join(ends) or 'nothing'}")
+        covered |= {m.getId() for m in members}
+    spine_flops = [i for i in block.getInsts() if i.findITerm("SI") is not None]
+    report("every spine scan flop in a chain", len(covered) == len(spine_flops), f"{len(covered)} of {len(spine_flops)}")
 
 
 def main():
@@ -316,17 +425,20 @@ def main():
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="abstracts of hardened blocks")
     args = parser.parse_args()
     targets = TARGETS[args.level]
     try:
         settings = read_settings(args.settings)
-        db, block = load(args.def_path)
+        db, block = load(args.def_path, args.lef)
         if args.level == "slice":
             check_utilization(block, settings, targets)
             check_keepouts(block, settings, targets)
             check_macros(block)
             check_pins_slice(block, targets)
             check_scan(block, targets)
+        else:
+            check_top(block, targets)
         check_layers(block, settings, targets)
     except Exception as error:
         print(f"FAIL unreadable: {type(error).__name__}: {error}")

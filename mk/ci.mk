@@ -1,0 +1,31 @@
+# continuous integration: function checks, the flow as far as it reaches, early sign-off,
+# floorplan targets, the flow gate and equivalence
+
+CI_OUT := $(BUILD)/ci
+CI_FLOW_TARGETS ?= place-slice place-top
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-gate
+
+ci: ci-function ci-flow ci-early ci-floorplan ci-gate ci-equiv
+
+ci-function:
+	signoff run signoff/rsu_slice.toml --only $(CI_CHECKS) --out $(CI_OUT)/rsu_slice.function
+	signoff run signoff/rsu.toml --only $(CI_CHECKS) --out $(CI_OUT)/rsu.function
+
+ci-flow:
+	$(MAKE) $(CI_FLOW_TARGETS) THREADS=$(THREADS)
+
+ci-early: ci-flow
+	signoff run signoff/rsu_slice.toml --early $(BUILD)/flow/rsu_slice/3_place.def --out $(CI_OUT)/rsu_slice.early
+	signoff run signoff/rsu.toml --early $(BUILD)/flow/rsu/3_place.def --out $(CI_OUT)/rsu.early
+
+ci-floorplan: ci-flow
+	$(MAKE) check-floorplan-slice check-floorplan-top
+
+ci-gate: ci-flow
+	python3 scripts/flow_gate.py rsu_slice rsu
+
+check-floorplan-top: $(BUILD)/flow/rsu/3_place.odb
+	openroad -python -exit scripts/check_floorplan.py --level top --def $(BUILD)/flow/rsu/3_place.def \
+	  --settings flow/rsu/setup.tcl --lef $(TOP_SLICE_LEF)
