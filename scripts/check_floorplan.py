@@ -44,9 +44,29 @@ TARGETS = {
 }
 
 failures = []
+pending = {}
+level = ""
+
+
+def read_pending(path):
+    rows = {}
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#"):
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def report(name, ok, detail):
+    # a miss listed in signoff/pending under floorplan.LEVEL.NAME stays open, and a listed item that passes fails
+    key = f"floorplan.{level}.{re.sub(r'[^a-z0-9]+', '-', name.lower()).strip('-')}"
+    if key in pending:
+        print(f"{'FAIL' if ok else 'OPEN'} {name}: {detail} ({key}: {pending[key]}{'; the row must go' if ok else ''})")
+        if ok:
+            failures.append(name)
+        return
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
     if not ok:
         failures.append(name)
@@ -426,8 +446,12 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[], help="abstracts of hardened blocks")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     targets = TARGETS[args.level]
+    global level, pending
+    level = args.level
+    pending = read_pending(args.pending)
     try:
         settings = read_settings(args.settings)
         db, block = load(args.def_path, args.lef)
