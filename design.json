@@ -87,7 +87,10 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=reject"
+      "+test=reject",
+      "+test=window_pending",
+      "+test=drain_backpressure",
+      "+test=limits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,7 +3,7 @@ RSU verification
 
 The unit is verified at its ports by one self-checking testbench, ``rsu_tb`` in ``tb/rsu_tb.sv``, which holds the design once as ``dut`` with its default parameters. The bench reaches nothing inside ``dut``. Its stimulus and expected results come from ``tb/vectors/``, which ``tb/gen_vectors.py`` writes from fixed seeds with the reference model ``model/rsu_model.py``. The bench answers the four sample ports itself from a synthetic image that the model computes in the same way.
 
-``make vectors`` regenerates the vectors and ``make bench`` builds the bench with Verilator into ``build/bench/`` and runs every test. Each run is selected with ``+test=NAME``. The clock period comes from ``+period_ns`` (0.909 ns by default), ``+limit`` sets the watchdog in ``clk`` cycles (150,000 by default), and ``+vectors`` points to another vector folder. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the reason, the test and the cycle. A run whose vectors are missing fails.
+``make vectors`` regenerates the vectors and ``make bench`` builds the bench with Verilator into ``build/bench/`` and runs every test. Each run prints a ``CASE`` line as each of its cases begins, and each run is selected with ``+test=NAME``. The clock period comes from ``+period_ns`` (0.909 ns by default), ``+limit`` sets the watchdog in ``clk`` cycles (400,000 by default), and ``+vectors`` points to another vector folder. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the reason, the test and the cycle. A run whose vectors are missing fails.
 
 Reference model
 ---------------
@@ -22,7 +22,7 @@ floor                    H_dd' is within 1/16 of FLOOR
 flat band                a sampled column is within three pixels of the flat band's edge
 =======================  =====================================================================
 
-The generator then repeats every test with the model rounding as the unit may: positions one step off at random, weights truncated to 2^-14, image-space sums truncated to 2^-8, FP32 expansion and accumulation, and a reciprocal 2^-20 high. Generation stops with an error unless every packet of this second result lies within half of the comparison tolerance of the first. With the current seed the largest deviation is 0.22 of the tolerance.
+The generator then repeats every test with the model rounding as the unit may: positions one step off at random, weights truncated to 2^-14, image-space sums truncated to 2^-8, FP32 expansion and accumulation, and a reciprocal 2^-20 high. Generation stops with an error unless every packet of this second result lies within half of the comparison tolerance of the first. With the current seed the largest deviation is 0.28 of the tolerance.
 
 Synthetic image
 ---------------
@@ -49,7 +49,7 @@ File                  Line contents
                       each slice
 ====================  ============================================================================================
 
-A phase is one start or drain command. The vectors take 1.4 MB in all.
+A phase is one start or drain command. The vectors take 2.3 MB in all. Two stimuli of the ``limits`` run are made by the bench instead, because as vectors they would be large: the further starts that saturate SKIPPED, and 65,536 single-beat packets that cycle through the unknown types 0 and 4 to 15.
 
 Testbench
 ---------
@@ -59,9 +59,11 @@ The bench drives ``clk`` at the given period and ``pclk`` at 5 ns from a start 1
 =====================  ============================================================================================
 Part                   Behaviour
 =====================  ============================================================================================
-window source          sends the beats of one segment at a time, with random idle cycles in some tests
-solver sink            ``sol_ready`` always high, high three cycles in four at random, or random with a 300-cycle stall
-                       every 1,500 cycles
+window source          sends the beats of one segment at a time, with random idle cycles in some tests, and can send a
+                       segment a given number of idle cycles after the last beat of the one before
+solver sink            ``sol_ready`` always high, high three cycles in four at random, random with a 300-cycle stall
+                       every 1,500 cycles, or low for 1,400 cycles of every 2,000 and random otherwise, which a test can
+                       also hold low
 sample responders      answer a request four cycles later with the four neighbours, and drive random data in every
                        cycle that answers no request
 APB master             APB3 transfers with a setup phase and an access phase
@@ -71,14 +73,14 @@ checker                matches each solver packet by its header's host slot to t
                        slice, compares the header exactly and every data word within the tolerance
 =====================  ============================================================================================
 
-A depth packet's words are compared within 2^-10 of the largest expected magnitude among the packet's data words. A drained sum is compared within 2^-10 of the largest expected magnitude in its block, where the 35 blocks of a host are the seven diagonal blocks, the seven gradients and the 21 off-diagonal blocks. Padding words and blocks that are all zero must be exactly zero, and a drained word that is not finite fails.
+A depth packet's words are compared within 2^-10 of the largest expected magnitude among the packet's finite data words. A drained sum is compared within 2^-10 of the largest expected finite magnitude in its block, where the 35 blocks of a host are the seven diagonal blocks, the seven gradients and the 21 off-diagonal blocks. Padding words and blocks that are all zero must be exactly zero. Where the model expects an infinity or a NaN (0x7FC00000), the word must match it bit for bit, and any other word that is not finite fails. The model writes every NaN as 0x7FC00000.
 
 The bench also checks these port rules in every cycle after the first reset:
 
 - A solver beat that is not taken is held with the same data and ``sol_last``.
 - No packet interleaves, and ``sol_last`` is high on exactly the last beat of each packet.
 - ``win_ready``, ``sol_valid`` and every ``smpN_req_valid`` are low from eight cycles into a core reset to its end, and ``win_ready`` stays low for 256 cycles after it.
-- ``win_ready`` is low from four cycles after a start or drain write has completed until the command's last expected packet.
+- ``win_ready`` is low from four cycles after a start or drain write has completed until the command's last expected packet. Where the command is held back by an open window packet, the same holds from four cycles after the packet's last beat, and at most two further beats are taken before the command's last expected packet.
 - Every request has zero in bits 31:27, x no more than W-2 and y no more than H-2, and comes during a run. Each slice makes at least the model's requests and no more than eight more for each rejected target.
 - Valid, ready and solver data are never unknown outside reset.
 - An APB access that completes takes six ``pclk`` cycles at the functional clock period.
@@ -86,58 +88,176 @@ The bench also checks these port rules in every cycle after the first reset:
 Runs
 ----
 
-=================  ==========================================================================================================
-Run                Stimulus and checks
-=================  ==========================================================================================================
-``workload``       12 points of every host, each in four targets, all pairs loaded. Checks every packet and the counters,
-                   prints ``FIGURE cycles_per_point`` (mean time between depth packets of a slice from the third packet on,
-                   over the four slices) and ``FIGURE lanes`` (CONFIG bits 2:0)
-``backpressure``   4 points of every host in two targets, window with idle cycles, solver with random ready and long stalls
-                   through the run and the drain
-``loads``          340 points in slice 0 (300 of host 0, 40 of host 1), 512 and 0 in slice 1 in two packets that wrap at
-                   index 511, a packet with two records past its count, one that ends four records early, and two packets
-                   of unknown type. Most points are skipped or rejected. A drain, then a clear of hosts 0 and 2, 20 new
-                   points of host 0, a second run and a drain. Counters, ERRORS and every packet are checked
-``apb``            a drain written during the clear pass (ignored), STATUS 0x1F in the clear pass, ID, CONFIG and every reset
-                   value, write and read-back of every RW register including unnamed bits, writes to every RO register
-                   and reads and writes of seven unlisted addresses (pslverr, no effect), a start held while the loader
-                   is inside a packet (STATUS bits 6 and 5), start and drain ignored while busy, a window packet waiting
-                   for the run to end, start and drain together
-``core_reset``     a reset during a window packet with a write and a read during it (pslverr), a write in the first
-                   ``pclk`` cycle and a window beat in the first ``clk`` cycle after it, a full window and run, a reset
-                   after three beats of a drained block, a reset of exactly eight cycles during a run, then a full window
-                   that must match the model
-``apb_reset``      during a run, ``presetn`` in the access phase of a read and alone, each followed by a read in the first
-                   cycle after it, then ``presetn`` during a write of HUBER, after which HUBER holds the old or the new
-                   value. The run and the drain must match the model
-``reject``         IMAGE of 640 by 400, points outside the image at both sides and below row 398, points behind the target
-                   camera, a point with one target rejected and one used, an empty mask, a mask of the host's own slot, a
-                   point seen only across the zero-translation pair (6, 7) and one on the flat band, both below the floor.
-                   Checks the counters, the below-floor bits and that no drained sum is NaN
-=================  ==========================================================================================================
+======================  ==========================================================================================================
+Run                     Stimulus and checks
+======================  ==========================================================================================================
+``workload``            12 points of every host, each in four targets, all pairs loaded. Checks every packet and the counters,
+                        prints ``FIGURE cycles_per_point`` (mean time between depth packets of a slice from the third packet on,
+                        over the four slices) and ``FIGURE lanes`` (CONFIG bits 2:0)
+``backpressure``        4 points of every host in two targets, window with idle cycles, solver with random ready and long stalls
+                        through the run and the drain
+``loads``               340 points in slice 0 (300 of host 0, 40 of host 1), 512 and 0 in slice 1 in two packets that wrap at
+                        index 511, a packet with two records past its count, one that ends four records early, and two packets
+                        of unknown type. Most points are skipped or rejected. A drain, then a clear of hosts 0 and 2, 20 new
+                        points of host 0, a second run and a drain. Counters, ERRORS and every packet are checked
+``apb``                 a drain written during the clear pass (ignored), STATUS 0x1F in the clear pass, ID, CONFIG and every reset
+                        value, write and read-back of every RW register including unnamed bits, writes to every RO register
+                        and reads and writes of seven unlisted addresses (pslverr, no effect), a start held while the loader
+                        is inside a packet (STATUS bits 6 and 5), start and drain ignored while busy, a window packet waiting
+                        for the run to end, start and drain together
+``core_reset``          a reset during a window packet with a write and a read during it (pslverr), a write in the first
+                        ``pclk`` cycle and a window beat in the first ``clk`` cycle after it, a full window and run, a reset
+                        after three beats of a drained block, a reset of exactly eight cycles during a run, a full window that
+                        must match the model, then the case ``window_after_core_reset``
+``apb_reset``           during a run, ``presetn`` in the access phase of a read and alone, each followed by a read in the first
+                        cycle after it, then ``presetn`` during a write of HUBER, after which HUBER holds the old or the new
+                        value. The run and the drain must match the model
+``reject``              IMAGE of 640 by 400, points outside the image at both sides and below row 398, points behind the target
+                        camera, a point with one target rejected and one used, an empty mask, a mask of the host's own slot, a
+                        point seen only across the zero-translation pair (6, 7) and one on the flat band, both below the floor.
+                        Checks the counters, the below-floor bits and that no drained sum is NaN
+``window_pending``      the cases ``start_mid_packet`` and ``start_with_window_pending``, five runs in all, then a drain held
+                        by an open packet in the same way, a run and a drain
+``drain_backpressure``  the case ``drain_backpressure``, after a run under the same solver stalls, then a run and a drain of the
+                        points that waited at the window
+``limits``              the cases ``window_corners``, ``fp32_specials`` and ``counter_saturation`` below
+======================  ==========================================================================================================
 
-Every run starts from the random memory contents of the memory models. No counterexample of the protocol models is documented yet, so no run is derived from them.
+Every run starts from the random memory contents of the memory models.
+
+Cases
+-----
+
+The protocol models (Protocol models, section Counterexamples) name a test for each rule that one of their mutants broke. Each is a case of one run below.
+
+=============================  ======================  =====================================================================
+Case                           Run                     Stimulus and checks
+=============================  ======================  =====================================================================
+``start_mid_packet``           ``window_pending``      CTRL.start after the header and first record of a two-record point
+                                                       packet. STATUS reads 0x60 at once and again 200 cycles later, with no
+                                                       depth packet, and the run includes both records
+``start_with_window_pending``  ``window_pending``      In each of the five runs a pair packet for pair (6, 0), which the run
+                                                       uses, follows the held packet's last beat after 0, 1, 2, 3 or 6 idle
+                                                       cycles, so its header meets the start on its way to the slices. The
+                                                       pair alternates between two affine offsets, so a run that used it
+                                                       early would not match. At most two of its beats may be taken before
+                                                       the run's last packet
+``window_after_core_reset``    ``core_reset``          a reset of ten cycles, then a window whose header is valid in the
+                                                       first ``clk`` cycle and a CTRL.start in the first ``pclk`` cycle after
+                                                       it. The start completes without error and is ignored (STATUS reads 0
+                                                       after the clear pass, with no request or packet), and the run that
+                                                       follows includes the points of that window
+``drain_backpressure``         ``drain_backpressure``  ``sol_ready`` low for 1,400 cycles of every 2,000 through the drain,
+                                                       with the next window packet held valid. With three drained beats
+                                                       left, the solver holds ``sol_ready`` low for 1,600 cycles. STATUS
+                                                       must show every slice idle, while ``win_ready`` stays low and the
+                                                       waiting beat is held. Every drained beat is checked, and the waiting
+                                                       points load intact after the drain
+``acc_spacing``                ``workload``            Every host has 12 consecutive points, each in four of the same six
+                                                       targets, so one point updates the words of each target's diagonal
+                                                       block both in its expansion and in its Schur update, and the next
+                                                       point updates them again. A lost or stale update moves a drained sum
+                                                       by far more than its tolerance
+``acc_cross_lane``             none                    At the default ``LANES`` of 2 the accumulator has one lane pair, so two
+                                                       lane pairs never meet on a word. With three lanes or more the updates
+                                                       of ``workload`` would reach both lane pairs
+=============================  ======================  =====================================================================
+
+The accumulator checks its own spacing rule (no word updated one, two or four cycles after another update of it) and its bank port claims with assertions, which end any run that breaks them. The model's ``merge_credit`` and ``source_not_reset`` cases are the ``backpressure`` and ``core_reset`` runs.
+
+The ``limits`` run reaches corners of the ports that the other runs leave out.
+
+======================  =======================================================================================================
+Case                    Stimulus and checks
+======================  =======================================================================================================
+``window_corners``      points of one to seven targets in host 0 and of six and seven in host 1, a point packet with a record
+                        count of 0 (its two records are dropped), one of 600 records from index 200 in which the last 88
+                        overwrite the first, a pair packet that ends after its first entry, one with two beats past its
+                        eighth record that look like a point packet, a pair of the host's own slot, a host clear with two
+                        beats past its header, the thirteen unknown types with one and three beats, junk in the fields that
+                        each header type ignores, a pair (2, 3) that moves sideways alone, so that pz is exactly one, and a
+                        pair (3, 5) whose translation is far below the fixed-point step, so that the depth terms of its
+                        target underflow in FP32
+``fp32_specials``       two points and one on the flat band, run with PRIOR of +inf, of a NaN (0xFFC01234) and of -inf, which
+                        flag every point and give H_dd' of +inf, 0x7FC00000 and -inf, then with PRIOR of 0 and FLOOR of -1.0.
+                        The flat point then has H_dd' of zero above the floor, so its scale is infinite and its Schur terms
+                        NaN, and the drain must show NaN in exactly the 44 sums of its target
+``counter_saturation``  2,048 skipped points, one run checked against the model and 31 more, after which SKIPPED reads
+                        0xFFFF. Then 65,536 unknown packets, after which ERRORS reads 0xFFFF
+======================  =======================================================================================================
 
 Results
 -------
 
-The bench was brought up against a behavioural model of the unit's ports kept outside the repository, on which all seven runs pass. Four deliberately broken versions of that model were each caught: a Huber threshold read without its four fractional bits (depth data outside the tolerance), the floor ignored (header below-floor bit in ``reject``), ``win_ready`` high during a run, and a request outside the image for a rejected target.
+All ten runs pass on the RTL with ``make bench``, which builds in about a minute and runs them in 6.2 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 556 at ``FIGURE lanes`` 2. Most of the ``limits`` run is the saturation of the two counters.
 
-On the RTL as it stood, ``make bench`` builds in about a minute. The register part of ``apb`` passes (reset values, read-back, errors on read-only and unlisted addresses, six-cycle transfers, STATUS in the clear pass). Every run then stops at the RTL's own assertion in the slice's expansion sequencer ("target slot equals the host slot") at the start of the first run. In an earlier build with assertions switched off, slice 0 sent a correct first depth packet and then a second packet with the point index of the first (0) and the target mask of point 3, where point 1 was expected. No run has passed on the RTL yet, so ``FIGURE cycles_per_point`` has not been measured.
-
-=================  ===========  ============================================
-Run                Wall time    Result on the RTL
-=================  ===========  ============================================
-``workload``       0.05 s       stops at the RTL assertion in the first run
-``backpressure``   0.04 s       stops at the RTL assertion in the first run
-``loads``          0.06 s       stops at the RTL assertion in the first run
-``apb``            0.12 s       register checks pass, then the same stop
-``core_reset``     0.05 s       stops at the RTL assertion in the first run
-``apb_reset``      0.05 s       stops at the RTL assertion in the first run
-``reject``         0.06 s       stops at the RTL assertion in the first run
-=================  ===========  ============================================
+=======================  ==========  ================
+Run                      Wall time   Cycles
+=======================  ==========  ================
+``workload``             0.49 s      21,363
+``backpressure``         0.20 s      11,297
+``loads``                0.48 s      30,769
+``apb``                  0.32 s      19,603
+``core_reset``           0.52 s      21,962
+``apb_reset``            0.17 s      9,355
+``reject``               0.13 s      8,090
+``window_pending``       0.44 s      25,417
+``drain_backpressure``   0.88 s      53,640
+``limits``               2.56 s      144,575
+=======================  ==========  ================
 
 ``make bench`` writes the wall time of each run to ``build/bench/times.txt``.
+
+Three altered copies of the spine's register block, built in a scratch folder, show that the new cases fail where they should.
+
+=================================================================  ==================================================
+Change                                                             Runs that fail
+=================================================================  ==================================================
+the loader is not stopped while a command is on its way to the     ``window_pending`` and ``apb``, with ``win_ready``
+slices (model mutant ready_while_launched)                         high while the slices are busy
+the loader is not stopped while drained beats are still in the     ``drain_backpressure`` alone, in the same way
+spine
+the clear pass may end before the slices' busy has come back       every run, at power-up, by the check that ``win_ready``
+                                                                   stays low for 256 cycles after a reset
+=================================================================  ==================================================
+
+An expected NaN changed to 0x7FC00001 in the ``limits`` vectors stops the run at the first NaN word.
+
+Coverage over the ten runs, as the sign-off coverage check counts it, is below. The first column is that of the seven runs before the cases above were added.
+
+============  ========================  ========================
+Measure       Seven runs                Ten runs
+============  ========================  ========================
+lines         99.02 % (2,927 of 2,956)  99.43 % (2,939 of 2,956)
+branches      97.54 % (951 of 975)      98.56 % (961 of 975)
+============  ========================  ========================
+
+The ten runs newly reach the saturating counter add, the infinity and NaN results of the FP32 adder, multiplier and reciprocal, and the 1/pz quotient of exactly one in the warp. These branches stay unreached:
+
+=======================================  ===============================================================================
+Branch                                   Reason
+=======================================  ===============================================================================
+``default`` of the state machines in     no input leads to an unused state code
+``rsu_fe_ctrl``, ``rsu_fe_record``,
+``rsu_fe_warp`` and ``rsu_out_packet``
+``rsu_fe_warp``, second pair read        the warp is the table's last reader by priority, and no run has another
+refused                                  reader ask in exactly the cycle after the warp's first read
+``rsu_fe_residual``, pair data late      the pair table always answers a granted read in the next cycle
+``rsu_out_packet``, drained header or    no run has found the output buffer full at a drained header or pad beat,
+pad beat held back (two branches)        since the drain issues its words against the buffer's room
+``rsu_fe_huber``, saturated weight       needs \|r\| above h by less than the divider's step, inside the band that test
+                                         points keep clear of
+``rsu_fp_add``, infinity from the        needs an infinite first operand, which the expansion's sums never give
+first operand
+``rsu_fp_add``, near result below the    needs a cancellation to below 2^-126 in an accumulator, which no test point
+smallest normal                          is built to give
+``rsu_fp_add``, overflow                 needs a finite result above the FP32 range, for which the model, in double
+                                         precision, gives no expected value to compare
+``rsu_fp_mul``, infinite product         the one infinite operand, the flat point's scale, meets only zero H_pd
+                                         terms, and an overflow has no expected value, as for the adder
+``rsu_fp_mul``, product rounded up to    needs a product within half an ulp of 2^-126
+the smallest normal
+=======================================  ===============================================================================
 
 Not checked
 -----------
@@ -146,5 +266,8 @@ Not checked
 - Which extra requests a slice makes for targets that are rejected later, beyond their number and their coordinates.
 - The exact value of a drained sum beyond the tolerance, which also covers the order of accumulator updates.
 - Scan, and any clock other than the functional ``clk`` and ``pclk``.
-- Counter saturation at 0xFFFF, and point packets with a record count of 0 or above 512.
+- Saturation of FLAGGED and REJECTED, because 65,535 flagged points or rejected targets take several hundred thousand cycles of expansion or warp in each slice.
+- A pair packet that ends between the two halves of an entry. The RTL keeps a lone low half in a register until its high half comes, so the entry keeps both old halves, where the RSU interface says the low half is written. The ``limits`` run cuts its pair packet after a whole entry until the two agree.
+- STATUS bit 6 for a drain held back by an open window packet. The RSU interface sets it for a start or a drain, the specification names it start pending, and the RTL sets it for a start alone. The bench checks bit 5 and the busy bits there.
+- A STATUS read in the cycles between a command leaving the register block and the slices' busy coming back.
 - APB accesses that overlap a rising edge of ``rst_n``, which may complete either way.

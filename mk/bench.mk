@@ -1,7 +1,7 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_RTL := rtl/rsu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/spine/*.sv) \
 	rtl/rsu.sv $(wildcard rtl/macro_models/*.sv)
-BENCH_TESTS := workload backpressure loads apb core_reset apb_reset reject
+BENCH_TESTS := workload backpressure loads apb core_reset apb_reset reject window_pending drain_backpressure limits
 BENCH_VECTORS := $(wildcard tb/vectors/*.hex)
 
 .PHONY: bench vectors
@@ -24,7 +24,7 @@ bench: $(BENCH_DIR)/obj/rsu_tb $(BENCH_VECTORS)
 			failed=1; \
 			verdict="$${verdict:-BENCH FAIL $$(grep -m1 'Error' $(BENCH_DIR)/$$test.log)}"; \
 		fi; \
-		printf '%-14s %6.2f s  %s\n' $$test $$seconds "$$verdict" | tee -a $(BENCH_DIR)/times.txt; \
+		printf '%-20s %6.2f s  %s\n' $$test $$seconds "$$verdict" | tee -a $(BENCH_DIR)/times.txt; \
 	done; \
 	grep -h '^FIGURE' $(BENCH_DIR)/workload.log; \
 	exit $$failed

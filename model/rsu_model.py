@@ -47,6 +47,8 @@ DESIGN_EFFECTS = ("position", "weight", "sums", "fp32", "reciprocal")
 
 
 def f32_bits(value):
+    if math.isnan(value):
+        return 0x7FC00000
     with np.errstate(over="ignore", invalid="ignore"):
         return int(np.array([value], dtype=np.float32).view(np.uint32)[0])
 
@@ -477,6 +479,11 @@ class Rsu:
                 sums[grad_index(j, row)] = dtype(sums[grad_index(j, row)] + terms["grad"][row])
         if result.below_floor:
             return
+        with np.errstate(divide="ignore", invalid="ignore"):
+            self.schur(host, result, dtype)
+
+    def schur(self, host, result, dtype):
+        sums = self.sums[host]
         scale = dtype(1.0) / dtype(result.h_dd_prime)
         if "reciprocal" in self.effects:
             scale = dtype(scale * (1 + 2.0 ** -20))

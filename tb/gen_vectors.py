@@ -2,6 +2,7 @@
 """Writes the testbench's stimulus and expected results into tb/vectors/."""
 
 import argparse
+import copy
 import math
 import os
 import sys
@@ -18,7 +19,7 @@ FLAT_X = 568
 TOLERANCE = 2.0 ** -10
 MAX_PHASES = 32
 RECORD_WORDS = 16
-WIN_BEATS_MAX = 4096
+WIN_BEATS_MAX = 8192
 SOL_BEATS_MAX = 8192
 
 
@@ -50,6 +51,7 @@ class Scene:
                            int(rng.integers(4, 12)), int(rng.integers(0, 6)), int(rng.integers(100, 300)),
                            int(rng.integers(0, 6)), int(rng.integers(4, 12)), int(rng.integers(100, 300))])
         self.image = rm.SyntheticImage(coeffs, FLAT_X)
+        self.moves = {}
         self.affine = {}
         for h in range(8):
             for t in range(8):
@@ -57,15 +59,18 @@ class Scene:
                 self.affine[h, t] = (gain, coeffs[t][0] - gain * coeffs[h][0] + rng.uniform(-2.0, 2.0))
 
     def relative(self, host, target):
+        if (host, target) in self.moves:
+            return self.moves[host, target]
         rh, ph = self.poses[host]
         rt, pt = self.poses[target]
         return rt.T @ rh, rt.T @ (ph - pt)
 
-    def entries(self, host, target):
+    def entries(self, host, target, offset=0.0):
         rot, trans = self.relative(host, target)
         matrix = self.k @ rot @ np.linalg.inv(self.k)
         kvec = self.k @ trans
-        return rm.pair_entries(matrix, kvec, self.affine[host, target], INTRINSICS)
+        gain, bias = self.affine[host, target]
+        return rm.pair_entries(matrix, kvec, (gain, bias + offset), INTRINSICS)
 
     def project(self, host, target, u, v, inverse_depth):
         rot, trans = self.relative(host, target)
@@ -460,6 +465,12 @@ def core_reset(scene, seed, margin):
     script.send(pairs + window)
     script.run()
     script.drain()
+    script.reset()
+
+    script.configure(**STANDARD)
+    script.send(pairs + window)
+    script.run()
+    script.drain()
     return script
 
 
@@ -513,7 +524,170 @@ def reject(scene, seed, margin):
     return script
 
 
-TESTS = [workload, backpressure, loads, apb, core_reset, apb_reset, reject]
+PENDING_GAPS = (0, 1, 2, 3, 6)
+
+
+def mask_of(targets):
+    return sum(1 << t for t in targets)
+
+
+def window_pending(scene, seed, margin):
+    script = Script("window_pending", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    script.configure(**STANDARD)
+    allowed = two_target_pairs()
+    pairs = pair_packets(scene, [(h, t) for h in range(8) for t in allowed[h]])
+    window = []
+    for host in range(8):
+        records = [maker.make(host // 2, 4 * (host % 2) + n, host, mask_of(allowed[host]), allowed[host])
+                   for n in range(2)]
+        window.append(points_packet(host, 4 * (host % 2), records))
+    held = points_packet(6, 40, [maker.make(3, 40 + n, 6, mask_of(allowed[6]), allowed[6]) for n in range(2)])
+
+    # the pair that follows each held packet alternates between two values, so a run that
+    # took it early would not match
+    target = allowed[6][0]
+    prefix = pairs + window
+    for n in range(len(PENDING_GAPS)):
+        script.send(prefix, tail=held[:2])
+        script.send([held[2:]])
+        script.run()
+        offset = 1.5 if n % 2 == 0 else 0.0
+        script.send([rm.pair_packet(6, target, scene.entries(6, target, offset))])
+        prefix = []
+
+    script.send([], tail=held[:2])
+    script.send([held[2:]])
+    script.drain()
+    script.run()
+    script.drain()
+    return script
+
+
+def drain_backpressure(scene, seed, margin):
+    script = Script("drain_backpressure", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    script.configure(**STANDARD)
+    allowed = {h: [(h + 1) % 8, (h + 3) % 8, (h + 5) % 8] for h in range(8)}
+    allowed[6] = [0, 1, 3]
+    allowed[7] = [1, 2, 4]
+    pairs = pair_packets(scene, [(h, t) for h in range(8) for t in allowed[h]])
+    window = []
+    for host in range(8):
+        records = []
+        for n in range(2):
+            targets = sorted(int(t) for t in rng.choice(allowed[host], size=2, replace=False))
+            records.append(maker.make(host // 2, 4 * (host % 2) + n, host, mask_of(targets), targets))
+        window.append(points_packet(host, 4 * (host % 2), records))
+    script.send(pairs + window)
+    script.run()
+    script.drain()
+
+    later = [maker.make(1, 100 + n, 3, mask_of(allowed[3][:2]), allowed[3][:2]) for n in range(2)]
+    script.send([points_packet(3, 100, later)])
+    script.run()
+    script.drain()
+    return script
+
+
+UNKNOWN_TYPES = (0, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15)
+JUNK = (0x5A5A5A5A << 64) | 0x0123456789ABCDEF
+
+
+def ignored_fields(header, low, width):
+    """Header with junk in a field that its type ignores."""
+    return header | (((1 << width) - 1) & (JUNK >> 7)) << low
+
+
+def limits(scene, seed, margin):
+    scene = copy.copy(scene)
+    scene.moves = dict(scene.moves)
+    # pair (2, 3) moves sideways alone, so pz is exactly one, and pair (3, 5) keeps its rotation
+    # with a translation far below the fixed-point step
+    scene.moves[2, 3] = (np.eye(3), np.array([-0.08, 0.0, 0.0]))
+    rot, trans = scene.relative(3, 5)
+    scene.moves[3, 5] = (rot, trans * 2.0 ** -90)
+    script = Script("limits", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    script.configure(**STANDARD)
+    pairs = pair_packets(scene, all_pairs(range(8)))
+    pairs[0][0] = ignored_fields(pairs[0][0], 0, 118)
+
+    # pair corners: a packet that ends after its first entry, records past the eighth, and a pair
+    # of the host's own slot
+    rot, trans = scene.relative(4, 0)
+    turned = scene.k @ rot @ rotation(0.003, 0.002) @ np.linalg.inv(scene.k)
+    short = rm.pair_packet(4, 0, rm.pair_entries(turned, scene.k @ trans, scene.affine[4, 0], INTRINSICS))[:3]
+    stray = [rm.points_header(5, 30, 1), rm.point_record(1, 1 << 2, 300, 200, 1000, [64] * 8)]
+    long = rm.pair_packet(5, 2, scene.entries(5, 2)) + stray
+    own = rm.pair_packet(1, 1, scene.entries(1, 1))
+    corners = [short, long, own]
+    maker.model.load(as_stream(corners))
+
+    # host 0 and 1: one to seven targets
+    order = [int(t) for t in rng.permutation(range(1, 8))]
+    host0 = [maker.make(0, n, 0, mask_of(order[:n + 1]), sorted(order[:n + 1])) for n in range(7)]
+    everything = [t for t in range(8) if t != 1]
+    host1 = [maker.make(0, 20, 1, mask_of(everything), everything),
+             maker.make(0, 21, 1, mask_of(everything[1:]), everything[1:])]
+
+    # slice 1: a packet that writes nothing, 600 records from index 200 of which the last 88
+    # overwrite the first, and two points over the sideways pair (2, 3) written after them
+    empty = [rm.points_header(2, 100, 0)] + [maker.make(1, 100 + n, 2, 1 << 3, [3]) for n in range(2)]
+    sideways = [maker.make(1, 120 + n, 2, mask_of([0, 3]), [0, 3]) for n in range(2)]
+    wrapped = [rm.point_record(1, 1 << 3, 100 + n % 400, 200, 1000, [64] * 8) for n in range(600)]
+    for n in (3, 100, 532, 599):
+        wrapped[n] = maker.make(1, (200 + n) % 512, 3, 1 << 5, [5])
+    wrapped[515] = rm.point_record(1, 0, 300, 200, 1000, [64] * 8)
+    host3 = [rm.points_header(3, 200, 600)] + wrapped
+
+    # slice 2: the cut pair (4, 0) and the long pair (5, 2)
+    host4 = [maker.make(2, n, 4, mask_of([0, 1]), [0, 1]) for n in range(2)]
+    host5 = [maker.make(2, 20, 5, mask_of([2, 6]), [2, 6])]
+
+    # slice 3: host 7 cleared by a packet with two beats too many, then loaded again
+    host6 = [maker.make(3, 10, 6, mask_of([0, 3]), [0, 3])]
+    host7 = [maker.make(3, n, 7, mask_of([2, 4]), [2, 4]) for n in range(3)]
+    clear = [ignored_fields(rm.clear_header(7), 0, 121), JUNK, rm.points_header(7, 8, 1)]
+    unknown = [[(kind << 124) | (JUNK if n % 3 else 0)] * (1 + 2 * (n % 2)) for n, kind in enumerate(UNKNOWN_TYPES)]
+
+    script.send(pairs + corners + [
+        points_packet(0, 0, host0), points_packet(1, 20, host1), empty, host3,
+        [ignored_fields(rm.points_header(2, 120, 2), 118, 3)] + sideways, points_packet(4, 0, host4),
+        unknown[0], unknown[1], points_packet(5, 20, host5), points_packet(6, 10, host6), unknown[2],
+        points_packet(7, 0, host7), clear, points_packet(7, 5, host7[:1])] + unknown[3:])
+    script.run()
+    script.drain()
+
+    # FP32 specials: an infinite or NaN prior flags every point, and a zero H_dd' above a negative
+    # floor gives an infinite scale, so the flat point's Schur terms are NaN
+    flat = maker.make(2, 2, 4, 1 << 1, [1], region=(FLAT_X - 60, 636, 60, 380, 2.0, 9.0), flat=True)
+    few = [points_packet(0, 0, host0[1:2]), points_packet(4, 2, [flat]), points_packet(6, 10, host6)]
+    script.send([[rm.clear_header(h)] for h in range(8)] + few)
+    for prior in (0x7F800000, 0xFFC01234, 0xFF800000):
+        script.configure(prior=prior)
+        script.run()
+    script.configure(prior=0, floor=f32(-1.0))
+    script.run()
+    script.drain()
+
+    # 2048 skipped points, which the bench runs again until SKIPPED saturates
+    script.configure(**STANDARD)
+    skipped = []
+    for host in range(0, 8, 2):
+        records = [rm.point_record(0, (1 << host) if n % 2 else 0, 100 + n % 300, 200, 1000, [64] * 8)
+                   for n in range(512)]
+        skipped.append(points_packet(host, 0, records))
+    script.send([[rm.clear_header(h)] for h in range(8)] + skipped)
+    script.run()
+    return script
+
+
+TESTS = [workload, backpressure, loads, apb, core_reset, apb_reset, reject, window_pending, drain_backpressure,
+         limits]
 
 
 def main():

@@ -2,12 +2,13 @@
 
 module rsu_tb;
 
-  localparam int WIN_DEPTH = 4096;
+  localparam int WIN_DEPTH = 8192;
   localparam int SOL_DEPTH = 8192;
   localparam int RECORD_WORDS = 16;
   localparam int MAX_RECORDS = 8;
   localparam int IMAGE_WORDS = 73;
   localparam int MAX_PACKETS = 2048;
+  localparam int MAX_PHASES = 32;
   localparam int RESET_SETTLE = 8;
   localparam int CLEAR_CYCLES = 256;
 
@@ -26,6 +27,9 @@ module rsu_tb;
   localparam logic [31:0] ID_VALUE = 32'h5253_5501;
   localparam logic [31:0] IMAGE_RESET = 32'h01E0_0280;
   localparam logic [31:0] STATUS_ACTIVE = 32'h0000_005F;
+  localparam int PENDING_GAPS [5] = '{0, 1, 2, 3, 6};
+  localparam logic [3:0] UNKNOWN_TYPES [13] = '{4'd0, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12,
+                                               4'd13, 4'd14, 4'd15};
 
   // clocks and resets
   logic clk;
@@ -140,6 +144,11 @@ module rsu_tb;
   int drain_seen;
   longint unsigned depth_time [4][MAX_PACKETS];
   int depth_count [4];
+  int phase_end [MAX_PHASES];
+  int sol_taken;
+  int win_taken;
+  bit sink_hold;
+  bit segment_done;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
@@ -262,6 +271,12 @@ module rsu_tb;
     end
   end
 
+  always @(posedge clk) begin
+    if (rst_n && win_valid === 1'b1 && win_ready === 1'b1) begin
+      win_taken <= win_taken + 1;
+    end
+  end
+
   // port rules
   logic held_valid;
   logic [255:0] held_data;
@@ -313,6 +328,13 @@ module rsu_tb;
     case (sink_mode)
       0: sink_ready <= 1'b1;
       1: sink_ready <= ($urandom % 4) != 0;
+      3: begin
+        if (sink_hold || cycle % 2000 < 1400) begin
+          sink_ready <= 1'b0;
+        end else begin
+          sink_ready <= ($urandom % 2) != 0;
+        end
+      end
       default: begin
         if (cycle % 1500 >= 1200) begin
           sink_ready <= 1'b0;
@@ -359,6 +381,13 @@ module rsu_tb;
     for (int w = 0; w < 8; w++) begin
       real got;
       real want;
+      if (!finite32(expected[32 * w +: 32])) begin
+        if (data[32 * w +: 32] !== expected[32 * w +: 32]) begin
+          fail($sformatf("beat %0d word %0d of packet %h: got %h, expected %h", packet_beat, w,
+                         sol_mem[packet_index - packet_beat][255:224], data[32 * w +: 32], expected[32 * w +: 32]));
+        end
+        continue;
+      end
       if (!finite32(data[32 * w +: 32])) begin
         fail($sformatf("%s word %0d of beat %0d is not finite: %h", packet_kind == 4'd2 ? "drained" : "depth",
                        w, packet_beat, data[32 * w +: 32]));
@@ -391,6 +420,7 @@ module rsu_tb;
       in_packet = 1'b0;
     end else if (checking && sol_valid === 1'b1 && sol_ready) begin
       if ($isunknown(sol_data) || $isunknown(sol_last)) fail("unknown solver beat");
+      sol_taken = sol_taken + 1;
       if (!in_packet) begin
         take_header(sol_data, sol_last);
       end else begin
@@ -426,6 +456,9 @@ module rsu_tb;
       packet_total[s] = 0;
       packet_next[s] = 0;
     end
+    for (int p = 0; p < MAX_PHASES; p++) begin
+      phase_end[p] = 0;
+    end
     start = 0;
     while (start < sol_count) begin
       int slice;
@@ -434,11 +467,15 @@ module rsu_tb;
       real block_top [35];
       if ($isunknown(sol_mem[start])) fail("expected solver data unreadable");
       slice = int'(sol_mem[start][258:257]);
+      if (phase_of(start) >= MAX_PHASES) fail("too many phases in the vectors");
       packet_heads[slice][packet_total[slice]] = start;
       packet_total[slice] = packet_total[slice] + 1;
       stop = start;
       while (!sol_mem[stop][256]) begin
         stop = stop + 1;
+      end
+      for (int p = phase_of(start); p < MAX_PHASES; p++) begin
+        phase_end[p] = phase_end[p] + stop - start + 1;
       end
       top = 0.0;
       for (int b = 0; b < 35; b++) begin
@@ -448,6 +485,7 @@ module rsu_tb;
         for (int w = 0; w < 8; w++) begin
           real value;
           int sum;
+          if (!finite32(sol_mem[i][32 * w +: 32])) continue;
           value = magnitude(fp32(sol_mem[i][32 * w +: 32]));
           sum = 8 * (i - start - 1) + w;
           if (value > top) top = value;
@@ -521,6 +559,27 @@ module rsu_tb;
     source_valid <= 1'b0;
   endtask
 
+  task automatic send_after(input int idle);
+    repeat (idle) @(negedge clk);
+    send_segment(0, 1'b1);
+    segment_done = 1'b1;
+  endtask
+
+  // single-beat packets of every unknown type, made here because the vectors would be large
+  task automatic flood_window(input int packets);
+    for (int n = 0; n < packets; n++) begin
+      @(negedge clk);
+      source_valid <= 1'b1;
+      win_data <= {UNKNOWN_TYPES[n % 13], 124'(n)};
+      win_last <= 1'b1;
+      do begin
+        @(posedge clk);
+      end while (!(win_ready === 1'b1 && rst_n));
+    end
+    @(negedge clk);
+    source_valid <= 1'b0;
+  endtask
+
   // APB master
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted);
@@ -578,12 +637,22 @@ module rsu_tb;
     if (data !== value) fail($sformatf("%s reads %h, expected %h", what, data, value));
   endtask
 
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    apb_read(ADDR_STATUS, data);
+    if ((data & mask) !== value) fail($sformatf("STATUS %h %s", data, what));
+  endtask
+
   task automatic expect_error(input bit write, input logic [11:0] addr);
     logic [31:0] data;
     bit error;
     bit aborted;
     apb_access(write, addr, 32'hFFFF_FFFF, data, error, aborted);
     if (error !== 1'b1) fail($sformatf("%s of %h gave no pslverr", write ? "write" : "read", addr));
+  endtask
+
+  task automatic begin_case(input string name);
+    $display("CASE %s at cycle %0d", name, cycle);
   endtask
 
   // run control
@@ -903,6 +972,23 @@ module rsu_tb;
     send_segment(0);
     run_phase();
     drain_phase();
+
+    // a header and a start in the first cycles after a reset wait for the clear pass
+    begin_case("window_after_core_reset");
+    core_reset(10);
+    base = depth_seen;
+    fork
+      begin
+        @(posedge pclk);
+        apb_write(ADDR_CTRL, 32'd1);
+      end
+      send_segment(0, 1'b1);
+    join
+    wait_idle();
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS after a start written in the clear pass");
+    if (depth_seen != base) fail("start written in the clear pass was taken");
+    run_phase();
+    drain_phase();
   endtask
 
   task automatic presetn_pulse(input int length);
@@ -977,12 +1063,123 @@ module rsu_tb;
     drain_phase();
   endtask
 
+  task automatic test_window_pending();
+    int base;
+    int mark;
+    foreach (PENDING_GAPS[n]) begin
+      configure();
+      send_segment(0);
+      if (n == 0) begin_case("start_mid_packet");
+      phase = phase + 1;
+      run_open = 1'b1;
+      apb_write(ADDR_CTRL, 32'd1);
+      expect_status(32'h7F, 32'h60, "with a start held inside a packet");
+      if (n == 0) begin
+        base = depth_seen;
+        repeat (200) @(posedge clk);
+        expect_status(32'h7F, 32'h60, "while the packet is still open");
+        if (depth_seen != base) fail("run started inside a window packet");
+      end
+      send_segment(n == 0 ? 3 : 0);
+
+      // the next pair packet follows the held one's last beat after a few idle cycles
+      if (n == 0) begin_case("start_with_window_pending");
+      mark = win_taken;
+      segment_done = 1'b0;
+      fork
+        send_after(PENDING_GAPS[n]);
+      join_none
+      repeat (4) @(posedge clk);
+      window_closed = 1'b1;
+      wait_phase();
+      if (win_taken - mark > 2) begin
+        fail($sformatf("%0d window beats taken after a start was released", win_taken - mark));
+      end
+      window_closed = 1'b0;
+      wait_idle();
+      run_open = 1'b0;
+      check_record();
+      wait (segment_done);
+    end
+
+    // a drain waits for the packet's end in the same way
+    send_segment(0);
+    phase = phase + 1;
+    apb_write(ADDR_CTRL, 32'd2);
+    expect_status(32'h3F, 32'h20, "with a drain held inside a packet");
+    send_segment(0);
+    repeat (4) @(posedge clk);
+    window_closed = 1'b1;
+    finish_phase();
+    run_phase();
+    drain_phase();
+  endtask
+
+  task automatic test_drain_backpressure();
+    logic [31:0] data;
+    sink_mode = 3;
+    configure();
+    send_segment(1);
+    issue(32'd1);
+    finish_phase();
+    check_record();
+
+    // the last beats wait in the spine with the slices idle and a header waiting at the window
+    begin_case("drain_backpressure");
+    issue(32'd2);
+    segment_done = 1'b0;
+    fork
+      send_after(0);
+    join_none
+    wait (sol_taken >= phase_end[phase] - 3);
+    sink_hold = 1'b1;
+    repeat (100) @(posedge clk);
+    apb_read(ADDR_STATUS, data);
+    if (data[3:0] !== 4'd0) fail($sformatf("STATUS %h with only the last drained beats left", data));
+    if (phase_done(phase)) fail("drain ended before the solver stall");
+    repeat (1500) @(posedge clk);
+    sink_hold = 1'b0;
+    finish_phase();
+    wait (segment_done);
+    run_phase();
+    drain_phase();
+  endtask
+
+  task automatic test_limits();
+    sink_mode = 1;
+    begin_case("window_corners");
+    configure();
+    send_segment(0);
+    issue(32'd1);
+    finish_phase();
+    check_record();
+    drain_phase();
+
+    begin_case("fp32_specials");
+    send_segment(0);
+    repeat (4) run_phase();
+    drain_phase();
+
+    // every start after the checked one adds 2,048 skipped points
+    begin_case("counter_saturation");
+    send_segment(0);
+    run_phase();
+    repeat (31) begin
+      issue(32'd1);
+      finish_phase();
+    end
+    expect_reg(ADDR_SKIPPED, 32'h0000_FFFF, "SKIPPED after 65,536 skipped points");
+    flood_window(65536);
+    repeat (8) @(posedge clk);
+    expect_reg(ADDR_ERRORS, 32'h0000_FFFF, "ERRORS after 65,536 unknown packets");
+  endtask
+
   // watchdog
   initial begin
     longint limit;
     wait (period_ns > 0.0);
     if (!$value$plusargs("limit=%d", limit)) begin
-      limit = 150000;
+      limit = 400000;
     end
     #(real'(limit) * period_ns);
     fail($sformatf("watchdog after %0d cycles", limit));
@@ -997,6 +1194,9 @@ module rsu_tb;
     depth_seen = 0;
     depth_beats = 0;
     drain_seen = 0;
+    sol_taken = 0;
+    win_taken = 0;
+    sink_hold = 1'b0;
     for (int s = 0; s < 4; s++) begin
       depth_count[s] = 0;
     end
@@ -1014,6 +1214,9 @@ module rsu_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reject": test_reject();
+      "window_pending": test_window_pending();
+      "drain_backpressure": test_drain_backpressure();
+      "limits": test_limits();
       default: fail({"unknown test ", test_name});
     endcase
     if (win_next != win_count) fail("window vectors left unsent");
