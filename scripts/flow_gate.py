@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["3_place", "4_cts", "5_grt", "5_route", "6_final"]
+STAGES = ["3_place", "4_cts", "5_1_global_route", "5_route", "6_final"]
 
 # key, the stage from which it is judged, the test that fails it
 RULES = [
@@ -12,7 +12,7 @@ RULES = [
     ("unmatched_constraints", "3_place", lambda v: v > 0),
     ("illegal_placement", "3_place", lambda v: v > 0),
     ("unconnected_supplies", "3_place", lambda v: v > 0),
-    ("overflow", "5_grt", lambda v: v > 0),
+    ("overflow", "5_1_global_route", lambda v: v > 0),
     ("unrouted_nets", "5_route", lambda v: v > 0),
     ("router_drc", "5_route", lambda v: v > 0),
     ("setup_wns_ps", "3_place", lambda v: v < 0),

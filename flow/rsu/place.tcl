@@ -1,5 +1,6 @@
 source flow/rsu/setup.tcl
 source flow/rsu/scan.tcl
+source flow/common/gate.tcl
 
 read_top_corners
 read_top_physical
@@ -140,3 +141,4 @@ puts $report [format "rows %.0f um2, spine cells and taps %.0f um2, utilization 
 close $report
 
 save_stage 3_place
+write_gate_report 3_place

@@ -1,4 +1,5 @@
 source flow/rsu_slice/setup.tcl
+source flow/common/gate.tcl
 
 read_corners
 read_db $out/2_floorplan.odb
@@ -25,3 +26,4 @@ check_placement
 estimate_parasitics -placement
 save_stage 3_place
 report_stage_timing 3_place
+write_gate_report 3_place
