@@ -5,10 +5,11 @@ TOP_RTL ?= rtl/rsu_pkg.sv $(filter-out rtl/common/rsu_sram_%,$(wildcard rtl/comm
   $(wildcard rtl/spine/*.sv) rtl/rsu.sv
 TOP_SETUP := flow/rsu/setup.tcl $(FLOW_COMMON) constraints/rsu.sdc /opt/signoff/sdc.tcl
 
-.PHONY: slice-views-top synth-top floorplan-top place-top
+.PHONY: slice-views-top synth-top floorplan-top place-top cts-top global-route-top route-top finish-top gds-top
 
 define top_logged
 	@mkdir -p $(TOP_DIR)/logs
+	@rm -f $(TOP_DIR)/reports/$(1).gate
 	/usr/bin/time -f '$(1) %e s, %M kB' -o $(TOP_DIR)/logs/$(1).time $(2) > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
 	@cat $(TOP_DIR)/logs/$(1).time
@@ -42,12 +43,12 @@ $(TOP_DIR)/slice/rsu_slice.lef $(TOP_DIR)/slice/rsu_slice.lib $(TOP_DIR)/slice/r
 	@mkdir -p $(TOP_DIR)/slice
 	$(call top_logged,slice_standin,env SLICE_DEF=$(SLICE_DIR)/2_floorplan.def SLICE_LEF=$(TOP_DIR)/slice/rsu_slice.lef \
 	  SLICE_LIB=$(TOP_DIR)/slice/rsu_slice.lib SLICE_STUB=$(TOP_DIR)/slice/rsu_slice.sv \
-	  laypnr -threads $(THREADS) -exit flow/rsu/slice_standin.tcl)
+	  laypnr -threads $(TOP_THREADS) -exit flow/rsu/slice_standin.tcl)
 
 slice-views-top: $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST) $(TOP_SLICE_PORTS)
 
 TOP_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST)
-TOP_ENV := FLOW_OUT=$(TOP_DIR) SDC_MODE=merged SLICE_LEF=$(TOP_SLICE_LEF) \
+TOP_ENV := FLOW_OUT=$(TOP_DIR) SDC_MODE=merged TREE_SKEW_OPTION=-max_skew SLICE_LEF=$(TOP_SLICE_LEF) \
   SLICE_LIB_SLOW=$(TOP_SLICE_SLOW) SLICE_LIB_FAST=$(TOP_SLICE_FAST)
 
 # synthesis, with the slices as black boxes
@@ -58,32 +59,91 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth
 	@mkdir -p $(TOP_DIR)/reports
 	$(call top_logged,1_synth,env SYNTH_TOP=rsu SYNTH_OUT=$(TOP_DIR) SYNTH_SDC=constraints/rsu.sdc \
 	  SYNTH_FILES="$(TOP_RTL) $(TOP_SLICE_PORTS)" SYNTH_BLACKBOXES=rsu_slice SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  THREADS=$(THREADS) SDC_MODE=merged gatesyn tools/synth.tcl)
+	  THREADS=$(TOP_THREADS) SDC_MODE=merged gatesyn tools/synth.tcl)
 	@cat $(TOP_DIR)/reports/synth_mix.rpt
 
 synth-top: $(TOP_DIR)/1_synth.v
 
 # floorplan, slices, power grid, pins and scan flops
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/1_synth.v $(TOP_VIEWS) FORCE
-	$(call stamp,$< $(TOP_VIEWS) $(TOP_SETUP) flow/rsu/floorplan.tcl flow/rsu/pdn.tcl,$(THREADS) $(shell laypnr -version))
+	$(call stamp,$< $(TOP_VIEWS) $(TOP_SETUP) flow/rsu/floorplan.tcl flow/rsu/pdn.tcl,$(TOP_THREADS) $(shell laypnr -version))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
-	$(call top_logged,2_floorplan,env $(TOP_ENV) laypnr -threads $(THREADS) -exit flow/rsu/floorplan.tcl)
+	$(call top_logged,2_floorplan,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/floorplan.tcl)
 
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 
 # placement of the spine, scan chains and timing repair
 $(TOP_DIR)/stamps/place: $(TOP_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(TOP_DIR)/2_floorplan.def $(TOP_SETUP) flow/rsu/scan.tcl flow/rsu/place.tcl,$(THREADS) $(shell laypnr -version))
+	$(call stamp,$(TOP_DIR)/2_floorplan.def $(TOP_SETUP) flow/rsu/scan.tcl flow/rsu/place.tcl,$(TOP_THREADS) $(shell laypnr -version))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place
-	$(call top_logged,3_place,env $(TOP_ENV) laypnr -threads $(THREADS) -exit flow/rsu/place.tcl)
+	$(call top_logged,3_place,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/place.tcl)
 
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/rsu/picture.tcl
 	$(call top_logged,3_place_picture,env QT_QPA_PLATFORM=offscreen SLICE_LEF=$(TOP_SLICE_LEF) \
 	  PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_ZOOM="140 0 240 40" \
-	  openroad -threads $(THREADS) -no_splash -gui -exit flow/rsu/picture.tcl)
+	  openroad -threads $(TOP_THREADS) -no_splash -gui -exit flow/rsu/picture.tcl)
 
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png
 	@cat $(TOP_DIR)/reports/3_place.slack.rpt $(TOP_DIR)/reports/3_place.utilization.rpt \
 	  $(TOP_DIR)/reports/3_place.cells.rpt
+
+# trunk, leaf trees and pclk tree, then repair against the tree
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb FORCE
+	$(call stamp,$(TOP_DIR)/3_place.def $(TOP_SETUP) flow/rsu/cts.tcl,$(TOP_THREADS) $(shell laypnr -version))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
+	$(call top_logged,4_cts,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/cts.tcl)
+
+cts-top: $(TOP_DIR)/4_cts.odb
+	@cat $(TOP_DIR)/reports/4_cts.slack.rpt $(TOP_DIR)/reports/4_cts.gate
+
+# global route, with repair on its parasitics
+$(TOP_DIR)/stamps/global-route: $(TOP_DIR)/4_cts.odb FORCE
+	$(call stamp,$(TOP_DIR)/4_cts.def $(TOP_SETUP) flow/rsu/global_route.tcl,$(TOP_THREADS) $(shell laypnr -version))
+
+$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/stamps/global-route
+	$(call top_logged,5_1_global_route,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/global_route.tcl)
+
+global-route-top: $(TOP_DIR)/5_1_global_route.odb
+	@cat $(TOP_DIR)/reports/5_1_global_route.slack.rpt $(TOP_DIR)/reports/5_1_global_route.gate
+
+# detailed route
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/5_1_global_route.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_1_global_route.def $(TOP_SETUP) flow/rsu/route.tcl,$(TOP_THREADS) $(shell laypnr -version))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
+	$(call top_logged,5_route,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/route.tcl)
+
+route-top: $(TOP_DIR)/5_route.odb
+	@cat $(TOP_DIR)/reports/5_route.slack.rpt $(TOP_DIR)/reports/5_route.gate
+
+# fillers, final database and extracted timing
+$(TOP_DIR)/stamps/finish: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_route.def $(TOP_SETUP) flow/rsu/finish.tcl,$(TOP_THREADS) $(shell laypnr -version))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/finish
+	$(call top_logged,6_final,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/finish.tcl)
+
+finish-top: $(TOP_DIR)/final.odb
+	@cat $(TOP_DIR)/reports/6_final.slack.rpt $(TOP_DIR)/reports/6_final.gate
+
+# GDS with the slice GDS merged in, and pictures
+$(TOP_DIR)/stamps/gds: $(TOP_DIR)/final.odb $(SLICE_DIR)/final.gds FORCE
+	$(call stamp,$(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(TOP_SLICE_LEF) flow/common/gds.py,$(shell klayout -v))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
+	$(call stream,top_logged,final_gds,$(TOP_DIR)/final.def,$@,$(KIT_LEFS) $(TOP_SLICE_LEF),$(KIT_GDS),$(SLICE_DIR)/final.gds)
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/stamps/gds flow/rsu/picture.tcl
+	$(call top_logged,final_picture,env QT_QPA_PLATFORM=offscreen SLICE_LEF=$(TOP_SLICE_LEF) \
+	  PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ PICTURE_ZOOM="" \
+	  openroad -threads $(TOP_THREADS) -no_splash -gui -exit flow/rsu/picture.tcl)
+
+gds-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+
+# Both levels as far as they go. The top is made by a second call, which finds the slice views
+# that the first has written; the call fails if either level does.
+flow:
+	@$(MAKE) -k views-slice gds-slice; status=$$?; $(MAKE) gds-top || status=1; exit $$status
