@@ -1,0 +1,19 @@
+# the whole sign-off, from a clean checkout to GDS at both levels, then the project's own checks
+
+SIGNOFF_THREADS ?= 4
+
+.PHONY: signoff signoff-slice signoff-top signoff-own
+
+signoff: signoff-slice signoff-top signoff-own
+
+signoff-slice:
+	$(MAKE) flow
+	signoff run signoff/rsu_slice.toml -j $(SIGNOFF_THREADS)
+
+signoff-top: signoff-slice
+	signoff run signoff/rsu.toml -j $(SIGNOFF_THREADS)
+
+# checks that the sign-off command does not make; each fails on a miss that signoff/pending does not list
+signoff-own: signoff-top
+	$(MAKE) -k flat-timing scan-sim xprop-sim check-floorplan-slice check-floorplan-top
+	python3 scripts/flow_gate.py rsu_slice rsu

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one layout or synthesis run that decided something. Slack is at the slow corner (SS, 909 ps), hold at the fast corner. Records of the runs are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Markers
+     - Cells
+     - Record
+   * - first synthesis, four lanes (758f89a)
+     - slice
+     - place
+     - -112.7
+     - -25,838
+     - -23.9 (before the tree)
+     - -
+     - -
+     - 169,598
+     - r01-first-synthesis.rst
+   * - first route (between 21b3de8 and 115e5e1)
+     - slice
+     - GDS
+     - +31.4
+     - 0
+     - +9.7
+     - 0
+     - 13
+     - 108,830
+     - r02-first-route.rst
+   * - first route (between 21b3de8 and 115e5e1)
+     - top
+     - detailed route
+     - -153
+     - -13,274
+     - +5.4
+     - 0
+     - 91
+     - spine about 19,400
+     - r02-first-route.rst
