@@ -36,7 +36,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # partition budgets: every pin is registered on both sides, and the spine keeps the rest of the cycle
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
