@@ -11,7 +11,7 @@ gds = "build/flow/rsu/final.gds"
 name = "rsu_slice"
 lef = "build/flow/rsu_slice/rsu_slice.lef"
 gds = "build/flow/rsu_slice/final.gds"
-lib = { slow = "build/flow/rsu_slice/rsu_slice_slow.lib", fast = "build/flow/rsu_slice/rsu_slice_fast.lib" }
+lib = { slow = "build/flow/rsu_slice/rsu_slice_slow.lib", typical = "build/flow/rsu_slice/rsu_slice_typical.lib", fast = "build/flow/rsu_slice/rsu_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
