@@ -34,6 +34,15 @@ The cache's image of slot t is computed in integer arithmetic from nine coeffici
 
 Every product is non-negative before the shift. Intensity changes by less than 0.1 per pixel and the gradients by less than 0.2 per pixel, so a position that is one step of 1/256 pixel off moves an interpolated value by less than 10^-3 of an intensity unit. The gradients are not the derivatives of the intensity. The flat band gives points with a zero depth Hessian.
 
+Exact phase
+-----------
+
+The ``exact_sums`` case is built so that every FP32 operation of the expansion is exact, which lets the bench compare the depth packets and drained sums bit for bit and so see a change in any operand bit. Each host gets two pairs towards the targets with the smallest gradients. A pair has M of one with a whole-pixel shift in its third column, pz of one, k of one or two pixels at rho of 2, a gain of one, fx and fy of one and cx and cy on the spot of the target image that its points reach. Positions, intensities, residuals and the Jacobian are then integers, every residual lies well inside the Huber band (w of one), and FLOOR is 2^40 with a PRIOR of 1.0, so every point is flagged and no reciprocal enters the sums. The generator adds a point only while the sum of the magnitudes of every term stays below 2^24, so that no partial sum rounds in any order of evaluation, and it stops unless a model that rounds every operation to FP32 gives the same words as the double-precision one.
+
+Two more points of slice 0 (hosts 0 and 1, towards slot 2) test rounding at a tie. Each sits where one gradient component is -256 at all eight pixels and has rho of zero, so the Jacobian holds only zeros and ones and its depth coupling to the affine gain (word 6 of its H_pd beat) is a single product of an image-space sum with Jd. k along that axis is chosen so that this product lies exactly halfway between two FP32 values and must be rounded down to the even one. kz is 1/32 at these pairs, which rho of zero keeps out of pz. Every other word of these points is exact or a single rounded product, so its value does not depend on the order of evaluation.
+
+The phase relies on the warp giving a whole-pixel position exactly when the quotient is whole, which the specification's accuracy of 2^-10 pixel does not by itself promise.
+
 Vectors
 -------
 
@@ -43,13 +52,14 @@ Each test has three files. The first line of each says that it was generated.
 File                  Line contents
 ====================  ============================================================================================
 ``NAME_win.hex``      a window beat: bits 127:0 data, bit 128 ``win_last``, bit 129 end of the segment the bench sends
-``NAME_sol.hex``      an expected solver beat: bits 255:0 data, bit 256 ``sol_last``, bits 258:257 slice, bits 263:259 phase
+``NAME_sol.hex``      an expected solver beat: bits 255:0 data, bit 256 ``sol_last``, bits 258:257 slice, bits 263:259
+                      phase, bit 264 set in an exact phase
 ``NAME_chk.hex``      16 words: the counts of the other files, then per run HUBER, PRIOR, FLOOR and IMAGE to write,
                       the expected SKIPPED, FLAGGED, REJECTED and ERRORS, and the least and most sample requests of
                       each slice
 ====================  ============================================================================================
 
-A phase is one start or drain command. The vectors take 2.3 MB in all. Two stimuli of the ``limits`` run are made by the bench instead, because as vectors they would be large: the further starts that saturate SKIPPED, and 65,536 single-beat packets that cycle through the unknown types 0 and 4 to 15.
+A phase is one start or drain command. The vectors take 2.5 MB in all. Two stimuli of the ``limits`` run are made by the bench instead, because as vectors they would be large: the further starts that saturate SKIPPED, and 65,536 single-beat packets that cycle through the unknown types 0 and 4 to 15.
 
 Testbench
 ---------
@@ -73,7 +83,7 @@ checker                matches each solver packet by its header's host slot to t
                        slice, compares the header exactly and every data word within the tolerance
 =====================  ============================================================================================
 
-A depth packet's words are compared within 2^-10 of the largest expected magnitude among the packet's finite data words. A drained sum is compared within 2^-10 of the largest expected finite magnitude in its block, where the 35 blocks of a host are the seven diagonal blocks, the seven gradients and the 21 off-diagonal blocks. Padding words and blocks that are all zero must be exactly zero. Where the model expects an infinity or a NaN (0x7FC00000), the word must match it bit for bit, and any other word that is not finite fails. The model writes every NaN as 0x7FC00000.
+A depth packet's words are compared within 2^-10 of the largest expected magnitude among the packet's finite data words. A drained sum is compared within 2^-10 of the largest expected finite magnitude in its block, where the 35 blocks of a host are the seven diagonal blocks, the seven gradients and the 21 off-diagonal blocks. Padding words and blocks that are all zero must be exactly zero, and so must every word of an exact phase (below), where +0 and -0 count as equal. Where the model expects an infinity or a NaN (0x7FC00000), the word must match it bit for bit, and any other word that is not finite fails. The model writes every NaN as 0x7FC00000.
 
 The bench also checks these port rules in every cycle after the first reset:
 
@@ -95,7 +105,7 @@ Run                     Stimulus and checks
                         prints ``FIGURE cycles_per_point`` (mean time between depth packets of a slice from the third packet on,
                         over the four slices) and ``FIGURE lanes`` (CONFIG bits 2:0)
 ``backpressure``        4 points of every host in two targets, window with idle cycles, solver with random ready and long stalls
-                        through the run and the drain
+                        through the run and the drain, then the case ``exact_sums``
 ``loads``               340 points in slice 0 (300 of host 0, 40 of host 1), 512 and 0 in slice 1 in two packets that wrap at
                         index 511, a packet with two records past its count, one that ends four records early, and two packets
                         of unknown type. Most points are skipped or rejected. A drain, then a clear of hosts 0 and 2, 20 new
@@ -153,6 +163,10 @@ Case                           Run                     Stimulus and checks
                                                        must show every slice idle, while ``win_ready`` stays low and the
                                                        waiting beat is held. Every drained beat is checked, and the waiting
                                                        points load intact after the drain
+``exact_sums``                 ``backpressure``        the exact phase below, run with ``sol_ready`` low for 1,400 cycles of
+                                                       every 2,000, so that the depth packets of flagged points wait in the
+                                                       slice while the points after them expand into the same operand
+                                                       slots. Every depth word and drained sum is compared bit for bit
 ``acc_spacing``                ``workload``            Every host has 12 consecutive points, each in four of the same six
                                                        targets, so one point updates the words of each target's diagonal
                                                        block both in its expansion and in its Schur update, and the next
@@ -189,21 +203,21 @@ Case                    Stimulus and checks
 Results
 -------
 
-All ten runs pass on the RTL with ``make bench``, which builds in about a minute and runs them in 6.2 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 556 at ``FIGURE lanes`` 2. Most of the ``limits`` run is the saturation of the two counters.
+All ten runs pass on the RTL with ``make bench``, which builds in about a minute and runs them in 6.8 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 556 at ``FIGURE lanes`` 2. Most of the ``limits`` run is the saturation of the two counters.
 
 =======================  ==========  ================
 Run                      Wall time   Cycles
 =======================  ==========  ================
-``workload``             0.49 s      21,363
-``backpressure``         0.20 s      11,297
-``loads``                0.48 s      30,769
-``apb``                  0.32 s      19,603
-``core_reset``           0.52 s      21,962
-``apb_reset``            0.17 s      9,355
-``reject``               0.13 s      8,090
-``window_pending``       0.44 s      25,417
-``drain_backpressure``   0.88 s      53,640
-``limits``               2.56 s      144,575
+``workload``             0.36 s      21,363
+``backpressure``         0.61 s      37,584
+``loads``                0.47 s      30,769
+``apb``                  0.40 s      19,603
+``core_reset``           0.40 s      21,962
+``apb_reset``            0.18 s      9,355
+``reject``               0.20 s      8,090
+``window_pending``       0.51 s      25,417
+``drain_backpressure``   1.07 s      53,640
+``limits``               2.55 s      144,575
 =======================  ==========  ================
 
 ``make bench`` writes the wall time of each run to ``build/bench/times.txt``.
@@ -222,6 +236,49 @@ the clear pass may end before the slices' busy has come back       every run, at
 =================================================================  ==================================================
 
 An expected NaN changed to 0x7FC00001 in the ``limits`` vectors stops the run at the first NaN word.
+
+The mutant check left ten survivors of the first draw. Each was applied by hand to a scratch copy of the RTL and the ten runs were built against it with Verilator as the sign-off check builds them (unknown initial values made unique, random reset values, assertions off, since that check reads the RTL without them). A change to a register's output was applied at every reader of the register, its own hold path included.
+
+=================================================  ==============================  ================================================
+Survivor                                           Verdict                         Reason or run that fails
+=================================================  ==============================  ================================================
+0: operand B bit 3 stuck at 1 (slice 0 file)       caught                          ``backpressure``, case ``exact_sums``, at every
+                                                                                   one of the 55 (lane, source) places that a lane
+                                                                                   reads as operand B
+6: tie detection of lane 1 multiplier, slice 0     caught                          ``backpressure``, word 6 of the tie point's
+                                                                                   H_pd beat is one ulp high
+13: ``packet_finished`` set off ``packet_done``    caught                          ``backpressure`` (``exact_sums``) and
+                                                                                   ``drain_backpressure``: a flagged point's slot
+                                                                                   is freed while its depth packet waits
+17: ``packet_head`` stuck at 0 in buffer 0         no change at the ports          buffer 0 writes slice number 0 into bits 59:58
+                                                                                   of header beat 3, which the slice's packet
+                                                                                   builder always sends as zero
+22: ``next_we`` forced high (slice 2)              no change at the ports          every read of a bank then also writes zero to
+                                                                                   the word, which its own update or the drain
+                                                                                   rewrites four cycles later. The spacing rules
+                                                                                   forward any access in between, so no read
+                                                                                   sees the zero
+23: loader's ``slice_ld_valid`` not reset          no change for a legal reset     the loader and the slice pin registers leave
+                                                                                   reset on the same edge, so the stray beat of
+                                                                                   the first reset cycle meets a slice in reset.
+                                                                                   Only a reset of one cycle, which the
+                                                                                   specification leaves undefined, would pass it
+24: Huber ``inlier`` inverted (slice 0, unit 0)    no change at the ports          through the hold path the register toggles in
+                                                                                   every cycle after its load, and the weight is
+                                                                                   read exactly seven cycles later, when the
+                                                                                   inverted copy again holds the loaded value
+97: divider ``valid[6]`` stuck at 1 (slice 3)      no change at the ports          the stray 1/pz quotients of idle divider slots
+                                                                                   overwrite the centre's 1/pz only after the
+                                                                                   target's last x quotient has captured it,
+                                                                                   because pixels 4 to 7 issue with no gap
+98: warp ``tail_busy`` inverted (slice 2)          no change at the ports          the copy toggles, but the next target reaches
+                                                                                   W_READY at least 16 cycles after its pixels,
+                                                                                   one or two cycles after the tail completes
+103: residual ``stage_valid`` not reset (slice 2)  no change for a legal reset     the pixel pipeline empties within six cycles
+                                                                                   of reset, and the reset lasts at least eight
+=================================================  ==============================  ================================================
+
+All ten runs pass with none of these changes on, also with the sign-off check's build options. The sign-off mutant check itself was not run again, so its new figures are open. For 24 and 98 the verdict rests on how that check inverts a register (through its hold path), which the survival of both under the old runs supports: inverting the register's value alone makes 24 fail every run and makes 98 hang. The generator's FP32 check was seen to fail when fx of the exact pairs was set to 3, which makes 1/fx inexact.
 
 Coverage over the ten runs, as the sign-off coverage check counts it, is below. The first column is that of the seven runs before the cases above were added.
 

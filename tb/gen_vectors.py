@@ -135,6 +135,7 @@ class Script:
         self.margin = margin
         self.exact = rm.Rsu(scene.image)
         self.design = [rm.Rsu(scene.image, arith="design", seed=s) for s in (1, 2)]
+        self.single = rm.Rsu(scene.image, arith=("fp32",))
         self.win = []
         self.sol = []
         self.records = []
@@ -143,7 +144,7 @@ class Script:
 
     @property
     def models(self):
-        return [self.exact] + self.design
+        return [self.exact] + self.design + [self.single]
 
     def configure(self, huber=None, prior=None, floor=None, image=None):
         for model in self.models:
@@ -161,12 +162,22 @@ class Script:
             model.load(beats)
         self.win += [(data, last, n == len(beats) - 1) for n, (data, last) in enumerate(beats)]
 
-    def expect(self, results):
+    def expect(self, results, exact):
         for s, result in enumerate(results):
             for packet in result["packets"]:
                 for n, beat in enumerate(packet):
-                    self.sol.append((beat, n == len(packet) - 1, s, self.phase))
+                    self.sol.append((beat, n == len(packet) - 1, s, self.phase, exact))
         self.phase += 1
+
+    def check_exact(self, exact, single):
+        """Every word of an exact phase must come out alike from FP32 and double arithmetic."""
+        for s in range(4):
+            if len(exact[s]["packets"]) != len(single[s]["packets"]):
+                raise SystemExit(f"{self.name}: slice {s} decides differently in FP32")
+            for want, got in zip(exact[s]["packets"], single[s]["packets"]):
+                for e, g in zip(packet_words(want), packet_words(got)):
+                    if e != g and rm.bits_f32(e) != rm.bits_f32(g):
+                        raise SystemExit(f"{self.name}: slice {s} packet {want[0] >> 231:#x} is not exact in FP32")
 
     def check_margin(self, exact, others):
         for other in others:
@@ -182,13 +193,19 @@ class Script:
                         raise SystemExit(f"{self.name}: slice {s} packet {e[0] >> 231:#x} moves {ratio:.2f} "
                                          f"of the tolerance under unit rounding")
 
-    def run(self):
+    def run(self, exact_phase=False):
         exact = self.exact.start()
         for s, result in enumerate(exact):
             if result["flags"]:
                 raise SystemExit(f"{self.name}: slice {s} point near a limit: {result['flags'][:3]}")
-        self.check_margin(exact, [m.start() for m in self.design])
-        self.expect(exact)
+        # exact phases are held to FP32 instead, since their positions are whole pixels
+        design = [m.start() for m in self.design]
+        single = self.single.start()
+        if exact_phase:
+            self.check_exact(exact, single)
+        else:
+            self.check_margin(exact, design)
+        self.expect(exact, exact_phase)
         addresses = (rm.REG_HUBER, rm.REG_PRIOR, rm.REG_FLOOR, rm.REG_IMAGE,
                      rm.REG_SKIPPED, rm.REG_FLAGGED, rm.REG_REJECTED, rm.REG_ERRORS)
         record = [self.exact.read_reg(addr) for addr in addresses]
@@ -197,10 +214,15 @@ class Script:
         self.records.append(record)
         return exact
 
-    def drain(self):
+    def drain(self, exact_phase=False):
         exact = self.exact.drain()
-        self.check_margin(exact, [m.drain() for m in self.design])
-        self.expect(exact)
+        design = [m.drain() for m in self.design]
+        single = self.single.drain()
+        if exact_phase:
+            self.check_exact(exact, single)
+        else:
+            self.check_margin(exact, design)
+        self.expect(exact, exact_phase)
         return exact
 
     def reset(self):
@@ -217,8 +239,8 @@ class Script:
                 out.write(f"{(int(end) << 129) | (int(last) << 128) | data:033x}\n")
         with open(os.path.join(folder, f"{self.name}_sol.hex"), "w") as out:
             out.write(note)
-            for data, last, s, phase in self.sol:
-                out.write(f"{(phase << 259) | (s << 257) | (int(last) << 256) | data:066x}\n")
+            for data, last, s, phase, exact in self.sol:
+                out.write(f"{(int(exact) << 264) | (phase << 259) | (s << 257) | (int(last) << 256) | data:067x}\n")
         with open(os.path.join(folder, f"{self.name}_chk.hex"), "w") as out:
             out.write(note)
             head = [len(self.win), len(self.sol), len(self.records)] + [0] * (RECORD_WORDS - 3)
@@ -345,7 +367,184 @@ def backpressure(scene, seed, margin):
     script.send(packets)
     script.run()
     script.drain()
+
+    # flagged points of small integers, checked bit for bit while the solver stalls
+    pairs, points = exact_window(scene, rng)
+    script.configure(**EXACT)
+    script.send([[rm.clear_header(h)] for h in range(8)] + pairs + points)
+    script.run(exact_phase=True)
+    script.drain(exact_phase=True)
     return script
+
+
+EXACT = dict(huber=64 * 16, prior=f32(1.0), floor=f32(2.0 ** 40))
+EXACT_RHO = 8192
+EXACT_LEVEL = 256
+EXACT_ANCHOR = (300, 240)
+TIE_LEVEL = 1024
+TIE_SLOT = 2
+TIE_DEPTH = 1.0 / 32
+EXACT_LIMIT = 2.0 ** 24
+EXACT_SLOTS = (5, 1, 4, 6, 0, 3, 2, 7)
+EXACT_OFFSETS = ((1, 1), (-1, 1), (1, -1), (-1, -1))
+EXACT_STEPS = ((1, 1), (-1, 2), (2, -1), (1, -2), (-2, 1), (2, 2), (-1, -1), (1, 2))
+
+
+def quiet_centre(image, slot):
+    """Pattern centre in the slot whose neighbourhood has the smallest gradients."""
+    best = None
+    for x in range(12, 557, 4):
+        for y in range(12, 467, 4):
+            pixels = [image.pixel(slot, x + dx, y + dy) for dx in range(-3, 5, 2) for dy in range(-3, 5, 2)]
+            worst = max(max(abs(gx), abs(gy)) for _, gx, gy in pixels)
+            if best is None or worst < best[0]:
+                best = (worst, x, y)
+    return best[1], best[2]
+
+
+def exact_bound(image, target, centre, position, intensities, bias, step):
+    """Magnitudes that bound every partial result of one target's terms, in any order of evaluation."""
+    un, vn = position[0] - centre[0], position[1] - centre[1]
+    rho = EXACT_RHO / 4096
+    terms = dict.fromkeys(("xx", "xy", "yy", "xa", "xb", "ya", "yb", "aa", "ab", "rx", "ry", "ra", "rb"), 0.0)
+    for (du, dv), value in zip(rm.PATTERN, intensities):
+        intensity, gx, gy = image.pixel(target, position[0] + du, position[1] + dv)
+        ih = 16 * value
+        r = abs(intensity - ih - bias)
+        gx, gy = abs(gx), abs(gy)
+        for key, term in (("xx", gx * gx), ("xy", gx * gy), ("yy", gy * gy), ("xa", gx * ih), ("xb", gx),
+                          ("ya", gy * ih), ("yb", gy), ("aa", ih * ih), ("ab", ih), ("rx", r * gx),
+                          ("ry", r * gy), ("ra", r * ih), ("rb", r)):
+            terms[key] += term
+    jac = np.array([[rho, 0, rho * abs(un), abs(un * vn), 1 + un * un, abs(vn)],
+                    [0, rho, rho * abs(vn), 1 + vn * vn, abs(un * vn), abs(un)]])
+    depth = np.abs(np.array(step, dtype=float))
+    g = np.array([[terms["xx"], terms["xy"]], [terms["xy"], terms["yy"]]])
+    pose_ab = np.array([[terms["xa"], terms["xb"]], [terms["ya"], terms["yb"]]])
+    hess = np.zeros((8, 8))
+    hess[:6, :6] = jac.T @ g @ jac
+    hess[:6, 6:] = jac.T @ pose_ab
+    hess[6:, 6:] = [[terms["aa"], terms["ab"]], [terms["ab"], 8]]
+    grad = np.concatenate([jac.T @ [terms["rx"], terms["ry"]], [terms["ra"], terms["rb"]]])
+    h_pd = np.concatenate([jac.T @ (g @ depth), pose_ab.T @ depth])
+    return {"hess": hess, "grad": grad, "h_pd": h_pd, "h_dd": depth @ g @ depth,
+            "b_d": depth @ [terms["rx"], terms["ry"]]}
+
+
+def tie_factor(total):
+    """A factor f in [1, 2) whose product with an odd total lies halfway between two FP32 values.
+
+    The product total x F of the two odd significands has 25 bits and is 1 modulo 4, so the multiplier
+    must round it down to the even neighbour, and the significands' product stays below 2.
+    """
+    width = total.bit_length()
+    bits = 26 - width
+    low = max(1 << (bits - 1), -(-(1 << 24) // total))
+    for candidate in range(low | 1, min(1 << bits, (1 << 25) // total + 1), 2):
+        if (candidate * total) % 4 == 1 and (1 << 24) <= candidate * total < (1 << 25):
+            return candidate / float(1 << (bits - 1))
+    raise SystemExit(f"no tie factor for {total}")
+
+
+def tie_point(scene, host, target, axis, rng):
+    """Pair and point of one host whose depth coupling word is a single product that rounds at a tie.
+
+    The pattern sits where the gradient along axis is -256 at every pixel, so that its diagonal entry of
+    G is a power of two, rho is zero and the centre falls on cx and cy, so the Jacobian holds only zeros and ones.
+    kz is a power of two that pz never sees at rho of zero, and kx and ky leave Jd with the tie factor
+    along axis and zero across it.
+    """
+    for x in range(12, 557):
+        for y in range(12, 467):
+            pixels = [scene.image.pixel(target, x + du, y + dv) for du, dv in rm.PATTERN]
+            if all(p[1 + axis] == -256 for p in pixels):
+                break
+        else:
+            continue
+        break
+    else:
+        raise SystemExit(f"no spot with a gradient of -256 in slot {target}")
+    bias = scene.image.pixel(target, x, y)[0] - TIE_LEVEL
+    values = [int(round((p[0] - bias) / 16.0)) + int(rng.integers(-1, 2)) for p in pixels]
+    if sum(values) % 2 == 0:
+        values[0] += 1
+    factor = tie_factor(sum(values))
+    kvec = np.array([x * TIE_DEPTH, y * TIE_DEPTH, TIE_DEPTH])
+    kvec[axis] += factor
+    matrix = np.eye(3)
+    matrix[0][2] = x - EXACT_ANCHOR[0]
+    matrix[1][2] = y - EXACT_ANCHOR[1]
+    entries = rm.pair_entries(matrix, kvec, (1.0, bias), (1.0, 1.0, float(x), float(y)))
+    record = rm.point_record(host % 2, 1 << target, EXACT_ANCHOR[0], EXACT_ANCHOR[1], 0, values)
+    return rm.pair_packet(host, target, entries), record
+
+
+def exact_window(scene, rng):
+    """Pairs and points whose terms are small integers, so that FP32 gives them without rounding.
+
+    Every pair shifts the host by whole pixels, with pz of one, fx and fy of one and a gain of one, so
+    positions, residuals, weights and the Jacobian are integers. The shift puts the host's anchor on the
+    target's quietest spot, where the gradients are smallest, and k is a pixel or two at rho of 2.
+    Residuals stay well inside the Huber band. Points are added while the magnitudes bound every sum
+    below 2^24.
+    """
+    centres = {slot: quiet_centre(scene.image, slot) for slot in range(8)}
+    pairs = []
+    setup = {}
+    for host in range(8):
+        targets = [t for t in EXACT_SLOTS if t != host][:2]
+        for n, target in enumerate(targets):
+            step = EXACT_STEPS[(2 * host + n) % len(EXACT_STEPS)]
+            cx, cy = centres[target]
+            bias = scene.image.pixel(target, cx, cy)[0] - EXACT_LEVEL
+            matrix = np.eye(3)
+            matrix[0][2] = cx - EXACT_ANCHOR[0] - 2 * step[0]
+            matrix[1][2] = cy - EXACT_ANCHOR[1] - 2 * step[1]
+            kvec = np.array([float(step[0]), float(step[1]), 0.0])
+            entries = rm.pair_entries(matrix, kvec, (1.0, bias), (1.0, 1.0, float(cx), float(cy)))
+            pairs.append(rm.pair_packet(host, target, entries))
+            setup[host, target] = (step, (cx, cy), bias)
+
+    packets = []
+    for host in range(8):
+        targets = sorted(t for h, t in setup if h == host)
+        masks = [[targets[0]], [targets[1]], targets, [targets[0]]]
+        load = {t: np.zeros(rm.TARGET_SUMS) for t in targets}
+        records = []
+        for n, mask in enumerate(masks):
+            for attempt in range(200):
+                # off-centre on both axes first, so that un vn is not zero
+                dx, dy = EXACT_OFFSETS[n] if attempt == 0 else (int(d) for d in rng.integers(-1, 2, size=2))
+                first = setup[host, mask[0]]
+                values = []
+                for du, dv in rm.PATTERN:
+                    intensity = scene.image.pixel(mask[0], first[1][0] + dx + du, first[1][1] + dy + dv)[0]
+                    values.append(int(round((intensity - first[2]) / 16.0)) + int(rng.integers(-2, 3)))
+                bounds = {}
+                for target in mask:
+                    step, centre, bias = setup[host, target]
+                    at = (centre[0] + dx, centre[1] + dy)
+                    bound = exact_bound(scene.image, target, centre, at, values, bias, step)
+                    bounds[target] = np.concatenate([bound["hess"][np.triu_indices(8)], bound["grad"]])
+                    depth = [bound["h_dd"], bound["b_d"]] + list(bound["h_pd"])
+                    if max(depth) * len(mask) >= EXACT_LIMIT:
+                        bounds = None
+                        break
+                if bounds is None or any((load[t] + b).max() >= EXACT_LIMIT for t, b in bounds.items()):
+                    continue
+                for t, b in bounds.items():
+                    load[t] += b
+                u, v = EXACT_ANCHOR[0] + dx, EXACT_ANCHOR[1] + dy
+                records.append(rm.point_record(host % 2, mask_of(mask), u, v, EXACT_RHO, values))
+                break
+            else:
+                raise SystemExit(f"no exact point for host {host}, mask {mask}")
+        if host < 2:
+            pair, record = tie_point(scene, host, TIE_SLOT, host, rng)
+            pairs.append(pair)
+            records.append(record)
+        packets.append(points_packet(host, 40 + 8 * (host % 2), records))
+    return pairs, packets
 
 
 EDGES = [(600, 638, 24, 456, 2.0, 9.0), (2, 40, 24, 456, 2.0, 9.0)]

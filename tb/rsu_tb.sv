@@ -110,7 +110,7 @@ module rsu_tb;
 
   // vectors
   logic [131:0] win_mem [WIN_DEPTH];
-  logic [263:0] sol_mem [SOL_DEPTH];
+  logic [264:0] sol_mem [SOL_DEPTH];
   logic [31:0] check_mem [(MAX_RECORDS + 1) * RECORD_WORDS];
   logic [31:0] image_mem [IMAGE_WORDS];
   real sol_tolerance [SOL_DEPTH][8];
@@ -496,7 +496,9 @@ module rsu_tb;
         for (int w = 0; w < 8; w++) begin
           int sum;
           sum = 8 * (i - start - 1) + w;
-          if (sol_mem[start][255:252] == 4'd1) begin
+          if (sol_mem[start][264]) begin
+            sol_tolerance[i][w] = 0.0;
+          end else if (sol_mem[start][255:252] == 4'd1) begin
             sol_tolerance[i][w] = top / 1024.0;
           end else if (sum < 1652) begin
             sol_tolerance[i][w] = block_top[drain_block(sum)] / 1024.0;
@@ -800,6 +802,16 @@ module rsu_tb;
     configure();
     send_segment(2);
     sink_mode = 2;
+    issue(32'd1);
+    finish_phase();
+    check_record();
+    drain_phase();
+
+    // flagged points whose depth packets wait behind the stalled solver
+    begin_case("exact_sums");
+    sink_mode = 3;
+    configure();
+    send_segment(0);
     issue(32'd1);
     finish_phase();
     check_record();
