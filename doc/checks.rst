@@ -1,7 +1,7 @@
 RSU project checks
 ==================
 
-Three checks of the project's own stand beside the sign-off command. The equivalence check proves the last layout netlist of each level equal to the RTL. The scan shift simulation passes a pattern through every scan chain of each level. The four-state reset simulation starts the RTL top from an unknown state and looks for unknown outputs once the resets have acted. Each is a make target, and each fails the target on any result other than a pass, including a check that can't run.
+Four checks of the project's own stand beside the sign-off command. The equivalence check proves the last layout netlist of each level equal to the RTL. The scan shift simulation passes a pattern through every scan chain of each level. The four-state reset simulation starts the RTL top from an unknown state and looks for unknown outputs once the resets have acted. The flat timing check times both levels as one design, with the clock insertion and skew from the unit's ``clk`` pin and the slice's port budgets in all four placed contexts. Each is a make target, and each fails the target on any result other than a pass, including a check that can't run.
 
 =======================  =========================================  ==============================
 Target                   Checks                                     Results
@@ -13,6 +13,8 @@ Target                   Checks                                     Results
 ``make scan-sim-top``    the 36 chains at the top                   ``build/checks/scan/rsu``
 ``make scan-sim``        both levels                                as above
 ``make xprop-sim``       unknown outputs of the RTL after reset     ``build/checks/xprop``
+``make flat-timing``     both levels timed flat, clock tree,        ``build/flat``
+                         slice budgets
 =======================  =========================================  ==============================
 
 Every target uses ``THREADS`` threads (4 by default).
@@ -74,3 +76,69 @@ Output                              Must be known
 The design's own assertions are held off until the same eighth edge, because before the reset reaches their registers their disable condition is unknown, and they are judged from then on. ``XPROP_SEED`` sets the random SRAM contents, and ``XPROP_REPLACE`` names edited copies of RTL files that take the place of the files of the same name.
 
 The check does not cover a reset of one domain alone, a reset in mid-traffic, the rejection and floor paths, more than one point, or power-up values other than unknown.
+
+Flat timing
+-----------
+
+The sign-off command times each level on its own, and the top sees each slice only through the slice's timing view. The flat check links the top's netlist with the slice's netlist in all four instances, reads the top's parasitics and the slice's parasitics under each instance name, and times the result with the top's constraints. There is one session for each mode (``func``, ``shift``) and corner (SS, FF), with that corner's Liberty alone loaded and clocks propagated.
+
+============================  ====================================================================
+Input                         Source
+============================  ====================================================================
+slice netlist, parasitics     ``final.v`` and ``final.spef`` of the slice flow, the parasitics no
+                              older than ``final.odb``
+top netlist, parasitics       ``final.v`` and ``final.spef`` of the top flow when the parasitics
+                              are no older than ``final.odb``, otherwise written and extracted
+                              from the top's latest routed database into ``build/flat``
+constraints                   ``constraints/rsu.sdc`` with ``SIGNOFF_MODE`` set to the mode
+============================  ====================================================================
+
+``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` give the top's netlist and parasitics directly, and ``FLAT_SDC``, ``FLAT_MODES`` and ``FLAT_CORNERS`` narrow or replace the rest. Filler, tap and decap cells are dropped from both netlists, since they have no signal pins. Where the top's layout still has shorts or opens, its extraction is kept all the same and a note marks the top's parasitics as an estimate. The SRAMs take a cell derate of 10% either way, as in the slice's constraints, because the top's constraints hold no SRAM of their own. Note that the port budgets of the top's constraints then count from the mean clock arrival of every flip-flop of the unit, slices included, where the sign-off command counts only the spine's.
+
+Each session writes ``figures.txt`` and its reports into ``build/flat/MODE_CORNER``, and ``report.txt`` holds one line for each item, ``ITEM VALUE LIMIT STATUS``, with times in ps.
+
+=============================================  =====================================================  ======
+Item                                           Value                                                  Limit
+=============================================  =====================================================  ======
+``unconstrained/MODE/CORNER``                  endpoints with no timing check                         0
+``setup/MODE/CORNER``                          worst setup slack of the unit                          >= 0
+``hold/MODE/CORNER``                           worst hold slack of the unit                           >= 0
+``boundary_setup/DIRECTION/MODE/CORNER``       worst setup slack through the slices' input or         >= 0
+                                               output pins
+``boundary_hold/DIRECTION/MODE/CORNER``        worst hold slack through the same pins                 >= 0
+``insertion/CORNER[/GROUP]``                   latest clock arrival at a flip-flop or SRAM            <= 650
+``skew/CORNER[/GROUP]``                        latest minus earliest of those arrivals                <= 120
+``budget_max/DIRECTION/MODE/CORNER/INSTANCE``  worst margin on the 400 ps input or output delay       >= 0
+``budget_min/DIRECTION/MODE/CORNER/INSTANCE``  worst margin on the -25 ps minimum delay               >= 0
+=============================================  =====================================================  ======
+
+The unconstrained count guards the slack items, because a register that no clock reaches drops out of setup and hold alike. A slice whose clock pin is left open therefore fails here, and its insertion cannot be measured either.
+
+Insertion is taken at the clock pin of every flip-flop and SRAM on ``clk``, from the source edge at the unit's ``clk`` port, so it includes the delay of the driving cell that the constraints place on that port (about 5 ps at SS) and none of the SRAM's internal clock path. Each sink's figure lies midway between its early and late arrival, which with derates of 5% either way is its arrival without derate. The groups are ``spine``, for every sink outside the slices, and each slice instance. ``clock.rpt`` gives the least, mean and greatest insertion and the skew of every group. The tree is the same in both modes, so these items come from ``func`` alone.
+
+The slice is closed against 400 ps of input and output delay and -25 ps of minimum delay from its own mean clock arrival, with 30 ps and 8 ps of uncertainty. In the flat design the mean is taken over each instance's flip-flops, without the SRAMs, separately for the late and the early arrivals (``L`` and ``E`` below, with ``T`` the period), and each slice pin is given the margin that the design leaves of the budget:
+
+==========  =====  ==================================================================
+Pin         Side   Margin
+==========  =====  ==================================================================
+input       max    L + 400 - latest arrival at the pin
+input       min    earliest arrival at the pin - (E - 25)
+output      max    required time at the pin - (T + E - 400 - 30)
+output      min    (L + 25 + 8) - earliest required time at the pin
+==========  =====  ==================================================================
+
+A negative margin means that the flat design takes more than the budget left to the other side of the pin. In ``func`` the functional pins are measured, and in ``shift`` the scan pins, since each carries data in that mode only. Pins held constant or left unclocked have no arrival and are skipped. ``budgets.rpt`` lists the five worst pins of each instance, direction and side. The budget figures are written into ``scripts/flat_timing.tcl`` and must follow the slice's constraints when those change.
+
+A miss listed in signoff/pending under ``flat.ITEM`` (``*`` matches any text) stays ``OPEN``. A miss not listed there fails. A listed item fails with ``remove the row`` when it and every other item under the same row pass, and a row that matches no item fails the report. An item that was not measured, because a session stopped or a figure is missing, fails as well. The target exits with an error on any failure.
+
+The check was seen to fail on two bad inputs. A copy of the top's netlist with the clock pin of ``u_slice2`` left open (``tests/cases/flat/open_slice_clock.sh``) leaves 43,532 endpoints unconstrained, stops the session at the clock measurement with ``no clk sink in u_slice2``, and so fails ``unconstrained/func/SS`` and, as not measured, 22 insertion, skew and budget items. An SDC that adds 200 ps of setup uncertainty on ``clk`` (``tests/cases/flat/setup_cut.sdc``) acts as a 200 ps cut of the period, and took ``setup/func/FF`` from 125.2 ps to -74.8 ps, a failure. Run with ``FLAT_PENDING=tests/cases/flat/pending``, the same miss became ``OPEN`` and the listed, passing ``hold/func/FF`` failed with ``remove the row``:
+
+.. code-block:: sh
+
+   tests/cases/flat/open_slice_clock.sh build/flat/rsu.v build/flat/rsu_open_clock.v
+   make flat-timing FLAT_DIR=build/flat/bad_clock FLAT_MODES=func FLAT_CORNERS=SS \
+     FLAT_TOP_NETLIST=build/flat/rsu_open_clock.v FLAT_TOP_SPEF=build/flat/rsu.spef
+   make flat-timing FLAT_DIR=build/flat/bad_sdc FLAT_MODES=func FLAT_CORNERS=FF \
+     FLAT_SDC=tests/cases/flat/setup_cut.sdc FLAT_PENDING=tests/cases/flat/pending
+
+The check does not cover crosstalk, the ``pclk`` tree, or whether the top's layout is clean. A false path that the constraints leave timed, such as the scan inputs in ``func``, is reported like any other.
