@@ -76,8 +76,7 @@ set_input_delay {*}$core -max 360 $sample_in
 set_input_delay {*}$core -min 0 $sample_in
 
 # scan, on the north edge beside the window port
-# Bits 34:0 shift on clk and bit 35 on pclk. The chain ends are timed in every mode, so that no
-# endpoint is left open in functional operation.
+# Bits 34:0 shift on clk and bit 35 on pclk. The budgets are what the chain ends get in shift.
 set scan_core_in [get_ports scan_en]
 set scan_core_out {}
 for {set bit 0} {$bit < 35} {incr bit} {
@@ -92,6 +91,24 @@ set_input_delay {*}$bus -max 2500 [get_ports {scan_in[35]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$bus -max 2500 [get_ports {scan_out[35]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[35]}]
+
+set scan_in [get_ports {scan_in[*]}]
+set scan_out [get_ports {scan_out[*]}]
+if {$mode eq "func"} {
+  # With scan_en held low every scan flop takes D, so nothing that enters at scan_in reaches a
+  # register. Only the setup check goes, and the hold check of the port stays.
+  set_false_path -setup -from $scan_in
+  # The last flop of each chain is a functional register, but scan_out has no meaning in functional
+  # operation and no functional budget. Only the setup check goes, and the hold check stays.
+  set_false_path -setup -to $scan_out
+} elseif {$mode eq "merged"} {
+  # The flow times one merged mode with scan_en free. Scan ports carry data only in shift, where
+  # both clocks run at 10 ns, so their paths take that period here in place of the functional
+  # clock. Their hold checks are unchanged, so hold is still repaired.
+  set_max_delay 10000 -from [get_ports scan_en]
+  set_max_delay 10000 -from $scan_in
+  set_max_delay 10000 -to $scan_out
+}
 
 # apb, against pclk
 set apb_in [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

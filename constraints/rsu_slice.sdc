@@ -61,3 +61,13 @@ set_input_delay {*}$outside -max 400 $inputs
 set_input_delay {*}$outside -min -25 $inputs
 set_output_delay {*}$outside -max 400 $outputs
 set_output_delay {*}$outside -min -25 $outputs
+
+# scan
+# scan_in and scan_out keep the port budget in every mode, because the functional mode times the
+# SI inputs and the chain ends whatever scan_en holds.
+if {$mode eq "merged" && ![info exists timing_views]} {
+  # scan_en is held low by case analysis in functional operation and switches only with the clocks
+  # at 10 ns in shift, so its paths take the shift period here. Their hold check is unchanged. The
+  # timing views leave this out, so that their scan_en arcs keep the real delays.
+  set_max_delay 10000 -from [get_ports scan_en]
+}

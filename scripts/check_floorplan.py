@@ -153,15 +153,37 @@ def check_keepouts(block, settings, targets):
     report("macro keep-out", inside == 0, f"{inside} cells within {halo:.2f} um of a macro")
     core = block.getCoreArea()
     grid = int(0.048 * dbu)
+    gap = int(round(number(settings, "macro_stack_gap") * dbu))
+    reach = 2 * margin + int(round(targets["least_row_piece"] * dbu))
+
+    def beside(box, other):
+        return box.yMin() < other.yMax() and other.yMin() < box.yMax() and \
+            (box.xMin() == other.xMax() or box.xMax() == other.xMin())
+
+    def stacked_on(box, other):
+        return box.xMin() == other.xMin() and box.xMax() == other.xMax() and box.yMin() - other.yMax() == gap
+
     loose = []
     for macro in macros:
         box = macro.getBBox()
         at_edge = box.xMin() == core.xMin() or box.yMin() == core.yMin() or core.yMax() - box.yMax() <= grid
-        abutted = any(box.xMin() == other.getBBox().xMax() or box.xMax() == other.getBBox().xMin()
-                      for other in macros if other != macro)
-        if not (at_edge or abutted):
+        neighbours = [other.getBBox() for other in macros if other != macro]
+        if not (at_edge or any(beside(box, other) or stacked_on(box, other) for other in neighbours)):
             loose.append(macro.getName())
     report("macros flush with the core edge or a neighbour", not loose, ", ".join(loose) or "all")
+
+    # macros one above the other with no room for a tapped row between them stand exactly the stack gap apart
+    wrong = []
+    for lower in macros:
+        for upper in macros:
+            low, high = lower.getBBox(), upper.getBBox()
+            if upper == lower or high.yMin() < low.yMin() or high.xMin() >= low.xMax() or high.xMax() <= low.xMin():
+                continue
+            space = high.yMin() - low.yMax()
+            if space < reach and space != gap:
+                wrong.append(f"{upper.getName()} {microns(block, space):.3f} um over {lower.getName()}")
+    report("stacked macros on the stack gap", not wrong,
+           "; ".join(wrong[:3]) or f"{microns(block, gap):.3f} um between every stacked pair")
     least = targets["least_row_piece"]
     short = [row.getName() for row in block.getRows() if microns(block, row.getBBox().dx()) < least]
     report("row pieces", not short, f"{len(short)} rows under {least:.0f} um")

@@ -116,9 +116,17 @@ proc write_gate_report {stage {overflow -1} {routed 0}} {
   global out
   set prefix $out/reports/$stage
 
-  with_output_to_variable text { check_setup -unconstrained_endpoints }
+  # Once clocks are propagated the layout timer lists an input port that drives nothing (an unread
+  # bit of a bus) as an unconstrained endpoint, although no path ends there. Such ports are left out.
+  with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
   set unconstrained 0
-  regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
+  set block [ord::get_db_block]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s+(\S+)} $line -> name]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} continue
+    incr unconstrained
+  }
 
   file delete $prefix.placement.rpt
   catch {check_placement -verbose -report_file_name $prefix.placement.rpt}

@@ -7,12 +7,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # sample lanes kept free of M7 straps
 # The lanes run over the spine-side edge of the south slices and down through the south band.
 set lane_top [expr {$band + $slice_height}]
-set lane_blockages {}
+set strap_blockages {}
 foreach {west east} [list [expr {$slice_width - $sample_lane_width}] $slice_width \
     [expr {$die_width - $slice_width}] [expr {$die_width - $slice_width + $sample_lane_width}]] {
-  lappend lane_blockages [odb::dbObstruction_create $block [$tech findLayer M7] \
+  lappend strap_blockages [odb::dbObstruction_create $block [$tech findLayer M7] \
     [expr {round($west * $micron)}] 0 [expr {round($east * $micron)}] [expr {round($lane_top * $micron)}]]
 }
+
+# pin bands kept free of M6 straps
+# North and south pins stand on M5 and M7, and an M6 strap along the edge would lie across every
+# one of them.
+set die_top [expr {round($die_height * $micron)}]
+set die_right [expr {round($die_width * $micron)}]
+set keepout [expr {round($pin_keepout * $micron)}]
+foreach {bottom top} [list 0 $keepout [expr {$die_top - $keepout}] $die_top] {
+  lappend strap_blockages [odb::dbObstruction_create $block [$tech findLayer M6] 0 $bottom $die_right $top]
+}
+
+# M7 straps stand symmetric about the spine centre, so that the nearest ones keep about 1.4 um from
+# the slices' pin edges, where their vias down to M6 would crowd the pins.
+set strap_offset_m7 [expr {fmod($spine_centre - $strap_pitch_m7 / 4, $strap_pitch_m7)}]
 
 # grid of the spine, channels and bands, with M7 over the whole unit and the M8 and M9 mesh
 define_pdn_grid -name top -voltage_domains CORE
@@ -20,7 +34,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch_m7 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch_m7 -offset $strap_offset_m7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $mesh_pitch -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
@@ -32,11 +46,13 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices: M7 straps down to their M6 supply pins
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells rsu_slice
+# the halo keeps the spine's rails and straps off the slices' pin edges
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rsu_slice \
+  -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
-foreach blockage $lane_blockages {
+foreach blockage $strap_blockages {
   odb::dbObstruction_destroy $blockage
 }

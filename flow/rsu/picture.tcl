@@ -6,14 +6,16 @@ foreach lef [concat $cell_lefs $macro_lefs [list $::env(SLICE_LEF)]] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, slices, pins and the top straps
+# cells, slice outlines, pins and the signal wires on M7, without fillers and supply straps
+# The slices' abstracts cover M1 to M6 whole, so those layers would hide them.
 gui::set_display_controls "*" visible true
 gui::set_display_controls "Layers/*" visible false
-foreach layer {M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Layers/M7" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Rows/*" visible false
+gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 set die [[ord::get_db_block] getDieArea]

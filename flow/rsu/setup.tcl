@@ -35,6 +35,8 @@ set strap_pitch_m5 5.4
 set strap_pitch_m6 10.8
 set strap_pitch_m7 10.8
 set mesh_pitch 21.6
+# supply straps on the layer between the two pin layers stay this far from the north and south edges
+set pin_keepout 1.0
 # M7 over the spine-side edge of the south slices carries the north slices' sample buses
 set sample_lane_width 10.0
 

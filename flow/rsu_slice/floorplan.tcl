@@ -61,11 +61,12 @@ lassign [master_size [lindex $pairs 0]] pair_width pair_height
 
 # Columns stand on the south edge and are stacked on the M4 pitch, so their pins sit on tracks.
 proc stack_column {insts x orientation} {
+  global macro_stack_gap
   set y 0.0
   foreach inst $insts {
     place_macro -macro_name $inst -location [list $x $y] -orientation $orientation -exact
     lassign [master_size $inst] width height
-    set y [expr {$y + $height}]
+    set y [expr {$y + $height + $macro_stack_gap}]
   }
 }
 

@@ -12,6 +12,9 @@ set sdc constraints/rsu_slice.sdc
 set slice_height [expr {681 * $row_height}]
 set start_utilization 0.62
 set macro_halo 1.0
+# Each SRAM's M4 supply bars run along its top and bottom edges, so stacked macros that abut put VDD
+# and VSS 48 nm apart across the joint. Two M4 pitches between them clear the spacing rule.
+set macro_stack_gap 0.096
 set tap_distance 25
 # lanes, forwarding and SRAM hold buffers
 set lane_channel 30.0

@@ -2,7 +2,7 @@ source flow/rsu_slice/setup.tcl
 
 # One corner a session, because with both loaded the fast view takes the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
-set library [dict get {slow SS fast FF} $corner]
+set library [dict get {slow SS fast FF typical TT} $corner]
 foreach file [kit_liberty $library] {
   read_liberty $file
 }
