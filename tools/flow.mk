@@ -119,7 +119,12 @@ $(SLICE_DIR)/rsu_slice_slow.lib $(SLICE_DIR)/rsu_slice.lef &: $(SLICE_DIR)/stamp
 $(SLICE_DIR)/rsu_slice_fast.lib: $(SLICE_DIR)/stamps/views
 	$(call logged,views_fast,env $(LAYPNR_ENV) VIEW_CORNER=fast laypnr -threads $(SLICE_THREADS) -exit flow/rsu_slice/views.tcl)
 
-views-slice: $(SLICE_DIR)/rsu_slice.lef $(SLICE_DIR)/rsu_slice_slow.lib $(SLICE_DIR)/rsu_slice_fast.lib
+# the top's sign-off also times the typical corner
+$(SLICE_DIR)/rsu_slice_typical.lib: $(SLICE_DIR)/stamps/views
+	$(call logged,views_typical,env $(LAYPNR_ENV) VIEW_CORNER=typical laypnr -threads $(SLICE_THREADS) -exit flow/rsu_slice/views.tcl)
+
+views-slice: $(SLICE_DIR)/rsu_slice.lef $(SLICE_DIR)/rsu_slice_slow.lib $(SLICE_DIR)/rsu_slice_fast.lib \
+  $(SLICE_DIR)/rsu_slice_typical.lib
 
 # GDS by KLayout, with the cells kept as instances; the SRAMs have no layout in the kit
 KIT := $(FLOW_HOME)/platforms/asap7
