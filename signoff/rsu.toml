@@ -39,6 +39,24 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# the core reset is timed like the north inputs, and the APB reset like the bus
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "presetn"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+# shift mode keeps the functional port delays, whose least are the sample port's
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.33]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
