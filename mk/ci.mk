@@ -2,19 +2,19 @@
 # floorplan targets, the flow gate and equivalence
 
 CI_OUT := $(BUILD)/ci
-CI_FLOW_TARGETS ?= place-slice place-top
-CI_CHECKS ?= lock,design,bench
+CI_FLOW_TARGETS ?= flow
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-gate
 
 ci: ci-function ci-flow ci-early ci-floorplan ci-gate ci-equiv
 
 ci-function:
-	signoff run signoff/rsu_slice.toml --only $(CI_CHECKS) --out $(CI_OUT)/rsu_slice.function
-	signoff run signoff/rsu.toml --only $(CI_CHECKS) --out $(CI_OUT)/rsu.function
+	signoff run signoff/rsu_slice.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rsu_slice.function
+	signoff run signoff/rsu.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rsu.function
 
 ci-flow:
-	$(MAKE) $(CI_FLOW_TARGETS) THREADS=$(THREADS)
+	$(MAKE) $(CI_FLOW_TARGETS) SLICE_THREADS=$(THREADS) TOP_THREADS=$(THREADS)
 
 ci-early: ci-flow
 	signoff run signoff/rsu_slice.toml --early $(BUILD)/flow/rsu_slice/3_place.def --out $(CI_OUT)/rsu_slice.early
