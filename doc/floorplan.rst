@@ -19,7 +19,7 @@ The unit is a rectangle with four copies of the hardened slice in its corners an
     +-------------------+--+-------+--+-------------------+
       south band: sample pins in slice order, west to east
 
-The figures below are those of the floorplan scripts and of the first runs through them. The section Status of the figures says which are settings, which come from runs and which are estimates of the plan, and what has not been run yet.
+The sizes below are those of the design as built. Unless a figure names another source, it comes from the second routing run of both levels (commit c758eaa), which took the slice to GDS and the top to GDS with the slice merged in. Clock and boundary figures come from the flat timing check on that run's layouts (RSU project checks, section Flat timing). The section Sources of the figures separates settings, measurements, derived figures and estimates.
 
 Slice
 -----
@@ -27,14 +27,18 @@ Slice
 Height
 ~~~~~~
 
-Each slice holds two macro columns of four 256x64 banks, 42 um each, and one column of two 256x128 point memories, 84 um each. Every column is 4 x 42 = 2 x 84 = 168 um tall. The slice is 652 rows of 0.27 um, 176.04 um, which leaves 8.04 um of rows above the columns. A slice only 172 um tall left row pieces too short to take taps. The columns stand on the south edge, so all of the spare height lies along the north edge, beside the pair table.
+Each slice holds two macro columns of four 256x64 banks, 42 um each, and one column of two 256x128 point memories, 84 um each. Stacked macros are placed 0.096 um apart, two M4 pitches, because each SRAM brings its M4 supply bars out along its top and bottom edges, and abutted macros put VDD and VSS 48 nm apart across the joint. The first routing showed 13 router markers there. A bank column is therefore 4 x 42 + 3 x 0.096 = 168.288 um tall and the point column 2 x 84 + 0.096 = 168.096 um.
+
+The slice is 681 rows of 0.27 um, 183.87 um. That is 15.6 um more than the columns need, and the height is set by the unit's aspect ratio rather than by the macros. The unit is 2 H + 24.3 um tall (two slices, two bands and the channel) and 2 W + 19 um wide (two slices, two 2 um channels and the least spine of 15 um), where the slice width W follows from the slice area A at 62%:
+
+    W = A / (0.62 x H)
+
+With A = 24,260 um2 of cells and macros (below), the plan's 176.04 um slice would give W = 222.3 um and a unit 1.23 wide over high, beyond the specification's limit of 1.2. Solving for H, a width over height of 1.2 needs at least 178.5 um (661 rows), and 1.0 is reached at 196.5 um (728 rows). At 681 rows the unit is 1.135, and the slice can take about 1,470 um2 more, some 10% of its cell area, before the unit reaches 1.2. The columns stand on the south edge, so all of the spare height lies along the north edge, beside the pair table.
 
 Width
 ~~~~~
 
-The width is set by the starting utilization of 62% over cells and macros, and rounded up to 0.432 um, which both the placement sites and the M5 tracks divide:
-
-    width = (cell area + macro area) / (0.62 x 176.04 um)
+The width is set by the starting utilization of 62% over cells and macros, and rounded up to 0.432 um, which both the placement sites and the M5 tracks divide.
 
 ===================  =====  ============  ==========
 Macro                Count  Size (um)     Area (um2)
@@ -45,34 +49,30 @@ Macro                Count  Size (um)     Area (um2)
 total                11                   9,983.0
 ===================  =====  ============  ==========
 
-===================================  =======  ===============  ============
-Netlist                              Cells    Cell area        Slice width
-===================================  =======  ===============  ============
-plan estimate                        68,000   about 9,400 um2  about 178 um
-first floorplan run                  63,125   9,204 um2        175.824 um
-complete slice RTL, first synthesis  146,055  20,598 um2       280.368 um
-===================================  =======  ===============  ============
+The synthesized slice has 98,720 cells, 21,180 of them flip-flops, against the plan's estimate of 68,000 cells. The floorplan run measures 14,277 um2 of cells, so
 
-For the first floorplan run, (9,204 + 9,983) / (0.62 x 176.04) = 175.80 um, which rounds up to 175.824 um. The unit below is built on that width. The complete slice RTL gives a width that the unit cannot take, as the section Status of the figures shows.
+    W = (14,277 + 9,983) / (0.62 x 183.87) = 212.81 um
+
+which rounds up to 212.976 um (493 x 0.432 um).
 
 Macros
 ~~~~~~
 
-The macros follow the data flow from west to east. The banks face a shared lane channel that holds the FP32 lanes, the forwarding logic and most of the SRAM hold cells. The point memories sit back to back with the east banks and face the logic. The pair table is at the north edge, facing west into the warp logic. The interface band along the spine edge holds the slice's pin registers. Positions are in the slice's own frame, with W the slice width.
+The macros follow the data flow from west to east. The banks face a shared lane channel that holds the FP32 lanes, the forwarding logic and most of the SRAM hold cells. The point memories sit back to back with the east banks and face the logic. The pair table is at the north edge, facing west into the warp logic. The interface band along the spine edge holds the slice's pin registers. Positions are in the slice's own frame.
 
 =================  ===========  ===================  ==================  =========
 Object             Orientation  x (um)               y (um)              Pins face
 =================  ===========  ===================  ==================  =========
-west banks, 4      MY           0 to 16.72           0 to 168            east
+west banks, 4      MY           0 to 16.72           0 to 168.288        east
 lane channel                    16.72 to 46.72
-east banks, 4      R0           46.72 to 63.44       0 to 168            west
-point memories, 2  MY           63.44 to 80.16       0 to 168            east
-logic                           80.16 to W - 20
-pair table         R0           W - 53.25 to W - 20  129.216 to 176.016  west
-interface band                  W - 20 to W
+east banks, 4      R0           46.72 to 63.44       0 to 168.288        west
+point memories, 2  MY           63.44 to 80.16       0 to 168.096        east
+logic                           80.16 to 192.976
+pair table         R0           159.726 to 192.976   137.040 to 183.840  west
+interface band                  192.976 to 212.976
 =================  ===========  ===================  ==================  =========
 
-The lane channel is 30 um wide and the interface band 20 um. Every macro has a 1 um keep-out, and no row piece beside a macro is shorter than 14 um, since shorter rows get no taps. At a width of 175.824 um the logic between the point memories and the pair table is 42.4 um wide, and 75.7 um wide below the pair table.
+The lane channel is 30 um wide and the interface band 20 um. Every macro has a 1 um keep-out, and no row piece beside a macro is shorter than 14 um, since shorter rows get no taps. The logic between the point memories and the pair table is 79.6 um wide, and 112.8 um wide below the pair table.
 
 Pins
 ~~~~
@@ -83,8 +83,8 @@ Every signal pin is on the spine edge, which is the east edge in the slice's own
 Group   Pins  y (um)            Contents
 ======  ====  ================  ============================================================
 sample  177   1.02 to 36.73     ``smp_req_valid``, ``smp_req``, ``smp_rsp``
-clock   1     88.016            ``clk`` on M6, at mid-height
-north   336   107.66 to 175.02  load, output, control, configuration, events, reset and scan
+clock   1     91.92             ``clk`` on M6, at mid-height
+north   338   115.09 to 182.89  load, output, control, configuration, events, reset and scan
 ======  ====  ================  ============================================================
 
 The sample pins sit at the south end, nearest the sample ports on the south edge of the unit. The load and output pins sit at the north end, nearest the window and solver ports on the north edge.
@@ -104,6 +104,20 @@ M6      horizontal strap pairs, 0.288 um wide, 0.096 um apart  10.8
 
 The M6 straps are the slice's supply pins. The SRAMs bring their supplies out as horizontal M4 bars, which are tied to the M5 straps that cross them.
 
+Layout results
+~~~~~~~~~~~~~~
+
+==============  =========  =========  ========  =======  =======
+Stage           WNS (ps)   Hold (ps)  Overflow  Markers  Cells
+==============  =========  =========  ========  =======  =======
+place           +23.2      -21.8                         106,403
+clock tree      +23.4      +6.1                          108,905
+global route    +22.0      +7.8       0                  109,586
+detailed route  +21.4      +5.0       0         0        109,586
+==============  =========  =========  ========  =======  =======
+
+Setup is at the slow corner and hold at the fast corner, and the total negative slack is zero at every stage. The cell counts leave out the SRAMs, taps and fillers. After routing the cells take 26,965 um2, 69% of the 39,160 um2 slice. The SRAMs have a typical-corner timing model only, which the constraints derate by 10% either way, so every slack through an SRAM pin is an estimate.
+
 Unit
 ----
 
@@ -112,38 +126,40 @@ Height
 
 The bands and the channel are whole rows, 30 rows of 0.27 um (8.1 um) each for the planned 8 um:
 
-    height = 2 x 8.1 (bands) + 2 x 176.04 (slices) + 8.1 (channel) = 376.38 um
+    height = 2 x 8.1 (bands) + 2 x 183.87 (slices) + 8.1 (channel) = 392.04 um
 
-The slices are then snapped to the 0.048 um track grid, which moves them 36 to 48 nm off the row boundaries. As placed, the south band is 8.064 um, the channel between the north and south slices 8.088 um and the north band 8.148 um. The channel is within the specification's limit of 10 um.
+The slices are then snapped to the 0.048 um track grid, which moves them up to 36 nm off the row boundaries. As placed, the south band is 8.064 um, the channel between the north and south slices 8.130 um and the north band 8.106 um. The channel is within the specification's limit of 10 um.
 
 Width and spine
 ~~~~~~~~~~~~~~~
 
 The width is the largest of three needs, rounded up to 0.432 um. The spine takes whatever width the slices leave.
 
-=======================================================  ==============================================  ==========
-Need                                                     Derivation                                      Width (um)
-=======================================================  ==============================================  ==========
-width over height of at least 1.0                        1.0 x 376.38                                    376.38
-slices, 2 um slice to spine on each side, a 15 um spine  2 x 175.824 + 2 x 2 + 15                        370.648
-spine logic at 66% over the rows that the slices leave   (2,592 / 0.66 + 4 x 175.824 x 176.04) / 376.38  339.38
-=======================================================  ==============================================  ==========
+=======================================================  ================================================  ==========
+Need                                                     Derivation                                        Width (um)
+=======================================================  ================================================  ==========
+width over height of at least 1.0                        1.0 x 392.04                                      392.04
+slices, 2 um slice to spine on each side, a 15 um spine  2 x 212.976 + 2 x 2 + 15                          444.952
+spine logic at 66% over the rows that the slices leave   (2,602 / 0.66 + 4 x 212.976 x 183.87) / 392.04    409.61
+=======================================================  ================================================  ==========
 
-The spine cells take 2,592 um2 in the first synthesis of the top. The aspect floor sets the width at 376.38 um, which rounds up to 376.704 um. The spine is then 376.704 - 2 x 175.824 - 2 x 2 = 21.056 um wide, 6 um more than the plan's least spine of 15 um, and the unit's width over height is 1.001, within 1.0 to 1.2. Because the aspect floor and not the spine logic sets the width, the top-level rows are only lightly filled. The first placement of the top put 3,496 um2 of spine cells and taps in 15,725 um2 of rows, 22.2%, against a starting utilization of 66%.
+The spine's 15,239 cells take 2,602 um2 in the synthesis of the top. The slices and the least spine set the width at 444.952 um, which rounds up to 444.960 um. The spine is then 444.960 - 2 x 212.976 - 2 x 2 = 15.008 um wide, and the unit's width over height is 444.960 / 392.040 = 1.135, within 1.0 to 1.2.
+
+The least spine of 15 um was sized for the plan's estimate of 30,000 spine cells, and the synthesized spine has about half of that. The strip of the spine and its two channels is 19.008 x 392.04 = 7,452 um2, while the spine logic needs only 3,943 um2 of rows at 66%. The placed top fills 34.0% of the strip (36.6% after routing), against the specification's starting utilization of 66%. This is an open item of the sign-off. A narrower spine would narrow the unit, but it also carries the vertical routing of the next section. Over all top-level rows (spine, bands and channel, 15,199 um2) the placed cells and taps fill 22.8%.
 
 Slice placement
 ~~~~~~~~~~~~~~~
 
-============  ==========  ===============  ===========
-Instance      Position    Lower left (um)  Orientation
-============  ==========  ===============  ===========
-``u_slice0``  south-west  0, 8.064         R0
-``u_slice1``  north-west  0, 192.192       R0
-``u_slice2``  north-east  200.88, 192.192  MY
-``u_slice3``  south-east  200.88, 8.064    MY
-============  ==========  ===============  ===========
+============  ==========  ================  ===========
+Instance      Position    Lower left (um)   Orientation
+============  ==========  ================  ===========
+``u_slice0``  south-west  0, 8.064          R0
+``u_slice1``  north-west  0, 200.064        R0
+``u_slice2``  north-east  231.984, 200.064  MY
+``u_slice3``  south-east  231.984, 8.064    MY
+============  ==========  ================  ===========
 
-The spine runs from x = 177.824 um to 198.880 um over the full height, and its centre line is at x = 188.352 um. One database of the slice serves all four instances.
+The spine runs from x = 214.976 um to 229.984 um over the full height, and its centre line is at x = 222.480 um. One database of the slice serves all four instances.
 
 Pins
 ~~~~
@@ -153,46 +169,63 @@ The north and south pins step by 0.064 um and take M5 and M7 in turn, so each la
 =====  ====  ===========================================================================================  ===================
 Edge   Pins  Groups                                                                                       Span along the edge
 =====  ====  ===========================================================================================  ===================
-south  708   four sample sets of 177 pins, in slice order, centred on the spine                           47.6 um
-north  465   169 window, reset and scan-in pins west of ``clk``, 295 solver and scan-out pins east of it  31.2 um
+south  708   four sample sets of 177 pins, in slice order, centred on the spine                           47.5 um
+north  465   169 window, reset and scan-in pins west of ``clk``, 295 solver and scan-out pins east of it  31.3 um
 west   83    APB, in the channel between the west slices                                                  5.8 um
 =====  ====  ===========================================================================================  ===================
 
-708 x 0.064 um = 45.3 um, and the positions passed over at supply wires stretch it to 47.6 um. The APB group fits in the 8.088 um channel with 2.3 um to spare.
+708 x 0.064 um = 45.3 um, and the positions passed over at supply wires stretch it to 47.5 um. The APB group fits in the 8.130 um channel with 2.4 um to spare.
 
 Routing resources
 ~~~~~~~~~~~~~~~~~
 
-Over a slice the top has only M7, which is vertical, so top-level wires turn only in the spine, the channels and the bands. The vertical resources of each half of the spine are those of the spine and its two 2 um channels, 25.056 um across.
+Over a slice the top has only M7, which is vertical, so top-level wires turn only in the spine, the channels and the bands. The vertical resources of each half of the spine are those of the spine and its two 2 um channels, 19.008 um across.
 
 =====  ==========  ======  ===========  ===========
 Layer  Pitch (um)  Tracks  Power share  Free tracks
 =====  ==========  ======  ===========  ===========
-M5     0.048       522     about 7%     about 485
-M7     0.064       391     about 12%    about 345
+M5     0.048       396     about 7%     about 368
+M7     0.064       297     about 12%    about 261
 =====  ==========  ======  ===========  ===========
 
-The power shares come from one M5 strap pair, about 8 tracks, every 5.4 um, and two 0.544 um M7 straps, about 10 tracks each, every 10.8 um. About 830 vertical tracks are free in each half. The plan estimates about 400 signals through each half: the north slices' sample buses in the south half, and the south slices' load and output buses in the north half. That is under half of the tracks, and leaves the rest to the spine's own logic. The north slices' sample buses may also use M7 over a 10 um lane along the spine-side edge of each south slice (x = 165.824 to 175.824 um and 200.880 to 210.880 um), which the power grid keeps free of M7 straps. Each lane gives 156 more M7 tracks.
+The power shares come from one M5 strap pair, about 8 tracks, every 5.4 um, and two 0.544 um M7 straps, about 10 tracks each, every 10.8 um. About 630 vertical tracks are free in each half. The plan estimates about 400 signals through each half, which the pin counts bear out. The north slices' sample buses are 2 x 177 = 354 signals in the south half, and the south slices' load and output pins are 2 x 208 = 416 in the north half. The north slices' sample buses may also use M7 over a 10 um lane along the spine-side edge of each south slice (x = 202.976 to 212.976 um and 231.984 to 241.984 um, up to y = 191.97 um), which the power grid keeps free of M7 straps. Each lane gives 156 more M7 tracks.
 
-In the south band the sample pins reach 10.1 um past the west side of the spine and its channels, and 12.4 um past the east side. At 0.064 um a pin, about 158 pins on the west and 195 on the east need a horizontal run in the band. The 8.064 um band has 168 M4 tracks and 126 M6 tracks, 294 in all, so the east side, the fuller one, uses about two thirds of them. In the north band the east group reaches 7.4 um past the spine, about 115 pins on 296 tracks. The APB buses run 176 um east along the north-south channel to the spine, 83 signals on its 294 horizontal tracks.
+In the south band the sample pins reach 13.1 um past the west side of the spine and its channels, and 15.4 um past the east side. About 194 pins on the west and 229 on the east need a horizontal run in the band. The 8.064 um band has 168 M4 tracks and 126 M6 tracks, 294 in all, so the east side, the fuller one, uses about four fifths of them. In the north band the east group reaches 10.4 um past the spine, 154 pins on about 294 tracks, and the west group 1.9 um, 26 pins. The APB buses run about 215 um east along the north-south channel to the spine, 83 signals on its 296 horizontal tracks.
+
+These are derived from the grid. The run's global route of the top reported no overflow, and its detailed route no markers.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top routes signals on M2 to M7 and its clock on M4 to M7. M8 and M9 carry only power.
 
-======  ==========================================================  ==========  ===================================
-Layer   Grid                                                        Pitch (um)  Where
-======  ==========================================================  ==========  ===================================
-M1, M2  rails, 0.018 um                                             0.27        spine, bands, channel
-M5      strap pairs as in the slice                                 5.4         spine, bands, channel
-M6      strap pairs as in the slice                                 10.8        spine, bands, channel
-M7      vertical straps, 0.544 um, VSS at 2.7 um and VDD at 8.1 um  10.8        whole unit, except the sample lanes
-M8      horizontal mesh, 1.6 um                                     21.6        whole unit
-M9      vertical mesh, 1.6 um, VSS at 5.4 um and VDD at 16.2 um     21.6        whole unit
-======  ==========================================================  ==========  ===================================
+======  ================================================================  ==========  ===============================================
+Layer   Grid                                                              Pitch (um)  Where
+======  ================================================================  ==========  ===============================================
+M1, M2  rails, 0.018 um                                                   0.27        spine, bands, channel
+M5      strap pairs as in the slice                                       5.4         spine, bands, channel
+M6      strap pairs as in the slice                                       10.8        spine, bands, channel, not within 1 um of the
+                                                                                      north and south edges
+M7      vertical straps, 0.544 um, VSS at x = 3.78 um and VDD at 9.18 um  10.8        whole unit, except the sample lanes
+M8      horizontal mesh, 1.6 um, VSS at y = 5.4 um and VDD at 16.2 um     21.6        whole unit
+M9      vertical mesh, 1.6 um, VSS at x = 5.4 um and VDD at 16.2 um       21.6        whole unit
+======  ================================================================  ==========  ===============================================
 
-The M7 straps connect down to the slices' M6 supply pins. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch breaks the cut spacing rule. The V8 arrays between M8 and M9 use 0.114 um, because the default pitch fails the GDS wire check.
+The M7 straps connect down to the slices' M6 supply pins. They are placed symmetrically about the spine centre line, VSS 2.7 um west of it and VDD 2.7 um east, so the nearest straps stand 1.40 um from the slices' pin edges, where their vias down to M6 would otherwise crowd the pins. M6 straps are kept out of 1 um strips along the north and south edges, because the pins there stand on M5 and M7 and a strap along the edge lay across every one of them. In the first routing that strap caused most of the 91 markers at the top. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch breaks the cut spacing rule. The V8 arrays between M8 and M9 use 0.114 um, because the default pitch fails the GDS wire check.
+
+Layout results
+~~~~~~~~~~~~~~
+
+==============  =========  ====================  ========  =======  ======
+Stage           WNS (ps)   Hold (ps)             Overflow  Markers  Cells
+==============  =========  ====================  ========  =======  ======
+place           +67.9      -267.3 (ideal clock)                     18,571
+clock tree      +57.2      +6.4                                     20,745
+global route    +82.9      +6.4                  0                  23,440
+detailed route  +97.4      +6.7                  0         0        23,440
+==============  =========  ====================  ========  =======  ======
+
+The cell counts are the top's standard cells, without the slices and taps. These slacks see each slice through its timing view, so they are estimates of the paths that cross into a slice. The flat figures in the section Boundary timing replace them there.
 
 IR drop
 ~~~~~~~
@@ -208,7 +241,7 @@ Macro                Count  Each (mW)  Slice (mW)
 total                                  24.0
 ===================  =====  =========  ==========
 
-The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. The logic power will come from the activity of the testbench's workload run, which has not been taken yet.
+The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. The logic power will come from the activity of the testbench's workload run. No static IR-drop analysis has been run to completion at either level, so both shares are budgets only.
 
 Clocks
 ------
@@ -216,65 +249,97 @@ Clocks
 Core clock tree
 ~~~~~~~~~~~~~~~
 
-``clk`` enters at the north edge on M7, at x = 188.368 um on the spine's centre line. A top-level trunk runs down the spine to the centre of the unit (y = 188.19 um) and splits north and south to the slice clock pins, which are at mid-height on each slice's spine edge (y = 96.080 um in the south slices, 280.208 um in the north slices). From the split each branch runs about 92 um along the spine and 12.5 um across the 2 um channel and into the pin. Every path from the unit's pin to a slice clock pin is therefore about 293 um long, the north ones included, since they go by way of the centre. The spine's own leaf trees branch from the same trunk.
+``clk`` enters at the north edge on M7, at x = 222.480 um on the spine's centre line. A root buffer 1 um below the pin drives a trunk of BUFx12f buffers down the centre line to the centre of the unit (y = 196.02 um), in four steps of about 49 um. Steps of no more than 50 um keep the trunk's slew under 30 ps at the slow corner. At the centre the trunk splits into a north and a south branch of two steps each, which end at the height of the slice clock pins (y = 99.98 um for the south slices and 291.98 um for the north slices). The pins stand on the slices' spine edges, about 9.5 um to either side of the centre line (x = 212.941 um and 232.019 um). Every path from the unit's pin to a slice clock pin is therefore about 300 um long, the north ones included, since they go by way of the centre. The spine's own leaf trees hang on the same two branches, and the tree builder balances them against the slices' insertion, which the slice timing views carry.
 
-Inside a slice the clock pin is at mid-height on the spine edge, so the farthest sinks, at the west corners of the west banks, are about 176 um across and 88 um up or down, some 264 um of Manhattan distance. The SRAM clock pins hang on the register tree. Clocking the SRAMs early is allowed only within the flat skew limit.
+Inside a slice the clock pin is at mid-height on the spine edge, so the farthest sinks, at the west corners of the west banks, are about 213 um across and 92 um up or down, some 305 um of Manhattan distance. The slice's register tree has 479 clock buffers, 423 of them leaf buffers. Each SRAM clock pin has a BUFx12f leaf buffer of its own, driven from the net above the register leaf buffer nearest the SRAM. The SRAM clock pin takes 25 fF, as much as 50 flip-flops. Hung on a register leaf, it was clocked about 25 ps late and slowed the edges of its neighbours, and the first routing read 91.3 ps of skew at the slow corner.
+
+Until the tree is built, the top places with the slice clock pins set 320 ps early, the planned insertion inside a slice, so that a spine register and the slice register it feeds are timed on nearly the same edge, as they will be once the tree balances them.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The budgets are at the slow corner and are measured flat, from the unit's ``clk`` pin to every flip-flop and macro.
+The budgets are at the slow corner and are measured flat, from the unit's ``clk`` pin to every flip-flop and SRAM. The flat figures include about 5 ps of the driving cell that the constraints place on the clock port, and none of the SRAMs' internal clock paths.
 
-============================================  ===========  ================
-Segment                                       Budget (ps)  Measured
-============================================  ===========  ================
-unit pin to a slice clock pin                 220          not yet measured
-slice clock pin to its flip-flops and macros  320          not yet measured
-planned insertion                             540          not yet measured
+============================================  ===============  ==========================================
+Segment                                       Budget (ps)      Measured at SS (ps)
+============================================  ===============  ==========================================
+unit pin to a slice clock pin                 220              not measured alone, about 160 to 180
+slice clock pin to its flip-flops and SRAMs   320              165.7 to 212.6 (slice alone)
+insertion, every flip-flop and SRAM           540 planned      339.7 to 370.0
 specification's limit                         650
-skew, target                                  80           not yet measured
-skew, specification's limit                   120
-============================================  ===========  ================
+skew                                          80 target        30.3
+specification's limit on skew                 120
+============================================  ===============  ==========================================
 
-The plan leaves 110 ps of the insertion limit as margin. The spine's registers are balanced to the mean arrival of the slices' registers, so a spine register near the clock pin is delayed on purpose by several hundred picoseconds. This keeps the two flip-flops of every slice pin on nearly the same edge. Until the tree is built, the top places with the slice clock pins set 320 ps early, so that a spine register and the slice register it feeds are timed on the same edge, as they will be once the tree balances them.
+The first segment is the difference between the flat arrivals at the slice sinks and the slice's own figures, which are taken with a driving cell on the slice's clock port, so it is only an estimate. The spine's registers are balanced to the mean arrival of the slices' registers, so even a spine register next to the clock pin sees about 340 ps of insertion. This keeps the two flip-flops of every slice pin on nearly the same edge.
+
+=========  ======  ==========  ===========  ==========  =========
+Group      Sinks   Least (ps)  Mean (ps)    Most (ps)   Skew (ps)
+=========  ======  ==========  ===========  ==========  =========
+spine      5,735   339.7       348.5        358.5       18.8
+u_slice0   21,191  347.2       354.7        364.0       16.8
+u_slice1   21,191  353.1       360.7        370.0       16.8
+u_slice2   21,191  352.8       360.3        369.6       16.8
+u_slice3   21,191  347.0       354.6        363.9       16.8
+all        90,499  339.7       357.0        370.0       30.3
+=========  ======  ==========  ===========  ==========  =========
+
+At the fast corner the insertion is 221.7 to 248.8 ps and the skew 27.0 ps. At the slow corner the unit keeps 280 ps of the insertion limit and 89.7 ps of the skew limit.
 
 APB clock
 ~~~~~~~~~
 
-``pclk`` enters on the west edge at y = 185.484 um, in the channel between the west slices, and runs east along the channel to the APB slave in the spine, where it has a small tree of its own. It has no insertion limit. Its only paths to ``clk`` cross through synchronizers or through holding registers that stay stable while the handshake crosses, and those paths are bounded to one ``clk`` period.
+``pclk`` enters on the west edge at y = 193.356 um, in the channel between the west slices, and runs east along the channel to the APB slave in the spine, where it has a small tree of its own. It has no insertion limit. The top's own timing after routing gives it 87.4 to 103.5 ps of insertion and 16.1 ps of skew at the slow corner. This tree is not part of the flat check. Its only paths to ``clk`` cross through synchronizers or through holding registers that stay stable while the handshake crosses, and those paths are bounded to one ``clk`` period.
 
 Boundary timing
 ---------------
 
-Every slice pin has a flip-flop on both sides with no logic between. The slice's constraints give the outside of each pin 400 ps of the 909 ps period, for the spine flip-flop's clock to output, the wire across the channel and the skew between spine and slice. That leaves the slice 909 - 400 - 30 = 479 ps after the setup uncertainty. The minimum delays are set to -25 ps, so the boundary flip-flops keep a 25 ps hold margin inside the slice, because flat timing read 4 to 6 ps worse than the slice alone. The slice's timing views are written one corner at a time from constraints without driving cells, since the driver's delay would otherwise enter every arc of the view and hide about 25 ps of hold at the top.
+Every slice pin has a flip-flop on both sides with no logic between. The slice's constraints give the outside of each pin 400 ps of the 909 ps period, for the spine flip-flop's clock to output, the wire across the channel and the skew between spine and slice. That leaves the slice 909 - 400 - 30 = 479 ps after the setup uncertainty. The minimum delays are set to -25 ps, so the boundary flip-flops keep a 25 ps hold margin inside the slice. The slice's timing views are written one corner at a time from constraints without driving cells, since the driver's delay would otherwise enter every arc of the view and hide about 25 ps of hold at the top. For the same reason the top's hold repair adds 25 ps of hold uncertainty on the clock pins of the boundary flip-flops alone, so that the spine's own scan hops are not padded as well.
+
+Flat timing of both levels, with both levels' extracted parasitics, gives these results in functional mode.
+
+========================================  ==========  ==========
+Check                                     SS (ps)     FF (ps)
+========================================  ==========  ==========
+worst setup slack of the unit             +21.4       +219.7
+worst hold slack of the unit              +18.1       +5.0
+setup through slice input pins            +288.0      +592.2
+setup through slice output pins           +236.4      +551.8
+hold through slice input pins             +173.2      +73.0
+hold through slice output pins            +135.2      +59.9
+least margin on a slice's 400 ps budgets  +4.9        +191.1
+least margin on a slice's -25 ps budgets  +51.8       +47.4
+========================================  ==========  ==========
+
+The worst paths of the unit lie inside the slices, and the slice alone gives the same +21.4 ps and +5.0 ps. The budget margins are positive in all four slices. The least ones are on the ``ev_flag`` outputs of the north slices, +4.9 ps in ``u_slice1`` and +14.4 ps in ``u_slice2``.
+
+In shift mode the scan pins run straight between the unit's scan ports and the slices, with no spine register between, while the slice still holds its scan pins to the 400 ps budgets. Their margins are negative in every slice, down to -579.6 ps on the scan outputs of ``u_slice3`` at the slow corner, even though shift timing itself passes with 6.9 ns to spare. This is an open item.
 
 Reset distribution
 ------------------
 
-``rst_n`` enters on the north edge next to ``clk`` (x = 188.268 um). Two synchronizer stages and one trunk register in the spine are followed by one register for each branch. A slice's branch register is its pin register in the spine, and the slice's own pin register is the last stage of the branch. The spine's branches have one more register to match, so every flip-flop of the unit sees the reset on the same edge. Each hop is a registered path with a full cycle, so the reset net needs no special timing.
+``rst_n`` enters on the north edge next to ``clk`` (x = 222.352 um, M7). Two synchronizer stages and one trunk register in the spine are followed by one register for each branch. A slice's branch register is its pin register in the spine, and the slice's own pin register is the last stage of the branch. The spine's branches have one more register to match, so every flip-flop of the unit sees the reset on the same edge. Each hop is a registered path with a full cycle, so the reset net needs no special timing.
 
 ``presetn`` enters with the APB pins on the west edge and resets the ``pclk`` side of the APB slave directly. It reaches the ``clk`` half of the handshake through a two-stage synchronizer in the spine.
 
 Scan
 ----
 
-Each slice has eight chains between its own scan pins, so no chain crosses a partition. The spine has three chains in ``clk`` and one in ``pclk``, so no chain crosses a clock domain. The scan flip-flops are swapped in after the floorplan and stitched by location after a first global placement. A chain follows a serpentine over horizontal bands, 10.8 um tall in a slice and 20 um at the top, and the chains of a level are cut to equal length. The first stage of every synchronizer is kept next to its second stage in the chain, so the first stage drives only the second and a chain never ends on a first stage.
+Each slice has eight chains between its own scan pins, so no chain crosses a partition. The spine has three chains in ``clk`` and one in ``pclk``, so no chain crosses a clock domain. The scan flip-flops are swapped in after the floorplan and stitched by location after a first global placement. A chain follows a serpentine over horizontal bands, 10.8 um tall in a slice and 20 um at the top, and the chains of a level are cut to equal length. The first stage of every synchronizer is kept next to its second stage in the chain, so the first stage drives only the second and a chain never ends on a first stage. The top has four such pairs.
 
-The chain lengths are listed in the RSU integration notes, section Scan. The first placement of the top built a ``scan_en`` tree of 840 buffers with a largest fanout of 64.
+The chain lengths are listed in the RSU integration notes, section Scan. The placement of the top built a ``scan_en`` tree of 250 buffers with a largest fanout of 54.
 
 Threshold voltage
 -----------------
 
 SLVT cells are held under 28% of the cells at each level, and LVT is unrestricted.
 
-=====  ===============  ===============  =====
-Level  After synthesis  After placement  Limit
-=====  ===============  ===============  =====
-slice  6.6%             15.2%            28%
-top    0.7%             5.6%             28%
-=====  ===============  ===============  =====
-
-The slice figures are those of the complete slice RTL, and the top figures those of the first top run.
+=====  ===============  ===============  =============  =====
+Level  After synthesis  After placement  After routing  Limit
+=====  ===============  ===============  =============  =====
+slice  9.3%             4.8%             6.4%           28%
+top    2.8%             2.0%             5.4%           28%
+=====  ===============  ===============  =============  =====
 
 SRAM input hold
 ---------------
@@ -290,27 +355,33 @@ Macro                Count  Inputs each  Inputs
 total                                    1,132
 ===================  =====  ===========  ======
 
-The inputs are address, write data, and the chip and write enables. 1,132 x 5 = 5,660, about 5,700 delay cells a slice. The bank inputs take most of them, and they are placed in the lane channel. The floorplan script checks that they fit there. At 0.0729 um2 a cell and 62% utilization, 5 x 600 cells spread over the 168 um height take 2.1 um of the 30 um channel. The script's count of 600 includes the eight bank clock pins, which get no delay cells. The 2,700 cells of the point memories and the pair table go into the logic beside them.
+The inputs are address, write data, and the chip and write enables. 1,132 x 5 = 5,660, about 5,700 delay cells a slice. The bank inputs take most of them, and they are placed in the lane channel. The floorplan script checks that they fit there. At 0.0729 um2 a cell and 62% utilization, 5 x 600 cells spread over the 168 um height take 2.1 um of the 30 um channel. The script's count of 600 includes the eight bank clock pins, which get no delay cells.
 
-Status of the figures
----------------------
+The slice run inserted 2,071 hold buffers in all (8 at placement, 2,017 with the clock tree and 46 after global routing), for every kind of endpoint, well under the budget. The worst hold path after routing ends on a bank address pin with +5.0 ps at the fast corner. The SRAM hold time comes from the typical-only model, so this margin is an estimate.
 
-=================================================  =========================================================================
-Figure                                             Source
-=================================================  =========================================================================
-slice height, bands, channel, slice to spine gap   settings of the floorplan scripts
-slice width 175.824 um, unit 376.704 x 376.380 um  floorplan runs on a slice netlist that came before the complete slice RTL
-spine 21.056 um, slice positions                   same floorplan run of the top
-pin spans                                          same floorplan runs
-routing tracks, power shares                       derived here from the grid settings, not from a global route
-about 400 signals through each half of the spine   plan estimate
-SRAM power                                         plan estimate
-clock insertion and skew                           budgets only, no clock tree has been built
-IR drop                                            budgets only, not yet analysed
-scan_en tree, SLVT share                           placement runs named above
-hold cells                                         plan estimate and the floorplan script's check
-=================================================  =========================================================================
+Sources of the figures
+----------------------
 
-No level has been routed, so no figure here rests on extracted parasitics.
+==========================================================  =====================================================================
+Figure                                                      Source
+==========================================================  =====================================================================
+row height, slice rows, bands, channels, least spine,       settings of the floorplan scripts
+pin steps, grid pitches, keep-outs
+slice 212.976 x 183.870 um, unit 444.960 x 392.040 um,      floorplan runs of c758eaa, and the die areas of its final DEF files
+spine 15.008 um, slice positions
+pin positions and spans, supply stripe positions            final DEF files of c758eaa
+cells, utilization, slack, overflow, markers, SLVT share,   reports and logs of c758eaa
+hold buffers, clock buffers, scan_en tree
+spine strip utilization 34.0% and 36.6%                     recomputed from the placed and final DEF files of c758eaa
+insertion, skew, boundary slack, budget margins             flat timing check on the layouts of c758eaa
+unit pin to slice clock pin                                 derived from the flat and slice-alone figures, an estimate
+slack through SRAM pins                                     estimate, the SRAMs have a typical-corner model only
+top slack across the slice pins                             estimate, the top sees the slices through their timing views
+routing tracks and power shares                             derived here from the grid settings
+about 400 signals through each half of the spine            plan estimate, checked against the pin counts
+SRAM power                                                  plan estimate
+IR drop                                                     budgets only, not analysed
+hold cells for the SRAM inputs                              plan estimate and the floorplan script's check
+==========================================================  =====================================================================
 
-The first synthesis of the complete slice RTL gave 146,055 cells and 20,598 um2, more than twice the plan's 68,000 cells. At 62% that makes the slice 280.368 um wide. The unit would then be 2 x 280.368 + 2 x 2 + 15 = 579.7 um wide and 376.38 um tall, a width over height of 1.54, and the floorplan script of the top stops on it. With the slice height kept at 176.04 um, a width over height of 1.2 allows a unit 451.7 um wide and so slices of at most 216.3 um, which hold 216.3 x 0.62 x 176.04 - 9,983 = 13,600 um2 of cells, about two thirds of the measured area. Keeping the measured area instead needs slices at least 200.6 um tall, which gives a unit of about 511 x 426 um. Either way the outline above will change, and it is not yet fixed.
+No whole sign-off run has passed at either level, so none of these figures is signed off. The static IR-drop analysis and the power figures from the workload activity have no result yet, and the GDS has not passed DRC and LVS.

@@ -1,86 +1,100 @@
 RSU integration notes
 =====================
 
-The RSU is placed in the chip as one hard macro, ``rsu``, 376.704 um wide and 376.380 um tall. Inside it, four instances of the hardened slice ``rsu_slice`` sit around the spine, and one slice database serves all four. The unit routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signal over it and connects to its pins from outside the outline. Its ports, registers and reset behaviour are specified in the RSU interface. Its floorplan, power grid and clock tree are described in the RSU floorplan and clocking.
+The RSU is placed in the chip as one hard macro, ``rsu``, 444.960 um wide and 392.040 um tall. Inside it, four instances of the hardened slice ``rsu_slice`` sit around the spine, and one slice database serves all four. The unit routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signal over it and connects to its pins from outside the outline. Its ports, registers and reset behaviour are specified in the RSU interface. Its floorplan, power grid and clock tree are described in the RSU floorplan and clocking.
 
-The outline above is that of the first floorplan run and will change once the complete slice is placed, as the RSU floorplan and clocking explains in its section Status of the figures. The chip floorplan must not be built on it yet.
+The outline is that of the routed unit from the second routing run of both levels (commit c758eaa). Its height is two slices of 681 rows, two port bands and one channel, and its width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice width is derived from the slice's cell area at every floorplan run, so the outline moves whenever that area does. The slice can take about 10% more cell area before the unit reaches a width over height of 1.2. The unit has not passed its whole sign-off run, and neither has the slice, so the outline and every view below are not signed off.
 
 Hand-off views
 --------------
 
-Every view is written under ``build/flow/rsu/`` by make. The top-level flow currently runs to placement (``make place-top``), so most views are not built yet.
+``make flow`` builds every view below, the slice first and then the top. Each file is written under ``build/flow/rsu/`` or, for the slice, ``build/flow/rsu_slice/``.
 
-================  =======================================================================  ====================================================
-View              Contents                                                                 State
-================  =======================================================================  ====================================================
-GDS               the routed unit, with the slice layout merged in                         not built, no make target yet
-LEF abstract      outline, signal pins, supply pins on the M9 mesh, obstructions M1 to M9  not built, no make target yet
-Liberty, slow     SS, 0.63 V, 100 C, functional mode                                       not built, no make target yet
-Liberty, fast     FF, functional mode                                                      not built, no make target yet
-netlist           the unit with the slices as instances of ``rsu_slice``                   synthesized only (``make synth-top``, ``1_synth.v``)
-SPEF              parasitics of the top and of the slice                                   not built, no level is routed
-SDC               ``constraints/rsu.sdc``, mode chosen by ``SDC_MODE`` (func or shift)     in the repository
-pin map, budgets  the tables below                                                         this document
-================  =======================================================================  ====================================================
+=====================  ================================  =======================  ==============================================================
+View                   File                              Make target              Contents
+=====================  ================================  =======================  ==============================================================
+GDS                    ``rsu/final.gds``                 ``make gds-top``         routed unit with the slice layout merged in. The SRAMs are
+                                                                                  empty cells, since the PDK has no SRAM layout.
+netlist                ``rsu/final.v``                   ``make finish-top``      unit with the slices as instances of ``rsu_slice``
+slice netlist          ``rsu_slice/final.v``             ``make finish-slice``    routed slice, for flat timing
+SPEF                   ``rsu/final.spef``                ``make finish-top``      top-level nets only
+slice SPEF             ``rsu_slice/final.spef``          ``make finish-slice``    slice nets, to be read under each instance name
+slice abstract         ``rsu_slice/rsu_slice.lef``       ``make views-slice``     outline, pins and obstructions of the slice
+slice Liberty          ``rsu_slice/rsu_slice_slow.lib``  ``make views-slice``     SS, TT and FF, one corner a session, from the slice's
+                       ``rsu_slice_typical.lib``                                  constraints without driving cells
+                       ``rsu_slice_fast.lib``
+SDC                    ``constraints/rsu.sdc``                                    source constraints, mode chosen by ``SDC_MODE`` (func or
+                                                                                  shift), in the repository
+written SDC            ``rsu/final.sdc``                 ``make finish-top``      constraints as the flow applied them, in its merged mode, with
+                                                                                  the port delays as numbers
+pin map, budgets                                                                  this document
+=====================  ================================  =======================  ==============================================================
 
-The SDC sets the port delays through the ``at_mean_arrival`` procedure, which it sources from the sign-off installation and which the chip team does not have. The copy handed over must have those delays written out as numbers.
+Every file in the table except the source SDC was built from the layouts of the second routing run, and none has passed the sign-off. The unit has no LEF abstract and no Liberty view of its own yet, and no make target writes them. The abstract is to carry the outline, the signal pins, supply pins on the M9 stripes and obstructions on M1 to M9. Until it does, the chip can time it hierarchically from its netlist, its SPEF and the slice's Liberty views, or flat with the slice's netlist and SPEF in all four instances, as the flat timing check does (RSU project checks, section Flat timing). The slice views rest on a typical-corner model of the SRAMs, derated by 10% either way, so timing through an SRAM is an estimate at every corner.
+
+The source SDC sets the port delays through the ``at_mean_arrival`` procedure, which it sources from the sign-off installation and which the chip team does not have. The written SDC has the delays as numbers, counted from a reference clock pin in the spine, but it holds the flow's merged mode, in which ``scan_en`` is free and the scan ports are bounded to the shift period. A written copy for each of func and shift has not been made yet, and one must be before the constraints are handed over.
 
 Outline and pin map
 -------------------
 
-The origin is the lower-left corner of the unit in R0. The positions are the centres of the pins along their edge, from the first floorplan run. Buses run in bit order from bit 0, in the direction given.
+The origin is the lower-left corner of the unit in R0. The positions are the centres of the pins along their edge, taken from the routed unit's DEF. Buses run in bit order from bit 0, in the direction given.
 
 =====  =================================================================================  ====================  ======  =========
 Edge   Ports                                                                              From, to (um)         Layers  Bit 0 at
 =====  =================================================================================  ====================  ======  =========
-south  ``smp0_req_valid``, ``smp0_req``, ``smp0_rsp``                                     x 165.708 to 177.468  M5, M7  west end
-south  ``smp1_req_valid``, ``smp1_req``, ``smp1_rsp``                                     x 177.552 to 189.328  M5, M7  west end
-south  ``smp2_req_valid``, ``smp2_req``, ``smp2_rsp``                                     x 189.372 to 201.420  M5, M7  west end
-south  ``smp3_req_valid``, ``smp3_req``, ``smp3_rsp``                                     x 201.488 to 213.324  M5, M7  west end
-north  ``scan_in``                                                                        x 177.036 to 179.408  M5, M7  east end
-north  ``scan_en``                                                                        x 179.536             M5, M7
-north  ``win_data``, ``win_last``, ``win_valid``, ``win_ready``                           x 179.664 to 188.240  M5, M7  east end
-north  ``rst_n``                                                                          x 188.268             M5
-north  ``clk``                                                                            x 188.368             M7
-north  ``sol_ready``, ``sol_valid``, ``sol_last``, ``sol_data``                           x 188.412 to 205.692  M5, M7  west end
-north  ``scan_out``                                                                       x 205.776 to 208.236  M5, M7  west end
-west   ``pclk``, ``presetn``, APB control, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``  y 185.484 to 191.244  M4, M6  south end
+south  ``smp0_req_valid``, ``smp0_req``, ``smp0_rsp``                                     x 199.836 to 211.664  M5, M7  west end
+south  ``smp1_req_valid``, ``smp1_req``, ``smp1_rsp``                                     x 211.792 to 223.696  M5, M7  west end
+south  ``smp2_req_valid``, ``smp2_req``, ``smp2_rsp``                                     x 223.740 to 235.548  M5, M7  west end
+south  ``smp3_req_valid``, ``smp3_req``, ``smp3_rsp``                                     x 235.600 to 247.376  M5, M7  west end
+north  ``scan_in``                                                                        x 211.088 to 213.564  M5, M7  east end
+north  ``scan_en``                                                                        x 213.648             M7
+north  ``win_data``, ``win_last``, ``win_valid``, ``win_ready``                           x 213.708 to 222.300  M5, M7  east end
+north  ``rst_n``                                                                          x 222.352             M7
+north  ``clk``                                                                            x 222.480             M7
+north  ``sol_ready``, ``sol_valid``, ``sol_last``, ``sol_data``                           x 222.608 to 240.060  M5, M7  west end
+north  ``scan_out``                                                                       x 240.144 to 242.364  M5, M7  west end
+west   ``pclk``, ``presetn``, APB control, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``  y 193.356 to 199.116  M4, M6  south end
 east   none
 =====  =================================================================================  ====================  ======  =========
 
-Within each sample set the order from west to east is ``smpN_req_valid``, ``smpN_req`` and ``smpN_rsp``. The sets are in slice order, so ``smp1`` (the north-west slice) is second from the west. On the north edge the window group runs west from the clock in the order ``rst_n``, ``win_ready``, ``win_valid``, ``win_last``, ``win_data``, ``scan_en``, ``scan_in``, and the solver group runs east in the order ``sol_ready``, ``sol_valid``, ``sol_last``, ``sol_data``, ``scan_out``. On the west edge the order from south to north is ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``.
+Within each sample set the order from west to east is ``smpN_req_valid``, ``smpN_req`` and ``smpN_rsp``. The sets are in slice order, so ``smp1`` (the north-west slice) is second from the west. On the north edge the window group runs west from the clock in the order ``rst_n``, ``win_ready``, ``win_valid``, ``win_last``, ``win_data``, ``scan_en``, ``scan_in``, and the solver group runs east in the order ``sol_ready``, ``sol_valid``, ``sol_last``, ``sol_data``, ``scan_out``. On the west edge the order from south to north is ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``. The APB pins lie in the 8.130 um channel between the west slices, which runs from y = 191.934 um to 200.064 um.
 
 Supply
 ------
 
-The unit has one supply pair, ``VDD`` and ``VSS``. The chip connects to the unit's M9 mesh, whose stripes run over the full height. They are 1.6 um wide and 21.6 um apart for each net.
+The unit has one supply pair, ``VDD`` and ``VSS``. The chip connects to the unit's M9 mesh, whose stripes are 1.6 um wide and 21.6 um apart for each net.
 
-===  =========================  =====
-Net  M9 stripe centres, x (um)  Count
-===  =========================  =====
-VSS  5.4 + 21.6k, k = 0 to 17   18
-VDD  16.2 + 21.6k, k = 0 to 16  17
-===  =========================  =====
+===  ==========================  =====  ====================
+Net  M9 stripe centres, x (um)   Count  From, to, y (um)
+===  ==========================  =====  ====================
+VSS  5.4 + 21.6k, k = 0 to 20    21     4.6 to 373.4
+VDD  16.2 + 21.6k, k = 0 to 19   20     15.4 to 384.2
+===  ==========================  =====  ====================
 
-The unit's static IR-drop analysis takes its supply at these stripes, and the unit's share of the drop counts from there down. The chip's own drop above the stripes is outside that share. The M8 mesh below has the same pitch, with VSS at y = 5.4 um and VDD at y = 16.2 um.
+The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below runs over the full width with the same pitch, 18 stripes of each net, VSS at y = 5.4 + 21.6k um and VDD at y = 16.2 + 21.6k um. The unit's static IR-drop analysis takes its supply at the M9 stripes, and the unit's share of the drop counts from there down. The chip's own drop above the stripes is outside that share. No IR-drop analysis of the unit has been run to completion yet.
 
-The supply pins of the abstract are to be the M9 stripes. The first floorplan run still marks only short shapes at the die edge, on M8 and lower layers, as the supply pins.
+The supply pins of the abstract are to be the M9 stripes. The routed unit still marks only shapes at the die edge, on M8 and lower layers, as its supply pins.
 
 Clock
 -----
 
-``clk`` enters at the north edge on M7, at the centre of the spine. Its insertion delay is measured flat from that pin to every flip-flop and macro of the unit. The chip balances the unit against the pyramid cache and the solver, so it needs the measured insertion at both corners.
+``clk`` enters at the north edge on M7, at the centre of the spine. Its insertion delay is measured flat from that pin to every flip-flop and SRAM of the unit. The chip balances the unit against the pyramid cache and the solver, so it needs the measured insertion at both corners.
 
-=================================================  ==============================  ================
-Figure                                             Target                          Measured
-=================================================  ==============================  ================
-insertion, slow corner, every flip-flop and macro  at most 650 ps, 540 ps planned  not yet measured
-skew, slow corner                                  at most 120 ps, 80 ps target    not yet measured
-mean insertion to the registers, slow corner       about 540 ps                    not yet measured
-insertion, fast corner                                                             not yet measured
-=================================================  ==============================  ================
+======================================================  ==============================  =======================
+Figure                                                  Limit or target                 Measured (ps)
+======================================================  ==============================  =======================
+insertion, slow corner, every flip-flop and SRAM        at most 650 ps, 540 ps planned  339.7 to 370.0
+skew, slow corner                                       at most 120 ps, 80 ps target    30.3
+mean insertion, slow corner, every flip-flop and SRAM                                   357.0
+mean insertion, slow corner, spine registers                                            348.5
+insertion, fast corner                                                                  221.7 to 248.8
+skew, fast corner                                                                       27.0
+mean insertion, fast corner, every flip-flop and SRAM                                   238.6
+======================================================  ==============================  =======================
 
-``pclk`` enters on the west edge and has a small tree of its own. It has no insertion target. The unit treats ``clk`` and ``pclk`` as asynchronous.
+The figures come from the flat timing check on the layouts of the second routing run (commit c758eaa), with both levels' extracted parasitics, over 90,499 sinks. They include about 5 ps of the driving cell that the constraints place on the clock port, and none of the SRAMs' internal clock paths.
+
+``pclk`` enters on the west edge and has a small tree of its own, with 87.4 to 103.5 ps of insertion at the slow corner in the top's own timing after routing. It has no insertion target. The unit treats ``clk`` and ``pclk`` as asynchronous.
 
 Port budgets
 ------------
@@ -104,9 +118,11 @@ Ports                                                                           
 ``scan_out[35]``                                                                           pclk                     0 to 2,500
 =========================================================================================  =====  ================  =================
 
-The first number of each range is the minimum delay and the second the maximum. For an input, the chip may take up to the maximum of the 909 ps period from the mean clock arrival, and its data must not change before the minimum. For an output, the unit delivers its data with the maximum left for the chip's wire and setup.
+The first number of each range is the minimum delay and the second the maximum. For an input, the chip may take up to the maximum of the period from the mean clock arrival, and its data must not change before the minimum. For an output, the unit delivers its data with the maximum left for the chip's wire and setup.
 
-The budgets are those of the functional mode. In shift mode both clocks run at 10 ns with the same port delays. The sample ports need a response exactly four cycles after each request at the unit's pins (RSU interface, section Sample ports), and the budgets above cover only the unit's share of each of those cycles.
+The budgets apply in functional mode, and in shift mode, where both clocks run at 10 ns with the same port delays. In functional mode ``scan_en`` is held low, and the scan ports keep only their hold checks, because nothing that enters at ``scan_in`` reaches a register and ``scan_out`` has no meaning. ``presetn`` also reaches the ``clk`` side through a synchronizer, and that path is bounded to its 2,500 ps input delay plus one ``clk`` period.
+
+The sample ports need a response exactly four cycles after each request at the unit's pins (RSU interface, section Sample ports), and the budgets above cover only the unit's share of each of those cycles.
 
 Resets
 ------
@@ -128,14 +144,16 @@ func   low      909 ps  5 ns   functional operation, and capture cycles during a
 shift  high     10 ns   10 ns  shifting the chains
 =====  =======  ======  =====  ===========================================================
 
-Every chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same number. The lengths come from the first placements, of the complete slice and of the top, and will change with the netlists.
+Every chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same number. The lengths are those of the placements in the second routing run, and will change with the netlists.
 
 ==========  ===============  =====  ==================
 Bits        Chains           Clock  Flip-flops a chain
 ==========  ===============  =====  ==================
-8i to 8i+7  slice i, 0 to 3  clk    3,090 to 3,091
-32 to 34    spine            clk    1,910 to 1,911
+8i to 8i+7  slice i, 0 to 3  clk    2,647 to 2,648
+32 to 34    spine            clk    1,911 to 1,912
 35          spine            pclk   82
 ==========  ===============  =====  ==================
 
-The longest chain sets the shift time, 3,091 cycles or 30.9 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The clock gates of the unit are opened by ``scan_en`` during shift. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs are timed in every mode.
+The longest chain sets the shift time, 2,648 cycles or 26.5 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The clock gates of the unit are opened by ``scan_en`` during shift. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
+
+Shift timing across both levels passes with 6.9 ns of setup slack at the slow corner in the flat check. The slice's scan pins still miss the 400 ps port budgets that the slice keeps in shift mode, by up to 580 ps, because the scan pins run straight between the unit's scan ports and the slices with no spine register between. This is an open item and does not limit the shift period above.
