@@ -46,3 +46,23 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 91
      - spine about 19,400
      - r02-first-route.rst
+   * - second route (c758eaa)
+     - slice
+     - GDS
+     - +21.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 109,586
+     - r03-clean-route.rst
+   * - second route (c758eaa)
+     - top
+     - GDS
+     - +97.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - spine 23,440
+     - r03-clean-route.rst
