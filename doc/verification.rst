@@ -41,7 +41,11 @@ The ``exact_sums`` case is built so that every FP32 operation of the expansion i
 
 Two more points of slice 0 (hosts 0 and 1, towards slot 2) test rounding at a tie. Each sits where one gradient component is -256 at all eight pixels and has rho of zero, so the Jacobian holds only zeros and ones and its depth coupling to the affine gain (word 6 of its H_pd beat) is a single product of an image-space sum with Jd. k along that axis is chosen so that this product lies exactly halfway between two FP32 values and must be rounded down to the even one. kz is 1/32 at these pairs, which rho of zero keeps out of pz. Every other word of these points is exact or a single rounded product, so its value does not depend on the order of evaluation.
 
-The phase relies on the warp giving a whole-pixel position exactly when the quotient is whole, which the specification's accuracy of 2^-10 pixel does not by itself promise.
+The ``exact_scale`` case gives one point in each slice (hosts 0, 3, 4 and 7, towards slot 2) a Schur update whose scale is a power of two. The point sits on the tie points' spot for one axis, with rho of zero, and its pair has kz of zero and k of one pixel along that axis, so Jd is one along the axis and zero across it. H_dd is then 8 x 256^2 = 2^19, PRIOR is 2^19 and FLOOR 2^18, so H_dd' is 2^20 and s is 2^-20, and every Schur term is exact. The pose term of that axis's gradient (sum (4,4) or (3,3) of the target's diagonal block) ends at 2^18, and a scale that is twice or half as large moves it by at least 2^17. The drain is compared bit for bit.
+
+The centre pixel of each of these points has a residual of exactly zero, so it has full weight even with HUBER at its reset value of zero. A core reset of eight cycles follows the drain, while that pixel is still in the slice's sample result buffer, and the same points are then loaded and run again with the pairs left in the table. Their depth packets must match the first run's bit for bit, so no pixel taken before the reset may reach the image-space sums after it.
+
+The phases rely on the warp giving a whole-pixel position exactly when the quotient is whole, which the specification's accuracy of 2^-10 pixel does not by itself promise.
 
 Vectors
 -------
@@ -59,7 +63,7 @@ File                  Line contents
                       each slice
 ====================  ============================================================================================
 
-A phase is one start or drain command. The vectors take 2.5 MB in all. Two stimuli of the ``limits`` run are made by the bench instead, because as vectors they would be large: the further starts that saturate SKIPPED, and 65,536 single-beat packets that cycle through the unknown types 0 and 4 to 15.
+A phase is one start or drain command. The vectors take 2.6 MB in all. Two stimuli of the ``limits`` run are made by the bench instead, because as vectors they would be large: the further starts that saturate SKIPPED, and 65,536 single-beat packets that cycle through the unknown types 0 and 4 to 15.
 
 Testbench
 ---------
@@ -94,6 +98,7 @@ The bench also checks these port rules in every cycle after the first reset:
 - Every request has zero in bits 31:27, x no more than W-2 and y no more than H-2, and comes during a run. Each slice makes at least the model's requests and no more than eight more for each rejected target.
 - Valid, ready and solver data are never unknown outside reset.
 - An APB access that completes takes six ``pclk`` cycles at the functional clock period.
+- STATUS is read in every run and drain as soon as its first packet header reaches the solver port. Every slice with more than three solver beats of the command still to come when the read completes must show busy, because no more than three of its beats can wait in the spine.
 
 Runs
 ----
@@ -105,7 +110,7 @@ Run                     Stimulus and checks
                         prints ``FIGURE cycles_per_point`` (mean time between depth packets of a slice from the third packet on,
                         over the four slices) and ``FIGURE lanes`` (CONFIG bits 2:0)
 ``backpressure``        4 points of every host in two targets, window with idle cycles, solver with random ready and long stalls
-                        through the run and the drain, then the case ``exact_sums``
+                        through the run and the drain, then the cases ``exact_sums`` and ``exact_scale``
 ``loads``               340 points in slice 0 (300 of host 0, 40 of host 1), 512 and 0 in slice 1 in two packets that wrap at
                         index 511, a packet with two records past its count, one that ends four records early, and two packets
                         of unknown type. Most points are skipped or rejected. A drain, then a clear of hosts 0 and 2, 20 new
@@ -167,6 +172,9 @@ Case                           Run                     Stimulus and checks
                                                        every 2,000, so that the depth packets of flagged points wait in the
                                                        slice while the points after them expand into the same operand
                                                        slots. Every depth word and drained sum is compared bit for bit
+``exact_scale``                ``backpressure``        one point in each slice with H_dd' and its scale exact powers of two
+                                                       (below), a drain, a core reset of eight cycles, and the same points
+                                                       again, all compared bit for bit
 ``acc_spacing``                ``workload``            Every host has 12 consecutive points, each in four of the same six
                                                        targets, so one point updates the words of each target's diagonal
                                                        block both in its expansion and in its Schur update, and the next
@@ -203,21 +211,21 @@ Case                    Stimulus and checks
 Results
 -------
 
-All ten runs pass on the RTL with ``make bench``, which builds in about a minute and runs them in 6.8 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 556 at ``FIGURE lanes`` 2. Most of the ``limits`` run is the saturation of the two counters.
+All ten runs pass on the RTL with ``make bench``, which builds in about two minutes and runs them in 6.9 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 556 at ``FIGURE lanes`` 2. Most of the ``limits`` run is the saturation of the two counters.
 
 =======================  ==========  ================
 Run                      Wall time   Cycles
 =======================  ==========  ================
-``workload``             0.36 s      21,363
-``backpressure``         0.61 s      37,584
-``loads``                0.47 s      30,769
-``apb``                  0.40 s      19,603
-``core_reset``           0.40 s      21,962
-``apb_reset``            0.18 s      9,355
-``reject``               0.20 s      8,090
-``window_pending``       0.51 s      25,417
-``drain_backpressure``   1.07 s      53,640
-``limits``               2.55 s      144,575
+``workload``             0.45 s      21,363
+``backpressure``         0.74 s      45,945
+``loads``                0.78 s      30,763
+``apb``                  0.35 s      19,603
+``core_reset``           0.36 s      21,962
+``apb_reset``            0.17 s      9,355
+``reject``               0.15 s      8,090
+``window_pending``       0.53 s      25,411
+``drain_backpressure``   0.89 s      53,629
+``limits``               2.23 s      144,575
 =======================  ==========  ================
 
 ``make bench`` writes the wall time of each run to ``build/bench/times.txt``.
@@ -280,7 +288,35 @@ Survivor                                           Verdict                      
 
 All ten runs pass with none of these changes on, also with the sign-off check's build options. The sign-off mutant check itself was not run again, so its new figures are open. For 24 and 98 the verdict rests on how that check inverts a register (through its hold path), which the survival of both under the old runs supports: inverting the register's value alone makes 24 fail every run and makes 98 hang. The generator's FP32 check was seen to fail when fx of the exact pairs was set to 3, which makes 1/fx inexact.
 
-Coverage over the ten runs, as the sign-off coverage check counts it, is below. The first column is that of the seven runs before the cases above were added.
+The slice's own mutant check runs the same bench with the mutant in ``u_slice0`` alone. It left five survivors and one in its control set. Each was applied by hand to a scratch copy of the slice's modules that only ``u_slice0`` uses, and the ten runs were built and run as above.
+
+=====================================================  ======================  =============================================
+Survivor                                               Verdict                 Reason or run that fails
+=====================================================  ======================  =============================================
+6: accumulator bank 6 write enable stuck at 1          no change at the ports  as for 22 above: a read of bank 6 also writes
+                                                                               zero to the word, after the memory has read
+                                                                               it out, and the word's own update or the
+                                                                               drain rewrites it four cycles later
+7: bit 3 of the residual's ``stage_valid`` resets to   caught                  ``backpressure``, case ``exact_scale``: the
+1                                                                              stale centre pixel enters the sums after the
+                                                                               reset, and H_dd' of host 0's depth packet is
+                                                                               2^20 + 2^16
+15: a pair table grant to the record unit also         caught                  nine runs (all but ``reject``), at the first
+grants the warp                                                                depth header of slice 0, because the warp
+                                                                               takes the record unit's entry as its own
+16: reciprocal exponent one low for a significand of   caught                  ``backpressure``, drain of ``exact_scale``:
+one                                                                            sum (3,3) of host 0's block of slot 2 is
+                                                                               411,864 instead of 274,576
+20: ``drain_active`` falls without ``backend_idle``    caught                  every run, at the first drain's STATUS read,
+                                                                               with 404 to 416 solver beats of slice 0 still
+                                                                               to come
+97 (control): ``scale_next`` not reset                 no change at the ports  ``job_take`` sets it before any use, and
+                                                                               every other reader is gated by ``active``
+=====================================================  ======================  =============================================
+
+All ten runs of the earlier bench and vectors pass on the hand copies of 16 and 20, as the sign-off check found, and all ten runs of the new bench pass on 6. The verdict on 97 rests on reading the RTL alone, since it was not simulated. The hand copy of 15 fails with the earlier bench as well, so it does not reproduce the check's verdict, and the reason is open. Mutant 7 changes the ports only after a core reset that leaves a pixel with a residual of exactly zero at the head of the sample result buffer, because HUBER reads zero through the reset and every other stale pixel gets zero weight. The generator's FP32 check was seen to stop when PRIOR of ``exact_scale`` was set to 3 x 2^17, which makes the scale inexact. The sign-off mutant checks were not run again.
+
+Coverage over the ten runs, as the sign-off coverage check counts it, is below. The first column is that of the seven runs before the cases above were added, and neither column includes ``exact_scale`` or the STATUS read.
 
 ============  ========================  ========================
 Measure       Seven runs                Ten runs

@@ -374,6 +374,23 @@ def backpressure(scene, seed, margin):
     script.send([[rm.clear_header(h)] for h in range(8)] + pairs + points)
     script.run(exact_phase=True)
     script.drain(exact_phase=True)
+
+    # one Schur update in each slice whose scale is an exact power of two
+    pairs, points = [], []
+    for host, axis in POWER_HOSTS:
+        pair, record = power_point(scene, host, TIE_SLOT, axis, rng)
+        pairs.append(pair)
+        points.append(points_packet(host, 60, [record]))
+    script.configure(**POWER)
+    script.send([[rm.clear_header(h)] for h in range(8)] + pairs + points)
+    script.run(exact_phase=True)
+    script.drain(exact_phase=True)
+
+    # the same points after a core reset, with the pairs left in the table
+    script.reset()
+    script.configure(**POWER)
+    script.send(points)
+    script.run(exact_phase=True)
     return script
 
 
@@ -386,6 +403,8 @@ TIE_SLOT = 2
 TIE_DEPTH = 1.0 / 32
 EXACT_LIMIT = 2.0 ** 24
 EXACT_SLOTS = (5, 1, 4, 6, 0, 3, 2, 7)
+POWER = dict(huber=64 * 16, prior=f32(2.0 ** 19), floor=f32(2.0 ** 18))
+POWER_HOSTS = ((0, 0), (3, 1), (4, 0), (7, 1))
 EXACT_OFFSETS = ((1, 1), (-1, 1), (1, -1), (-1, -1))
 EXACT_STEPS = ((1, 1), (-1, 2), (2, -1), (1, -2), (-2, 1), (2, 2), (-1, -1), (1, 2))
 
@@ -446,6 +465,16 @@ def tie_factor(total):
     raise SystemExit(f"no tie factor for {total}")
 
 
+def steady_spot(image, target, axis):
+    """First pattern centre of the slot where the gradient along axis is -256 at all eight pixels."""
+    for x in range(12, 557):
+        for y in range(12, 467):
+            pixels = [image.pixel(target, x + du, y + dv) for du, dv in rm.PATTERN]
+            if all(p[1 + axis] == -256 for p in pixels):
+                return x, y, pixels
+    raise SystemExit(f"no spot with a gradient of -256 in slot {target}")
+
+
 def tie_point(scene, host, target, axis, rng):
     """Pair and point of one host whose depth coupling word is a single product that rounds at a tie.
 
@@ -454,16 +483,7 @@ def tie_point(scene, host, target, axis, rng):
     kz is a power of two that pz never sees at rho of zero, and kx and ky leave Jd with the tie factor
     along axis and zero across it.
     """
-    for x in range(12, 557):
-        for y in range(12, 467):
-            pixels = [scene.image.pixel(target, x + du, y + dv) for du, dv in rm.PATTERN]
-            if all(p[1 + axis] == -256 for p in pixels):
-                break
-        else:
-            continue
-        break
-    else:
-        raise SystemExit(f"no spot with a gradient of -256 in slot {target}")
+    x, y, pixels = steady_spot(scene.image, target, axis)
     bias = scene.image.pixel(target, x, y)[0] - TIE_LEVEL
     values = [int(round((p[0] - bias) / 16.0)) + int(rng.integers(-1, 2)) for p in pixels]
     if sum(values) % 2 == 0:
@@ -471,6 +491,28 @@ def tie_point(scene, host, target, axis, rng):
     factor = tie_factor(sum(values))
     kvec = np.array([x * TIE_DEPTH, y * TIE_DEPTH, TIE_DEPTH])
     kvec[axis] += factor
+    matrix = np.eye(3)
+    matrix[0][2] = x - EXACT_ANCHOR[0]
+    matrix[1][2] = y - EXACT_ANCHOR[1]
+    entries = rm.pair_entries(matrix, kvec, (1.0, bias), (1.0, 1.0, float(x), float(y)))
+    record = rm.point_record(host % 2, 1 << target, EXACT_ANCHOR[0], EXACT_ANCHOR[1], 0, values)
+    return rm.pair_packet(host, target, entries), record
+
+
+def power_point(scene, host, target, axis, rng):
+    """Pair and point of one host whose H_dd is 2^19, so that H_dd' and the scale are powers of two.
+
+    The point sits on the tie point's spot with rho of zero, and the pair has kz of zero and k of one
+    pixel along axis, so Jd is one along axis and zero across it. H_dd is then the sum of eight squared
+    gradients of -256. The centre pixel's residual is exactly zero, which gives it full weight even
+    with HUBER at its reset value.
+    """
+    x, y, pixels = steady_spot(scene.image, target, axis)
+    bias = scene.image.pixel(target, x, y)[0] - TIE_LEVEL
+    values = [int(round((p[0] - bias) / 16.0)) + int(rng.integers(-1, 2)) for p in pixels]
+    values[rm.CENTRE] = TIE_LEVEL // 16
+    kvec = np.zeros(3)
+    kvec[axis] = 1.0
     matrix = np.eye(3)
     matrix[0][2] = x - EXACT_ANCHOR[0]
     matrix[1][2] = y - EXACT_ANCHOR[1]

@@ -11,6 +11,7 @@ module rsu_tb;
   localparam int MAX_PHASES = 32;
   localparam int RESET_SETTLE = 8;
   localparam int CLEAR_CYCLES = 256;
+  localparam int SPINE_BEATS = 3;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -137,7 +138,11 @@ module rsu_tb;
   bit in_packet;
   int packet_beat;
   int packet_index;
+  int packet_stop;
+  int packet_slice;
   logic [3:0] packet_kind;
+  int headers_seen;
+  int phase_headers;
   int depth_seen;
   int depth_beats;
   longint unsigned first_cycle;
@@ -357,6 +362,7 @@ module rsu_tb;
       fail($sformatf("unexpected packet from slice %0d: %h", slice, data[255:224]));
     end
     index = packet_heads[slice][packet_next[slice]];
+    headers_seen = headers_seen + 1;
     if (data !== sol_mem[index][255:0]) begin
       fail($sformatf("slice %0d header %h, expected %h", slice, data[255:224], sol_mem[index][255:224]));
     end
@@ -364,6 +370,8 @@ module rsu_tb;
     packet_next[slice] = packet_next[slice] + 1;
     packet_kind = data[255:252];
     packet_index = index + 1;
+    packet_stop = last_beat(index);
+    packet_slice = slice;
     packet_beat = 1;
     in_packet = 1'b1;
     if (packet_kind == 4'd1) begin
@@ -434,6 +442,15 @@ module rsu_tb;
     return int'(sol_mem[index][263:259]);
   endfunction
 
+  function automatic int last_beat(input int start);
+    int stop;
+    stop = start;
+    while (!sol_mem[stop][256]) begin
+      stop = stop + 1;
+    end
+    return stop;
+  endfunction
+
   task automatic load_vectors();
     string folder;
     int start;
@@ -470,10 +487,7 @@ module rsu_tb;
       if (phase_of(start) >= MAX_PHASES) fail("too many phases in the vectors");
       packet_heads[slice][packet_total[slice]] = start;
       packet_total[slice] = packet_total[slice] + 1;
-      stop = start;
-      while (!sol_mem[stop][256]) begin
-        stop = stop + 1;
-      end
+      stop = last_beat(start);
       for (int p = phase_of(start); p < MAX_PHASES; p++) begin
         phase_end[p] = phase_end[p] + stop - start + 1;
       end
@@ -527,6 +541,19 @@ module rsu_tb;
       end
     end
   endtask
+
+  function automatic int beats_left(input int slice);
+    int left;
+    left = 0;
+    if (in_packet && packet_slice == slice) begin
+      left = packet_stop - packet_index + 1;
+    end
+    for (int p = packet_next[slice]; p < packet_total[slice]; p++) begin
+      if (phase_of(packet_heads[slice][p]) > phase) break;
+      left = left + last_beat(packet_heads[slice][p]) - packet_heads[slice][p] + 1;
+    end
+    return left;
+  endfunction
 
   task automatic wait_phase();
     while (!phase_done(phase)) begin
@@ -699,13 +726,31 @@ module rsu_tb;
 
   task automatic issue(input logic [31:0] command);
     phase = phase + 1;
+    phase_headers = headers_seen;
     run_open = run_open | command[0];
     apb_write(ADDR_CTRL, command);
     repeat (4) @(posedge clk);
     window_closed = 1'b1;
   endtask
 
+  // a slice with more beats to come than the spine can hold has not sent its last beat, so it is busy
+  task automatic check_busy();
+    logic [31:0] status;
+    apb_read(ADDR_STATUS, status);
+    for (int s = 0; s < 4; s++) begin
+      if (status[s] !== 1'b1 && beats_left(s) > SPINE_BEATS) begin
+        fail($sformatf("STATUS %h with %0d solver beats of slice %0d still to come", status, beats_left(s), s));
+      end
+    end
+  endtask
+
   task automatic finish_phase();
+    while (headers_seen == phase_headers && !phase_done(phase)) begin
+      @(posedge clk);
+    end
+    if (!phase_done(phase)) begin
+      check_busy();
+    end
     wait_phase();
     window_closed = 1'b0;
     wait_idle();
@@ -816,6 +861,17 @@ module rsu_tb;
     finish_phase();
     check_record();
     drain_phase();
+
+    begin_case("exact_scale");
+    sink_mode = 0;
+    send_segment(0);
+    run_phase();
+    drain_phase();
+
+    // the pixels of the last target stay in the sample buffer through the reset
+    core_reset(8);
+    send_segment(0);
+    run_phase();
   endtask
 
   task automatic test_loads();
@@ -1208,6 +1264,8 @@ module rsu_tb;
     drain_seen = 0;
     sol_taken = 0;
     win_taken = 0;
+    headers_seen = 0;
+    phase_headers = 0;
     sink_hold = 1'b0;
     for (int s = 0; s < 4; s++) begin
       depth_count[s] = 0;
