@@ -21,7 +21,7 @@ reader = options.lefdef_config
 reader.lef_files = lef_files
 reader.read_lef_with_def = False
 # every cell view comes from GDS, never from LEF geometry
-reader.macro_resolution_mode = 1
+reader.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(design_def, options)
