@@ -40,3 +40,8 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["ld_addr[9]"]
+reason = "bit 9 of the load address pin is reserved; the largest slice table, the 512-entry point store, takes 9 bits"
