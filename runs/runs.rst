@@ -66,3 +66,13 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - spine 23,440
      - r03-clean-route.rst
+   * - whole sign-off of the slice (c758eaa)
+     - slice
+     - sign-off
+     - +34.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 109,586
+     - r04-slice-signoff.rst
