@@ -26,7 +26,10 @@ set pin_pitch 0.192
 set pin_layers {M4 M6}
 
 # power grid
+set strap_width_m5 0.12
+set strap_spacing_m5 0.072
 set strap_pitch_m5 5.4
+set strap_offset_m5 1.2
 set strap_pitch_m6 10.8
 
 # routing
