@@ -15,6 +15,6 @@ The GDS merge read the DEF with the reader mode that draws LEF geometry always, 
 
 The M4 markers lay along the SRAM pin columns (the east banks' pins at x = 46.7 um, the point memories' at x = 80.1 um), in the cells drawn from their abstracts. On the regenerated GDS the deck passed (3 of 3 items, ``--only drc,lvs,structure``). That GDS was streamed from a rerun of the slice flow that took up a grid change then being tried, so the deck result belongs to that layout, not exactly to c758eaa.
 
-The drop of 1.313% lies at a clock leaf buffer beside the west bank column, against the slice's 1% share, and stays open. The record check needs a whole run with ``--record``, which has not been made.
+The drop of 1.313% lay at a clock leaf buffer on rows that start just past the west bank column's halo. The regular strap pair nearest them fell inside the halo and never met the rails, so those rails were fed from 5.2 um away through one via stack. An M5 strap pair at each row end more than a quarter pitch past the regular straps took the drop to 0.54% on VDD and 0.53% on VSS (``--only power,ir`` on the rerouted slice, 104.9 mW), with routing still free of markers and +35.7 ps of setup and +7.3 ps of hold. The record check needs a whole run with ``--record``, which has not been made.
 
 Not run: the whole sign-off of the top, which needs a passing slice run for its levels check.
