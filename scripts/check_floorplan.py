@@ -288,7 +288,7 @@ def next_links(net):
             master = iterm.getInst().getMaster()
             if iterm.getMTerm().getName() == "SI":
                 pins.append(iterm.getInst())
-            elif master.getName().startswith(("BUF", "INV", "HB")):
+            elif master.getName().startswith(("BUF", "INV", "HB", "CKINV")):
                 nets += [t.getNet() for t in iterm.getInst().getITerms() if t.isOutputSignal()]
     return pins, ports
 
