@@ -76,3 +76,23 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - 109,586
      - r04-slice-signoff.rst
+   * - slice grid change, CI flow at THREADS=6 (6eeac32)
+     - slice
+     - GDS
+     - +35.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - about 109,600
+     - r05-grid-change.rst
+   * - slice grid change, CI flow at THREADS=6 (6eeac32)
+     - top
+     - GDS
+     - +8.0
+     - 0
+     - -5.3
+     - 0
+     - 0
+     - spine 22,313
+     - r05-grid-change.rst
