@@ -1,6 +1,9 @@
-# Clock pins of the hardened blocks, and of the registers that the blocks' outputs reach through
-# logic alone. Hold on these paths is read worse in flat timing than through the blocks' views.
-proc boundary_clock_pins {} {
+# Clock pins of the hardened blocks, and of the registers that the blocks' outputs or the unit's data
+# inputs reach through logic alone. Hold on the block paths is read worse in flat timing than through
+# the blocks' views. Hold at the input port registers is read against the mean clock arrival, and
+# repair on the global routes left some of them a few ps short once the nets were routed. The clocks
+# and scan_en are left out, since scan_en reaches every scan flop.
+proc boundary_clock_pins {{skip_ports {clk pclk scan_en}}} {
   set names {}
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -12,6 +15,12 @@ proc boundary_clock_pins {} {
       } elseif {[$iterm isOutputSignal]} {
         lappend nets [$iterm getNet]
       }
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skip_ports} continue
+    if {[$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
     }
   }
   set seen [dict create]

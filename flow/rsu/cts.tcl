@@ -116,8 +116,9 @@ read_sdc $sdc
 
 # timing and hold repair
 # Paths into and out of the slices keep 25 ps of hold in hand, because flat timing reads them worse
-# than the slice views do. The margin goes on their clock pins alone, on top of the 8 ps of the
-# constraints, so that the scan hops of the spine are not padded as well.
+# than the slice views do, and so do the registers behind the unit's data inputs. The margin goes on
+# their clock pins alone, on top of the 8 ps of the constraints, so that the scan hops of the spine
+# are not padded as well.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
