@@ -64,7 +64,13 @@ set_output_delay {*}$outside -min -25 $outputs
 
 # scan
 # scan_in and scan_out keep the port budget in every mode, because the functional mode times the
-# SI inputs and the chain ends whatever scan_en holds.
+# SI inputs and the chain ends whatever scan_en holds. In shift the scan pins run straight to the
+# unit's scan ports with no spine register between, so they take 4,500 ps of the 10 ns period each
+# way, which holds the unit's 450 ps budget and the wire across the top.
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 4500 [get_ports {scan_in[*]}]
+  set_output_delay {*}$outside -max 4500 [get_ports {scan_out[*]}]
+}
 if {$mode eq "merged" && ![info exists timing_views]} {
   # scan_en is held low by case analysis in functional operation and switches only with the clocks
   # at 10 ns in shift, so its paths take the shift period here. Their hold check is unchanged. The

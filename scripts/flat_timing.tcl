@@ -191,8 +191,9 @@ close $channel
 # from its own mean clock arrival, with 30 ps and 8 ps of uncertainty. Each margin below is what
 # the flat design leaves of that budget. The mean of the late arrivals serves the setup side and
 # the mean of the early ones the hold side, as a reference pin would in the slice's own timing.
-# In func the functional pins are measured, and in shift the scan pins, which carry data only then.
-set budget_max 400
+# In func the functional pins are measured, and in shift the scan pins, which carry data only then
+# and take 4,500 ps of the shift period.
+set budget_max [expr {$mode eq "shift" ? 4500 : 400}]
 set budget_min -25
 set uncertainty_setup 30
 set uncertainty_hold 8
