@@ -8,31 +8,86 @@ The outline is that of the routed unit from the second routing run of both level
 Hand-off views
 --------------
 
-``make flow`` builds every view below, the slice first and then the top. Each file is written under ``build/flow/rsu/`` or, for the slice, ``build/flow/rsu_slice/``.
+``make handoff`` writes the views that the chip receives into ``build/handoff/``. It reads the routed databases, netlists and parasitics of both levels and the slice's timing views, so ``make flow`` must have run first. It runs no layout stage of its own, but make brings the flow's results up to date first where their inputs have changed.
 
-=====================  ================================  =======================  ==============================================================
-View                   File                              Make target              Contents
-=====================  ================================  =======================  ==============================================================
-GDS                    ``rsu/final.gds``                 ``make gds-top``         routed unit with the slice layout merged in. The SRAMs are
-                                                                                  empty cells, since the PDK has no SRAM layout.
-netlist                ``rsu/final.v``                   ``make finish-top``      unit with the slices as instances of ``rsu_slice``
-slice netlist          ``rsu_slice/final.v``             ``make finish-slice``    routed slice, for flat timing
-SPEF                   ``rsu/final.spef``                ``make finish-top``      top-level nets only
-slice SPEF             ``rsu_slice/final.spef``          ``make finish-slice``    slice nets, to be read under each instance name
-slice abstract         ``rsu_slice/rsu_slice.lef``       ``make views-slice``     outline, pins and obstructions of the slice
-slice Liberty          ``rsu_slice/rsu_slice_slow.lib``  ``make views-slice``     SS, TT and FF, one corner a session, from the slice's
-                       ``rsu_slice_typical.lib``                                  constraints without driving cells
-                       ``rsu_slice_fast.lib``
-SDC                    ``constraints/rsu.sdc``                                    source constraints, mode chosen by ``SDC_MODE`` (func or
-                                                                                  shift), in the repository
-written SDC            ``rsu/final.sdc``                 ``make finish-top``      constraints as the flow applied them, in its merged mode, with
-                                                                                  the port delays as numbers
-pin map, budgets                                                                  this document
-=====================  ================================  =======================  ==============================================================
+======================  ========================================================================
+File                    Contents
+======================  ========================================================================
+``rsu.gds``             routed unit with the slice layout merged in. The SRAMs are empty cells,
+                        since the PDK has no SRAM layout.
+``rsu.lef``             abstract with the outline, the signal pins, ``VDD`` and ``VSS`` on the M9
+                        stripes, and obstructions
+``rsu_slow.lib``        timing model of the whole unit at the SS corner, in functional mode
+``rsu_typical.lib``     the same at the TT corner
+``rsu_fast.lib``        the same at the FF corner
+``rsu.v``               netlist of the unit followed by that of the slice, both modules in one
+                        file
+``rsu.spef``            parasitics of the top-level nets
+``rsu_slice.spef``      parasitics of the slice, to be read under each instance from
+                        ``u_slice0`` to ``u_slice3``
+``rsu_func.sdc``        constraints of functional mode, with the port delays as numbers
+``rsu_shift.sdc``       constraints of shift mode, with the port delays as numbers
+``rsu_pins.csv``        pin map of the signal ports
+``rsu_budgets.csv``     port delays by mode
+======================  ========================================================================
 
-Every file in the table except the source SDC was built from the layouts of the second routing run, and none has passed the sign-off. The unit has no LEF abstract and no Liberty view of its own yet, and no make target writes them. The abstract is to carry the outline, the signal pins, supply pins on the M9 stripes and obstructions on M1 to M9. Until it does, the chip can time it hierarchically from its netlist, its SPEF and the slice's Liberty views, or flat with the slice's netlist and SPEF in all four instances, as the flat timing check does (RSU project checks, section Flat timing). The slice views rest on a typical-corner model of the SRAMs, derated by 10% either way, so timing through an SRAM is an estimate at every corner.
+The chip can time the unit from its Liberty views, or flat with the netlist and both SPEF files, as the flat timing check does (RSU project checks, section Flat timing).
 
-The source SDC sets the port delays through the ``at_mean_arrival`` procedure, which it sources from the sign-off installation and which the chip team does not have. The written SDC has the delays as numbers, counted from a reference clock pin in the spine, but it holds the flow's merged mode, in which ``scan_en`` is free and the scan ports are bounded to the shift period. A written copy for each of func and shift has not been made yet, and one must be before the constraints are handed over.
+Every file was built from the layouts of commit b35aa65, and none has passed the sign-off. The abstract and the three timing models were read back by the router without errors, but no chip-level layout or timing run has used them yet.
+
+Abstract
+~~~~~~~~
+
+The routed database marks only shapes at the die edge, on M8 and lower layers, as its supply pins. The session that writes the abstract replaces them with the M9 stripes of section Supply, one port for each stripe, and never saves the database. Every layer that holds a shape, M1 to M9 and the threshold-voltage implants, is blocked over the whole outline, including the area under the pins. The obstructions reach 0.023 um beyond the south and north edges.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a session of its own, because the fast model takes slow delays when several corners are loaded at once. The session reads that corner's standard-cell libraries, the slice's timing view of the same corner, the top's SPEF and the constraints of functional mode without driving cells (``constraints/rsu_views.sdc``), whose delay would otherwise enter every arc of the model. The slice views rest on a typical-corner model of the SRAMs, derated by 10% either way, so timing through an SRAM is an estimate at every corner.
+
+The models leave out path exceptions that have a ``-to`` or ``-through`` point. These are the setup false path to ``scan_out``, the one-period bounds between ``clk`` and ``pclk`` and the bound from ``presetn``. Checks that these exceptions would relax are therefore tighter in the models than in the unit's own timing.
+
+Constraints
+~~~~~~~~~~~
+
+``rsu_func.sdc`` and ``rsu_shift.sdc`` are written from a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, after the source constraints have been read in that mode with the clock tree marked as built. Each port delay is then a number counted from the clock pin of the spine register whose arrival is nearest the mean arrival of its clock (``-reference_pin``), and the files need nothing from the sign-off installation. Times are in ps and loads in fF, as the ``set_units`` line at the top of each file states. The driving cell of every input is the BUFx4 of the slow library.
+
+The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Read back into a session of the routed unit at the slow corner, each written file gave the same worst slack as the source constraints in its mode, 20.7 ps of setup in func and 6,829.6 ps in shift, with 25.0 ps of hold in both.
+
+Pin map
+~~~~~~~
+
+``rsu_pins.csv`` is generated by ``scripts/pin_map.py`` from the routed DEF. It has a row for each signal port, and the rows run along each edge in the order north, east, south, west, by increasing x or y. The supply pins are left out, because they are the M9 stripes of section Supply.
+
+==============  ======================================================================
+Column          Contents
+==============  ======================================================================
+port            port name, one row for each bus bit
+direction       input or output
+edge            north, east, south or west
+layer           metal layer of the pin
+x_um, y_um      centre of the pin from the lower-left corner of the unit, in um
+==============  ======================================================================
+
+The script fails on a pin that does not touch exactly one edge of the die, on a pin with more than one port, and on a pin shape that it can't read.
+
+Budgets
+~~~~~~~
+
+``rsu_budgets.csv`` is generated by ``scripts/port_budgets.py`` from the two written SDC files. It has a row for each port, mode and kind of delay. The clock ports have none.
+
+==============  ======================================================================
+Column          Contents
+==============  ======================================================================
+port            port name, one row for each bus bit
+mode            func or shift
+delay           input or output
+clock           clock of the delay
+min_ps, max_ps  minimum and maximum delay, in ps
+reference_pin   register clock pin that the delay counts from
+==============  ======================================================================
+
+The script fails on a command, option or word that it does not know, on a port delay ahead of the file's time unit, and on a port that has only a minimum or only a maximum delay.
 
 Outline and pin map
 -------------------
@@ -73,7 +128,7 @@ VDD  16.2 + 21.6k, k = 0 to 19   20     15.4 to 384.2
 
 The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below runs over the full width with the same pitch, 18 stripes of each net, VSS at y = 5.4 + 21.6k um and VDD at y = 16.2 + 21.6k um. The unit's static IR-drop analysis takes its supply at the M9 stripes, and the unit's share of the drop counts from there down. The chip's own drop above the stripes is outside that share. No IR-drop analysis of the unit has been run to completion yet.
 
-The supply pins of the abstract are to be the M9 stripes. The routed unit still marks only shapes at the die edge, on M8 and lower layers, as its supply pins.
+The supply pins of the abstract are these M9 stripes (section Hand-off views).
 
 Clock
 -----
