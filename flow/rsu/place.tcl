@@ -55,6 +55,34 @@ close $report
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -incremental -density $place_density
+
+# Spine registers that take a slice output straight at D are put beside the slice pin. The placer
+# pulls a register that serves all four slices, such as an event flag, to the middle of the spine,
+# and the wire from a north slice's pin then took more than the slice's 400 ps output budget leaves
+# to the spine. The register's output side has the whole cycle for that wire.
+set pin_registers 0
+foreach slice [$block getInsts] {
+  if {![[$slice getMaster] isBlock]} continue
+  set slice_box [$slice getBBox]
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {![[$register getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} continue
+      set gap [ord::microns_to_dbu [expr {$slice_halo + 0.5}]]
+      if {[$slice getOrient] eq "R0"} {
+        set x [expr {[$slice_box xMax] + $gap}]
+      } else {
+        set x [expr {[$slice_box xMin] - $gap - [[$register getMaster] getWidth]}]
+      }
+      $register setLocation $x $y
+      incr pin_registers
+    }
+  }
+}
+puts "place: $pin_registers registers put beside the slice pins that drive them"
 estimate_parasitics -placement
 repair_design
 detailed_placement
