@@ -3,7 +3,7 @@
 
 CI_OUT := $(BUILD)/ci
 CI_FLOW_TARGETS ?= flow
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-gate
 

@@ -1,6 +1,8 @@
 # the whole sign-off, from a clean checkout to GDS at both levels, then the project's own checks
 
 SIGNOFF_THREADS ?= 4
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-slice signoff-top signoff-own
 
@@ -8,10 +10,10 @@ signoff: signoff-slice signoff-top signoff-own
 
 signoff-slice:
 	$(MAKE) flow
-	signoff run signoff/rsu_slice.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/rsu_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-slice
-	signoff run signoff/rsu.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/rsu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # checks that the sign-off command does not make; each fails on a miss that signoff/pending does not list
 signoff-own: signoff-top
