@@ -121,7 +121,7 @@ read_sdc $sdc
 # are not padded as well.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 set boundary [boundary_clock_pins]
 set_clock_uncertainty -hold 33 $boundary
 repair_timing -hold

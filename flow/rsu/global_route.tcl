@@ -17,7 +17,7 @@ puts "global route: overflow $overflow before repair"
 # repair on the global routes, then route again for the final guides
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 set boundary [boundary_clock_pins]
 set_clock_uncertainty -hold 33 $boundary
 repair_timing -hold

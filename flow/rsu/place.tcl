@@ -53,6 +53,10 @@ foreach port [concat $core_scan_outputs $bus_scan_outputs] {
 }
 close $report
 
+# A buffer at every data port, so that no port meets logic or a slice pin directly. Setup repair
+# keeps them, because it otherwise takes out the buffers of ports whose paths have time to spare.
+buffer_ports -inputs -outputs
+
 # timing-driven placement with the chains in
 global_placement -timing_driven -incremental -density $place_density
 
@@ -86,7 +90,7 @@ puts "place: $pin_registers registers put beside the slice pins that drive them"
 estimate_parasitics -placement
 repair_design
 detailed_placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
