@@ -5,7 +5,7 @@ TOP_RTL ?= rtl/rsu_pkg.sv $(filter-out rtl/common/rsu_sram_%,$(wildcard rtl/comm
   $(wildcard rtl/spine/*.sv) rtl/rsu.sv
 TOP_SETUP := flow/rsu/setup.tcl $(FLOW_COMMON) constraints/rsu.sdc /opt/signoff/sdc.tcl
 
-.PHONY: slice-views-top synth-top floorplan-top place-top cts-top global-route-top route-top finish-top gds-top
+.PHONY: slice-views-top synth-top floorplan-top place-top cts-top global-route-top route-top eco-top finish-top gds-top
 
 define top_logged
 	@mkdir -p $(TOP_DIR)/logs
@@ -119,9 +119,19 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 route-top: $(TOP_DIR)/5_route.odb
 	@cat $(TOP_DIR)/reports/5_route.slack.rpt $(TOP_DIR)/reports/5_route.gate
 
+# repair on the extracted wires of the routed unit, and routing of the nets that it touches
+$(TOP_DIR)/stamps/eco: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_route.def $(TOP_DIR)/5_route.spef $(TOP_SETUP) flow/rsu/eco.tcl,$(TOP_THREADS) $(shell laypnr -version))
+
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/stamps/eco
+	$(call top_logged,5_2_eco,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/eco.tcl)
+
+eco-top: $(TOP_DIR)/5_2_eco.odb
+	@cat $(TOP_DIR)/reports/5_2_eco.slack.rpt $(TOP_DIR)/reports/5_2_eco.gate
+
 # fillers, final database and extracted timing
-$(TOP_DIR)/stamps/finish: $(TOP_DIR)/5_route.odb FORCE
-	$(call stamp,$(TOP_DIR)/5_route.def $(TOP_SETUP) flow/rsu/finish.tcl,$(TOP_THREADS) $(shell laypnr -version))
+$(TOP_DIR)/stamps/finish: $(TOP_DIR)/5_2_eco.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_2_eco.def $(TOP_SETUP) flow/rsu/finish.tcl,$(TOP_THREADS) $(shell laypnr -version))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/finish
 	$(call top_logged,6_final,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/finish.tcl)
