@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["3_place", "4_cts", "5_1_global_route", "5_route", "6_final"]
+STAGES = ["3_place", "4_cts", "5_1_global_route", "5_route", "5_2_eco", "6_final"]
 
 # key, the stage from which it is judged, the test that fails it
 RULES = [
@@ -17,6 +17,7 @@ RULES = [
     ("router_drc", "5_route", lambda v: v > 0),
     ("setup_wns_ps", "3_place", lambda v: v < 0),
     ("hold_wns_ps", "4_cts", lambda v: v < 0),
+    ("electrical_violations", "6_final", lambda v: v > 0),
 ]
 
 
@@ -71,6 +72,13 @@ def main():
             failures += 1
             continue
         print(f"{block}: last stage {last}")
+
+        # slew, capacitance and fanout misses on the extracted wires of the final stage
+        if last == "6_final":
+            electrical = reports / "6_final.electrical.rpt"
+            if electrical.exists():
+                text = electrical.read_text()
+                values["electrical_violations"] = float(text.count("(VIOLATED)"))
 
         for key, first_stage, fails in RULES:
             if STAGES.index(last) < STAGES.index(first_stage):
