@@ -235,34 +235,45 @@ module rsu_acc #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Registers power up at random, so the checks start once a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // port and spacing rules
   for (genvar b = 0; b < BANKS; b++) begin : g_port_rules
-    assert property (@(posedge clk) disable iff (!rst_n) port_claims[b] <= 2'd1)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) port_claims[b] <= 2'd1)
       else $error("bank %0d: read and write claimed in one cycle", b);
-    assert property (@(posedge clk) disable iff (!rst_n) !(clearing && port_claims[b] != 2'd0))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(clearing && port_claims[b] != 2'd0))
       else $error("bank %0d: access during the clear pass", b);
   end
 
   for (genvar u = 0; u < UNITS; u++) begin : g_spacing_rules
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !(stage[3][u].valid && !(|forward_q[u])) || bank_read_q[stage[3][u].addr[2:0]])
       else $error("unit %0d: bank data used without an enabled read", u);
     for (genvar v = 0; v < UNITS; v++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
           !(stage[0][u].valid && stage[1][v].valid && stage[0][u].addr == stage[1][v].addr))
         else $error("word %0h updated one cycle apart", stage[0][u].addr);
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
           !(stage[0][u].valid && stage[2][v].valid && stage[0][u].addr == stage[2][v].addr))
         else $error("word %0h updated two cycles apart", stage[0][u].addr);
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
           !(stage[0][u].valid && stage[4][v].valid && stage[0][u].addr == stage[4][v].addr))
         else $error("word %0h updated four cycles apart", stage[0][u].addr);
       if (u < v) begin : g_same
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
             !(stage[0][u].valid && stage[0][v].valid && stage[0][u].addr[2:0] == stage[0][v].addr[2:0]))
           else $error("two units read bank %0d in one cycle", stage[0][u].addr[2:0]);
       end
     end
   end
+`endif
 
 endmodule

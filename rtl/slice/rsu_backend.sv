@@ -462,15 +462,26 @@ module rsu_backend import rsu_pkg::*; #(
   assign idle = !clearing && !expand_active && !schur_busy && !point_active && !out_active && !acc_active;
   assign drain_start = drain && idle;
 
+`ifndef SYNTHESIS
+  // Registers power up at random, so the checks start once a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar u = 0; u < UNITS; u++) begin : g_issue_rules
-    assert property (@(posedge clk) disable iff (!rst_n) !(rom_word_valid[u] && word_valid[u]))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(rom_word_valid[u] && word_valid[u]))
       else $error("unit %0d: program and schur word issued together", u);
   end
   for (genvar l = 0; l < LANES; l++) begin : g_lane_rules
-    assert property (@(posedge clk) disable iff (!rst_n) !(rom_kind[l] != 2'd0 && (scale_valid[l] || word_valid[l/2])))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(rom_kind[l] != 2'd0 && (scale_valid[l] || word_valid[l/2])))
       else $error("lane %0d: program and schur op issued together", l);
   end
-  assert property (@(posedge clk) disable iff (!rst_n) !(drain_issue && (acc_valid[0] && (rom_word_valid[0] || word_valid[0]))))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(drain_issue && (acc_valid[0] && (rom_word_valid[0] || word_valid[0]))))
     else $error("drain read during a run");
+`endif
 
 endmodule

@@ -218,8 +218,19 @@ module rsu_be_point (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(recip_check && recip_out != recip_sample))
+`ifndef SYNTHESIS
+  // Registers power up at random, so the checks start once a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(recip_check && recip_out != recip_sample))
     else $error("reciprocal still settling when sampled");
+`endif
 
   assign active = finishing || finish_compare || used != 2'b00;
 

@@ -210,12 +210,23 @@ module rsu_fe_sample #(
 
   assign idle = (used == '0) & (outstanding == '0) & !reserved;
 
+`ifndef SYNTHESIS
+  // Registers power up at random, so the checks start once a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a response always finds its tracking entry and a free result entry
-  assert property (@(posedge clk) disable iff (!rst_n) !response_valid | track_not_empty)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !response_valid | track_not_empty)
     else $error("sample response without a request in flight");
-  assert property (@(posedge clk) disable iff (!rst_n) !interpolate_valid[INTERPOLATE_LATENCY+1] | (result_count < COUNT_WIDTH'(RESULT_DEPTH)) | result_pop)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !interpolate_valid[INTERPOLATE_LATENCY+1] | (result_count < COUNT_WIDTH'(RESULT_DEPTH)) | result_pop)
     else $error("sample result buffer overrun");
-  assert property (@(posedge clk) disable iff (!rst_n) track_count <= COUNT_WIDTH'(RESULT_DEPTH))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) track_count <= COUNT_WIDTH'(RESULT_DEPTH))
     else $error("sample tracking overrun");
+`endif
 
 endmodule

@@ -40,9 +40,20 @@ module rsu_out_fifo #(
   assign head = store[read_pointer];
   assign empty = count == '0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == (AW+1)'(DEPTH)))
+`ifndef SYNTHESIS
+  // Registers power up at random, so the checks start once a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && count == (AW+1)'(DEPTH)))
     else $error("output fifo overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && empty))
     else $error("output fifo underflow");
+`endif
 
 endmodule

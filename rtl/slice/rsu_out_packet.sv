@@ -215,7 +215,18 @@ module rsu_out_packet import rsu_pkg::*; (
   assign packet_done = state == DEPTH_BEATS && direct && beat == beat_total - 6'd1;
   assign active = state != IDLE || !empty || in_flight != 3'd0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(direct && drain_valid))
+`ifndef SYNTHESIS
+  // Registers power up at random, so the checks start once a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(direct && drain_valid))
     else $error("drained word and direct beat pushed together");
+`endif
 
 endmodule

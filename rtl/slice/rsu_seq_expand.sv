@@ -335,11 +335,22 @@ module rsu_seq_expand import rsu_pkg::*; #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Registers power up at random, so the checks start once a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !start_target || held_slot[start_pointer] != host_slot)
     else $error("target slot equals the host slot");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(start_target && in_point && point_count == 3'd7))
     else $error("more than seven targets in one point");
+`endif
 
 endmodule
