@@ -29,7 +29,7 @@ Height
 
 Each slice holds two macro columns of four 256x64 banks, 42 um each, and one column of two 256x128 point memories, 84 um each. Stacked macros are placed 0.096 um apart, two M4 pitches, because each SRAM brings its M4 supply bars out along its top and bottom edges, and abutted macros put VDD and VSS 48 nm apart across the joint. The first routing showed 13 router markers there. A bank column is therefore 4 x 42 + 3 x 0.096 = 168.288 um tall and the point column 2 x 84 + 0.096 = 168.096 um.
 
-The slice is 681 rows of 0.27 um, 183.87 um. That is 15.6 um more than the columns need, and the height is set by the unit's aspect ratio rather than by the macros. The unit is 2 H + 24.3 um tall (two slices, two bands and the channel) and 2 W + 19 um wide (two slices, two 2 um channels and the least spine of 15 um), where the slice width W follows from the slice area A at 62%:
+The slice is 681 rows of 0.27 um, 183.87 um. That is 15.6 um more than the columns need, and the height is set by the unit's aspect ratio rather than by the macros. The unit is 2 H + 24.3 um tall (two slices, two bands and the channel) and 2 W + 22 um wide (two slices, two 2 um channels and the least spine of 18 um), where the slice width W follows from the slice area A at 62%:
 
     W = A / (0.62 x H)
 
@@ -139,13 +139,13 @@ The width is the largest of three needs, rounded up to 0.432 um. The spine takes
 Need                                                     Derivation                                        Width (um)
 =======================================================  ================================================  ==========
 width over height of at least 1.0                        1.0 x 392.04                                      392.04
-slices, 2 um slice to spine on each side, a 15 um spine  2 x 212.976 + 2 x 2 + 15                          444.952
+slices, 2 um slice to spine on each side, an 18 um spine 2 x 212.976 + 2 x 2 + 18                          447.952
 spine logic at 66% over the rows that the slices leave   (2,602 / 0.66 + 4 x 212.976 x 183.87) / 392.04    409.61
 =======================================================  ================================================  ==========
 
-The spine's 15,239 cells take 2,602 um2 in the synthesis of the top. The slices and the least spine set the width at 444.952 um, which rounds up to 444.960 um. The spine is then 444.960 - 2 x 212.976 - 2 x 2 = 15.008 um wide, and the unit's width over height is 444.960 / 392.040 = 1.135, within 1.0 to 1.2.
+The spine's 15,239 cells take 2,602 um2 in the synthesis of the top. The slices and the least spine set the width at 447.952 um, which rounds up to 447.984 um. The spine is then 447.984 - 2 x 212.976 - 2 x 2 = 18.032 um wide, and the unit's width over height is 447.984 / 392.040 = 1.143, within 1.0 to 1.2.
 
-The least spine of 15 um was sized for the plan's estimate of 30,000 spine cells, and the synthesized spine has about half of that. The strip of the spine and its two channels is 19.008 x 392.04 = 7,452 um2, while the spine logic needs only 3,943 um2 of rows at 66%. The placed top fills 34.0% of the strip (36.6% after routing), against the specification's starting utilization of 66%. This is an open item of the sign-off. A narrower spine would narrow the unit, but it also carries the vertical routing of the next section. Over all top-level rows (spine, bands and channel, 15,199 um2) the placed cells and taps fill 22.8%.
+The spine is sized by its vertical routing, not by its logic. With a least spine of 15 um the global route of the top left one overflowing edge beside a north slice, and detailed routing took several nets of the spine's north half about 360 um round for 54 um of distance, which broke the slew limit. At 18 um both went away (section Routing resources). The synthesized spine has about half of the plan's 30,000 cells. The strip of the spine and its two channels is 22.032 x 392.04 = 8,637 um2, while the spine logic needs only 3,943 um2 of rows at 66%. The placed top fills 31.8% of the strip, against the specification's starting utilization of 66%. This is an open item of the sign-off. Over all top-level rows (spine, bands and channel, 16,384 um2) the placed cells and taps fill 21.6%.
 
 Slice placement
 ~~~~~~~~~~~~~~~
@@ -155,11 +155,11 @@ Instance      Position    Lower left (um)   Orientation
 ============  ==========  ================  ===========
 ``u_slice0``  south-west  0, 8.064          R0
 ``u_slice1``  north-west  0, 200.064        R0
-``u_slice2``  north-east  231.984, 200.064  MY
-``u_slice3``  south-east  231.984, 8.064    MY
+``u_slice2``  north-east  235.008, 200.064  MY
+``u_slice3``  south-east  235.008, 8.064    MY
 ============  ==========  ================  ===========
 
-The spine runs from x = 214.976 um to 229.984 um over the full height, and its centre line is at x = 222.480 um. One database of the slice serves all four instances.
+The spine runs from x = 214.976 um to 233.008 um over the full height, and its centre line is at x = 223.992 um. One database of the slice serves all four instances.
 
 Pins
 ~~~~
@@ -179,20 +179,20 @@ west   83    APB, in the channel between the west slices                        
 Routing resources
 ~~~~~~~~~~~~~~~~~
 
-Over a slice the top has only M7, which is vertical, so top-level wires turn only in the spine, the channels and the bands. The vertical resources of each half of the spine are those of the spine and its two 2 um channels, 19.008 um across.
+Over a slice the top has only M7, which is vertical, so top-level wires turn only in the spine, the channels and the bands. The vertical resources of each half of the spine are those of the spine and its two 2 um channels, 22.032 um across.
 
 =====  ==========  ======  ===========  ===========
 Layer  Pitch (um)  Tracks  Power share  Free tracks
 =====  ==========  ======  ===========  ===========
-M5     0.048       396     about 7%     about 368
-M7     0.064       297     about 12%    about 261
+M5     0.048       459     about 7%     about 427
+M7     0.064       344     about 12%    about 303
 =====  ==========  ======  ===========  ===========
 
-The power shares come from one M5 strap pair, about 8 tracks, every 5.4 um, and two 0.544 um M7 straps, about 10 tracks each, every 10.8 um. About 630 vertical tracks are free in each half. The plan estimates about 400 signals through each half, which the pin counts bear out. The north slices' sample buses are 2 x 177 = 354 signals in the south half, and the south slices' load and output pins are 2 x 208 = 416 in the north half. The north slices' sample buses may also use M7 over a 10 um lane along the spine-side edge of each south slice (x = 202.976 to 212.976 um and 231.984 to 241.984 um, up to y = 191.97 um), which the power grid keeps free of M7 straps. Each lane gives 156 more M7 tracks.
+The power shares come from one M5 strap pair, about 8 tracks, every 5.4 um, and two 0.544 um M7 straps, about 10 tracks each, every 10.8 um. About 730 vertical tracks are free in each half. The plan estimates about 400 signals through each half, which the pin counts bear out. The north slices' sample buses are 2 x 177 = 354 signals in the south half, and the south slices' load and output pins are 2 x 208 = 416 in the north half. The north slices' sample buses may also use M7 over a 10 um lane along the spine-side edge of each south slice (x = 202.976 to 212.976 um and 235.008 to 245.008 um, up to y = 191.97 um), which the power grid keeps free of M7 straps. Each lane gives 156 more M7 tracks.
 
-In the south band the sample pins reach 13.1 um past the west side of the spine and its channels, and 15.4 um past the east side. About 194 pins on the west and 229 on the east need a horizontal run in the band. The 8.064 um band has 168 M4 tracks and 126 M6 tracks, 294 in all, so the east side, the fuller one, uses about four fifths of them. In the north band the east group reaches 10.4 um past the spine, 154 pins on about 294 tracks, and the west group 1.9 um, 26 pins. The APB buses run about 215 um east along the north-south channel to the spine, 83 signals on its 296 horizontal tracks.
+In the south band the sample pins reach 11.7 um past the west side of the spine and its channels, and 13.6 um past the east side. About 194 pins on the west and 229 on the east need a horizontal run in the band. The 8.064 um band has 168 M4 tracks and 126 M6 tracks, 294 in all, so the east side, the fuller one, uses about four fifths of them. In the north band the east group reaches 8.7 um past the spine and its channels, and the west group 0.3 um. The APB buses run about 215 um east along the north-south channel to the spine, 83 signals on its 296 horizontal tracks.
 
-These are derived from the grid. The run's global route of the top reported no overflow, and its detailed route no markers.
+These are derived from the grid. With a 15 um spine, 630 free tracks proved too few in the north half, where the 416 load and output signals of the south slices meet the spine's own wiring: the global router left one wire across a slice edge, and the detailed router moved others through the bands and the channel. With 18 um the global route of the top has no overflow and its detailed route no markers (run record r07-spine-width.rst).
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +249,7 @@ Clocks
 Core clock tree
 ~~~~~~~~~~~~~~~
 
-``clk`` enters at the north edge on M7, at x = 222.480 um on the spine's centre line. A root buffer 1 um below the pin drives a trunk of BUFx12f buffers down the centre line to the centre of the unit (y = 196.02 um), in four steps of about 49 um. Steps of no more than 50 um keep the trunk's slew under 30 ps at the slow corner. At the centre the trunk splits into a north and a south branch of two steps each, which end at the height of the slice clock pins (y = 99.98 um for the south slices and 291.98 um for the north slices). The pins stand on the slices' spine edges, about 9.5 um to either side of the centre line (x = 212.941 um and 232.019 um). Every path from the unit's pin to a slice clock pin is therefore about 300 um long, the north ones included, since they go by way of the centre. The spine's own leaf trees hang on the same two branches, and the tree builder balances them against the slices' insertion, which the slice timing views carry.
+``clk`` enters at the north edge on M7, at x = 224.016 um, one M7 track east of the spine's centre line. A root buffer 1 um below the pin drives a trunk of BUFx12f buffers down the centre line to the centre of the unit (y = 196.02 um), in four steps of about 49 um. Steps of no more than 50 um keep the trunk's slew under 30 ps at the slow corner. At the centre the trunk splits into a north and a south branch of two steps each, which end at the height of the slice clock pins (y = 99.98 um for the south slices and 291.98 um for the north slices). The pins stand on the slices' spine edges, about 11 um to either side of the centre line (x = 212.941 um and 235.043 um). Every path from the unit's pin to a slice clock pin is therefore about 300 um long, the north ones included, since they go by way of the centre. The spine's own leaf trees hang on the same two branches, and the tree builder balances them against the slices' insertion, which the slice timing views carry.
 
 Inside a slice the clock pin is at mid-height on the spine edge, so the farthest sinks, at the west corners of the west banks, are about 213 um across and 92 um up or down, some 305 um of Manhattan distance. The slice's register tree has 479 clock buffers, 423 of them leaf buffers. Each SRAM clock pin has a BUFx12f leaf buffer of its own, driven from the net above the register leaf buffer nearest the SRAM. The SRAM clock pin takes 25 fF, as much as 50 flip-flops. Hung on a register leaf, it was clocked about 25 ps late and slowed the edges of its neighbours, and the first routing read 91.3 ps of skew at the slow corner.
 
@@ -367,12 +367,13 @@ Figure                                                      Source
 ==========================================================  =====================================================================
 row height, slice rows, bands, channels, least spine,       settings of the floorplan scripts
 pin steps, grid pitches, keep-outs
-slice 212.976 x 183.870 um, unit 444.960 x 392.040 um,      floorplan runs of c758eaa, and the die areas of its final DEF files
-spine 15.008 um, slice positions
-pin positions and spans, supply stripe positions            final DEF files of c758eaa
+slice 212.976 x 183.870 um, unit 447.984 x 392.040 um,      floorplan runs of the 18 um spine (r07-spine-width.rst), and the die
+spine 18.032 um, slice positions                            areas of their final DEF files
+pin positions and spans                                     final DEF of the 18 um spine
+supply stripe positions                                     final DEF files of c758eaa
 cells, utilization, slack, overflow, markers, SLVT share,   reports and logs of c758eaa
 hold buffers, clock buffers, scan_en tree
-spine strip utilization 34.0% and 36.6%                     recomputed from the placed and final DEF files of c758eaa
+spine strip utilization 31.8%, top rows 21.6%               floorplan check and placement report of the 18 um spine
 insertion, skew, boundary slack, budget margins             flat timing check on the layouts of c758eaa
 unit pin to slice clock pin                                 derived from the flat and slice-alone figures, an estimate
 slack through SRAM pins                                     estimate, the SRAMs have a typical-corner model only

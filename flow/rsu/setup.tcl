@@ -15,7 +15,7 @@ set slice_lib_fast $::env(SLICE_LIB_FAST)
 set port_band 8.0
 set north_south_channel 8.0
 set spine_channel 2.0
-set least_spine 15.0
+set least_spine 18.0
 set least_aspect 1.0
 set most_aspect 1.2
 set start_utilization 0.66
