@@ -56,3 +56,34 @@ pdngen
 foreach blockage $strap_blockages {
   odb::dbObstruction_destroy $blockage
 }
+
+# supply pins on the M9 stripes
+# The grid generator makes pins of the stripe ends at the die edge. The unit is fed over its M9
+# stripes, so those become the pins, and the IR-drop analysis and the abstract both take them.
+foreach {name type} {VDD POWER VSS GROUND} {
+  set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setSigType $type
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set stripes 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+      $bpin setPlacementStatus FIRM
+      incr stripes
+    }
+  }
+  if {!$stripes} {
+    error "pdn: $name has no M9 stripe"
+  }
+  puts "pdn: $name pins on $stripes M9 stripes"
+}

@@ -12,38 +12,19 @@ if {$view eq "abstract"} {
   read_db $out/final.odb
   set block [ord::get_db_block]
 
-  # supply pins on the M9 stripes
-  # The routed unit has its supply pins at the die edge. They are replaced in this session only,
-  # and its database is never written.
-  foreach {name type} {VDD POWER VSS GROUND} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "views: no supply net $name"
-    }
+  # the supply pins are the M9 stripes, as the power grid stage made them
+  foreach name {VDD VSS} {
     set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      set bterm [odb::dbBTerm_create $net $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+      error "views: no pins on supply $name"
     }
-    $bterm setSigType $type
-    $bterm setIoType INOUT
-    $bterm setSpecial
     foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-    set stripes 0
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
-        $bpin setPlacementStatus FIRM
-        incr stripes
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          error "views: a pin of $name on [[$box getTechLayer] getName]"
+        }
       }
     }
-    if {!$stripes} {
-      error "views: $name has no M9 stripe"
-    }
-    puts "views: $name pins on $stripes M9 stripes"
   }
 
   write_abstract_lef -bloat_occupied_layers $handoff/rsu.lef
