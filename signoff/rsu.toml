@@ -62,3 +62,37 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_apb_slave.request", "u_spine.u_apb_responder.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb_slave.request_addr", "u_spine.u_apb_slave.request_wdata", "u_spine.u_apb_slave.request_write"]
+reason = "held by the APB side from before the request rises until the acknowledge returns, and used in clk only while the synchronized request is high and not yet acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb_responder.response_rdata", "u_spine.u_apb_responder.response_error"]
+reason = "written in clk before the acknowledge rises and held until the next request, and taken into pclk when the synchronized acknowledge rises"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_spine.u_reset_tree.u_sync.meta"]
+reason = "the core reset may be asserted asynchronously, and reaches the core only through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_spine.u_apb_responder.u_reset_sync.meta"]
+reason = "the APB reset reaches the clk half of the handshake through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "held at a fixed level in functional operation; inside each slice a scan input reaches only the scan input of a scan flop, which scan_en deselects"
