@@ -71,3 +71,29 @@ xprop-sim:
 	grep '^xprop' $(CHECKS_DIR)/xprop/sim.log; \
 	echo "xprop: simulation exit $$status after $$(( $$(date +%s) - start )) s (log in $(CHECKS_DIR)/xprop/sim.log)"; \
 	exit $$status
+
+# static IR drop of the top, by laypnr, with each slice's power spread over the vias that feed it
+# The cell powers come from the top's sign-off run and the slice's power from the slice's own run,
+# unless IR_SLICE_MW gives it. The analysis is at the typical corner's 0.7 V, as the sign-off's.
+IR_DIR = $(CHECKS_DIR)/ir
+IR_POWERS ?= $(BUILD)/signoff/rsu/power/instances.tsv
+IR_SLICE_REPORT ?= $(BUILD)/signoff/rsu_slice/report.json
+IR_SLICE_MW ?=
+
+.PHONY: ir-top
+ir-top:
+	@mkdir -p $(IR_DIR)
+	@rm -f $(IR_DIR)/report.txt
+	@test -s $(IR_POWERS) || { echo "ir: no cell powers in $(IR_POWERS), run the top's sign-off first"; exit 1; }
+	@slice_mw="$(IR_SLICE_MW)"; \
+	if [ -z "$$slice_mw" ]; then \
+	  slice_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	    $(IR_SLICE_REPORT)) || { echo "ir: no slice power in $(IR_SLICE_REPORT)"; exit 1; }; \
+	fi; \
+	echo "ir: $$slice_mw mW a slice"; \
+	env $(TOP_ENV) SDC_MODE=func IR_REPORT=$(IR_DIR)/report.txt IR_INSTANCE_POWERS=$(IR_POWERS) IR_SLICE_MW=$$slice_mw \
+	  IR_VOLTS=0.7 IR_LIMIT_PCT=2 laypnr -threads $(CHECK_THREADS) -exit scripts/top_ir.tcl > $(IR_DIR)/ir.log 2>&1; \
+	status=$$?; \
+	cat $(IR_DIR)/report.txt 2>/dev/null; \
+	test $$(grep -c '^drop/' $(IR_DIR)/report.txt 2>/dev/null || echo 0) -eq 2 || { tail -20 $(IR_DIR)/ir.log; echo "ir: no report"; exit 1; }; \
+	exit $$status
