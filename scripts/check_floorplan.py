@@ -132,6 +132,17 @@ def check_utilization(block, settings, targets):
            f"{share * 100:.1f}% of {core:.0f} um2, between {targets['start_utilization'] * 100:.0f}% and {high * 100:.0f}%")
 
 
+def check_vt(block, limit):
+    cells = [i for i in block.getInsts() if not i.getMaster().isBlock() and not is_physical(i.getMaster())
+             and i.getMaster().getName().find("ASAP7") >= 0]
+    slvt = [i for i in cells if i.getMaster().getName().endswith("_SL")]
+    if not cells:
+        report("SLVT share", False, "no standard cells")
+        return
+    share = len(slvt) / len(cells)
+    report("SLVT share", share <= limit, f"{share * 100:.1f}% of {len(cells)} cells, at most {limit * 100:.0f}%")
+
+
 def check_keepouts(block, settings, targets):
     halo = number(settings, "macro_halo")
     report("macro halo setting", halo > 0, f"{halo:.2f} um")
@@ -469,6 +480,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[], help="abstracts of hardened blocks")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--slvt-limit", type=float, default=0.28)
     args = parser.parse_args()
     targets = TARGETS[args.level]
     global level, pending
@@ -486,6 +498,7 @@ def main():
         else:
             check_top(block, targets)
         check_layers(block, settings, targets)
+        check_vt(block, args.slvt_limit)
     except Exception as error:
         print(f"FAIL unreadable: {type(error).__name__}: {error}")
         sys.exit(2)
