@@ -25,6 +25,7 @@ if {$view eq "abstract"} {
         }
       }
     }
+    puts "views: $name pins on [llength [$bterm getBPins]] M9 stripes"
   }
 
   write_abstract_lef -bloat_occupied_layers $handoff/rsu.lef
