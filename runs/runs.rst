@@ -96,3 +96,73 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - spine 22,313
      - r05-grid-change.rst
+   * - boundary margins, clean rebuild (24ce8b6)
+     - slice
+     - GDS
+     - +35.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - about 109,600
+     - r06-boundary-margins.rst
+   * - boundary margins, clean rebuild (24ce8b6)
+     - top
+     - GDS
+     - +54.2
+     - 0
+     - +7.9
+     - 1
+     - 0
+     - spine 25,054
+     - r06-boundary-margins.rst
+   * - first whole sign-off of the top (24ce8b6)
+     - top
+     - sign-off
+     - +34.7
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - spine 25,054
+     - r07-top-signoff.rst
+   * - port buffers and repair stage, trial build (aec42c8)
+     - top
+     - GDS
+     - +41.0
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - spine about 25,100
+     - r07-top-signoff.rst
+   * - 18 um spine and M9 supply pins (9403906)
+     - top
+     - GDS
+     - +87.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - spine 25,175
+     - r07-top-signoff.rst
+   * - whole sign-off of the slice (fabe353)
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +45.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 109,665
+     - r07-top-signoff.rst
+   * - second whole sign-off of the top (c8ef89c)
+     - top
+     - sign-off, ir open
+     - +86.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - spine 25,175
+     - r07-top-signoff.rst
