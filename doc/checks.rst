@@ -1,7 +1,7 @@
 RSU project checks
 ==================
 
-Four checks of the project's own stand beside the sign-off command. The equivalence check proves the last layout netlist of each level equal to the RTL. The scan shift simulation passes a pattern through every scan chain of each level. The four-state reset simulation starts the RTL top from an unknown state and looks for unknown outputs once the resets have acted. The flat timing check times both levels as one design, with the clock insertion and skew from the unit's ``clk`` pin and the slice's port budgets in all four placed contexts. Each is a make target, and each fails the target on any result other than a pass, including a check that can't run.
+Seven checks of the project's own stand beside the sign-off command. The equivalence check proves the last layout netlist of each level equal to the RTL. The scan shift simulation passes a pattern through every scan chain of each level. The four-state reset simulation starts the RTL top from an unknown state and looks for unknown outputs once the resets have acted. The flat timing check times both levels as one design, with the clock insertion and skew from the unit's ``clk`` pin and the slice's port budgets in all four placed contexts. The IR-drop check of the top spreads each slice's power over the vias that feed it. The floorplan check holds each placed level to the floorplan, scan and SLVT targets, and the flow gate holds each layout run to what continuous integration requires. Each is a make target, and each fails the target on any result other than a pass, including a check that can't run.
 
 =======================  =========================================  ==============================
 Target                   Checks                                     Results
@@ -15,6 +15,11 @@ Target                   Checks                                     Results
 ``make xprop-sim``       unknown outputs of the RTL after reset     ``build/checks/xprop``
 ``make flat-timing``     both levels timed flat, clock tree,        ``build/flat``
                          slice budgets
+``make ir-top``          static IR drop of the top                  ``build/checks/ir``
+``make                   placed slice and top against the           printed
+check-floorplan-slice``  floorplan, scan and SLVT targets
+and ``-top``
+``scripts/flow_gate.py`` the flow's gate reports of both levels     printed
 =======================  =========================================  ==============================
 
 Every target uses ``THREADS`` threads (4 by default).
@@ -22,7 +27,7 @@ Every target uses ``THREADS`` threads (4 by default).
 Layout netlist
 --------------
 
-The equivalence and scan checks read the netlist of the furthest layout stage of their level, taken in the order ``final``, ``5_route``, ``4_cts``, ``3_place``, so a netlist always has its chains stitched. A later database that is older than the one before it is left from an earlier run, and is passed over with a note. The stage that was used is printed. The netlist is written from the database without fill, tap and decap cells.
+The equivalence and scan checks read the netlist of the furthest layout stage of their level, taken in the order ``final``, ``5_route``, ``4_cts``, ``3_place``, so a netlist always has its chains stitched. A database whose stage stamp is newer than the database itself was not rebuilt after its inputs changed, and is passed over with a note. Dates between stages mean nothing here, because a stage reruns only when the content of its inputs changes. The stage that was used is printed. The netlist is written from the database without fill, tap and decap cells.
 
 Equivalence
 -----------
@@ -142,3 +147,22 @@ The check was seen to fail on two bad inputs. A copy of the top's netlist with t
      FLAT_SDC=tests/cases/flat/setup_cut.sdc FLAT_PENDING=tests/cases/flat/pending
 
 The check does not cover crosstalk, the ``pclk`` tree, or whether the top's layout is clean. A false path that the constraints leave timed, such as the scan inputs in ``func``, is reported like any other.
+
+IR drop of the top
+------------------
+
+The sign-off command's analysis of the top takes the whole current of each slice at one node of the slice's supply terminal, and its figure is then the drop of a single via stack (section Open items in the README). The own check reads the routed top, keeps the M9 stripes as its sources as the sign-off does, and sets the supply to 0.7 V, the typical corner at which the sign-off takes its power. Each slice's power, from the slice's own sign-off run (``power_mw`` of its report), is spread evenly over current sinks placed on every via array that joins the top's M7 straps to the slice's M6 supply pins, 306 to 340 of them for each net and slice. The spine's cells take the powers that the top's sign-off run wrote for each instance. ``IR_SLICE_MW`` overrides the slice's power and ``IR_POWERS`` the cell powers.
+
+``report.txt`` has one line for each net, with the worst drop in percent of the supply against the top's 2% share, and the instance where it lies. A miss listed in signoff/pending under ``ir.top.drop-VDD`` or ``ir.top.drop-VSS`` stays ``OPEN``, a listed item that passes fails, and a missing input or report fails the target. With 1,000 mW a slice the check failed with 7.0% on VDD and 3.9% on VSS.
+
+The check does not cover the inside of the slices, whose own 1% share the slice's sign-off run judges, current density, or how the current of a slice is really spread over its pins.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed DEF of a level and its flow settings. At the slice it holds the start and placed utilization, the macro keep-outs, macro places and orientations, pin sides and layers, the scan chains and the routing layers. At the top it holds the aspect ratio, the slice places and orientations, the channels, the spine's logic utilization, pin edges and order, the spine's scan chains and the layers. At both levels the share of SLVT cells among the standard cells must be at most 28%. A miss listed in signoff/pending under ``floorplan.LEVEL.ITEM`` stays open, and a listed item that passes fails. With ``--slvt-limit 0.01`` the check failed on the placed slice (5.1%).
+
+Flow gate
+---------
+
+``scripts/flow_gate.py`` reads the gate report of the last stage that each level reached. From placement it fails on unconstrained endpoints, constraints that match nothing, illegal placement, unconnected supplies and negative setup slack, from the tree on negative hold slack, from global routing on overflow, from detailed routing on unrouted nets and router markers, and at the final stage on slew, capacitance and fanout violations in the extracted timing. Misses listed in signoff/pending under ``flow.LEVEL.KEY`` stay open. The last rule failed on the top of commit 24ce8b6, with 4 slew violations, before the repair stage was added.

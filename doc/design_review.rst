@@ -90,8 +90,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - W4
      - The top's IR-drop analysis could load the mesh with the spine alone, since the slices' SRAMs are hidden in the partition.
      - moderate
-     - The top analysis takes each slice's power from the slice's own sign-off run, whose power includes its SRAMs at 2.0 and 3.0 mW.
-     - top ``ir`` in the whole sign-off run
+     - The top analysis takes each slice's power from the slice's own sign-off run, whose power includes its SRAMs at 2.0 and 3.0 mW. The unit is fed at its M9 supply pins.
+     - top ``ir`` in the whole sign-off run, and ``make ir-top``, which spreads each slice's 104.88 mW over the via arrays that feed it
    * - W5
      - A core reset of two cycles is taken by the source but reaches the unit late, so the unit drops the new header.
      - moderate

@@ -241,7 +241,7 @@ Macro                Count  Each (mW)  Slice (mW)
 total                                  24.0
 ===================  =====  =========  ==========
 
-The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. The logic power will come from the activity of the testbench's workload run. No static IR-drop analysis has been run to completion at either level, so both shares are budgets only.
+The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. On the testbench's workload each slice draws 104.88 mW in all and the unit 436.21 mW, at the typical corner that the sign-off's power analysis uses. The slice's own drop is 0.544% against its 1%. The top's, from the M9 supply pins down to the slice pins and the spine's cells, is 1.997% on VDD and 1.138% on VSS against its 2% in the project's own analysis, worst at the sample relays of slice 0 in the south band, under the lane that is kept free of M7 straps (run record r07-top-signoff.rst).
 
 Clocks
 ------
@@ -381,7 +381,7 @@ top slack across the slice pins                             estimate, the top se
 routing tracks and power shares                             derived here from the grid settings
 about 400 signals through each half of the spine            plan estimate, checked against the pin counts
 SRAM power                                                  plan estimate
-IR drop                                                     budgets only, not analysed
+IR drop and power                                           sign-off runs of the slice (fabe353) and top (c8ef89c), ``make ir-top``
 hold cells for the SRAM inputs                              plan estimate and the floorplan script's check
 ==========================================================  =====================================================================
 

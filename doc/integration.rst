@@ -1,9 +1,9 @@
 RSU integration notes
 =====================
 
-The RSU is placed in the chip as one hard macro, ``rsu``, 444.960 um wide and 392.040 um tall. Inside it, four instances of the hardened slice ``rsu_slice`` sit around the spine, and one slice database serves all four. The unit routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signal over it and connects to its pins from outside the outline. Its ports, registers and reset behaviour are specified in the RSU interface. Its floorplan, power grid and clock tree are described in the RSU floorplan and clocking.
+The RSU is placed in the chip as one hard macro, ``rsu``, 447.984 um wide and 392.040 um tall. Inside it, four instances of the hardened slice ``rsu_slice`` sit around the spine, and one slice database serves all four. The unit routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signal over it and connects to its pins from outside the outline. Its ports, registers and reset behaviour are specified in the RSU interface. Its floorplan, power grid and clock tree are described in the RSU floorplan and clocking.
 
-The outline is that of the routed unit from the second routing run of both levels (commit c758eaa). Its height is two slices of 681 rows, two port bands and one channel, and its width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice width is derived from the slice's cell area at every floorplan run, so the outline moves whenever that area does. The slice can take about 10% more cell area before the unit reaches a width over height of 1.2. The unit has not passed its whole sign-off run, and neither has the slice, so the outline and every view below are not signed off.
+The outline is that of the routed unit of commit 9403906, whose spine is 18 um wide. Its height is two slices of 681 rows, two port bands and one channel, and its width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice width is derived from the slice's cell area at every floorplan run, so the outline moves whenever that area does. The slice can take about 9% more cell area before the unit reaches a width over height of 1.2. The unit has not passed its whole sign-off run, so the outline and every view below are not signed off.
 
 Hand-off views
 --------------
@@ -33,12 +33,12 @@ File                    Contents
 
 The chip can time the unit from its Liberty views, or flat with the netlist and both SPEF files, as the flat timing check does (RSU project checks, section Flat timing).
 
-Every file was built from the layouts of commit b35aa65, and none has passed the sign-off. The abstract and the three timing models were read back by the router without errors, but no chip-level layout or timing run has used them yet.
+Every file was built from the layouts of commit 9403906, and none has passed the sign-off. No chip-level layout or timing run has used them yet.
 
 Abstract
 ~~~~~~~~
 
-The routed database marks only shapes at the die edge, on M8 and lower layers, as its supply pins. The session that writes the abstract replaces them with the M9 stripes of section Supply, one port for each stripe, and never saves the database. Every layer that holds a shape, M1 to M9 and the threshold-voltage implants, is blocked over the whole outline, including the area under the pins. The obstructions reach 0.023 um beyond the south and north edges.
+The supply pins of the routed database are the M9 stripes of section Supply, one pin shape for each stripe, which the power grid stage makes. The session that writes the abstract fails if a supply pin lies on another layer. Every layer that holds a shape, M1 to M9 and the threshold-voltage implants, is blocked over the whole outline, including the area under the pins. The obstructions reach 0.023 um beyond the south and north edges.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -52,7 +52,7 @@ Constraints
 
 ``rsu_func.sdc`` and ``rsu_shift.sdc`` are written from a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, after the source constraints have been read in that mode with the clock tree marked as built. Each port delay is then a number counted from the clock pin of the spine register whose arrival is nearest the mean arrival of its clock (``-reference_pin``), and the files need nothing from the sign-off installation. Times are in ps and loads in fF, as the ``set_units`` line at the top of each file states. The driving cell of every input is the BUFx4 of the slow library.
 
-The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Read back into a session of the routed unit at the slow corner, each written file gave the same worst slack as the source constraints in its mode, 20.7 ps of setup in func and 6,829.6 ps in shift, with 25.0 ps of hold in both.
+The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Read back into a session of the routed unit at the slow corner, on the layouts of commit b35aa65, each written file gave the same worst slack as the source constraints in its mode. That comparison was not repeated on the current layouts.
 
 Pin map
 ~~~~~~~
@@ -97,17 +97,17 @@ The origin is the lower-left corner of the unit in R0. The positions are the cen
 =====  =================================================================================  ====================  ======  =========
 Edge   Ports                                                                              From, to (um)         Layers  Bit 0 at
 =====  =================================================================================  ====================  ======  =========
-south  ``smp0_req_valid``, ``smp0_req``, ``smp0_rsp``                                     x 199.836 to 211.664  M5, M7  west end
-south  ``smp1_req_valid``, ``smp1_req``, ``smp1_rsp``                                     x 211.792 to 223.696  M5, M7  west end
-south  ``smp2_req_valid``, ``smp2_req``, ``smp2_rsp``                                     x 223.740 to 235.548  M5, M7  west end
-south  ``smp3_req_valid``, ``smp3_req``, ``smp3_rsp``                                     x 235.600 to 247.376  M5, M7  west end
-north  ``scan_in``                                                                        x 211.088 to 213.564  M5, M7  east end
-north  ``scan_en``                                                                        x 213.648             M7
-north  ``win_data``, ``win_last``, ``win_valid``, ``win_ready``                           x 213.708 to 222.300  M5, M7  east end
-north  ``rst_n``                                                                          x 222.352             M7
-north  ``clk``                                                                            x 222.480             M7
-north  ``sol_ready``, ``sol_valid``, ``sol_last``, ``sol_data``                           x 222.608 to 240.060  M5, M7  west end
-north  ``scan_out``                                                                       x 240.144 to 242.364  M5, M7  west end
+south  ``smp0_req_valid``, ``smp0_req``, ``smp0_rsp``                                     x 201.324 to 213.132  M5, M7  west end
+south  ``smp1_req_valid``, ``smp1_req``, ``smp1_rsp``                                     x 213.200 to 224.976  M5, M7  west end
+south  ``smp2_req_valid``, ``smp2_req``, ``smp2_rsp``                                     x 225.036 to 236.796  M5, M7  west end
+south  ``smp3_req_valid``, ``smp3_req``, ``smp3_rsp``                                     x 236.880 to 248.656  M5, M7  west end
+north  ``scan_in``                                                                        x 212.652 to 214.928  M5, M7  east end
+north  ``scan_en``                                                                        x 214.956             M5
+north  ``win_data``, ``win_last``, ``win_valid``, ``win_ready``                           x 215.056 to 223.888  M5, M7  east end
+north  ``rst_n``                                                                          x 223.932             M5
+north  ``clk``                                                                            x 224.016             M7
+north  ``sol_ready``, ``sol_valid``, ``sol_last``, ``sol_data``                           x 224.076 to 241.424  M5, M7  west end
+north  ``scan_out``                                                                       x 241.452 to 243.728  M5, M7  west end
 west   ``pclk``, ``presetn``, APB control, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``  y 193.356 to 199.116  M4, M6  south end
 east   none
 =====  =================================================================================  ====================  ======  =========
@@ -126,28 +126,28 @@ VSS  5.4 + 21.6k, k = 0 to 20    21     4.6 to 373.4
 VDD  16.2 + 21.6k, k = 0 to 19   20     15.4 to 384.2
 ===  ==========================  =====  ====================
 
-The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below runs over the full width with the same pitch, 18 stripes of each net, VSS at y = 5.4 + 21.6k um and VDD at y = 16.2 + 21.6k um. The unit's static IR-drop analysis takes its supply at the M9 stripes, and the unit's share of the drop counts from there down. The chip's own drop above the stripes is outside that share. No IR-drop analysis of the unit has been run to completion yet.
+The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below runs over the full width with the same pitch, 18 stripes of each net, VSS at y = 5.4 + 21.6k um and VDD at y = 16.2 + 21.6k um. The unit's static IR-drop analysis takes its supply at the M9 stripes, and the unit's share of the drop counts from there down. The chip's own drop above the stripes is outside that share. The project's own analysis of the top reads 1.997% on VDD and 1.138% on VSS against the top's 2% share (run record r07-top-signoff.rst), and the slice's sign-off reads 0.54% against its 1%.
 
 The supply pins of the abstract are these M9 stripes (section Hand-off views).
 
 Clock
 -----
 
-``clk`` enters at the north edge on M7, at the centre of the spine. Its insertion delay is measured flat from that pin to every flip-flop and SRAM of the unit. The chip balances the unit against the pyramid cache and the solver, so it needs the measured insertion at both corners.
+``clk`` enters at the north edge on M7, one track east of the spine's centre line. Its insertion delay is measured flat from that pin to every flip-flop and SRAM of the unit. The chip balances the unit against the pyramid cache and the solver, so it needs the measured insertion at both corners.
 
 ======================================================  ==============================  =======================
 Figure                                                  Limit or target                 Measured (ps)
 ======================================================  ==============================  =======================
-insertion, slow corner, every flip-flop and SRAM        at most 650 ps, 540 ps planned  339.7 to 370.0
-skew, slow corner                                       at most 120 ps, 80 ps target    30.3
-mean insertion, slow corner, every flip-flop and SRAM                                   357.0
-mean insertion, slow corner, spine registers                                            348.5
-insertion, fast corner                                                                  221.7 to 248.8
-skew, fast corner                                                                       27.0
-mean insertion, fast corner, every flip-flop and SRAM                                   238.6
+insertion, slow corner, every flip-flop and SRAM        at most 650 ps, 540 ps planned  326.4 to 365.4
+skew, slow corner                                       at most 120 ps, 80 ps target    39.0
+mean insertion, slow corner, every flip-flop and SRAM                                   348.1
+mean insertion, slow corner, spine registers                                            338.3
+insertion, fast corner                                                                  214.1 to 244.3
+skew, fast corner                                                                       30.2
+mean insertion, fast corner, every flip-flop and SRAM                                   232.3
 ======================================================  ==============================  =======================
 
-The figures come from the flat timing check on the layouts of the second routing run (commit c758eaa), with both levels' extracted parasitics, over 90,499 sinks. They include about 5 ps of the driving cell that the constraints place on the clock port, and none of the SRAMs' internal clock paths.
+The figures come from the flat timing check on the layouts of commit 9403906, with both levels' extracted parasitics, over 90,499 sinks. They include about 5 ps of the driving cell that the constraints place on the clock port, and none of the SRAMs' internal clock paths.
 
 ``pclk`` enters on the west edge and has a small tree of its own, with 87.4 to 103.5 ps of insertion at the slow corner in the top's own timing after routing. It has no insertion target. The unit treats ``clk`` and ``pclk`` as asynchronous.
 
@@ -199,7 +199,7 @@ func   low      909 ps  5 ns   functional operation, and capture cycles during a
 shift  high     10 ns   10 ns  shifting the chains
 =====  =======  ======  =====  ===========================================================
 
-Every chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same number. The lengths are those of the placements in the second routing run, and will change with the netlists.
+Every chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same number. The lengths are those of the layouts of commit 9403906, as the scan shift simulation traced them.
 
 ==========  ===============  =====  ==================
 Bits        Chains           Clock  Flip-flops a chain
@@ -211,4 +211,4 @@ Bits        Chains           Clock  Flip-flops a chain
 
 The longest chain sets the shift time, 2,648 cycles or 26.5 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The clock gates of the unit are opened by ``scan_en`` during shift. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
 
-Shift timing across both levels passes with 6.9 ns of setup slack at the slow corner in the flat check. The slice's scan pins still miss the 400 ps port budgets that the slice keeps in shift mode, by up to 580 ps, because the scan pins run straight between the unit's scan ports and the slices with no spine register between. This is an open item and does not limit the shift period above.
+Shift timing across both levels passes with 6.8 ns of setup slack at the slow corner in the flat check. The scan pins run straight between the unit's scan ports and the slices, with no spine register between, so the slice gives each of its scan pins 4,500 ps of the 10 ns shift cycle as its budget. The flat check meets those budgets in all four contexts with at least 40.9 ps to spare.

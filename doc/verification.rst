@@ -286,7 +286,7 @@ Survivor                                           Verdict                      
                                                                                    of reset, and the reset lasts at least eight
 =================================================  ==============================  ================================================
 
-All ten runs pass with none of these changes on, also with the sign-off check's build options. The sign-off mutant check itself was not run again, so its new figures are open. For 24 and 98 the verdict rests on how that check inverts a register (through its hold path), which the survival of both under the old runs supports: inverting the register's value alone makes 24 fail every run and makes 98 hang. The generator's FP32 check was seen to fail when fx of the exact pairs was set to 3, which makes 1/fx inexact.
+All ten runs pass with none of these changes on, also with the sign-off check's build options. The top's whole sign-off runs at commits 24ce8b6 and c8ef89c drew the same mutants and left the same seven survivors (17, 22, 23, 24, 97, 98 and 103), with 26 of 30 caught and 17 of 20 in control logic. For 24 and 98 the verdict rests on how that check inverts a register (through its hold path), which the survival of both under the old runs supports: inverting the register's value alone makes 24 fail every run and makes 98 hang. The generator's FP32 check was seen to fail when fx of the exact pairs was set to 3, which makes 1/fx inexact.
 
 The slice's own mutant check runs the same bench with the mutant in ``u_slice0`` alone. It left five survivors and one in its control set. Each was applied by hand to a scratch copy of the slice's modules that only ``u_slice0`` uses, and the ten runs were built and run as above.
 
@@ -314,7 +314,7 @@ one                                                                            s
                                                                                every other reader is gated by ``active``
 =====================================================  ======================  =============================================
 
-All ten runs of the earlier bench and vectors pass on the hand copies of 16 and 20, as the sign-off check found, and all ten runs of the new bench pass on 6. The verdict on 97 rests on reading the RTL alone, since it was not simulated. The hand copy of 15 fails with the earlier bench as well, so it does not reproduce the check's verdict, and the reason is open. Mutant 7 changes the ports only after a core reset that leaves a pixel with a residual of exactly zero at the head of the sample result buffer, because HUBER reads zero through the reset and every other stale pixel gets zero weight. The generator's FP32 check was seen to stop when PRIOR of ``exact_scale`` was set to 3 x 2^17, which makes the scale inexact. The sign-off mutant checks were not run again.
+All ten runs of the earlier bench and vectors pass on the hand copies of 16 and 20, as the sign-off check found, and all ten runs of the new bench pass on 6. The verdict on 97 rests on reading the RTL alone, since it was not simulated. The hand copy of 15 fails with the earlier bench as well, so it does not reproduce the check's verdict, and the reason is open. Mutant 7 changes the ports only after a core reset that leaves a pixel with a residual of exactly zero at the head of the sample result buffer, because HUBER reads zero through the reset and every other stale pixel gets zero weight. The generator's FP32 check was seen to stop when PRIOR of ``exact_scale`` was set to 3 x 2^17, which makes the scale inexact. The slice's whole sign-off run at commit fabe353 left survivors 6, 15 and 97 (control), with 28 of 30 caught and 19 of 20 in control logic, so 15 stays open as above.
 
 Coverage over the ten runs, as the sign-off coverage check counts it, is below. The first column is that of the seven runs before the cases above were added, and neither column includes ``exact_scale`` or the STATUS read.
 
