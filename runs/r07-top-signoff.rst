@@ -98,4 +98,17 @@ The worst slice budget margin is again at ``u_slice2/ev_flag``, which now reache
 
 The scan shift simulation passed through all 8 slice chains and all 36 top chains, the four-state simulation passed 15 of 15 checks, and the floorplan checks passed at both levels, with the spine utilization open and an SLVT share of 5.1% in the placed slice.
 
+Sizes
+-----
+
+=======  ============================  ==========  ================  ==============  ===========================================
+Level    Die and core (um)             Area (um2)  Cells, synthesis  Cells, routed   Utilization
+=======  ============================  ==========  ================  ==============  ===========================================
+slice    212.976 x 183.870             39,160      98,720            109,665         62% start, 67.9% placed, 68.8% routed
+top      447.984 x 392.040 (1.143)     175,628     15,239 (spine)    25,175 (spine)  spine strip 31.8% placed, top-level rows
+                                                                                     21.6%, 91.5% with the slices
+=======  ============================  ==========  ================  ==============  ===========================================
+
+The placed figures come from the floorplan checks, the routed ones from the sign-off runs' placement figures (fabe353 for the slice, c8ef89c for the top).
+
 Not run on these layouts: a further repair of the south band's supply under the lane, such as M7 straps in the band below the lane, and a chip-level use of the hand-off views.
