@@ -5,13 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # sample lanes kept free of M7 straps
-# The lanes run over the spine-side edge of the south slices and down through the south band.
+# The lanes run over the spine-side edge of the south slices. In the south band the buses turn to
+# their pins, and the band's straps stay, because the relay registers under the lanes drew their
+# supply sideways on M5 and M6 without them and dropped nearly 2%.
 set lane_top [expr {$band + $slice_height}]
 set strap_blockages {}
 foreach {west east} [list [expr {$slice_width - $sample_lane_width}] $slice_width \
     [expr {$die_width - $slice_width}] [expr {$die_width - $slice_width + $sample_lane_width}]] {
   lappend strap_blockages [odb::dbObstruction_create $block [$tech findLayer M7] \
-    [expr {round($west * $micron)}] 0 [expr {round($east * $micron)}] [expr {round($lane_top * $micron)}]]
+    [expr {round($west * $micron)}] [expr {round($band * $micron)}] [expr {round($east * $micron)}] \
+    [expr {round($lane_top * $micron)}]]
 }
 
 # pin bands kept free of M6 straps
@@ -37,6 +40,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pit
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch_m7 -offset $strap_offset_m7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $mesh_pitch -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.4
+# The mesh leaves the south band with no M8 stripe of VDD and the north band with none of VSS, so
+# one more stripe of the missing net runs along each band.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VDD -pitch $mesh_pitch -offset 2.0 -number_of_straps 1
+add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VSS -pitch $mesh_pitch -offset [expr {$die_height - 2.0}] -number_of_straps 1
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
