@@ -59,12 +59,12 @@ The grid generator had made pins of the M8 stripe ends at the die's east and wes
     FAIL  ir           drop/VDD: 4.3481 % (at most 2), 30.4 mV at u_slice3 (257.014, 105.965)
                        drop/VSS: 4.0793 % (at most 2), 28.6 mV at u_slice3 (258.191, 104.404)
 
-The worst node is the slice's own supply terminal. The analysis takes each slice's whole current at that one node, and the wire currents show it converging on a single M7 strap column over each slice, about 100 mA down one strap. A slice draws its current through the 306 to 340 via arrays that join the top's M7 straps to its M6 supply pins. The project's own check (``make ir-top``) spreads each slice's power evenly over those via arrays and keeps the spine's cell powers of the sign-off run. It read 1.997% on VDD and 1.138% on VSS, worst at the sample relays of slice 0 in the south band. Those rows lie under the 10 um lane that the grid keeps free of M7 straps for the north slices' sample buses, so they are fed sideways on M5 and M6 from straps outside the lane. An extra M8 stripe of VDD along the south band was tried and gained only 0.03 points, so it was not kept. The margin of 0.003 points is thin, and the sign-off command's own figure stays open in signoff/pending as a fault of the command.
+The worst node is the slice's own supply terminal. The analysis takes each slice's whole current at that one node, and the wire currents show it converging on a single M7 strap column over each slice, about 100 mA down one strap. A slice draws its current through the 306 to 340 via arrays that join the top's M7 straps to its M6 supply pins. The project's own check (``make ir-top``) spreads each slice's power evenly over those via arrays and keeps the spine's cell powers of the sign-off run. It read 1.997% on VDD and 1.138% on VSS, worst at the sample relays of slice 0 in the south band. Those rows lie under the 10 um lane that the grid keeps free of M7 straps for the north slices' sample buses, so they are fed sideways on M5 and M6 from straps outside the lane. An extra M8 stripe of VDD along the south band alone gained only 0.03 points, because the lane had no strap to take it down. The sign-off command's own figure stays open in signoff/pending as a fault of the command.
 
 Second whole runs
 -----------------
 
-The slice's whole run at commit fabe353 (``-j 8``, 29 minutes) gave SIGNOFF PASS with 27 checks, among them setup +45.8 ps, hold +6.8 ps, 104.88 mW, 0.544% of IR drop, DRC, LVS, 99.36% of lines and 98.40% of branches covered, and 28 of 30 mutants caught. The top's whole run at commit c8ef89c (``-j 8``, 35 minutes) passed 28 checks and failed only ``ir``. Excerpts of both outputs are in runs/excerpts/.
+The slice's whole run at commit fabe353 (``-j 8``, 29 minutes) gave SIGNOFF PASS with 27 checks, among them setup +45.8 ps, hold +6.8 ps, 104.88 mW, 0.544% of IR drop, DRC, LVS, 99.36% of lines and 98.40% of branches covered, and 28 of 30 mutants caught. The top's whole run at commit c8ef89c (``-j 8``, 35 minutes) passed 28 checks and failed only ``ir``. Excerpts of both outputs are in runs/excerpts/ (rsu_slice-signoff.txt and rsu-signoff-c8ef89c.txt).
 
 ::
 
@@ -98,6 +98,31 @@ The worst slice budget margin is again at ``u_slice2/ev_flag``, which now reache
 
 The scan shift simulation passed through all 8 slice chains and all 36 top chains, the four-state simulation passed 15 of 15 checks, and the floorplan checks passed at both levels, with the spine utilization open and an SLVT share of 5.1% in the placed slice.
 
+Supply of the south band
+------------------------
+
+A margin of 0.003 points was too thin to hand over. The lanes need no M7 strap gap in the south band, where the buses turn to their pins, so the lanes now stop at the band's top edge, and one more M8 stripe of the missing net runs along each band (VDD at y = 2.0 um in the south band, VSS at y = 390.04 um in the north band). The pins did not move, and the flow stayed free of overflow, router markers and electrical violations. The top's whole run was then made a third time, at commit 7b52e60.
+
+======================================  ==================  ==================
+Figure                                  c8ef89c             7b52e60
+======================================  ==================  ==================
+top IR drop, own check (VDD, VSS)       1.997%, 1.138%      1.904%, 1.126%
+worst node, own check (VDD)             clock buffer at     clock buffer at
+                                        (208.9, 6.8)        (204.7, 1.4)
+top setup, flow, SS                     +87.1 ps            +50.4 ps
+top hold, flow, FF                      +5.0 ps             +7.5 ps
+top setup, sign-off                     +86.0 ps            +44.3 ps
+top hold, sign-off                      +5.1 ps             +7.3 ps
+flat setup, func, SS                    +35.7 ps            +31.4 ps
+flat hold, func, FF                     +5.0 ps             +7.3 ps
+worst slice budget margin, flat         +8.5 ps             +8.3 ps
+clock insertion, flat, SS and FF        365.4, 244.3 ps     366.1, 244.9 ps
+clock skew, flat, SS and FF             39.0, 30.2 ps       36.0, 29.0 ps
+spine strip utilization, placed         31.8%               31.7%
+======================================  ==================  ==================
+
+The flat setup path that now limits is from the input port ``sol_ready`` to the merge's ``sol_data`` registers, and the worst budget margin moved to ``u_slice1/ev_flag``. The third whole run of the top (``-j 8``, 37 minutes) passed 28 checks with ``ir`` open as listed, so its verdict was SIGNOFF OPEN. The same seven mutants survived (26 of 30 caught, 17 of 20 in control logic), and the power was 435.96 mW.
+
 Sizes
 -----
 
@@ -105,10 +130,10 @@ Sizes
 Level    Die and core (um)             Area (um2)  Cells, synthesis  Cells, routed   Utilization
 =======  ============================  ==========  ================  ==============  ===========================================
 slice    212.976 x 183.870             39,160      98,720            109,665         62% start, 67.9% placed, 68.8% routed
-top      447.984 x 392.040 (1.143)     175,628     15,239 (spine)    25,175 (spine)  spine strip 31.8% placed, top-level rows
-                                                                                     21.6%, 91.5% with the slices
+top      447.984 x 392.040 (1.143)     175,628     15,239 (spine)    25,312 (spine)  spine strip 31.7% placed, top-level rows
+                                                                                     21.7%, 91.5% with the slices
 =======  ============================  ==========  ================  ==============  ===========================================
 
-The placed figures come from the floorplan checks, the routed ones from the sign-off runs' placement figures (fabe353 for the slice, c8ef89c for the top).
+The placed figures come from the floorplan checks, the routed ones from the sign-off runs' placement figures (fabe353 for the slice, 7b52e60 for the top).
 
-Not run on these layouts: a further repair of the south band's supply under the lane, such as M7 straps in the band below the lane, and a chip-level use of the hand-off views.
+Not run on these layouts: a chip-level use of the hand-off views.

@@ -166,3 +166,13 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - spine 25,175
      - r07-top-signoff.rst
+   * - south band supply, third whole sign-off of the top (7b52e60)
+     - top
+     - sign-off, ir open (SIGNOFF OPEN)
+     - +44.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - spine 25,312
+     - r07-top-signoff.rst
