@@ -145,7 +145,7 @@ spine logic at 66% over the rows that the slices leave   (2,602 / 0.66 + 4 x 212
 
 The spine's 15,239 cells take 2,602 um2 in the synthesis of the top. The slices and the least spine set the width at 447.952 um, which rounds up to 447.984 um. The spine is then 447.984 - 2 x 212.976 - 2 x 2 = 18.032 um wide, and the unit's width over height is 447.984 / 392.040 = 1.143, within 1.0 to 1.2.
 
-The spine is sized by its vertical routing, not by its logic. With a least spine of 15 um the global route of the top left one overflowing edge beside a north slice, and detailed routing took several nets of the spine's north half about 360 um round for 54 um of distance, which broke the slew limit. At 18 um both went away (section Routing resources). The synthesized spine has about half of the plan's 30,000 cells. The strip of the spine and its two channels is 22.032 x 392.04 = 8,637 um2, while the spine logic needs only 3,943 um2 of rows at 66%. The placed top fills 31.8% of the strip, against the specification's starting utilization of 66%. This is an open item of the sign-off. Over all top-level rows (spine, bands and channel, 16,384 um2) the placed cells and taps fill 21.6%.
+The spine is sized by its vertical routing, not by its logic. With a least spine of 15 um the global route of the top left one overflowing edge beside a north slice, and detailed routing took several nets of the spine's north half about 360 um round for 54 um of distance, which broke the slew limit. At 18 um both went away (section Routing resources). The synthesized spine has about half of the plan's 30,000 cells. The strip of the spine and its two channels is 22.032 x 392.04 = 8,637 um2, while the spine logic needs only 3,943 um2 of rows at 66%. The placed top fills 31.7% of the strip, against the specification's starting utilization of 66%. This is an open item of the sign-off. Over all top-level rows (spine, bands and channel, 16,384 um2) the placed cells and taps fill 21.7%.
 
 Slice placement
 ~~~~~~~~~~~~~~~
@@ -188,7 +188,7 @@ M5     0.048       459     about 7%     about 427
 M7     0.064       344     about 12%    about 303
 =====  ==========  ======  ===========  ===========
 
-The power shares come from one M5 strap pair, about 8 tracks, every 5.4 um, and two 0.544 um M7 straps, about 10 tracks each, every 10.8 um. About 730 vertical tracks are free in each half. The plan estimates about 400 signals through each half, which the pin counts bear out. The north slices' sample buses are 2 x 177 = 354 signals in the south half, and the south slices' load and output pins are 2 x 208 = 416 in the north half. The north slices' sample buses may also use M7 over a 10 um lane along the spine-side edge of each south slice (x = 202.976 to 212.976 um and 235.008 to 245.008 um, up to y = 191.97 um), which the power grid keeps free of M7 straps. Each lane gives 156 more M7 tracks.
+The power shares come from one M5 strap pair, about 8 tracks, every 5.4 um, and two 0.544 um M7 straps, about 10 tracks each, every 10.8 um. About 730 vertical tracks are free in each half. The plan estimates about 400 signals through each half, which the pin counts bear out. The north slices' sample buses are 2 x 177 = 354 signals in the south half, and the south slices' load and output pins are 2 x 208 = 416 in the north half. The north slices' sample buses may also use M7 over a 10 um lane along the spine-side edge of each south slice (x = 202.976 to 212.976 um and 235.008 to 245.008 um, from the top of the south band at y = 8.06 um up to y = 191.97 um), which the power grid keeps free of M7 straps. Each lane gives 156 more M7 tracks.
 
 In the south band the sample pins reach 11.7 um past the west side of the spine and its channels, and 13.6 um past the east side. About 194 pins on the west and 229 on the east need a horizontal run in the band. The 8.064 um band has 168 M4 tracks and 126 M6 tracks, 294 in all, so the east side, the fuller one, uses about four fifths of them. In the north band the east group reaches 8.7 um past the spine and its channels, and the west group 0.3 um. The APB buses run about 215 um east along the north-south channel to the spine, 83 signals on its 296 horizontal tracks.
 
@@ -206,12 +206,15 @@ M1, M2  rails, 0.018 um                                                   0.27  
 M5      strap pairs as in the slice                                       5.4         spine, bands, channel
 M6      strap pairs as in the slice                                       10.8        spine, bands, channel, not within 1 um of the
                                                                                       north and south edges
-M7      vertical straps, 0.544 um, VSS at x = 3.78 um and VDD at 9.18 um  10.8        whole unit, except the sample lanes
+M7      vertical straps, 0.544 um, VSS at x = 5.292 um and VDD at          10.8        whole unit, except the sample lanes over the
+        10.692 um                                                                     south slices
 M8      horizontal mesh, 1.6 um, VSS at y = 5.4 um and VDD at 16.2 um     21.6        whole unit
+M8      one stripe of each band's missing net, VDD at y = 2.0 um and                  south and north bands
+        VSS at y = 390.04 um
 M9      vertical mesh, 1.6 um, VSS at x = 5.4 um and VDD at 16.2 um       21.6        whole unit
 ======  ================================================================  ==========  ===============================================
 
-The M7 straps connect down to the slices' M6 supply pins. They are placed symmetrically about the spine centre line, VSS 2.7 um west of it and VDD 2.7 um east, so the nearest straps stand 1.40 um from the slices' pin edges, where their vias down to M6 would otherwise crowd the pins. M6 straps are kept out of 1 um strips along the north and south edges, because the pins there stand on M5 and M7 and a strap along the edge lay across every one of them. In the first routing that strap caused most of the 91 markers at the top. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch breaks the cut spacing rule. The V8 arrays between M8 and M9 use 0.114 um, because the default pitch fails the GDS wire check.
+The M7 straps connect down to the slices' M6 supply pins. They are placed symmetrically about the spine centre line, VSS 2.7 um west of it and VDD 2.7 um east, so the nearest straps stand 1.40 um from the slices' pin edges, where their vias down to M6 would otherwise crowd the pins. M6 straps are kept out of 1 um strips along the north and south edges, because the pins there stand on M5 and M7 and a strap along the edge lay across every one of them. In the first routing that strap caused most of the 91 markers at the top. The sample lanes stop at the south band, where the buses turn to their pins, so the band's relay registers below the lanes are fed from straps overhead and not sideways on M5 and M6. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch breaks the cut spacing rule. The V8 arrays between M8 and M9 use 0.114 um, because the default pitch fails the GDS wire check.
 
 Layout results
 ~~~~~~~~~~~~~~
@@ -241,7 +244,7 @@ Macro                Count  Each (mW)  Slice (mW)
 total                                  24.0
 ===================  =====  =========  ==========
 
-The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. On the testbench's workload each slice draws 104.88 mW in all and the unit 436.21 mW, at the typical corner that the sign-off's power analysis uses. The slice's own drop is 0.544% against its 1%. The top's, from the M9 supply pins down to the slice pins and the spine's cells, is 1.997% on VDD and 1.138% on VSS against its 2% in the project's own analysis, worst at the sample relays of slice 0 in the south band, under the lane that is kept free of M7 straps (run record r07-top-signoff.rst).
+The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. On the testbench's workload each slice draws 104.88 mW in all and the unit 436.21 mW, at the typical corner that the sign-off's power analysis uses. The slice's own drop is 0.544% against its 1%. The top's, from the M9 supply pins down to the slice pins and the spine's cells, is 1.904% on VDD and 1.126% on VSS against its 2% in the project's own analysis, worst at a clock buffer of the south band below slice 0 (run record r07-top-signoff.rst).
 
 Clocks
 ------
@@ -373,7 +376,7 @@ pin positions and spans                                     final DEF of the 18 
 supply stripe positions                                     final DEF files of c758eaa
 cells, utilization, slack, overflow, markers, SLVT share,   reports and logs of c758eaa
 hold buffers, clock buffers, scan_en tree
-spine strip utilization 31.8%, top rows 21.6%               floorplan check and placement report of the 18 um spine
+spine strip utilization 31.7%, top rows 21.7%               floorplan check and placement report of commit 7b52e60
 insertion, skew, boundary slack, budget margins             flat timing check on the layouts of c758eaa
 unit pin to slice clock pin                                 derived from the flat and slice-alone figures, an estimate
 slack through SRAM pins                                     estimate, the SRAMs have a typical-corner model only
