@@ -21,7 +21,7 @@ gui::set_display_controls "Shape Types/Pins" visible true
 set die [[ord::get_db_block] getDieArea]
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 set whole [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($micron)} }]
-save_image -area $whole -width 1400 $::env(PICTURE_PNG)
+save_image -area $whole -resolution 0.32 $::env(PICTURE_PNG)
 
 # close-up of the south band where the sample pins leave
 set zoom [split $::env(PICTURE_ZOOM) " "]
