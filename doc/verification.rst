@@ -301,9 +301,13 @@ Survivor                                               Verdict                 R
 1                                                                              stale centre pixel enters the sums after the
                                                                                reset, and H_dd' of host 0's depth packet is
                                                                                2^20 + 2^16
-15: a pair table grant to the record unit also         caught                  nine runs (all but ``reject``), at the first
-grants the warp                                                                depth header of slice 0, because the warp
-                                                                               takes the record unit's entry as its own
+15: a write of the pair table also grants the warp      no change at the ports  synthesis folds the grant's priority chain
+                                                                               under the write, so the changed constant
+                                                                               grants the warp in every write cycle. The
+                                                                               table is written only while its slice is
+                                                                               idle, and the warp reads both entries of a
+                                                                               pair again for every target before it uses
+                                                                               them
 16: reciprocal exponent one low for a significand of   caught                  ``backpressure``, drain of ``exact_scale``:
 one                                                                            sum (3,3) of host 0's block of slot 2 is
                                                                                411,864 instead of 274,576
@@ -314,7 +318,7 @@ one                                                                            s
                                                                                every other reader is gated by ``active``
 =====================================================  ======================  =============================================
 
-All ten runs of the earlier bench and vectors pass on the hand copies of 16 and 20, as the sign-off check found, and all ten runs of the new bench pass on 6. The verdict on 97 rests on reading the RTL alone, since it was not simulated. The hand copy of 15 fails with the earlier bench as well, so it does not reproduce the check's verdict, and the reason is open. Mutant 7 changes the ports only after a core reset that leaves a pixel with a residual of exactly zero at the head of the sample result buffer, because HUBER reads zero through the reset and every other stale pixel gets zero weight. The generator's FP32 check was seen to stop when PRIOR of ``exact_scale`` was set to 3 x 2^17, which makes the scale inexact. The slice's whole sign-off run at commit fabe353 left survivors 6, 15 and 97 (control), with 28 of 30 caught and 19 of 20 in control logic, so 15 stays open as above.
+All ten runs of the earlier bench and vectors pass on the hand copies of 16 and 20, as the sign-off check found, and all ten runs of the new bench pass on 6. The verdict on 97 rests on reading the RTL alone, since it was not simulated. A first hand copy of 15 put the extra grant under the record unit's request, as the check's message places it, and failed nine runs. The check's own netlist of the mutant (build/signoff/rsu_slice/mutants/mutated.v) shows the changed constant in the multiplexer that the write enable selects, and a hand copy with the warp granted in every write cycle, in all four slices, passed all ten runs. Mutant 7 changes the ports only after a core reset that leaves a pixel with a residual of exactly zero at the head of the sample result buffer, because HUBER reads zero through the reset and every other stale pixel gets zero weight. The generator's FP32 check was seen to stop when PRIOR of ``exact_scale`` was set to 3 x 2^17, which makes the scale inexact. The slice's whole sign-off run at commit fabe353 left survivors 6, 15 and 97 (control), with 28 of 30 caught and 19 of 20 in control logic.
 
 Coverage over the ten runs, as the sign-off coverage check counts it, is below. The first column is that of the seven runs before the cases above were added, and neither column includes ``exact_scale`` or the STATUS read.
 

@@ -60,11 +60,14 @@ buffer_ports -inputs -outputs
 # timing-driven placement with the chains in
 global_placement -timing_driven -incremental -density $place_density
 
-# Spine registers that take a slice output straight at D are put beside the slice pin. The placer
-# pulls a register that serves all four slices, such as an event flag, to the middle of the spine,
-# and the wire from a north slice's pin then took more than the slice's 400 ps output budget leaves
-# to the spine. The register's output side has the whole cycle for that wire.
+# Spine registers that take a slice output at D are put beside the slice pin. The placer pulls a
+# register that serves all four slices, such as an event flag, to the middle of the spine, and the
+# wire from a north slice's pin then took more than the slice's 400 ps output budget leaves to the
+# spine. The register's output side has the whole cycle for that wire. Timing-driven placement has
+# already buffered some of these wires, so the search follows buffers, and those buffers are taken
+# out once their register sits at the pin.
 set pin_registers 0
+set pin_buffers {}
 foreach slice [$block getInsts] {
   if {![[$slice getMaster] isBlock]} continue
   set slice_box [$slice getBBox]
@@ -72,9 +75,30 @@ foreach slice [$block getInsts] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set pin_box [$iterm getBBox]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    foreach load [[$iterm getNet] getITerms] {
-      set register [$load getInst]
-      if {![[$register getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} continue
+    set nets [list [$iterm getNet]]
+    set registers {}
+    set buffers {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if {[$master isSequential] && [[$load getMTerm] getName] eq "D"} {
+          lappend registers $cell
+        } elseif {[regexp {^BUFx} [$master getName]]} {
+          set next [[$cell findITerm Y] getNet]
+          # port buffers stay
+          if {[llength [$next getBTerms]]} continue
+          lappend buffers [$cell getName]
+          lappend nets $next
+        }
+      }
+    }
+    # an output that reaches no register through buffers alone keeps its buffers
+    if {[llength $registers] == 0} continue
+    lappend pin_buffers {*}$buffers
+    foreach register $registers {
       set gap [ord::microns_to_dbu [expr {$slice_halo + 0.5}]]
       if {[$slice getOrient] eq "R0"} {
         set x [expr {[$slice_box xMax] + $gap}]
@@ -86,6 +110,78 @@ foreach slice [$block getInsts] {
     }
   }
 }
+# Likewise a spine register that drives one slice input alone, through buffers and inverters, is
+# put beside that pin when the placer left it more than 100 um away. Those are control registers,
+# such as a slice's load valid, that the placer pulls towards the spine logic they also drive, and
+# their wire took all but 4 ps of the slice's input budget. Moving every such register, 1,572 of
+# them, crowded the slice edges so that detailed routing did not converge. Registers that feed
+# several slices stay where the placer put them.
+set far_register [ord::microns_to_dbu 100]
+set driver_registers {}
+foreach slice [$block getInsts] {
+  if {![[$slice getMaster] isBlock]} continue
+  set slice_box [$slice getBBox]
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
+    set net [$iterm getNet]
+    set register NULL
+    set buffers {}
+    set inverters {}
+    while {$register eq "NULL" && [llength [$net getBTerms]] == 0} {
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver $pin
+        }
+      }
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$master isSequential]} {
+        set register $cell
+      } elseif {[regexp {^(BUFx|INVx)} [$master getName]]} {
+        if {[regexp {^BUFx} [$master getName]]} {
+          lappend buffers [$cell getName]
+        } else {
+          lappend inverters $cell
+        }
+        set net [[$cell findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$register eq "NULL"} continue
+    dict lappend driver_registers [$register getName] [list $slice $iterm $buffers $inverters]
+  }
+}
+set moved_drivers 0
+dict for {name uses} $driver_registers {
+  if {[llength $uses] != 1} continue
+  lassign [lindex $uses 0] slice iterm buffers inverters
+  set slice_box [$slice getBBox]
+  set pin_box [$iterm getBBox]
+  set register_box [[$block findInst $name] getBBox]
+  set distance [expr {abs([$register_box xMin] - [$pin_box xMin]) + abs([$register_box yMin] - [$pin_box yMin])}]
+  if {$distance <= $far_register} continue
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gap [ord::microns_to_dbu [expr {$slice_halo + 0.5}]]
+  foreach cell [concat [list [$block findInst $name]] $inverters] {
+    if {[$slice getOrient] eq "R0"} {
+      set x [expr {[$slice_box xMax] + $gap}]
+    } else {
+      set x [expr {[$slice_box xMin] - $gap - [[$cell getMaster] getWidth]}]
+    }
+    $cell setLocation $x $y
+  }
+  lappend pin_buffers {*}$buffers
+  incr moved_drivers
+}
+puts "place: $moved_drivers registers put beside the distant slice input pins that they alone drive"
+
+if {[llength $pin_buffers]} {
+  remove_buffers {*}$pin_buffers
+}
+puts "place: [llength $pin_buffers] buffers taken out between slice pins and their registers"
 puts "place: $pin_registers registers put beside the slice pins that drive them"
 estimate_parasitics -placement
 repair_design
