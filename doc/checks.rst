@@ -3,24 +3,22 @@ RSU project checks
 
 Seven checks of the project's own stand beside the sign-off command. The equivalence check proves the last layout netlist of each level equal to the RTL. The scan shift simulation passes a pattern through every scan chain of each level. The four-state reset simulation starts the RTL top from an unknown state and looks for unknown outputs once the resets have acted. The flat timing check times both levels as one design, with the clock insertion and skew from the unit's ``clk`` pin and the slice's port budgets in all four placed contexts. The IR-drop check of the top spreads each slice's power over the vias that feed it. The floorplan check holds each placed level to the floorplan, scan and SLVT targets, and the flow gate holds each layout run to what continuous integration requires. Each is a make target, and each fails the target on any result other than a pass, including a check that can't run.
 
-=======================  =========================================  ==============================
-Target                   Checks                                     Results
-=======================  =========================================  ==============================
-``make equiv-slice``     slice netlist against the slice RTL        ``build/checks/equiv/rsu_slice``
-``make equiv-top``       top netlist against the top RTL            ``build/checks/equiv/rsu``
-``make ci-equiv``        both of the above, after the CI flow       as above
-``make scan-sim-slice``  the eight chains of the slice              ``build/checks/scan/rsu_slice``
-``make scan-sim-top``    the 36 chains at the top                   ``build/checks/scan/rsu``
-``make scan-sim``        both levels                                as above
-``make xprop-sim``       unknown outputs of the RTL after reset     ``build/checks/xprop``
-``make flat-timing``     both levels timed flat, clock tree,        ``build/flat``
-                         slice budgets
-``make ir-top``          static IR drop of the top                  ``build/checks/ir``
-``make                   placed slice and top against the           printed
-check-floorplan-slice``  floorplan, scan and SLVT targets
-and ``-top``
-``scripts/flow_gate.py`` the flow's gate reports of both levels     printed
-=======================  =========================================  ==============================
+==============================  =========================================================  ================================
+Target                          Checks                                                     Results
+==============================  =========================================================  ================================
+``make equiv-slice``            slice netlist against the slice RTL                        ``build/checks/equiv/rsu_slice``
+``make equiv-top``              top netlist against the top RTL                            ``build/checks/equiv/rsu``
+``make ci-equiv``               both of the above, after the CI flow                       as above
+``make scan-sim-slice``         the eight chains of the slice                              ``build/checks/scan/rsu_slice``
+``make scan-sim-top``           the 36 chains at the top                                   ``build/checks/scan/rsu``
+``make scan-sim``               both levels                                                as above
+``make xprop-sim``              unknown outputs of the RTL after reset                     ``build/checks/xprop``
+``make flat-timing``            both levels timed flat, clock tree, slice budgets          ``build/flat``
+``make ir-top``                 static IR drop of the top                                  ``build/checks/ir``
+``make check-floorplan-slice``  placed slice against the floorplan, scan and SLVT targets  printed
+``make check-floorplan-top``    placed top against the same targets                        printed
+``scripts/flow_gate.py``        the flow's gate reports of both levels                     printed
+==============================  =========================================================  ================================
 
 Every target uses ``THREADS`` threads (4 by default).
 

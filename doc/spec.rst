@@ -203,7 +203,7 @@ For each pixel the bilinear value of the four neighbours gives I, gx and gy:
 
     I = ((256-fx)(256-fy) I0 + fx (256-fy) I1 + (256-fx) fy I2 + fx fy I3) / 65536
 
-with 16 fractional bits kept, and the same for gx and gy. The residual and Huber weight are
+with 16 fractional bits kept, and the same for gx and gy. The residual and Huber weight are::
 
     r = I - (a Ih + b),    w = 1 if |r| <= h, else h / |r|,
 

@@ -1,5 +1,5 @@
 Boundary margins at the top, scan shift budgets and the slice's first whole pass
-===============================================================================
+===================================================================================
 
 Three faults of the run in r05-grid-change.rst were fixed at the top, and the flat check then passed every item. The layouts of both levels were built again from a clean build folder at commit 24ce8b6 with THREADS=6, and gave the same figures as the runs that decided the fixes.
 

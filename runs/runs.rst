@@ -176,3 +176,43 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - spine 25,312
      - r07-top-signoff.rst
+   * - clean rebuild, whole sign-off of the slice (0042e5d)
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +45.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 109,665
+     - r08-pin-registers.rst
+   * - output registers traced through buffers, trial
+     - top
+     - GDS
+     - +57.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not kept
+     - r08-pin-registers.rst
+   * - every input register at its pin, trial
+     - top
+     - detailed route, not converged
+     - -
+     - -
+     - -
+     - 0
+     - 3,646
+     - not kept
+     - r08-pin-registers.rst
+   * - pin registers, whole sign-off of the top from a clean checkout (c8ff1b3)
+     - top
+     - sign-off, ir open (SIGNOFF OPEN)
+     - +43.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - spine 25,597
+     - r08-pin-registers.rst
