@@ -66,4 +66,17 @@ Rebuild from a clean checkout
 
 The run (``-j 8 --record``, 37 minutes) gave setup +43.4 ps and hold +6.7 ps through the slice views, 436.02 mW, 99.43% of lines and 98.58% of branches covered, and the same seven surviving mutants as before (26 of 30 caught, 17 of 20 in control logic). The IR items read as they did at commit 7b52e60, because the slices' current still meets the grid at the same nodes. The output excerpt is in runs/excerpts/rsu-signoff.txt, and the slice's from the clean rebuild in runs/excerpts/rsu_slice-signoff-0042e5d.txt.
 
-The project's own checks then ran in the same clone: flat timing passed 116 of 116 items with the figures in the table above, the scan shift simulation passed all 8 slice chains and all 36 top chains, the four-state simulation passed 15 of 15 checks, the floorplan checks passed at both levels with the spine utilization open at 31.9%, the flow gate passed, and ``make ir-top`` read 1.933% on VDD and 0.998% on VSS, worst at clock buffers of the south band below slice 3 (1.904% and 1.126% at commit 7b52e60). The VDD figure keeps 0.067 points of the top's 2% share, which is little. A run of the same check with the slices' power set to nearly zero still read 1.649% on VDD, at a clock buffer of the south band below slice 0, so most of the drop comes from the band's own cells and the lower layers of the grid under them, not from the mesh that feeds the slices. The cells of the south band between x = 180 and 280 um draw 3.08 mW in about 800 um2, some 3.8 W/mm2, against about 2.7 W/mm2 over a slice. The grid under the band has not been changed for it yet. The hand-off views were rebuilt from these layouts, and a new check of the project's own, ``make check-handoff``, held them to each other and to the layout and passed 21 of 21 items (abstract size and pins, netlist, pin map, the pins and arcs of the three Liberty views, each view's clock-to-output shorter than the slower one's, and the clocks of both modes' constraints). It failed when the slow view was given as the fast one. The views have not been used by a chip-level run.
+The project's own checks then ran in the same clone: flat timing passed 116 of 116 items with the figures in the table above, the scan shift simulation passed all 8 slice chains and all 36 top chains, the four-state simulation passed 15 of 15 checks, the floorplan checks passed at both levels with the spine utilization open at 31.9%, the flow gate passed, and ``make ir-top`` read 1.933% on VDD and 0.998% on VSS, worst at clock buffers of the south band below slice 3 (1.904% and 1.126% at commit 7b52e60). The VDD figure keeps 0.067 points of the top's 2% share, which is little. A run of the same check with the slices' power set to nearly zero still read 1.649% on VDD, at a clock buffer of the south band below slice 0, so most of the drop comes from the band's own cells and the lower layers of the grid under them, not from the mesh that feeds the slices. The cells of the south band between x = 180 and 280 um draw 3.08 mW in about 800 um2, some 3.8 W/mm2, against about 2.7 W/mm2 over a slice. A rough sensitivity run, with the slices' power near zero and one group of layers at a resistance near zero in turn (``set_layer_rc -resistance 1e-7`` in a scratch copy of the check), shows where that drop lies:
+
+==============================  ===============
+Layers near zero resistance     VDD drop
+==============================  ===============
+none                            1.649%
+M1 and M2 rails                 0.646%
+M3 and M4                       1.645%
+M5 and M6 straps                0.624%
+M7 straps                       0.870%
+M8 and M9 mesh                  1.548%
+==============================  ===============
+
+The drop lies in the rails and the M5 and M6 straps that spread the current sideways under the band's dense cells, and little in the mesh. Denser M5 or M6 straps in the bands would take tracks from the pins' routing there, so the grid under the band has not been changed for it yet. The hand-off views were rebuilt from these layouts, and a new check of the project's own, ``make check-handoff``, held them to each other and to the layout and passed 21 of 21 items (abstract size and pins, netlist, pin map, the pins and arcs of the three Liberty views, each view's clock-to-output shorter than the slower one's, and the clocks of both modes' constraints). It failed when the slow view was given as the fast one. The views have not been used by a chip-level run.
