@@ -44,6 +44,11 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.4
 # one more stripe of the missing net runs along each band.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VDD -pitch $mesh_pitch -offset 2.0 -number_of_straps 1
 add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VSS -pitch $mesh_pitch -offset [expr {$die_height - 2.0}] -number_of_straps 1
+# The band cells near the spine draw nearly 4 W/mm2. With one M6 pair in each band their current ran
+# sideways on the rails and M5 to it, for 1.93% of drop against the top's 2%, so each band gets a
+# second pair above the middle of its rows.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 5.9 -number_of_straps 1
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset [expr {$die_height - 6.6}] -number_of_straps 1
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
