@@ -145,7 +145,7 @@ spine logic at 66% over the rows that the slices leave   (2,602 / 0.66 + 4 x 212
 
 The spine's 15,239 cells take 2,602 um2 in the synthesis of the top. The slices and the least spine set the width at 447.952 um, which rounds up to 447.984 um. The spine is then 447.984 - 2 x 212.976 - 2 x 2 = 18.032 um wide, and the unit's width over height is 447.984 / 392.040 = 1.143, within 1.0 to 1.2.
 
-The spine is sized by its vertical routing, not by its logic. With a least spine of 15 um the global route of the top left one overflowing edge beside a north slice, and detailed routing took several nets of the spine's north half about 360 um round for 54 um of distance, which broke the slew limit. At 18 um both went away (section Routing resources). The synthesized spine has about half of the plan's 30,000 cells. The strip of the spine and its two channels is 22.032 x 392.04 = 8,637 um2, while the spine logic needs only 3,943 um2 of rows at 66%. The placed top fills 31.9% of the strip, against the specification's starting utilization of 66%. This is an open item of the sign-off. Over all top-level rows (spine, bands and channel, 16,384 um2) the placed cells and taps fill 21.7%.
+The spine is sized by its vertical routing, not by its logic. With a least spine of 15 um the global route of the top left one overflowing edge beside a north slice, and detailed routing took several nets of the spine's north half about 360 um round for 54 um of distance, which broke the slew limit. At 18 um both went away (section Routing resources). The synthesized spine has about half of the plan's 30,000 cells. The strip of the spine and its two channels is 22.032 x 392.04 = 8,637 um2, while the spine logic needs only 3,943 um2 of rows at 66%. The placed top fills 31.6% of the strip, against the specification's starting utilization of 66%. This is an open item of the sign-off. Over all top-level rows (spine, bands and channel, 16,384 um2) the placed cells and taps fill 21.6%.
 
 Slice placement
 ~~~~~~~~~~~~~~~
@@ -206,6 +206,8 @@ M1, M2  rails, 0.018 um                                                   0.27  
 M5      strap pairs as in the slice                                       5.4         spine, bands, channel
 M6      strap pairs as in the slice                                       10.8        spine, bands, channel, not within 1 um of the
                                                                                       north and south edges
+M6      one more strap pair in each band, from y = 5.9 um and                         south and north bands
+        385.44 um
 M7      vertical straps, 0.544 um, VSS at x = 5.292 um and VDD at         10.8        whole unit, except the sample lanes over the
         10.692 um                                                                     south slices
 M8      horizontal mesh, 1.6 um, VSS at y = 5.4 um and VDD at 16.2 um     21.6        whole unit
@@ -244,7 +246,7 @@ Macro                Count  Each (mW)  Slice (mW)
 total                                  24.0
 ===================  =====  =========  ==========
 
-The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. On the testbench's workload each slice draws 104.88 mW in all and the unit 436.02 mW, at the typical corner that the sign-off's power analysis uses. The slice's own drop is 0.544% against its 1%. The top's, from the M9 supply pins down to the slice pins and the spine's cells, is 1.933% on VDD and 0.998% on VSS against its 2% in the project's own analysis on the layouts of commit c8ff1b3, worst at a clock buffer of the south band below slice 3 (run record r08-pin-registers.rst).
+The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. On the testbench's workload each slice draws 104.88 mW in all and the unit 437.15 mW, at the typical corner that the sign-off's power analysis uses. The slice's own drop is 0.544% against its 1%. The top's, from the M9 supply pins down to the slice pins and the spine's cells, is 1.679% on VDD and 0.925% on VSS against its 2% in the project's own analysis on the layouts of commit 45decf5, worst at a clock buffer of the south band below slice 0 (run record r08-pin-registers.rst). Each band has a second M6 strap pair for its dense cells near the spine.
 
 Clocks
 ------
@@ -268,26 +270,26 @@ Segment                                       Budget (ps)      Measured at SS (p
 ============================================  ===============  ==========================================
 unit pin to a slice clock pin                 220              not measured alone, about 160 to 180
 slice clock pin to its flip-flops and SRAMs   320              165.7 to 212.6 (slice alone, c758eaa)
-insertion, every flip-flop and SRAM           540 planned      334.3 to 368.3
+insertion, every flip-flop and SRAM           540 planned      330.8 to 365.8
 specification's limit                         650
-skew                                          80 target        34.0
+skew                                          80 target        35.0
 specification's limit on skew                 120
 ============================================  ===============  ==========================================
 
-The first segment is the difference between the flat arrivals at the slice sinks and the slice's own figures, which are taken with a driving cell on the slice's clock port, so it is only an estimate. The spine's registers are balanced to the mean arrival of the slices' registers, so even a spine register next to the clock pin sees about 335 ps of insertion. This keeps the two flip-flops of every slice pin on nearly the same edge.
+The first segment is the difference between the flat arrivals at the slice sinks and the slice's own figures, which are taken with a driving cell on the slice's clock port, so it is only an estimate. The spine's registers are balanced to the mean arrival of the slices' registers, so even a spine register next to the clock pin sees about 330 ps of insertion. This keeps the two flip-flops of every slice pin on nearly the same edge.
 
 =========  ======  ==========  ===========  ==========  =========
 Group      Sinks   Least (ps)  Mean (ps)    Most (ps)   Skew (ps)
 =========  ======  ==========  ===========  ==========  =========
-spine      5,735   334.3       339.0        343.9       9.6
-u_slice0   21,191  341.2       350.6        365.0       23.8
-u_slice1   21,191  344.6       353.9        368.3       23.8
-u_slice2   21,191  344.3       353.6        368.1       23.8
-u_slice3   21,191  340.9       350.2        364.7       23.8
-all        90,499  334.3       351.3        368.3       34.0
+spine      5,735   330.8       340.3        355.2       24.4
+u_slice0   21,191  339.7       349.1        363.5       23.8
+u_slice1   21,191  341.9       351.3        365.7       23.8
+u_slice2   21,191  342.0       351.3        365.8       23.8
+u_slice3   21,191  339.3       348.7        363.1       23.8
+all        90,499  330.8       349.5        365.8       35.0
 =========  ======  ==========  ===========  ==========  =========
 
-At the fast corner the insertion is 218.1 to 246.0 ps and the skew 28.0 ps. At the slow corner the unit keeps 281.7 ps of the insertion limit and 86.0 ps of the skew limit. These figures come from the flat timing check on the layouts of commit c8ff1b3.
+At the fast corner the insertion is 216.9 to 244.4 ps and the skew 27.5 ps. At the slow corner the unit keeps 284.2 ps of the insertion limit and 85.0 ps of the skew limit. These figures come from the flat timing check on the layouts of commit 45decf5.
 
 APB clock
 ~~~~~~~~~
@@ -299,26 +301,26 @@ Boundary timing
 
 Every slice pin has a flip-flop on both sides with no logic between. The slice's constraints give the outside of each pin 400 ps of the 909 ps period, for the spine flip-flop's clock to output, the wire across the channel and the skew between spine and slice. That leaves the slice 909 - 400 - 30 = 479 ps after the setup uncertainty. The minimum delays are set to -25 ps, so the boundary flip-flops keep a 25 ps hold margin inside the slice. The slice's timing views are written one corner at a time from constraints without driving cells, since the driver's delay would otherwise enter every arc of the view and hide about 25 ps of hold at the top. For the same reason the top's hold repair adds 25 ps of hold uncertainty on the clock pins of the boundary flip-flops alone, so that the spine's own scan hops are not padded as well.
 
-Flat timing of both levels, with both levels' extracted parasitics, gives these results in functional mode (layouts of commit c8ff1b3, ``make flat-timing``).
+Flat timing of both levels, with both levels' extracted parasitics, gives these results in functional mode (layouts of commit 45decf5, ``make flat-timing``).
 
 ========================================  ==========  ==========
 Check                                     SS (ps)     FF (ps)
 ========================================  ==========  ==========
-worst setup slack of the unit             +22.3       +206.4
-worst hold slack of the unit              +18.7       +6.7
-setup through slice input pins            +354.0      +624.6
-setup through slice output pins           +495.6      +676.8
-hold through slice input pins             +184.9      +75.1
-hold through slice output pins            +123.8      +52.6
-least margin on a slice's 400 ps budgets  +142.3      +277.1
-least margin on a slice's -25 ps budgets  +50.7       +44.1
+worst setup slack of the unit             +35.7       +204.1
+worst hold slack of the unit              +20.3       +7.3
+setup through slice input pins            +337.7      +610.8
+setup through slice output pins           +491.8      +674.1
+hold through slice input pins             +194.9      +81.9
+hold through slice output pins            +132.6      +56.3
+least margin on a slice's 400 ps budgets  +123.0      +272.6
+least margin on a slice's -25 ps budgets  +43.8       +44.2
 ========================================  ==========  ==========
 
-The worst setup path runs from the input port ``win_data`` to the loader's entry register, and the worst hold path lies between two merge registers in the spine. The budget margins are positive in all four slices, the least at SS being on the sample responses of ``u_slice2``.
+The worst setup path lies in the reciprocal of a slice's point unit, and the worst hold path between the warp and the expansion queue of a slice. The budget margins are positive in all four slices, the least at SS being on the sample responses of ``u_slice2``.
 
 The placer pulls a spine register that serves all four slices, or that also steers spine logic, towards the middle of the spine, away from the slice pin. The top's placement therefore puts every spine register that takes a slice output at D, directly or through buffers, beside the slice pin, and removes those buffers. A spine register that alone drives a slice input is moved beside the pin only when it lies more than 100 um away, which in the layouts of commit c8ff1b3 applied to six control registers, among them the load valid of the two north slices and the merge's ready to three slices. Moving all 1,572 such registers crowded the slice edges until detailed routing no longer converged.
 
-In shift mode the scan pins run straight between the unit's scan ports and the slices, with no spine register between. A shift cycle is 10 ns, so the slice gives its scan pins 4,500 ps of it as their budget on either side, and their margins are positive (the least is +39.3 ps, the minimum-delay check of the scan inputs of ``u_slice1`` at FF).
+In shift mode the scan pins run straight between the unit's scan ports and the slices, with no spine register between. A shift cycle is 10 ns, so the slice gives its scan pins 4,500 ps of it as their budget on either side, and their margins are positive (the least is +42.5 ps, the minimum-delay check of the scan inputs of ``u_slice1`` at FF).
 
 Reset distribution
 ------------------
@@ -378,15 +380,15 @@ pin positions and spans                                     final DEF of the 18 
 supply stripe positions                                     final DEF files of c758eaa
 cells, utilization, slack, overflow, markers, SLVT share,   reports and logs of c758eaa
 hold buffers, clock buffers, scan_en tree
-spine strip utilization 31.9%, top rows 21.7%               floorplan check and placement report of commit c8ff1b3
-insertion, skew, boundary slack, budget margins             flat timing check on the layouts of c8ff1b3
+spine strip utilization 31.6%, top rows 21.6%               floorplan check and placement report of commit 45decf5
+insertion, skew, boundary slack, budget margins             flat timing check on the layouts of 45decf5
 unit pin to slice clock pin                                 derived from the flat and slice-alone figures, an estimate
 slack through SRAM pins                                     estimate, the SRAMs have a typical-corner model only
 top slack across the slice pins                             estimate, the top sees the slices through their timing views
 routing tracks and power shares                             derived here from the grid settings
 about 400 signals through each half of the spine            plan estimate, checked against the pin counts
 SRAM power                                                  plan estimate
-IR drop and power                                           sign-off runs of the slice (fabe353) and top (c8ff1b3), ``make ir-top``
+IR drop and power                                           sign-off runs of the slice (fabe353) and top (45decf5), ``make ir-top``
 hold cells for the SRAM inputs                              plan estimate and the floorplan script's check
 ==========================================================  =====================================================================
 

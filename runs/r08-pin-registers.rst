@@ -80,3 +80,30 @@ M8 and M9 mesh                  1.548%
 ==============================  ===============
 
 The drop lies in the rails and the M5 and M6 straps that spread the current sideways under the band's dense cells, and little in the mesh. Denser M5 or M6 straps in the bands would take tracks from the pins' routing there, so the grid under the band has not been changed for it yet. The hand-off views were rebuilt from these layouts, and a new check of the project's own, ``make check-handoff``, held them to each other and to the layout and passed 21 of 21 items (abstract size and pins, netlist, pin map, the pins and arcs of the three Liberty views, each view's clock-to-output shorter than the slower one's, and the clocks of both modes' constraints). It failed when the slow view was given as the fast one. The views have not been used by a chip-level run.
+
+Supply of the port bands
+------------------------
+
+The sensitivity run above put the top's VDD drop in the rails and the M5 and M6 straps under the south band. Each band had one M6 strap pair, near its outer edge, so the current of the band's dense cells near the spine ran sideways on the rails and on M5 to it. Each band now has a second M6 pair above the middle of its rows (commit 45decf5), which takes a few of the band's M6 tracks. The flow stayed free of overflow, router markers and electrical violations. A trial build read 1.494% on VDD with the cell powers of the earlier sign-off run, some of whose cells no longer exist. With the powers of its own sign-off run the check read 1.679%, and that is the figure that stands.
+
+=====================================  ================  ================
+Figure                                 c8ff1b3           45decf5
+=====================================  ================  ================
+top IR drop, own check, VDD            1.933%            1.679%
+top IR drop, own check, VSS            0.998%            0.925%
+top IR drop, sign-off (VDD, VSS)       4.348%, 4.079%    4.341%, 4.076%
+top setup, flow, SS                    +31.3 ps          +91.3 ps
+top hold, flow, FF                     +6.7 ps           +8.1 ps
+top setup, sign-off                    +43.4 ps          +74.8 ps
+top hold, sign-off                     +6.7 ps           +8.1 ps
+top power                              436.02 mW         437.15 mW
+flat setup, func, SS                   +22.3 ps          +35.7 ps
+flat hold, func, FF                    +6.7 ps           +7.3 ps
+least 400 ps budget margin, SS         +142.3 ps         +123.0 ps
+least -25 ps budget margin             +39.3 ps          +42.5 ps
+clock insertion, flat, SS and FF       368.3, 246.0 ps   365.8, 244.4 ps
+clock skew, flat, SS and FF            34.0, 28.0 ps     35.0, 27.5 ps
+spine strip utilization, placed        31.9%             31.6%
+=====================================  ================  ================
+
+The changed grid also changed the placement, and the timing came out better. The worst setup and hold paths of flat timing now lie inside the slices. The top's whole run at commit 45decf5 (``-j 8 --record``, 36 minutes, in the clone, whose top the flow rebuilt) passed 28 checks with only ``ir`` open as listed, the same seven mutants surviving and the same coverage, so its verdict was again SIGNOFF OPEN. The output excerpt is now runs/excerpts/rsu-signoff.txt, and that of the run at commit c8ff1b3 runs/excerpts/rsu-signoff-c8ff1b3.txt. The scan shift simulation (8 and 36 chains), the four-state simulation (15 of 15), the floorplan checks (spine utilization open at 31.6%), the flow gate and the hand-off check (21 of 21) passed on these layouts.

@@ -216,3 +216,13 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - spine 25,597
      - r08-pin-registers.rst
+   * - second M6 pair in the bands, whole sign-off of the top (45decf5)
+     - top
+     - sign-off, ir open (SIGNOFF OPEN)
+     - +74.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - spine 26,934
+     - r08-pin-registers.rst
