@@ -49,9 +49,12 @@ set spine_centre [expr {$die_width / 2}]
 puts [format "die %.3f x %.3f um, aspect %.3f, spine %.3f um, spine cells %.0f um2" \
   $die_width $die_height $aspect [expr {$spine_east - $spine_west}] $spine_cell_area]
 
+# The rows stop one row short of the north and south edges. A rail on the die edge, and the grid's
+# vias on it, would stand outside the outline, and the abstract's blockage would then cover the
+# edge pins from outside.
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 set_top_layers
 

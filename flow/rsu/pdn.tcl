@@ -31,24 +31,28 @@ foreach {bottom top} [list 0 $keepout [expr {$die_top - $keepout}] $die_top] {
 # the slices' pin edges, where their vias down to M6 would crowd the pins.
 set strap_offset_m7 [expr {fmod($spine_centre - $strap_pitch_m7 / 4, $strap_pitch_m7)}]
 
+# Offsets of horizontal straps count from the core, which starts one row above the die edge, so
+# each is given as its height in the unit less that row.
+set core_y [expr {[[$block getCoreArea] yMin] / double($micron)}]
+
 # grid of the spine, channels and bands, with M7 over the whole unit and the M8 and M9 mesh
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 1.2
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset [expr {2.7 - $core_y}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch_m7 -offset $strap_offset_m7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $mesh_pitch -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $mesh_pitch -offset [expr {5.4 - $core_y}]
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.4
 # The mesh leaves the south band with no M8 stripe of VDD and the north band with none of VSS, so
 # one more stripe of the missing net runs along each band.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VDD -pitch $mesh_pitch -offset 2.0 -number_of_straps 1
-add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VSS -pitch $mesh_pitch -offset [expr {$die_height - 2.0}] -number_of_straps 1
+add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VDD -pitch $mesh_pitch -offset [expr {2.0 - $core_y}] -number_of_straps 1
+add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VSS -pitch $mesh_pitch -offset [expr {$die_height - 2.0 - $core_y}] -number_of_straps 1
 # The band cells near the spine draw nearly 4 W/mm2. With one M6 pair in each band their current ran
 # sideways on the rails and M5 to it, for 1.93% of drop against the top's 2%, so each band gets a
 # second pair above the middle of its rows.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 5.9 -number_of_straps 1
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset [expr {$die_height - 6.6}] -number_of_straps 1
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset [expr {5.9 - $core_y}] -number_of_straps 1
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset [expr {$die_height - 6.6 - $core_y}] -number_of_straps 1
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
