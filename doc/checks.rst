@@ -1,27 +1,29 @@
 RSU project checks
 ==================
 
-Eight checks of the project's own stand beside the sign-off command. The equivalence check proves the last layout netlist of each level equal to the RTL. The scan shift simulation passes a pattern through every scan chain of each level. The four-state reset simulation starts the RTL top from an unknown state and looks for unknown outputs once the resets have acted. The flat timing check times both levels as one design, with the clock insertion and skew from the unit's ``clk`` pin and the slice's port budgets in all four placed contexts. The IR-drop check of the top spreads each slice's power over the vias that feed it. The floorplan check holds each placed level to the floorplan, scan and SLVT targets, the hand-off check holds the unit's views to each other, and the flow gate holds each layout run to what continuous integration requires. Each is a make target, and each fails the target on any result other than a pass, including a check that can't run.
+Nine checks of the project's own stand beside the sign-off command. The equivalence check proves the last layout netlist of each level equal to the RTL. The scan shift simulation passes a pattern through every scan chain of each level. The four-state reset simulation starts the RTL top from an unknown state and looks for unknown outputs once the resets have acted. The flat timing check times both levels as one design, with the clock insertion and skew from the unit's ``clk`` pin and the slice's port budgets in all four placed contexts. The IR-drop check of the top spreads each slice's power over the vias that feed it. The floorplan check holds each placed level to the floorplan, scan and SLVT targets, the hand-off check holds the unit's views to each other, the chip context check places, routes and times them in a chip of its own, and the flow gate holds each layout run to what continuous integration requires. Each is a make target, and each fails the target on any result other than a pass, including a check that can't run.
 
-==============================  =========================================================  ================================
-Target                          Checks                                                     Results
-==============================  =========================================================  ================================
-``make equiv-slice``            slice netlist against the slice RTL                        ``build/checks/equiv/rsu_slice``
-``make equiv-top``              top netlist against the top RTL                            ``build/checks/equiv/rsu``
-``make ci-equiv``               both of the above, after the CI flow                       as above
-``make scan-sim-slice``         the eight chains of the slice                              ``build/checks/scan/rsu_slice``
-``make scan-sim-top``           the 36 chains at the top                                   ``build/checks/scan/rsu``
-``make scan-sim``               both levels                                                as above
-``make xprop-sim``              unknown outputs of the RTL after reset                     ``build/checks/xprop``
-``make flat-timing``            both levels timed flat, clock tree, slice budgets          ``build/flat``
-``make ir-top``                 static IR drop of the top                                  ``build/checks/ir``
-``make check-floorplan-slice``  placed slice against the floorplan, scan and SLVT targets  printed
-``make check-floorplan-top``    placed top against the same targets                        printed
-``make check-handoff``          the hand-off views against each other and the layout       printed
-``scripts/flow_gate.py``        the flow's gate reports of both levels                     printed
-==============================  =========================================================  ================================
+================================  =========================================================  ================================
+Target                            Checks                                                     Results
+================================  =========================================================  ================================
+``make equiv-slice``              slice netlist against the slice RTL                        ``build/checks/equiv/rsu_slice``
+``make equiv-top``                top netlist against the top RTL                            ``build/checks/equiv/rsu``
+``make ci-equiv``                 both of the above, after the CI flow                       as above
+``make scan-sim-slice``           the eight chains of the slice                              ``build/checks/scan/rsu_slice``
+``make scan-sim-top``             the 36 chains at the top                                   ``build/checks/scan/rsu``
+``make scan-sim``                 both levels                                                as above
+``make xprop-sim``                unknown outputs of the RTL after reset                     ``build/checks/xprop``
+``make flat-timing``              both levels timed flat, clock tree, slice budgets          ``build/flat``
+``make ir-top``                   static IR drop of the top                                  ``build/checks/ir``
+``make check-floorplan-slice``    placed slice against the floorplan, scan and SLVT targets  printed
+``make check-floorplan-top``      placed top against the same targets                        printed
+``make check-handoff``            the hand-off views against each other and the layout       printed
+``make check-chip-context``       the hand-off views placed, routed and timed in a chip      ``build/chip-context``
+``make check-chip-context-bad``   the chip context check on two bad inputs                   ``build/chip-context/bad``
+``scripts/flow_gate.py``          the flow's gate reports of both levels                     printed
+================================  =========================================================  ================================
 
-Every target uses ``THREADS`` threads (4 by default).
+Every target uses ``THREADS`` threads (4 by default), except the chip context check, which uses ``CHIP_THREADS`` (4).
 
 Layout netlist
 --------------
@@ -167,6 +169,44 @@ Hand-off views
 ``scripts/check_handoff.py`` reads the views that ``make handoff`` writes. The abstract must be a block named ``rsu`` of the routed unit's size with the supply pins VDD and VSS, and the netlist, the pin map and the Liberty view of every corner must have exactly its signal pins with the same directions. Every data input of a view must have setup and hold checks, except ``scan_en`` and ``scan_in``, which the functional constraints hold by case analysis, and every output must have a clock-to-output arc. The views are given from the slowest corner to the fastest, and each output's worst clock-to-output must be shorter in every view than in the one before, since a view written with several corners loaded takes the slow corner's delays. Both modes' constraints must create ``clk``. A miss listed in signoff/pending under ``handoff.ITEM`` (the item's name with dashes) stays open, and a listed item that passes fails.
 
 The check failed when the slow view was given as the fast one (461 of 461 outputs not faster than the typical view) and when the slice's DEF was given as the unit's layout (abstract size). With the rows of ``tests/cases/handoff/pending`` (``--pending``), the first miss became ``OPEN`` and the listed, passing abstract size failed. It does not time the unit in a chip, nor compare the views' arcs with flat timing.
+
+Chip context
+------------
+
+The check builds a chip around the unit from the hand-off views alone, as an integrator would, and reads nothing of the layout flow. ``make check-chip-context`` fails with a message when a view is missing, and never rebuilds one.
+
+``scripts/chip_context.py`` writes the netlist ``rsu_chip`` (``rsu_chip.v``). The unit's signal pins come from the abstract and must agree in name and direction with both timing views. Each input of the unit is driven by a kit flip-flop (DFFHQNx1) whose D comes from its own QN through an inverter, and each output is captured by one. A register takes the clock of its pin's functional budget in ``rsu_budgets.csv``, and the view must time the pin against that clock. ``clk``, ``pclk`` and ``scan_en`` feed the unit's pins of the same name, and a clock whose registers lie on another edge of the unit than its pin gets a port of its own on that edge. The script fails when a unit pin is left unconnected.
+
+The layout session (``flow/chip/context.tcl``) places the unit FIXED in R0 with a margin of 30.912 um, cuts the rows around it, places the registers and routes every chip net on M2 to M7, without a power grid. It extracts the routed wires with the platform's rules. Two timing sessions (``flow/chip/timing.tcl``) then time the chip with ``constraints/rsu_chip_context.sdc``, setup with the SS libraries and ``rsu_slow.lib``, hold with the FF libraries and ``rsu_fast.lib``. Each session writes its figures (``layout.txt``, ``setup_slow.txt``, ``hold_fast.txt``), and ``report.txt`` gives one line for each item and ends with ``CHIP CONTEXT PASS`` or ``CHIP CONTEXT FAIL`` and the failed items.
+
+============================  ========================================================================  =====
+Item                          Value                                                                     Limit
+============================  ========================================================================  =====
+``unit_placed``               unit at its offset in R0, FIXED, over its full outline                    1
+``unit_pins_unconnected``     unit signal pins on no chip net                                           0
+``unit_pins_unreached``       unit signal pins that no wire or via of their net overlaps                0
+``unit_pins_shorted``         unit signal pins whose net a router marker names with the unit            0
+``unplaced_registers``        chip cells not placed                                                     0
+``illegal_placement``         faults of ``check_placement``                                             0
+``overflow``                  global route overflow in tracks                                           0
+``unrouted_nets``             chip nets of two or more pins without wire                                0
+``router_drc``                markers of a fresh ``drt::check_drc``                                     0
+``view_corner``               the unit's view has the nominal voltage and temperature of the session's  1
+                              kit libraries
+``unannotated_drivers``       drivers on a net without extracted parasitics                             0
+``unconstrained``             unconstrained endpoints                                                   0
+``unclocked_registers``       registers that no clock reaches                                           0
+``unchecked_inputs``          unit inputs at which no path of the session's check ends                  0
+``unlaunched_outputs``        unit outputs with no path to their capture register                       0
+``SIDE/GROUP/CLOCK``          worst setup (SS) or hold (FF) slack into the unit, out of it and between  >= 0
+                              chip registers, for each clock
+============================  ========================================================================  =====
+
+``scan_in`` is exempt from the setup items and ``scan_out`` from the setup path, since the functional view holds no setup check at ``scan_in`` and the unit's own constraints drop the setup check of ``scan_out``. A session that stops, or a figure that is missing, fails the check. It first failed on the views of commit 45decf5, with 1,175 router markers between chip wires and the unit's obstructions, which then reached beyond the north and south edges, and it passes on those of commit c2ed0eb (RSU integration notes, section Chip context).
+
+``make check-chip-context-bad`` runs two bad inputs and fails unless each fails for its own reason. A copy of the abstract with ``apb_psel`` 5 um inside the west edge, under the obstructions (``tests/cases/chip_context/buried_pin.sh``), failed with ``CHIP CONTEXT FAIL: layout unit_pins_shorted 1; layout overflow 9; layout router_drc 3`` on the views of commit c2ed0eb, where ``apb_psel`` is the shorted pin. The slow view given to the hold session failed ``view_corner`` (0.630 V and 100 C against the FF libraries' 0.770 V and 0 C). Every hold slack passed with it, +83.6 ps out of the unit on ``clk`` against +25.5 ps with the fast view, so the corner is checked by its own item. ``CHIP_DIR``, ``CHIP_LEF``, ``CHIP_SLOW_VIEW`` and ``CHIP_FAST_VIEW`` give other views and folders.
+
+The check does not cover the supply connection, a chip clock tree, shift mode, crosstalk, the typical corner, or the netlist, parasitics and constraints among the views.
 
 Flow gate
 ---------

@@ -33,7 +33,7 @@ File                    Contents
 
 The chip can time the unit from its Liberty views, or flat with the netlist and both SPEF files, as the flat timing check does (RSU project checks, section Flat timing).
 
-Every file was built from the layouts of commit 45decf5, and none has passed the sign-off. ``make check-handoff`` holds the views to each other and to the layout (RSU project checks, section Hand-off views), and passed 21 of 21 items on them. No chip-level layout or timing run has used them yet.
+Every file was built from the layouts of commit 45decf5, and none has passed the sign-off. ``make check-handoff`` holds the views to each other and to the layout (RSU project checks, section Hand-off views), and passed 21 of 21 items on them. A small chip built around the unit places, routes and times the abstract and the slow and fast views with no fault (section Chip context).
 
 Abstract
 ~~~~~~~~
@@ -88,6 +88,40 @@ reference_pin   register clock pin that the delay counts from
 ==============  ======================================================================
 
 The script fails on a command, option or word that it does not know, on a port delay ahead of the file's time unit, and on a port that has only a minimum or only a maximum delay.
+
+Chip context
+------------
+
+``make check-chip-context`` uses the views as a chip would (RSU project checks, section Chip context). Its chip, ``rsu_chip``, holds the unit and a kit flip-flop (DFFHQNx1) beside each of the unit's 1,253 data pins, 792 that launch into the inputs and 461 that capture the outputs. The chip's only ports are the clocks and ``scan_en``. The die is 509.808 x 453.864 um, and the unit is placed FIXED in R0 at (30.912, 30.912) um. That margin is a multiple of 0.192 um, so the unit's pins stay on the chip's M4 to M7 tracks. The chip nets are routed on M2 to M7. There is no power grid, since the check is about pin access and the placement of the abstract.
+
+Timing is in functional mode with ideal clocks, one corner to a session: setup at SS with the SS libraries and ``rsu_slow.lib``, and hold at FF with the FF libraries and ``rsu_fast.lib``. The wires are extracted from the routed chip with the platform's rules, which hold a single corner. The chip balances the unit's insertion, so its registers are clocked at the mean of the least and greatest insertion that the view's own clock_tree_path arcs give at the first slew index, because the port budgets count from the mean clock arrival and an ideal clock has no slew. Note that under ideal clocks the timer takes these figures off the unit's clock pin, which would put the unit's registers rather than its pin on the ideal edge. ``constraints/rsu_chip_context.sdc`` puts them back as latency on the pin, because the view's arcs count from there.
+
+The figures below are from ``build/chip-context/report.txt``, on the views that ``make handoff`` wrote from the layouts of commit c2ed0eb.
+
+======================================  ====================  ====================
+Figure                                  SS                    FF
+======================================  ====================  ====================
+``clk`` insertion of the view (ps)      324.97 to 367.25      217.31 to 245.94
+``pclk`` insertion of the view (ps)     87.32 to 93.71        61.05 to 65.56
+chip register latency, clk, pclk (ps)   346.1, 90.5           231.6, 63.3
+======================================  ====================  ====================
+
+=================  =============  ============
+Paths              Setup at SS    Hold at FF
+=================  =============  ============
+into unit, clk     +368.3 ps      +93.1 ps
+into unit, pclk    +4,149.9 ps    +109.0 ps
+out of unit, clk   +461.7 ps      +25.5 ps
+out of unit, pclk  +4,466.4 ps    +95.3 ps
+chip, clk          +641.7 ps      +23.4 ps
+chip, pclk         +4,701.1 ps    +26.8 ps
+=================  =============  ============
+
+Every endpoint is constrained, every data input of the unit has its check and every output a path to its register. ``scan_in`` has a hold check only, and the setup path from ``scan_out`` is false, as in the unit's own functional constraints. Placement is legal, global routing ends with no overflow, and detailed routing with no marker. All 1,256 signal pins are reached, and none is shorted to the unit.
+
+The first run of the check, on the views of commit 45decf5, failed on the routing. The router left 1,195 markers, and 1,175 of them named the unit, at the 1,173 pins of the north and south edges. The abstract's obstructions on every layer reached 0.023 um beyond those edges (``RECT 0 -0.023 447.984 392.063``), so a wire that reached a pin from outside had to cross them. The unit's rows then ran to the die edge, so the outer rails, the grid's vias on them and the M5 straps that end on those vias stood partly outside the outline, and the abstract's obstructions cover the whole extent of the unit's shapes. Since commit c2ed0eb the rows stop one row short of the north and south edges, every shape of the unit lies inside its outline, and the obstructions end at it. With the old obstructions cut back to the outline (``tests/cases/chip_context/clipped_obstructions.sh``), the old views had already routed with no marker.
+
+The check does not cover the supply connection, a chip clock tree with its skew and its slew at the unit's clock pins, shift mode, crosstalk or the typical corner. A clock whose registers lie on another edge of the unit than its pin takes a chip port of its own on that edge (``clk_south``, ``pclk_north``), because the global router took a single net for both edges straight across the unit rather than round it.
 
 Outline and pin map
 -------------------
