@@ -17,5 +17,5 @@ signoff-top: signoff-slice
 
 # checks that the sign-off command does not make; each fails on a miss that signoff/pending does not list
 signoff-own: signoff-top
-	$(MAKE) -k flat-timing scan-sim xprop-sim check-floorplan-slice check-floorplan-top ir-top check-handoff
+	$(MAKE) -k flat-timing scan-sim xprop-sim check-floorplan-slice check-floorplan-top ir-top check-handoff check-chip-context
 	python3 scripts/flow_gate.py rsu_slice rsu
