@@ -130,6 +130,8 @@ The bands and the channel are whole rows, 30 rows of 0.27 um (8.1 um) each for t
 
 The slices are then snapped to the 0.048 um track grid, which moves them up to 36 nm off the row boundaries. As placed, the south band is 8.064 um, the channel between the north and south slices 8.130 um and the north band 8.106 um. The channel is within the specification's limit of 10 um.
 
+The rows of each band stop one row short of the die edge, so each band has 29 rows of cells. A row on the edge would put its outer rail, the grid's vias on that rail and the ends of the M5 straps partly outside the outline, by up to 0.023 um, and the abstract would then block the edge pins from outside. The chip context check found that on the layouts of commit 45decf5 (RSU integration notes, section Chip context).
+
 Width and spine
 ~~~~~~~~~~~~~~~
 
@@ -246,7 +248,7 @@ Macro                Count  Each (mW)  Slice (mW)
 total                                  24.0
 ===================  =====  =========  ==========
 
-The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. On the testbench's workload each slice draws 104.88 mW in all and the unit 437.15 mW, at the typical corner that the sign-off's power analysis uses. The slice's own drop is 0.544% against its 1%. The top's, from the M9 supply pins down to the slice pins and the spine's cells, is 1.679% on VDD and 0.925% on VSS against its 2% in the project's own analysis on the layouts of commit 45decf5, worst at a clock buffer of the south band below slice 0 (run record r08-pin-registers.rst). Each band has a second M6 strap pair for its dense cells near the spine.
+The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. On the testbench's workload each slice draws 104.88 mW in all and the unit 436.36 mW, at the typical corner that the sign-off's power analysis uses. The slice's own drop is 0.544% against its 1%. The top's, from the M9 supply pins down to the slice pins and the spine's cells, is 1.611% on VDD and 0.835% on VSS against its 2% in the project's own analysis on the layouts of commit c2ed0eb, worst at a clock buffer of the south band below slice 0 (run records r08-pin-registers.rst and r09-chip-context.rst). Each band has a second M6 strap pair for its dense cells near the spine.
 
 Clocks
 ------
@@ -270,26 +272,26 @@ Segment                                       Budget (ps)      Measured at SS (p
 ============================================  ===============  ==========================================
 unit pin to a slice clock pin                 220              not measured alone, about 160 to 180
 slice clock pin to its flip-flops and SRAMs   320              165.7 to 212.6 (slice alone, c758eaa)
-insertion, every flip-flop and SRAM           540 planned      330.8 to 365.8
+insertion, every flip-flop and SRAM           540 planned      342.3 to 370.0
 specification's limit                         650
-skew                                          80 target        35.0
+skew                                          80 target        27.8
 specification's limit on skew                 120
 ============================================  ===============  ==========================================
 
-The first segment is the difference between the flat arrivals at the slice sinks and the slice's own figures, which are taken with a driving cell on the slice's clock port, so it is only an estimate. The spine's registers are balanced to the mean arrival of the slices' registers, so even a spine register next to the clock pin sees about 330 ps of insertion. This keeps the two flip-flops of every slice pin on nearly the same edge.
+The first segment is the difference between the flat arrivals at the slice sinks and the slice's own figures, which are taken with a driving cell on the slice's clock port, so it is only an estimate. The spine's registers are balanced to the mean arrival of the slices' registers, so even a spine register next to the clock pin sees about 350 ps of insertion. This keeps the two flip-flops of every slice pin on nearly the same edge.
 
 =========  ======  ==========  ===========  ==========  =========
 Group      Sinks   Least (ps)  Mean (ps)    Most (ps)   Skew (ps)
 =========  ======  ==========  ===========  ==========  =========
-spine      5,735   330.8       340.3        355.2       24.4
-u_slice0   21,191  339.7       349.1        363.5       23.8
-u_slice1   21,191  341.9       351.3        365.7       23.8
-u_slice2   21,191  342.0       351.3        365.8       23.8
-u_slice3   21,191  339.3       348.7        363.1       23.8
-all        90,499  330.8       349.5        365.8       35.0
+spine      5,735   348.3       357.6        370.0       21.7
+u_slice0   21,191  342.9       352.2        366.6       23.8
+u_slice1   21,191  345.1       354.5        368.9       23.8
+u_slice2   21,191  344.9       354.2        368.7       23.8
+u_slice3   21,191  342.3       351.6        366.0       23.8
+all        90,499  342.3       353.4        370.0       27.8
 =========  ======  ==========  ===========  ==========  =========
 
-At the fast corner the insertion is 216.9 to 244.4 ps and the skew 27.5 ps. At the slow corner the unit keeps 284.2 ps of the insertion limit and 85.0 ps of the skew limit. These figures come from the flat timing check on the layouts of commit 45decf5.
+At the fast corner the insertion is 225.9 to 246.5 ps and the skew 20.6 ps. At the slow corner the unit keeps 280.0 ps of the insertion limit and 92.2 ps of the skew limit. These figures come from the flat timing check on the layouts of commit c2ed0eb.
 
 APB clock
 ~~~~~~~~~
@@ -301,26 +303,26 @@ Boundary timing
 
 Every slice pin has a flip-flop on both sides with no logic between. The slice's constraints give the outside of each pin 400 ps of the 909 ps period, for the spine flip-flop's clock to output, the wire across the channel and the skew between spine and slice. That leaves the slice 909 - 400 - 30 = 479 ps after the setup uncertainty. The minimum delays are set to -25 ps, so the boundary flip-flops keep a 25 ps hold margin inside the slice. The slice's timing views are written one corner at a time from constraints without driving cells, since the driver's delay would otherwise enter every arc of the view and hide about 25 ps of hold at the top. For the same reason the top's hold repair adds 25 ps of hold uncertainty on the clock pins of the boundary flip-flops alone, so that the spine's own scan hops are not padded as well.
 
-Flat timing of both levels, with both levels' extracted parasitics, gives these results in functional mode (layouts of commit 45decf5, ``make flat-timing``).
+Flat timing of both levels, with both levels' extracted parasitics, gives these results in functional mode (layouts of commit c2ed0eb, ``make flat-timing``).
 
 ========================================  ==========  ==========
 Check                                     SS (ps)     FF (ps)
 ========================================  ==========  ==========
-worst setup slack of the unit             +35.7       +204.1
-worst hold slack of the unit              +20.3       +7.3
-setup through slice input pins            +337.7      +610.8
-setup through slice output pins           +491.8      +674.1
-hold through slice input pins             +194.9      +81.9
-hold through slice output pins            +132.6      +56.3
-least margin on a slice's 400 ps budgets  +123.0      +272.6
-least margin on a slice's -25 ps budgets  +43.8       +44.2
+worst setup slack of the unit             +35.7       +215.0
+worst hold slack of the unit              +19.2       +7.3
+setup through slice input pins            +314.5      +602.3
+setup through slice output pins           +497.7      +685.3
+hold through slice input pins             +195.7      +79.3
+hold through slice output pins            +109.9      +42.4
+least margin on a slice's 400 ps budgets  +109.9      +267.0
+least margin on a slice's -25 ps budgets  +29.2       +33.2
 ========================================  ==========  ==========
 
-The worst setup path lies in the reciprocal of a slice's point unit, and the worst hold path between the warp and the expansion queue of a slice. The budget margins are positive in all four slices, the least at SS being on the sample responses of ``u_slice2``.
+The worst setup path lies in the reciprocal of a slice's point unit, and the worst hold path between the warp and the expansion queue of a slice. The budget margins are positive in all four slices. The least at SS are at ``u_slice3/out_ready`` (400 ps) and ``u_slice3/out_data[47]`` (-25 ps).
 
 The placer pulls a spine register that serves all four slices, or that also steers spine logic, towards the middle of the spine, away from the slice pin. The top's placement therefore puts every spine register that takes a slice output at D, directly or through buffers, beside the slice pin, and removes those buffers. A spine register that alone drives a slice input is moved beside the pin only when it lies more than 100 um away, which in the layouts of commit c8ff1b3 applied to six control registers, among them the load valid of the two north slices and the merge's ready to three slices. Moving all 1,572 such registers crowded the slice edges until detailed routing no longer converged.
 
-In shift mode the scan pins run straight between the unit's scan ports and the slices, with no spine register between. A shift cycle is 10 ns, so the slice gives its scan pins 4,500 ps of it as their budget on either side, and their margins are positive (the least is +42.5 ps, the minimum-delay check of the scan inputs of ``u_slice1`` at FF).
+In shift mode the scan pins run straight between the unit's scan ports and the slices, with no spine register between. A shift cycle is 10 ns, so the slice gives its scan pins 4,500 ps of it as their budget on either side, and their margins are positive (the least is +41.8 ps, the minimum-delay check of the scan inputs of ``u_slice1`` at FF).
 
 Reset distribution
 ------------------
@@ -380,15 +382,15 @@ pin positions and spans                                     final DEF of the 18 
 supply stripe positions                                     final DEF files of c758eaa
 cells, utilization, slack, overflow, markers, SLVT share,   reports and logs of c758eaa
 hold buffers, clock buffers, scan_en tree
-spine strip utilization 31.6%, top rows 21.6%               floorplan check and placement report of commit 45decf5
-insertion, skew, boundary slack, budget margins             flat timing check on the layouts of 45decf5
+spine strip utilization 31.6%, top rows 21.6%               floorplan check and placement report of commit 45decf5 (31.6% again at c2ed0eb)
+insertion, skew, boundary slack, budget margins             flat timing check on the layouts of c2ed0eb
 unit pin to slice clock pin                                 derived from the flat and slice-alone figures, an estimate
 slack through SRAM pins                                     estimate, the SRAMs have a typical-corner model only
 top slack across the slice pins                             estimate, the top sees the slices through their timing views
 routing tracks and power shares                             derived here from the grid settings
 about 400 signals through each half of the spine            plan estimate, checked against the pin counts
 SRAM power                                                  plan estimate
-IR drop and power                                           sign-off runs of the slice (fabe353) and top (45decf5), ``make ir-top``
+IR drop and power                                           sign-off runs of the slice (fabe353) and top (c2ed0eb), ``make ir-top``
 hold cells for the SRAM inputs                              plan estimate and the floorplan script's check
 ==========================================================  =====================================================================
 

@@ -3,7 +3,7 @@ RSU integration notes
 
 The RSU is placed in the chip as one hard macro, ``rsu``, 447.984 um wide and 392.040 um tall. Inside it, four instances of the hardened slice ``rsu_slice`` sit around the spine, and one slice database serves all four. The unit routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signal over it and connects to its pins from outside the outline. Its ports, registers and reset behaviour are specified in the RSU interface. Its floorplan, power grid and clock tree are described in the RSU floorplan and clocking.
 
-The outline is that of the routed unit of commit 45decf5, whose spine is 18 um wide. Its height is two slices of 681 rows, two port bands and one channel, and its width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice width is derived from the slice's cell area at every floorplan run, so the outline moves whenever that area does. The slice can take about 9% more cell area before the unit reaches a width over height of 1.2. The unit has not passed its whole sign-off run, so the outline and every view below are not signed off.
+The outline is that of the routed unit of commit c2ed0eb, whose spine is 18 um wide. Its height is two slices of 681 rows, two port bands and one channel, and its width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice width is derived from the slice's cell area at every floorplan run, so the outline moves whenever that area does. The slice can take about 9% more cell area before the unit reaches a width over height of 1.2. The unit has not passed its whole sign-off run, so the outline and every view below are not signed off.
 
 Hand-off views
 --------------
@@ -33,7 +33,7 @@ File                    Contents
 
 The chip can time the unit from its Liberty views, or flat with the netlist and both SPEF files, as the flat timing check does (RSU project checks, section Flat timing).
 
-Every file was built from the layouts of commit 45decf5, and none has passed the sign-off. ``make check-handoff`` holds the views to each other and to the layout (RSU project checks, section Hand-off views), and passed 21 of 21 items on them. A small chip built around the unit places, routes and times the abstract and the slow and fast views with no fault (section Chip context).
+Every file was built from the layouts of commit c2ed0eb, and none has passed the sign-off. ``make check-handoff`` holds the views to each other and to the layout (RSU project checks, section Hand-off views), and passed 21 of 21 items on them. A small chip built around the unit places, routes and times the abstract and the slow and fast views with no fault (section Chip context).
 
 Abstract
 ~~~~~~~~
@@ -52,7 +52,7 @@ Constraints
 
 ``rsu_func.sdc`` and ``rsu_shift.sdc`` are written from a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, after the source constraints have been read in that mode with the clock tree marked as built. Each port delay is then a number counted from the clock pin of the spine register whose arrival is nearest the mean arrival of its clock (``-reference_pin``), and the files need nothing from the sign-off installation. Times are in ps and loads in fF, as the ``set_units`` line at the top of each file states. The driving cell of every input is the BUFx4 of the slow library.
 
-The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Read back into a session of the routed unit at the slow corner, on the layouts of commit b35aa65, each written file gave the same worst slack as the source constraints in its mode. That comparison was not repeated on the current layouts.
+The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Read back into a session of the routed unit at the slow corner, on the layouts of commit c2ed0eb, each written file gave the same worst setup and hold slack as the source constraints in its mode (+63.5 ps and +19.2 ps in functional mode, +6,854.5 ps and +19.2 ps in shift mode). That comparison was made in a scratch session and is not a make target.
 
 Pin map
 ~~~~~~~
@@ -172,16 +172,16 @@ Clock
 ======================================================  ==============================  =======================
 Figure                                                  Limit or target                 Measured (ps)
 ======================================================  ==============================  =======================
-insertion, slow corner, every flip-flop and SRAM        at most 650 ps, 540 ps planned  330.8 to 365.8
-skew, slow corner                                       at most 120 ps, 80 ps target    35.0
-mean insertion, slow corner, every flip-flop and SRAM                                   349.5
-mean insertion, slow corner, spine registers                                            340.3
-insertion, fast corner                                                                  216.9 to 244.4
-skew, fast corner                                                                       27.5
-mean insertion, fast corner, every flip-flop and SRAM                                   233.1
+insertion, slow corner, every flip-flop and SRAM        at most 650 ps, 540 ps planned  342.3 to 370.0
+skew, slow corner                                       at most 120 ps, 80 ps target    27.8
+mean insertion, slow corner, every flip-flop and SRAM                                   353.4
+mean insertion, slow corner, spine registers                                            357.6
+insertion, fast corner                                                                  225.9 to 246.5
+skew, fast corner                                                                       20.6
+mean insertion, fast corner, every flip-flop and SRAM                                   235.6
 ======================================================  ==============================  =======================
 
-The figures come from the flat timing check on the layouts of commit 45decf5, with both levels' extracted parasitics, over 90,499 sinks. They include about 5 ps of the driving cell that the constraints place on the clock port, and none of the SRAMs' internal clock paths.
+The figures come from the flat timing check on the layouts of commit c2ed0eb, with both levels' extracted parasitics, over 90,499 sinks. They include about 5 ps of the driving cell that the constraints place on the clock port, and none of the SRAMs' internal clock paths.
 
 ``pclk`` enters on the west edge and has a small tree of its own, with 87.4 to 103.5 ps of insertion at the slow corner in the top's own timing after routing. It has no insertion target. The unit treats ``clk`` and ``pclk`` as asynchronous.
 
@@ -233,7 +233,7 @@ func   low      909 ps  5 ns   functional operation, and capture cycles during a
 shift  high     10 ns   10 ns  shifting the chains
 =====  =======  ======  =====  ===========================================================
 
-Every chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same number. The lengths are those of the layouts of commit 45decf5, as the scan shift simulation traced them.
+Every chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same number. The lengths are those of the layouts of commit c2ed0eb, as the scan shift simulation traced them.
 
 ==========  ===============  =====  ==================
 Bits        Chains           Clock  Flip-flops a chain
@@ -245,4 +245,4 @@ Bits        Chains           Clock  Flip-flops a chain
 
 The longest chain sets the shift time, 2,648 cycles or 26.5 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The clock gates of the unit are opened by ``scan_en`` during shift. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
 
-Shift timing across both levels passes with 6.7 ns of setup slack at the slow corner in the flat check. The scan pins run straight between the unit's scan ports and the slices, with no spine register between, so the slice gives each of its scan pins 4,500 ps of the 10 ns shift cycle as its budget. The flat check meets those budgets in all four contexts with at least 42.5 ps to spare.
+Shift timing across both levels passes with 6.9 ns of setup slack at the slow corner in the flat check. The scan pins run straight between the unit's scan ports and the slices, with no spine register between, so the slice gives each of its scan pins 4,500 ps of the 10 ns shift cycle as its budget. The flat check meets those budgets in all four contexts with at least 41.8 ps to spare.

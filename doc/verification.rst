@@ -286,7 +286,7 @@ Survivor                                           Verdict                      
                                                                                    of reset, and the reset lasts at least eight
 =================================================  ==============================  ================================================
 
-All ten runs pass with none of these changes on, also with the sign-off check's build options. The top's whole sign-off runs at commits 24ce8b6, c8ef89c, 7b52e60, c8ff1b3 and 45decf5 drew the same mutants and left the same seven survivors (17, 22, 23, 24, 97, 98 and 103), with 26 of 30 caught and 17 of 20 in control logic. For 24 and 98 the verdict rests on how that check inverts a register (through its hold path), which the survival of both under the old runs supports: inverting the register's value alone makes 24 fail every run and makes 98 hang. The generator's FP32 check was seen to fail when fx of the exact pairs was set to 3, which makes 1/fx inexact.
+All ten runs pass with none of these changes on, also with the sign-off check's build options. The top's whole sign-off runs at commits 24ce8b6, c8ef89c, 7b52e60, c8ff1b3, 45decf5 and c2ed0eb drew the same mutants and left the same seven survivors (17, 22, 23, 24, 97, 98 and 103), with 26 of 30 caught and 17 of 20 in control logic. For 24 and 98 the verdict rests on how that check inverts a register (through its hold path), which the survival of both under the old runs supports: inverting the register's value alone makes 24 fail every run and makes 98 hang. The generator's FP32 check was seen to fail when fx of the exact pairs was set to 3, which makes 1/fx inexact.
 
 The slice's own mutant check runs the same bench with the mutant in ``u_slice0`` alone. It left five survivors and one in its control set. Each was applied by hand to a scratch copy of the slice's modules that only ``u_slice0`` uses, and the ten runs were built and run as above.
 

@@ -64,7 +64,7 @@ Rebuild from a clean checkout
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF OPEN rsu (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run (``-j 8 --record``, 37 minutes) gave setup +43.4 ps and hold +6.7 ps through the slice views, 436.02 mW, 99.43% of lines and 98.58% of branches covered, and the same seven surviving mutants as before (26 of 30 caught, 17 of 20 in control logic). The IR items read as they did at commit 7b52e60, because the slices' current still meets the grid at the same nodes. The output excerpt is in runs/excerpts/rsu-signoff.txt, and the slice's from the clean rebuild in runs/excerpts/rsu_slice-signoff-0042e5d.txt.
+The run (``-j 8 --record``, 37 minutes) gave setup +43.4 ps and hold +6.7 ps through the slice views, 436.02 mW, 99.43% of lines and 98.58% of branches covered, and the same seven surviving mutants as before (26 of 30 caught, 17 of 20 in control logic). The IR items read as they did at commit 7b52e60, because the slices' current still meets the grid at the same nodes. The output excerpt is in runs/excerpts/rsu-signoff-c8ff1b3.txt, and the slice's from the clean rebuild in runs/excerpts/rsu_slice-signoff-0042e5d.txt.
 
 The project's own checks then ran in the same clone: flat timing passed 116 of 116 items with the figures in the table above, the scan shift simulation passed all 8 slice chains and all 36 top chains, the four-state simulation passed 15 of 15 checks, the floorplan checks passed at both levels with the spine utilization open at 31.9%, the flow gate passed, and ``make ir-top`` read 1.933% on VDD and 0.998% on VSS, worst at clock buffers of the south band below slice 3 (1.904% and 1.126% at commit 7b52e60). The VDD figure keeps 0.067 points of the top's 2% share, which is little. A run of the same check with the slices' power set to nearly zero still read 1.649% on VDD, at a clock buffer of the south band below slice 0, so most of the drop comes from the band's own cells and the lower layers of the grid under them, not from the mesh that feeds the slices. The cells of the south band between x = 180 and 280 um draw 3.08 mW in about 800 um2, some 3.8 W/mm2, against about 2.7 W/mm2 over a slice. A rough sensitivity run, with the slices' power near zero and one group of layers at a resistance near zero in turn (``set_layer_rc -resistance 1e-7`` in a scratch copy of the check), shows where that drop lies:
 
@@ -106,4 +106,4 @@ clock skew, flat, SS and FF            34.0, 28.0 ps     35.0, 27.5 ps
 spine strip utilization, placed        31.9%             31.6%
 =====================================  ================  ================
 
-The changed grid also changed the placement, and the timing came out better. The worst setup and hold paths of flat timing now lie inside the slices. The top's whole run at commit 45decf5 (``-j 8 --record``, 36 minutes, in the clone, whose top the flow rebuilt) passed 28 checks with only ``ir`` open as listed, the same seven mutants surviving and the same coverage, so its verdict was again SIGNOFF OPEN. The output excerpt is now runs/excerpts/rsu-signoff.txt, and that of the run at commit c8ff1b3 runs/excerpts/rsu-signoff-c8ff1b3.txt. The scan shift simulation (8 and 36 chains), the four-state simulation (15 of 15), the floorplan checks (spine utilization open at 31.6%), the flow gate and the hand-off check (21 of 21) passed on these layouts.
+The changed grid also changed the placement, and the timing came out better. The worst setup and hold paths of flat timing now lie inside the slices. The top's whole run at commit 45decf5 (``-j 8 --record``, 36 minutes, in the clone, whose top the flow rebuilt) passed 28 checks with only ``ir`` open as listed, the same seven mutants surviving and the same coverage, so its verdict was again SIGNOFF OPEN. The output excerpt is runs/excerpts/rsu-signoff-45decf5.txt, and that of the run at commit c8ff1b3 runs/excerpts/rsu-signoff-c8ff1b3.txt. The scan shift simulation (8 and 36 chains), the four-state simulation (15 of 15), the floorplan checks (spine utilization open at 31.6%), the flow gate and the hand-off check (21 of 21) passed on these layouts.

@@ -226,3 +226,33 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - spine 26,934
      - r08-pin-registers.rst
+   * - chip context of the hand-off views of 45decf5
+     - chip around the unit
+     - detailed route, 1,173 pins shorted to the unit
+     - +363.1
+     - 0
+     - +18.8
+     - 0
+     - 1,195
+     - 1,253 chip flip-flops
+     - r09-chip-context.rst
+   * - rows off the north and south die edges, whole sign-off of the top (c2ed0eb)
+     - top
+     - sign-off, ir open (SIGNOFF OPEN)
+     - +59.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - spine 26,988
+     - r09-chip-context.rst
+   * - chip context of the hand-off views of c2ed0eb
+     - chip around the unit
+     - detailed route, CHIP CONTEXT PASS
+     - +368.3
+     - 0
+     - +23.4
+     - 0
+     - 0
+     - 1,253 chip flip-flops
+     - r09-chip-context.rst

@@ -1,20 +1,20 @@
 name,figure,value
 rsu,bench_cycles_per_point,556
 rsu,bench_lanes,2
-rsu,cell_area_um2,4060.14
-rsu,core_area_um2,175628
+rsu,cell_area_um2,4027.81
+rsu,core_area_um2,175386
 rsu,die_area_um2,175628
 rsu,excepted_endpoints,774
 rsu,exceptions,9
-rsu,hold_slack_ns,0.008088
+rsu,hold_slack_ns,0.007469
 rsu,lane_cycles_per_point,1112
 rsu,max_delays_ns,26.818
 rsu,period_ns,0.909
-rsu,power_mw,437.145
-rsu,setup_slack_ns,0.074846
+rsu,power_mw,436.364
+rsu,setup_slack_ns,0.059244
 rsu,synth_cells,15239
 rsu,timed_endpoints,27318
-rsu,wire_length_um,376015
+rsu,wire_length_um,375041
 rsu_slice,bench_cycles_per_point,556
 rsu_slice,bench_lanes,2
 rsu_slice,cell_area_um2,16834.5
