@@ -161,7 +161,7 @@ The check does not cover the inside of the slices, whose own 1% share the slice'
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.py`` reads the placed DEF of a level and its flow settings. At the slice it holds the start and placed utilization, the macro keep-outs, macro places and orientations, pin sides and layers, the scan chains and the routing layers. At the top it holds the aspect ratio, the slice places and orientations, the channels, the spine's logic utilization, pin edges and order, the spine's scan chains and the layers. At both levels the share of SLVT cells among the standard cells must be at most 28%. A miss listed in signoff/pending under ``floorplan.LEVEL.ITEM`` stays open, and a listed item that passes fails. With ``--slvt-limit 0.01`` the check failed on the placed slice (5.1%).
+``scripts/check_floorplan.py`` reads the placed DEF of a level and its flow settings. At the slice it holds the start and placed utilization, the macro keep-outs, macro places and orientations, pin sides and layers, the scan chains and the routing layers. At the top it holds the aspect ratio, the slice places and orientations, the channels, the spine's logic utilization, pin edges and order, the spine's scan chains and the layers, and that every supply wire, via, cell pin and port pin lies inside the die, since the unit's abstract blocks the whole extent of its shapes. The last item failed on the placed top of commit 45decf5 (2 M1, 2 M2, 166 M3 and 162 M5 shapes, 500 vias and 65 cells beyond the north and south edges) and passes since commit c2ed0eb. At both levels the share of SLVT cells among the standard cells must be at most 28%. A miss listed in signoff/pending under ``floorplan.LEVEL.ITEM`` stays open, and a listed item that passes fails. With ``--slvt-limit 0.01`` the check failed on the placed slice (5.1%).
 
 Hand-off views
 --------------

@@ -380,6 +380,32 @@ def check_layers(block, settings, targets):
            ", ".join(sorted(above)[:6]) or f"signals at {top} or below, supplies at {supply_top} or below")
 
 
+def check_outline(block):
+    # The unit is handed over as an abstract whose blockages cover every shape, so a rail or via
+    # beyond the die edge would block the edge pins from outside.
+    die = block.getDieArea()
+
+    def outside(box):
+        return box.xMin() < die.xMin() or box.yMin() < die.yMin() or box.xMax() > die.xMax() or box.yMax() > die.yMax()
+
+    shapes = {}
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if outside(box):
+                    kind = "vias" if box.isVia() else box.getTechLayer().getName()
+                    shapes[kind] = shapes.get(kind, 0) + 1
+    for inst in block.getInsts():
+        if outside(inst.getBBox()) or any(outside(iterm.getBBox()) for iterm in inst.getITerms()):
+            shapes["cells"] = shapes.get("cells", 0) + 1
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            if any(outside(box) for box in bpin.getBoxes()):
+                shapes["pins"] = shapes.get("pins", 0) + 1
+    report("every shape inside the outline", not shapes,
+           ", ".join(f"{count} {kind}" for kind, count in sorted(shapes.items())) or "supply wires, vias, cells and pins")
+
+
 def check_top(block, targets):
     die = block.getDieArea()
     width, height = microns(block, die.dx()), microns(block, die.dy())
@@ -497,6 +523,7 @@ def main():
             check_scan(block, targets)
         else:
             check_top(block, targets)
+            check_outline(block)
         check_layers(block, settings, targets)
         check_vt(block, args.slvt_limit)
     except Exception as error:
