@@ -166,9 +166,9 @@ Floorplan check
 Hand-off views
 --------------
 
-``scripts/check_handoff.py`` reads the views that ``make handoff`` writes. The abstract must be a block named ``rsu`` of the routed unit's size with the supply pins VDD and VSS, and the netlist, the pin map and the Liberty view of every corner must have exactly its signal pins with the same directions. Every data input of a view must have setup and hold checks, except ``scan_en`` and ``scan_in``, which the functional constraints hold by case analysis, and every output must have a clock-to-output arc. The views are given from the slowest corner to the fastest, and each output's worst clock-to-output must be shorter in every view than in the one before, since a view written with several corners loaded takes the slow corner's delays. Both modes' constraints must create ``clk``. A miss listed in signoff/pending under ``handoff.ITEM`` (the item's name with dashes) stays open, and a listed item that passes fails.
+``scripts/check_handoff.py`` reads the views that ``make handoff`` writes. The abstract must be a block named ``rsu`` of the routed unit's size with the supply pins VDD and VSS and no pin or blockage shape beyond its outline, and the netlist, the pin map and the Liberty view of every corner must have exactly its signal pins with the same directions. Every data input of a view must have setup and hold checks, except ``scan_en`` and ``scan_in``, which the functional constraints hold by case analysis, and every output must have a clock-to-output arc. The views are given from the slowest corner to the fastest, and each output's worst clock-to-output must be shorter in every view than in the one before, since a view written with several corners loaded takes the slow corner's delays. Both modes' constraints must create ``clk``. A miss listed in signoff/pending under ``handoff.ITEM`` (the item's name with dashes) stays open, and a listed item that passes fails.
 
-The check failed when the slow view was given as the fast one (461 of 461 outputs not faster than the typical view) and when the slice's DEF was given as the unit's layout (abstract size). With the rows of ``tests/cases/handoff/pending`` (``--pending``), the first miss became ``OPEN`` and the listed, passing abstract size failed. It does not time the unit in a chip, nor compare the views' arcs with flat timing.
+The check failed when the slow view was given as the fast one (461 of 461 outputs not faster than the typical view) and when the slice's DEF was given as the unit's layout (abstract size). The abstract of commit 45decf5 failed the outline item (15 of 1,312 shapes beyond it, the blockages from y = -0.023 um to 392.063 um). With the rows of ``tests/cases/handoff/pending`` (``--pending``), the first miss became ``OPEN`` and the listed, passing abstract size failed. It does not compare the views' arcs with flat timing. The chip context check below uses the views in a chip.
 
 Chip context
 ------------

@@ -33,7 +33,7 @@ File                    Contents
 
 The chip can time the unit from its Liberty views, or flat with the netlist and both SPEF files, as the flat timing check does (RSU project checks, section Flat timing).
 
-Every file was built from the layouts of commit c2ed0eb, and none has passed the sign-off. ``make check-handoff`` holds the views to each other and to the layout (RSU project checks, section Hand-off views), and passed 21 of 21 items on them. A small chip built around the unit places, routes and times the abstract and the slow and fast views with no fault (section Chip context).
+Every file was built from the layouts of commit c2ed0eb, and none has passed the sign-off. ``make check-handoff`` holds the views to each other and to the layout (RSU project checks, section Hand-off views), and passed 22 of 22 items on them. A small chip built around the unit places, routes and times the abstract and the slow and fast views with no fault (section Chip context).
 
 Abstract
 ~~~~~~~~

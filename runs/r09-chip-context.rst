@@ -36,7 +36,7 @@ clock skew, flat, SS and FF                 35.0, 27.5 ps         27.8, 20.6 ps
 own IR check, VDD and VSS                   1.679%, 0.925%        1.611%, 0.835%
 ==========================================  ====================  ====================
 
-The top's whole run at commit c2ed0eb (``-j 8 --record``, 38 minutes, in the project's build folder, with the slice's layout and whole run of commit 0042e5d) passed 28 checks with only ``ir`` open as listed, so its verdict was again SIGNOFF OPEN. It drew the same mutants and left the same seven survivors, with the same coverage (99.43% of lines, 98.58% of branches) and 436.36 mW. Its output excerpt is runs/excerpts/rsu-signoff.txt. The project's own checks passed on the same layouts: flat timing 116 of 116 items, the scan shift simulation of 8 and 36 chains, the four-state simulation 15 of 15, the floorplan checks with the spine utilization open at 31.6%, the flow gate, the hand-off check 21 of 21 and the chip context check.
+The top's whole run at commit c2ed0eb (``-j 8 --record``, 38 minutes, in the project's build folder, with the slice's layout and whole run of commit 0042e5d) passed 28 checks with only ``ir`` open as listed, so its verdict was again SIGNOFF OPEN. It drew the same mutants and left the same seven survivors, with the same coverage (99.43% of lines, 98.58% of branches) and 436.36 mW. Its output excerpt is runs/excerpts/rsu-signoff.txt. The project's own checks passed on the same layouts: flat timing 116 of 116 items, the scan shift simulation of 8 and 36 chains, the four-state simulation 15 of 15, the floorplan checks with the spine utilization open at 31.6%, the flow gate, the hand-off check 22 of 22 (with the outline item added after the run) and the chip context check.
 
 The least -25 ps budget margin is now the minimum-delay check of ``u_slice3/out_data[47]`` at SS, whose spine register stands beside the pin. The least 400 ps margin is at ``u_slice3/out_ready``. The worst flat setup and hold paths lie inside the slices, whose layout did not change. The chip context's figures at 45decf5 are those of the first run, on views that ``make handoff`` had written from the layouts of that commit.
 
@@ -47,7 +47,7 @@ The check has no power grid, no chip clock tree (the chip's registers get the un
 Constraints and views
 ---------------------
 
-The hand-off folder of the project's build had views of an older layout than its flow results when this work began, and ``make handoff`` wrote them again before the chip context's first run. Each timing view is still written in a session with one corner loaded, and ``make check-handoff`` holds each faster view's clock-to-output below the slower one's (21 of 21 items on the views of c2ed0eb). The written constraints of each mode, read back into a session of the routed unit at SS, gave the same worst slacks as the source constraints: +63.5 ps setup and +19.2 ps hold in functional mode, +6,854.5 ps setup in shift mode.
+The hand-off folder of the project's build had views of an older layout than its flow results when this work began, and ``make handoff`` wrote them again before the chip context's first run. Each timing view is still written in a session with one corner loaded, and ``make check-handoff`` holds each faster view's clock-to-output below the slower one's (22 of 22 items on the views of c2ed0eb, with a new item that holds the abstract's shapes inside its outline and fails on the abstract of 45decf5). The written constraints of each mode, read back into a session of the routed unit at SS, gave the same worst slacks as the source constraints: +63.5 ps setup and +19.2 ps hold in functional mode, +6,854.5 ps setup in shift mode.
 
 IR drop, tried again
 --------------------

@@ -24,11 +24,15 @@ def read_lef(path):
     block = False
     pins = {}
     name = None
+    rects = []
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
+            if words[0] == "RECT":
+                numbers = [word for word in words[1:] if word not in ("MASK", ";")]
+                rects.append(tuple(float(word) for word in numbers[-4:]))
             if words[0] == "MACRO":
                 macro = words[1]
             elif words[:2] == ["CLASS", "BLOCK"]:
@@ -44,7 +48,7 @@ def read_lef(path):
                 pins[name]["use"] = words[1].rstrip(";").strip()
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
-    return macro, block, size, pins
+    return macro, block, size, pins, rects
 
 
 def liberty_blocks(text, keyword):
@@ -151,11 +155,18 @@ def main():
         results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
-    macro, block, size, lef_pins = read_lef(args.lef)
+    macro, block, size, lef_pins, rects = read_lef(args.lef)
     die = read_def_die(args.def_file)
     report("abstract cell", macro == args.module and block, f"MACRO {macro}, CLASS BLOCK {'given' if block else 'missing'}")
     report("abstract size", size is not None and all(abs(a - b) < 0.0005 for a, b in zip(size, die)),
            f"{size} um against the layout's die {die} um")
+    # a pin or blockage beyond the outline would cover the chip's wires to the edge pins
+    width, height = size if size else (0.0, 0.0)
+    beyond = [rect for rect in rects
+              if min(rect[0], rect[2]) < -0.0005 or min(rect[1], rect[3]) < -0.0005
+              or max(rect[0], rect[2]) > width + 0.0005 or max(rect[1], rect[3]) > height + 0.0005]
+    report("abstract inside its outline", rects and not beyond,
+           f"{len(rects)} pin and blockage shapes" if not beyond else f"{len(beyond)} of {len(rects)} shapes beyond it, first {beyond[0]}")
     signals = {name: pin["direction"] for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
     supplies = sorted(name for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND"))
     report("abstract supply pins", supplies == ["VDD", "VSS"], ", ".join(supplies) or "none")
