@@ -53,3 +53,8 @@ IR drop, tried again
 --------------------
 
 The top's ``ir`` check was run alone again with version 1.6d. Its first run passed both items (1.409% on VDD and 0.833% on VSS) and said that nothing failed under the pending rows, but the analysis had left the four slices at zero power: the project's build held a slice GDS written by another build of the same layout (identical DEF, other file hash), and the command then found no slice run for it and gave no note of the missing power. With the GDS of the slice's sign-off run in place, it read 4.341% on VDD and 4.076% on VSS at ``u_slice3``, as the whole runs do. The two rows stay in signoff/pending. The top's whole run at commit c2ed0eb read the same figures, and ``make ir-top`` read 1.611% and 0.835% on its layout.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``.ci/run`` passed in a clone of commit 371d879 with an empty build folder and an empty home folder, in 32 minutes, and its flow rebuilt the top's final DEF identical to that of the project's build folder. ``make signoff THREADS=6 SIGNOFF_THREADS=8`` then ran in the same clone, brought to commit 8d7a219. The slice's whole run gave SIGNOFF PASS with 28 checks (setup +45.8 ps, hold +6.8 ps, 104.88 mW), and the top's ended SIGNOFF OPEN with 29 checks passed and only ``ir`` open as listed, with the figures of the run above (setup +59.2 ps, hold +7.5 ps, 436.36 mW, 4.341% and 4.076%). Its ``record`` check found the figures equal to runs/signoff.csv. The project's own checks all passed: flat timing 116 of 116 items, the scan shift simulation of 8 and 36 chains, the four-state simulation 15 of 15, the floorplan checks with the spine utilization open at 31.6%, ``make ir-top`` at 1.611% and 0.835%, the hand-off check 22 of 22, the chip context check and the flow gate. The whole call took 71 minutes, 33 of them the slice's run and 36 the top's. The output excerpts are runs/excerpts/rsu_slice-signoff-8d7a219.txt and runs/excerpts/rsu-signoff-8d7a219.txt.

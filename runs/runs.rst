@@ -256,3 +256,23 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - 1,253 chip flip-flops
      - r09-chip-context.rst
+   * - clean rebuild, whole sign-off of the slice (8d7a219)
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +45.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 109,665
+     - r09-chip-context.rst
+   * - clean rebuild, whole sign-off of the top (8d7a219)
+     - top
+     - sign-off, ir open (SIGNOFF OPEN)
+     - +59.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - spine 26,988
+     - r09-chip-context.rst
