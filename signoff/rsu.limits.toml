@@ -57,3 +57,8 @@ output_ns = [0.0, 2.5]
 figure = "lane_cycles_per_point"
 value = "bench_cycles_per_point * bench_lanes"
 max = 1126
+
+# unit outline at RTL freeze: four slices at 62% starting utilization, the spine strip, channel and port bands
+[[goal]]
+figure = "die_area_um2"
+max = 175628

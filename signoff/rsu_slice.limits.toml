@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# slice outline at RTL freeze: cells and macros at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 39160
