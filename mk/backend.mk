@@ -1,5 +1,5 @@
 BACKEND_BUILD := $(BUILD)/backend
-BACKEND_LANE_COUNTS ?= 4 2
+BACKEND_LANE_COUNTS ?= 1 2 4
 
 BACKEND_RTL := \
   rtl/rsu_pkg.sv \

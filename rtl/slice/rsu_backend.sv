@@ -23,9 +23,8 @@ module rsu_backend import rsu_pkg::*; #(
   localparam int UNITS = (LANES + 1) / 2;
   localparam int WB_DELAY = 6;
 
-  // schur words need a lane pair
-  if (LANES < 2 || LANES > 5) begin : g_lane_range
-    $error("rsu_backend: LANES must be 2 to 5");
+  if (LANES < 1 || LANES > 5) begin : g_lane_range
+    $error("rsu_backend: LANES must be 1 to 5");
   end
 
   localparam logic [2:0] WB_NONE = 3'd0;
@@ -107,6 +106,7 @@ module rsu_backend import rsu_pkg::*; #(
   logic [LANES-1:0][31:0] scale_value;
   logic [UNITS-1:0] word_valid;
   logic [UNITS-1:0][10:0] word_addr;
+  logic [UNITS-1:0][1:0] word_halves;
   logic [LANES-1:0][31:0] word_a;
   logic [LANES-1:0][31:0] word_b;
 
@@ -276,6 +276,7 @@ module rsu_backend import rsu_pkg::*; #(
     .scale_factor(scale_factor),
     .word_valid(word_valid),
     .word_addr(word_addr),
+    .word_halves(word_halves),
     .word_a(word_a),
     .word_b(word_b)
   );
@@ -372,7 +373,7 @@ module rsu_backend import rsu_pkg::*; #(
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       acc_valid[u] = rom_word_valid[u] || word_valid[u];
-      acc_halves[u] = rom_word_valid[u] ? rom_word_halves[u] : 2'b11;
+      acc_halves[u] = rom_word_valid[u] ? rom_word_halves[u] : word_halves[u];
       acc_addr[u] = rom_word_valid[u] ? rom_word_addr[u] : word_addr[u];
     end
     if (drain_issue) begin

@@ -33,6 +33,7 @@ module rsu_seq_schur #(
   output logic [31:0] scale_factor,
   output logic [UNITS-1:0] word_valid,
   output logic [UNITS-1:0][10:0] word_addr,
+  output logic [UNITS-1:0][1:0] word_halves,
   output logic [LANES-1:0][31:0] word_a,
   output logic [LANES-1:0][31:0] word_b
 );
@@ -113,6 +114,7 @@ module rsu_seq_schur #(
 
   logic [BANKS-1:0][1:0] cursor_entry;
   logic [BANKS-1:0][1:0] cursor_word;
+  logic [BANKS-1:0] cursor_high;
   logic [BANKS-1:0] candidate;
   logic [BANKS-1:0][10:0] candidate_addr;
   half_pick_t [BANKS-1:0] candidate_low;
@@ -148,6 +150,7 @@ module rsu_seq_schur #(
   logic [UNITS-1:0][10:0] word_addr_q;
   half_pick_t [UNITS-1:0] low_q;
   half_pick_t [UNITS-1:0] high_q;
+  logic [UNITS-1:0] lone_high_q;
 
   assign busy = active || entry_valid != 2'b00;
   assign job_take = job_valid && !active;
@@ -412,13 +415,20 @@ module rsu_seq_schur #(
     candidate_high <= next_high;
   end
 
-  // each free lane pair takes the first open bank after the rotating start
+  // Each free lane pair takes the first open bank after the rotating start. A single lane has no
+  // partner, so it updates the low half of a word and then, on a later pick, its high half.
   always_comb begin
     bank_taken = '0;
     for (int u = 0; u < UNITS; u++) begin
+      logic unit_free;
+      if (LANES == 1) begin
+        unit_free = lane_free[0] && !pick_scale[0];
+      end else begin
+        unit_free = 2 * u + 1 < LANES && lane_free[2*u] && lane_free[2*u+1] && !pick_scale[2*u] && !pick_scale[2*u+1];
+      end
       pick_word[u] = 1'b0;
       pick_bank[u] = 3'd0;
-      if (2 * u + 1 < LANES && lane_free[2*u] && lane_free[2*u+1] && !pick_scale[2*u] && !pick_scale[2*u+1]) begin
+      if (unit_free) begin
         for (int step = BANKS - 1; step >= 0; step--) begin
           if (candidate[rotate + 3'(step)] && !bank_taken[rotate + 3'(step)]) begin
             pick_word[u] = 1'b1;
@@ -437,6 +447,7 @@ module rsu_seq_schur #(
       for (int b = 0; b < BANKS; b++) begin
         cursor_entry[b] <= 2'd0;
         cursor_word[b] <= 2'd0;
+        cursor_high[b] <= 1'b0;
       end
       rotate <= 3'd0;
     end else begin
@@ -448,7 +459,10 @@ module rsu_seq_schur #(
         e = cursor_entry[b];
         m = cursor_word[b];
         words = (entry_diag[head ^ e[0]] && b >= 6) ? 3'd2 : (entry_diag[head ^ e[0]] ? 3'd3 : 3'd4);
-        if (bank_taken[b]) begin
+        if (bank_taken[b] && LANES == 1 && !cursor_high[b]) begin
+          cursor_high[b] <= 1'b1;
+        end else if (bank_taken[b]) begin
+          cursor_high[b] <= 1'b0;
           if (3'(m) + 3'd1 == words) begin
             e = e + 2'd1;
             m = 2'd0;
@@ -478,6 +492,7 @@ module rsu_seq_schur #(
       word_addr_q[u] <= candidate_addr[pick_bank[u]];
       low_q[u] <= candidate_low[pick_bank[u]];
       high_q[u] <= candidate_high[pick_bank[u]];
+      lone_high_q[u] <= cursor_high[pick_bank[u]];
     end
     for (int l = 0; l < LANES; l++) begin
       scale_k[l] <= pick_scale_index[l][5:3];
@@ -488,6 +503,12 @@ module rsu_seq_schur #(
 
   assign word_valid = word_valid_q;
   assign word_addr = word_addr_q;
+
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      word_halves[u] = LANES == 1 ? {lone_high_q[u], !lone_high_q[u]} : 2'b11;
+    end
+  end
   assign scale_slot = slot;
   assign scale_factor = scale;
 
@@ -495,7 +516,11 @@ module rsu_seq_schur #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       half_pick_t h;
-      h = (l % 2 == 1) ? high_q[l/2] : low_q[l/2];
+      if (LANES == 1) begin
+        h = lone_high_q[0] ? high_q[0] : low_q[0];
+      end else begin
+        h = (l % 2 == 1) ? high_q[l/2] : low_q[l/2];
+      end
       word_a[l] = scaled_rows[h.buffer][h.u_index];
       word_b[l] = h.gradient ? entry_depth[h.entry] : entry_v[h.entry][h.v_index];
     end
