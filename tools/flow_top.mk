@@ -151,7 +151,12 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/stamps/gds flow/rsu/picture.tcl
 	  PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ PICTURE_ZOOM="" \
 	  openroad -threads $(TOP_THREADS) -no_splash -gui -exit flow/rsu/picture.tcl)
 
-gds-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+# the unit drawn from its merged GDS by KLayout, with the SRAM outlines from their LEF
+$(TOP_DIR)/final_gds.png: $(TOP_DIR)/final.gds flow/common/gds_picture.py
+	$(call top_logged,final_gds_picture,klayout -zz -r flow/common/gds_picture.py -rd gds=$(TOP_DIR)/final.gds \
+	  -rd png=$@ -rd width=640 -rd lefs="$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(KIT)/lef/$(macro).lef)")
+
+gds-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/final_gds.png
 
 # Both levels as far as they go. The top is made by a second call, which finds the slice views
 # that the first has written; the call fails if either level does.
