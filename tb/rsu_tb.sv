@@ -297,7 +297,9 @@ module rsu_tb;
       if (rst_n && since_reset < CLEAR_CYCLES && win_ready !== 1'b0) begin
         fail("win_ready high during the clear pass");
       end
-      if (rst_n && window_closed && win_ready !== 1'b0) begin
+      // A phase can end while a task still holds window_closed, inside an APB read of STATUS, and the
+      // window may open as soon as the last packet has left.
+      if (rst_n && window_closed && !phase_done(phase) && win_ready !== 1'b0) begin
         fail("win_ready high while the slices are busy");
       end
       if (rst_n && held_valid) begin
