@@ -261,10 +261,10 @@ Offset  Name      Acc  Reset       Fields
 0x020   FLAGGED   RO   0x00000000  bits 15:0 points below floor
 0x024   REJECTED  RO   0x00000000  bits 15:0 rejected (point, target) pairs
 0x028   ERRORS    RO   0x00000000  bits 15:0 window packets of unknown type
-0x02C   CONFIG    RO   0x00000034  bits 2:0 LANES, bits 6:4 slices - 1 (3)
+0x02C   CONFIG    RO   0x00000031  bits 2:0 LANES, bits 6:4 slices - 1 (3)
 ======  ========  ===  ==========  ===============================================================================================
 
-STATUS reads 0x0000001F during the clear pass after a core reset, since every slice is busy with it, and 0x00000000 once the pass has ended. The CONFIG value shown is that of the default ``LANES`` of 4. Bits that the table does not name read zero, and writes to them are ignored. The four counters saturate at 0xFFFF, are cleared only by a core reset, and are not cleared by a read.
+STATUS reads 0x0000001F during the clear pass after a core reset, since every slice is busy with it, and 0x00000000 once the pass has ended. CONFIG reads 0x00000031 with the design's one lane a slice. Bits that the table does not name read zero, and writes to them are ignored. The four counters saturate at 0xFFFF, are cleared only by a core reset, and are not cleared by a read.
 
 Commands
 ~~~~~~~~

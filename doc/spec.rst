@@ -339,3 +339,22 @@ Accuracy
 --------
 
 The reference model computes the unit's results in double precision from the same inputs, with the warped positions held to eight fractional bits. A drained sum is correct when it lies within 2^-10 of the largest magnitude of its block (or gradient) in the model, and a depth term when it lies within 2^-10 of the largest magnitude among the terms of its packet. Test points are chosen away from the rejection and floor limits, so both sides decide alike.
+
+Size and throughput
+-------------------
+
+The design is built with ``LANES`` = 1. A stream of points, each seen in four targets, retires a point every 1,097 cycles in every slice, which is 1,097 lane cycles against the limit of 1,126. Trial synthesis of the whole slice gave 95,135 cells at one lane, 98,720 at two and 110,001 at four, and one lane comes nearest the estimate of 68,000 cells (run record Lane count at the specification's size).
+
+=================================  ===============  =========
+Unit                               Cells            Estimate
+=================================  ===============  =========
+slice, front end                   48,426
+slice, back end                    44,229
+slice, pin registers and glue      2,480
+slice                              95,135           68,000
+spine                              13,250
+top-level port buffers and ties    2,003
+top-level logic                    15,253           30,000
+=================================  ===============  =========
+
+The counts come from synthesis with the hierarchy kept after optimization across it. The front end (warp, sample, residual, point store, record and control) forms the residuals in fixed point, and its warp and residual units alone have 32,245 cells. The back end keeps two points' operands in a register file of 15,090 cells, so that a point's expansion can issue while the previous point waits for its depth reciprocal. Every flip-flop is a scan flop. The spine holds one packet of each slice in its merge buffers and one relay stage each way in its sample relays, which is less logic than the estimate assumed. The run record gives the count of each unit.

@@ -1,7 +1,7 @@
 package rsu_pkg;
 
-  // FP32 multiply-add lanes per slice, chosen from the first synthesis
-  localparam int SLICE_LANES = 2;
+  // FP32 multiply-add lanes per slice, chosen by trial synthesis
+  localparam int SLICE_LANES = 1;
 
   // slice load kinds
   localparam logic [1:0] LD_POINT = 2'd0;
