@@ -19,7 +19,7 @@ The unit is a rectangle with four copies of the hardened slice in its corners an
     +-------------------+--+-------+--+-------------------+
       south band: sample pins in slice order, west to east
 
-The sizes below are those of the design as built. Unless a figure names another source, it comes from the second routing run of both levels (commit c758eaa), which took the slice to GDS and the top to GDS with the slice merged in. Clock and boundary figures come from the flat timing check on that run's layouts (RSU project checks, section Flat timing). The section Sources of the figures separates settings, measurements, derived figures and estimates.
+The sizes below are those of the design as built. Unless a figure names another source, it comes from the floorplan logs, stage reports and DEF files of the layouts of commit 4583534, which took the slice to GDS and the top to GDS with the slice merged in. Flat clock and boundary figures come from the flat timing check (RSU project checks, section Flat timing) on the layouts that their sections name. The section Sources of the figures separates settings, measurements, derived figures and estimates.
 
 Slice
 -----
@@ -33,7 +33,7 @@ The slice is 681 rows of 0.27 um, 183.87 um. That is 15.6 um more than the colum
 
     W = A / (0.62 x H)
 
-With A = 24,260 um2 of cells and macros (below), the plan's 176.04 um slice would give W = 222.3 um and a unit 1.23 wide over high, beyond the specification's limit of 1.2. Solving for H, a width over height of 1.2 needs at least 178.5 um (661 rows), and 1.0 is reached at 196.5 um (728 rows). At 681 rows the unit is 1.135, and the slice can take about 1,470 um2 more, some 10% of its cell area, before the unit reaches 1.2. The columns stand on the south edge, so all of the spare height lies along the north edge, beside the pair table.
+With A = 23,659 um2 of cells and macros (below), the plan's 176.04 um slice would give W = 216.8 um and a unit 1.21 wide over high, beyond the specification's limit of 1.2. Solving for H, a width over height of 1.2 needs at least 176.9 um (655 rows), and 1.0 is reached at 194.9 um (722 rows). At 681 rows the unit is 1.115, and the slice can take about 1,900 um2 more, some 14% of its cell area, before the unit reaches 1.2. The columns stand on the south edge, so all of the spare height lies along the north edge, beside the pair table.
 
 Width
 ~~~~~
@@ -49,16 +49,16 @@ Macro                Count  Size (um)     Area (um2)
 total                11                   9,983.0
 ===================  =====  ============  ==========
 
-The synthesized slice has 98,720 cells, 21,180 of them flip-flops, against the plan's estimate of 68,000 cells. The floorplan run measures 14,277 um2 of cells, so
+The synthesized slice has one FP32 lane and 95,135 cells, 20,676 of them flip-flops, against the plan's estimate of 68,000 cells (run record Lane count at the specification's size). The floorplan run measures 13,676 um2 of cells, so
 
-    W = (14,277 + 9,983) / (0.62 x 183.87) = 212.81 um
+    W = (13,676 + 9,983) / (0.62 x 183.87) = 207.54 um
 
-which rounds up to 212.976 um (493 x 0.432 um).
+which rounds up to 207.792 um (481 x 0.432 um).
 
 Macros
 ~~~~~~
 
-The macros follow the data flow from west to east. The banks face a shared lane channel that holds the FP32 lanes, the forwarding logic and most of the SRAM hold cells. The point memories sit back to back with the east banks and face the logic. The pair table is at the north edge, facing west into the warp logic. The interface band along the spine edge holds the slice's pin registers. Positions are in the slice's own frame.
+The macros follow the data flow from west to east. The banks face a shared lane channel that holds the FP32 lane, the forwarding logic and most of the SRAM hold cells. The point memories sit back to back with the east banks and face the logic. The pair table is at the north edge, facing west into the warp logic. The interface band along the spine edge holds the slice's pin registers. Positions are in the slice's own frame.
 
 =================  ===========  ===================  ==================  =========
 Object             Orientation  x (um)               y (um)              Pins face
@@ -67,12 +67,12 @@ west banks, 4      MY           0 to 16.72           0 to 168.288        east
 lane channel                    16.72 to 46.72
 east banks, 4      R0           46.72 to 63.44       0 to 168.288        west
 point memories, 2  MY           63.44 to 80.16       0 to 168.096        east
-logic                           80.16 to 192.976
-pair table         R0           159.726 to 192.976   137.040 to 183.840  west
-interface band                  192.976 to 212.976
+logic                           80.16 to 187.792
+pair table         R0           154.542 to 187.792   137.040 to 183.840  west
+interface band                  187.792 to 207.792
 =================  ===========  ===================  ==================  =========
 
-The lane channel is 30 um wide and the interface band 20 um. Every macro has a 1 um keep-out, and no row piece beside a macro is shorter than 14 um, since shorter rows get no taps. The logic between the point memories and the pair table is 79.6 um wide, and 112.8 um wide below the pair table.
+The lane channel is 30 um wide and the interface band 20 um. Every macro has a 1 um keep-out, and no row piece beside a macro is shorter than 14 um, since shorter rows get no taps. The logic between the point memories and the pair table is 74.4 um wide, and 107.6 um wide below the pair table.
 
 Pins
 ~~~~
@@ -110,13 +110,13 @@ Layout results
 ==============  =========  =========  ========  =======  =======
 Stage           WNS (ps)   Hold (ps)  Overflow  Markers  Cells
 ==============  =========  =========  ========  =======  =======
-place           +23.2      -21.8                         106,403
-clock tree      +23.4      +6.1                          108,905
-global route    +22.0      +7.8       0                  109,586
-detailed route  +21.4      +5.0       0         0        109,586
+place           +21.4      -21.9                         102,586
+clock tree      +21.0      +7.0                          105,249
+global route    +26.8      +7.6       0                  105,904
+detailed route  +36.5      +4.3       0         0        105,904
 ==============  =========  =========  ========  =======  =======
 
-Setup is at the slow corner and hold at the fast corner, and the total negative slack is zero at every stage. The cell counts leave out the SRAMs, taps and fillers. After routing the cells take 26,965 um2, 69% of the 39,160 um2 slice. The SRAMs have a typical-corner timing model only, which the constraints derate by 10% either way, so every slack through an SRAM pin is an estimate.
+Setup is at the slow corner and hold at the fast corner, and the total negative slack is zero at every stage. The cell counts leave out the SRAMs, taps and fillers. After routing the cells and macros take 26,353 um2, 69% of the 38,207 um2 slice. The SRAMs have a typical-corner timing model only, which the constraints derate by 10% either way, so every slack through an SRAM pin is an estimate.
 
 Unit
 ----
@@ -141,13 +141,13 @@ The width is the largest of three needs, rounded up to 0.432 um. The spine takes
 Need                                                     Derivation                                        Width (um)
 =======================================================  ================================================  ==========
 width over height of at least 1.0                        1.0 x 392.04                                      392.04
-slices, 2 um channels to the spine, an 18 um spine       2 x 212.976 + 2 x 2 + 18                          447.952
-spine logic at 66% over the rows that the slices leave   (2,602 / 0.66 + 4 x 212.976 x 183.87) / 392.04    409.61
+slices, 2 um channels to the spine, an 18 um spine       2 x 207.792 + 2 x 2 + 18                          437.584
+spine logic at 66% over the rows that the slices leave   (2,605 / 0.66 + 4 x 207.792 x 183.87) / 392.04    399.89
 =======================================================  ================================================  ==========
 
-The spine's 15,239 cells take 2,602 um2 in the synthesis of the top. The slices and the least spine set the width at 447.952 um, which rounds up to 447.984 um. The spine is then 447.984 - 2 x 212.976 - 2 x 2 = 18.032 um wide, and the unit's width over height is 447.984 / 392.040 = 1.143, within 1.0 to 1.2.
+The spine's 15,253 cells take 2,605 um2 in the synthesis of the top. The slices and the least spine set the width at 437.584 um, which rounds up to 437.616 um. The spine is then 437.616 - 2 x 207.792 - 2 x 2 = 18.032 um wide, and the unit's width over height is 437.616 / 392.040 = 1.116, within 1.0 to 1.2.
 
-The spine is sized by its vertical routing, not by its logic. With a least spine of 15 um the global route of the top left one overflowing edge beside a north slice, and detailed routing took several nets of the spine's north half about 360 um round for 54 um of distance, which broke the slew limit. At 18 um both went away (section Routing resources). The synthesized spine has about half of the plan's 30,000 cells. The strip of the spine and its two channels is 22.032 x 392.04 = 8,637 um2, while the spine logic needs only 3,943 um2 of rows at 66%. The placed top fills 31.6% of the strip, against the specification's starting utilization of 66%. This is an open item of the sign-off. Over all top-level rows (spine, bands and channel, 16,384 um2) the placed cells and taps fill 21.6%.
+The spine is sized by its vertical routing, not by its logic. With a least spine of 15 um the global route of the top left one overflowing edge beside a north slice, and detailed routing took several nets of the spine's north half about 360 um round for 54 um of distance, which broke the slew limit. At 18 um both went away (section Routing resources). A 15 um spine that also kept a 10 um lane over each north slice free of M7 straps again left one overflowing edge at global route, with -155.9 ps of setup. The spine therefore stays at 18 um (run record A third spine width, and the unit's port registers). The synthesized spine has about half of the plan's 30,000 cells. The strip of the spine and its two channels is 22.032 x 392.04 = 8,637 um2, while the spine logic needs only 3,947 um2 of rows at 66%. The placed top fills 31.8% of the strip, against the specification's starting utilization of 66%. This is an open item of the sign-off. Over all top-level rows (spine, bands and channel, 15,941 um2) the placed cells and taps fill 22.1%.
 
 Slice placement
 ~~~~~~~~~~~~~~~
@@ -157,11 +157,11 @@ Instance      Position    Lower left (um)   Orientation
 ============  ==========  ================  ===========
 ``u_slice0``  south-west  0, 8.064          R0
 ``u_slice1``  north-west  0, 200.064        R0
-``u_slice2``  north-east  235.008, 200.064  MY
-``u_slice3``  south-east  235.008, 8.064    MY
+``u_slice2``  north-east  229.824, 200.064  MY
+``u_slice3``  south-east  229.824, 8.064    MY
 ============  ==========  ================  ===========
 
-The spine runs from x = 214.976 um to 233.008 um over the full height, and its centre line is at x = 223.992 um. One database of the slice serves all four instances.
+The spine runs from x = 209.792 um to 227.824 um over the full height, and its centre line is at x = 218.808 um. One database of the slice serves all four instances.
 
 Pins
 ~~~~
@@ -171,12 +171,12 @@ The north and south pins step by 0.064 um and take M5 and M7 in turn, so each la
 =====  ====  ===========================================================================================  ===================
 Edge   Pins  Groups                                                                                       Span along the edge
 =====  ====  ===========================================================================================  ===================
-south  708   four sample sets of 177 pins, in slice order, centred on the spine                           47.5 um
-north  465   169 window, reset and scan-in pins west of ``clk``, 295 solver and scan-out pins east of it  31.3 um
+south  708   four sample sets of 177 pins, in slice order, centred on the spine                           45.3 um
+north  465   169 window, reset and scan-in pins west of ``clk``, 295 solver and scan-out pins east of it  29.7 um
 west   83    APB, in the channel between the west slices                                                  5.8 um
 =====  ====  ===========================================================================================  ===================
 
-708 x 0.064 um = 45.3 um, and the positions passed over at supply wires stretch it to 47.5 um. The APB group fits in the 8.130 um channel with 2.4 um to spare.
+708 x 0.064 um = 45.3 um. The M5 and M7 straps stop short of the north and south edges, so no position there is passed over. The APB group fits in the 8.130 um channel with 2.4 um to spare.
 
 Routing resources
 ~~~~~~~~~~~~~~~~~
@@ -190,11 +190,11 @@ M5     0.048       459     about 7%     about 427
 M7     0.064       344     about 12%    about 303
 =====  ==========  ======  ===========  ===========
 
-The power shares come from one M5 strap pair, about 8 tracks, every 5.4 um, and two 0.544 um M7 straps, about 10 tracks each, every 10.8 um. About 730 vertical tracks are free in each half. The plan estimates about 400 signals through each half, which the pin counts bear out. The north slices' sample buses are 2 x 177 = 354 signals in the south half, and the south slices' load and output pins are 2 x 208 = 416 in the north half. The north slices' sample buses may also use M7 over a 10 um lane along the spine-side edge of each south slice (x = 202.976 to 212.976 um and 235.008 to 245.008 um, from the top of the south band at y = 8.06 um up to y = 191.97 um), which the power grid keeps free of M7 straps. Each lane gives 156 more M7 tracks.
+The power shares come from one M5 strap pair, about 8 tracks, every 5.4 um, and two 0.544 um M7 straps, about 10 tracks each, every 10.8 um. About 730 vertical tracks are free in each half. The plan estimates about 400 signals through each half, which the pin counts bear out. The north slices' sample buses are 2 x 177 = 354 signals in the south half, and the south slices' load and output pins are 2 x 208 = 416 in the north half. The north slices' sample buses may also use M7 over a 10 um lane along the spine-side edge of each south slice (x = 197.792 to 207.792 um and 229.824 to 239.824 um, from the top of the south band at y = 8.06 um up to y = 191.97 um), which the power grid keeps free of M7 straps. Each lane gives 156 more M7 tracks.
 
-In the south band the sample pins reach 11.7 um past the west side of the spine and its channels, and 13.6 um past the east side. About 194 pins on the west and 229 on the east need a horizontal run in the band. The 8.064 um band has 168 M4 tracks and 126 M6 tracks, 294 in all, so the east side, the fuller one, uses about four fifths of them. In the north band the east group reaches 8.7 um past the spine and its channels, and the west group 0.3 um. The APB buses run about 215 um east along the north-south channel to the spine, 83 signals on its 296 horizontal tracks.
+In the south band the sample pins reach 11.7 um past the west side of the spine and its channels, and 11.6 um past the east side. About 182 pins on each side need a horizontal run in the band. The 8.064 um band has 168 M4 tracks and 126 M6 tracks, 294 in all, so each side uses about three fifths of them. In the north band the east group reaches 7.9 um past the spine and its channels, and the west group lies within them. The APB buses run about 210 um east along the north-south channel to the spine, 83 signals on its 296 horizontal tracks.
 
-These are derived from the grid. With a 15 um spine, 630 free tracks proved too few in the north half, where the 416 load and output signals of the south slices meet the spine's own wiring: the global router left one wire across a slice edge, and the detailed router moved others through the bands and the channel. With 18 um the global route of the top has no overflow and its detailed route no markers (run record r07-spine-width.rst).
+These are derived from the grid. With a 15 um spine, 630 free tracks proved too few in the north half, where the 416 load and output signals of the south slices meet the spine's own wiring: the global router left one wire across a slice edge, and the detailed router moved others through the bands and the channel. With 18 um the global route of the top has no overflow and its detailed route no markers (run record First whole sign-off of the top, and the 18 um spine).
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -210,29 +210,30 @@ M6      strap pairs as in the slice                                       10.8  
                                                                                       north and south edges
 M6      one more strap pair in each band, from y = 5.9 um and                         south and north bands
         385.44 um
-M7      vertical straps, 0.544 um, VSS at x = 5.292 um and VDD at         10.8        whole unit, except the sample lanes over the
-        10.692 um                                                                     south slices
+M7      vertical straps, 0.544 um, VDD at x = 5.508 um and VSS at         10.8        whole unit, except the sample lanes over the
+        10.908 um                                                                     south slices
 M8      horizontal mesh, 1.6 um, VSS at y = 5.4 um and VDD at 16.2 um     21.6        whole unit
-M8      one stripe of each band's missing net, VDD at y = 2.0 um and                  south and north bands
-        VSS at y = 390.04 um
+M8      one more stripe of the north band's missing net, VSS at                       north band
+        y = 390.04 um
 M9      vertical mesh, 1.6 um, VSS at x = 5.4 um and VDD at 16.2 um       21.6        whole unit
 ======  ================================================================  ==========  ===============================================
 
-The M7 straps connect down to the slices' M6 supply pins. They are placed symmetrically about the spine centre line, VSS 2.7 um west of it and VDD 2.7 um east, so the nearest straps stand 1.40 um from the slices' pin edges, where their vias down to M6 would otherwise crowd the pins. M6 straps are kept out of 1 um strips along the north and south edges, because the pins there stand on M5 and M7 and a strap along the edge lay across every one of them. In the first routing that strap caused most of the 91 markers at the top. The sample lanes stop at the south band, where the buses turn to their pins, so the band's relay registers below the lanes are fed from straps overhead and not sideways on M5 and M6. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch breaks the cut spacing rule. The V8 arrays between M8 and M9 use 0.114 um, because the default pitch fails the GDS wire check.
+The M7 straps connect down to the slices' M6 supply pins. They are placed symmetrically about the spine centre line, VSS 2.7 um west of it and VDD 2.7 um east, so the nearest straps stand 2.64 um from the slices' pin edges, where their vias down to M6 would otherwise crowd the pins. M6 straps are kept out of 1 um strips along the north and south edges, because the pins there stand on M5 and M7 and a strap along the edge lay across every one of them. In the first routing that strap caused most of the 91 markers at the top. The sample lanes stop at the south band, where the buses turn to their pins, so the band's relay registers below the lanes are fed from straps overhead and not sideways on M5 and M6. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch breaks the cut spacing rule. The V8 arrays between M8 and M9 use 0.114 um, because the default pitch fails the GDS wire check.
 
 Layout results
 ~~~~~~~~~~~~~~
 
-==============  =========  ====================  ========  =======  ======
-Stage           WNS (ps)   Hold (ps)             Overflow  Markers  Cells
-==============  =========  ====================  ========  =======  ======
-place           +67.9      -267.3 (ideal clock)                     18,571
-clock tree      +57.2      +6.4                                     20,745
-global route    +82.9      +6.4                  0                  23,440
-detailed route  +97.4      +6.7                  0         0        23,440
-==============  =========  ====================  ========  =======  ======
+====================  =========  ====================  ========  =======  ======
+Stage                 WNS (ps)   Hold (ps)             Overflow  Markers  Cells
+====================  =========  ====================  ========  =======  ======
+place                 +67.5      -259.8 (ideal clock)                     19,690
+clock tree            +3.1       +9.8                                     23,009
+global route          +73.9      +10.0                 0                  25,473
+detailed route        +73.2      +10.2                 0         0        25,473
+repair after routing  +64.0      +10.2                 0         0        25,480
+====================  =========  ====================  ========  =======  ======
 
-The cell counts are the top's standard cells, without the slices and taps. These slacks see each slice through its timing view, so they are estimates of the paths that cross into a slice. The flat figures in the section Boundary timing replace them there.
+The cell counts are the top's standard cells, without the slices and taps. The repair after routing buffered seven nets on their extracted wires and routed 18 nets again. Its layout is the final one. These slacks see each slice through its timing view, so they are estimates of the paths that cross into a slice. The flat figures in the section Boundary timing replace them there.
 
 IR drop
 ~~~~~~~
@@ -256,9 +257,9 @@ Clocks
 Core clock tree
 ~~~~~~~~~~~~~~~
 
-``clk`` enters at the north edge on M7, at x = 224.016 um, one M7 track east of the spine's centre line. A root buffer 1 um below the pin drives a trunk of BUFx12f buffers down the centre line to the centre of the unit (y = 196.02 um), in four steps of about 49 um. Steps of no more than 50 um keep the trunk's slew under 30 ps at the slow corner. At the centre the trunk splits into a north and a south branch of two steps each, which end at the height of the slice clock pins (y = 99.98 um for the south slices and 291.98 um for the north slices). The pins stand on the slices' spine edges, about 11 um to either side of the centre line (x = 212.941 um and 235.043 um). Every path from the unit's pin to a slice clock pin is therefore about 300 um long, the north ones included, since they go by way of the centre. The spine's own leaf trees hang on the same two branches, and the tree builder balances them against the slices' insertion, which the slice timing views carry.
+``clk`` enters at the north edge on M7, at x = 218.832 um, one M7 track east of the spine's centre line. A root buffer 1 um below the pin drives a trunk of BUFx12f buffers down the centre line to the centre of the unit (y = 196.02 um), in four steps of about 49 um. Steps of no more than 50 um keep the trunk's slew under 30 ps at the slow corner. At the centre the trunk splits into a north and a south branch of two steps each, which end at the height of the slice clock pins (y = 99.98 um for the south slices and 291.98 um for the north slices). The pins stand on the slices' spine edges, about 11 um to either side of the centre line (x = 207.757 um and 229.859 um). Every path from the unit's pin to a slice clock pin is therefore about 300 um long, the north ones included, since they go by way of the centre. The spine's own leaf trees hang on the same two branches, and the tree builder balances them against the slices' insertion, which the slice timing views carry.
 
-Inside a slice the clock pin is at mid-height on the spine edge, so the farthest sinks, at the west corners of the west banks, are about 213 um across and 92 um up or down, some 305 um of Manhattan distance. The slice's register tree has 479 clock buffers, 423 of them leaf buffers. Each SRAM clock pin has a BUFx12f leaf buffer of its own, driven from the net above the register leaf buffer nearest the SRAM. The SRAM clock pin takes 25 fF, as much as 50 flip-flops. Hung on a register leaf, it was clocked about 25 ps late and slowed the edges of its neighbours, and the first routing read 91.3 ps of skew at the slow corner.
+Inside a slice the clock pin is at mid-height on the spine edge, so the farthest sinks, at the west corners of the west banks, are about 208 um across and 92 um up or down, some 300 um of Manhattan distance. The slice's register tree has 479 clock buffers, 422 of them leaf buffers. Each SRAM clock pin has a BUFx12f leaf buffer of its own, driven from the net above the register leaf buffer nearest the SRAM. The SRAM clock pin takes 25 fF, as much as 50 flip-flops. Hung on a register leaf, it was clocked about 25 ps late and slowed the edges of its neighbours, and the first routing read 91.3 ps of skew at the slow corner.
 
 Until the tree is built, the top places with the slice clock pins set 320 ps early, the planned insertion inside a slice, so that a spine register and the slice register it feeds are timed on nearly the same edge, as they will be once the tree balances them.
 
@@ -271,7 +272,7 @@ The budgets are at the slow corner and are measured flat, from the unit's ``clk`
 Segment                                       Budget (ps)      Measured at SS (ps)
 ============================================  ===============  ==========================================
 unit pin to a slice clock pin                 220              not measured alone, about 160 to 180
-slice clock pin to its flip-flops and SRAMs   320              165.7 to 212.6 (slice alone, c758eaa)
+slice clock pin to its flip-flops and SRAMs   320              162.0 to 216.3 (slice alone, 4583534)
 insertion, every flip-flop and SRAM           540 planned      342.3 to 370.0
 specification's limit                         650
 skew                                          80 target        27.8
@@ -296,7 +297,7 @@ At the fast corner the insertion is 225.9 to 246.5 ps and the skew 20.6 ps. At t
 APB clock
 ~~~~~~~~~
 
-``pclk`` enters on the west edge at y = 193.356 um, in the channel between the west slices, and runs east along the channel to the APB slave in the spine, where it has a small tree of its own. It has no insertion limit. The top's own timing after routing gives it 87.4 to 103.5 ps of insertion and 16.1 ps of skew at the slow corner. This tree is not part of the flat check. Its only paths to ``clk`` cross through synchronizers or through holding registers that stay stable while the handshake crosses, and those paths are bounded to one ``clk`` period.
+``pclk`` enters on the west edge at y = 193.356 um, in the channel between the west slices, and runs east along the channel to the APB slave in the spine, where it has a small tree of its own. It has no insertion limit. The top's own timing after routing gives it 86.4 to 101.7 ps of insertion and 15.3 ps of skew at the slow corner. This tree is not part of the flat check. Its only paths to ``clk`` cross through synchronizers or through holding registers that stay stable while the handshake crosses, and those paths are bounded to one ``clk`` period.
 
 Boundary timing
 ---------------
@@ -320,14 +321,14 @@ least margin on a slice's -25 ps budgets  +29.2       +33.2
 
 The worst setup path lies in the reciprocal of a slice's point unit, and the worst hold path between the warp and the expansion queue of a slice. The budget margins are positive in all four slices. The least at SS are at ``u_slice3/out_ready`` (400 ps) and ``u_slice3/out_data[47]`` (-25 ps).
 
-The placer pulls a spine register that serves all four slices, or that also steers spine logic, towards the middle of the spine, away from the slice pin. The top's placement therefore puts every spine register that takes a slice output at D, directly or through buffers, beside the slice pin, and removes those buffers. A spine register that alone drives a slice input is moved beside the pin only when it lies more than 100 um away, which in the layouts of commit c8ff1b3 applied to six control registers, among them the load valid of the two north slices and the merge's ready to three slices. Moving all 1,572 such registers crowded the slice edges until detailed routing no longer converged.
+The placer pulls a spine register that serves all four slices, or that also steers spine logic, towards the middle of the spine, away from the slice pin. The top's placement therefore puts every spine register that takes a slice output at D, directly or through buffers, beside the slice pin, and removes those buffers. A spine register that alone drives a slice input is moved beside the pin only when it lies more than 100 um away, which in the layouts of commit 4583534 applied to four registers. Moving all 1,572 such registers crowded the slice edges until detailed routing no longer converged.
 
 In shift mode the scan pins run straight between the unit's scan ports and the slices, with no spine register between. A shift cycle is 10 ns, so the slice gives its scan pins 4,500 ps of it as their budget on either side, and their margins are positive (the least is +41.8 ps, the minimum-delay check of the scan inputs of ``u_slice1`` at FF).
 
 Reset distribution
 ------------------
 
-``rst_n`` enters on the north edge next to ``clk`` (x = 222.352 um, M7). Two synchronizer stages and one trunk register in the spine are followed by one register for each branch. A slice's branch register is its pin register in the spine, and the slice's own pin register is the last stage of the branch. The spine's branches have one more register to match, so every flip-flop of the unit sees the reset on the same edge. Each hop is a registered path with a full cycle, so the reset net needs no special timing.
+``rst_n`` enters on the north edge next to ``clk`` (x = 218.748 um, M5). Two synchronizer stages and one trunk register in the spine are followed by one register for each branch. A slice's branch register is its pin register in the spine, and the slice's own pin register is the last stage of the branch. The spine's branches have one more register to match, so every flip-flop of the unit sees the reset on the same edge. Each hop is a registered path with a full cycle, so the reset net needs no special timing.
 
 ``presetn`` enters with the APB pins on the west edge and resets the ``pclk`` side of the APB slave directly. It reaches the ``clk`` half of the handshake through a two-stage synchronizer in the spine.
 
@@ -336,7 +337,7 @@ Scan
 
 Each slice has eight chains between its own scan pins, so no chain crosses a partition. The spine has three chains in ``clk`` and one in ``pclk``, so no chain crosses a clock domain. The scan flip-flops are swapped in after the floorplan and stitched by location after a first global placement. A chain follows a serpentine over horizontal bands, 10.8 um tall in a slice and 20 um at the top, and the chains of a level are cut to equal length. The first stage of every synchronizer is kept next to its second stage in the chain, so the first stage drives only the second and a chain never ends on a first stage. The top has four such pairs.
 
-The chain lengths are listed in the RSU integration notes, section Scan. The placement of the top built a ``scan_en`` tree of 250 buffers with a largest fanout of 54.
+The chain lengths are listed in the RSU integration notes, section Scan. The placement of the top built a ``scan_en`` tree of 250 buffers with a largest fanout of 46.
 
 Threshold voltage
 -----------------
@@ -346,8 +347,8 @@ SLVT cells are held under 28% of the cells at each level, and LVT is unrestricte
 =====  ===============  ===============  =============  =====
 Level  After synthesis  After placement  After routing  Limit
 =====  ===============  ===============  =============  =====
-slice  9.3%             4.8%             6.4%           28%
-top    2.8%             2.0%             5.4%           28%
+slice  8.7%             4.9%             8.3%           28%
+top    3.1%             1.9%             4.2%           28%
 =====  ===============  ===============  =============  =====
 
 SRAM input hold
@@ -366,7 +367,7 @@ total                                    1,132
 
 The inputs are address, write data, and the chip and write enables. 1,132 x 5 = 5,660, about 5,700 delay cells a slice. The bank inputs take most of them, and they are placed in the lane channel. The floorplan script checks that they fit there. At 0.0729 um2 a cell and 62% utilization, 5 x 600 cells spread over the 168 um height take 2.1 um of the 30 um channel. The script's count of 600 includes the eight bank clock pins, which get no delay cells.
 
-The slice run inserted 2,071 hold buffers in all (8 at placement, 2,017 with the clock tree and 46 after global routing), for every kind of endpoint, well under the budget. The worst hold path after routing ends on a bank address pin with +5.0 ps at the fast corner. The SRAM hold time comes from the typical-only model, so this margin is an estimate.
+The slice run inserted 2,836 hold buffers in all (18 at placement, 2,164 with the clock tree and 654 after global routing), for every kind of endpoint, well under the budget. The worst hold path after routing ends on a bank address pin with +5.0 ps at the fast corner. The SRAM hold time comes from the typical-only model, so this margin is an estimate.
 
 Sources of the figures
 ----------------------
@@ -376,13 +377,14 @@ Figure                                                      Source
 ==========================================================  =====================================================================
 row height, slice rows, bands, channels, least spine,       settings of the floorplan scripts
 pin steps, grid pitches, keep-outs
-slice 212.976 x 183.870 um, unit 447.984 x 392.040 um,      floorplan runs of the 18 um spine (r07-spine-width.rst), and the die
-spine 18.032 um, slice positions                            areas of their final DEF files
-pin positions and spans                                     final DEF of the 18 um spine
-supply stripe positions                                     final DEF files of c758eaa
-cells, utilization, slack, overflow, markers, SLVT share,   reports and logs of c758eaa
-hold buffers, clock buffers, scan_en tree
-spine strip utilization 31.6%, top rows 21.6%               floorplan check and placement report of commit 45decf5 (31.6% again at c2ed0eb)
+slice 207.792 x 183.870 um, unit 437.616 x 392.040 um,      floorplan logs of commit 4583534, and the die areas and component
+spine 18.032 um, macro and slice positions                  positions of its floorplan and final DEF files
+pin positions and spans                                     final DEF files of 4583534 and the unit's pin map
+supply stripe positions                                     final DEF files of 4583534
+cells, utilization, slack, overflow, markers, SLVT share,   reports and logs of 4583534
+hold buffers, clock buffers, slice-alone insertion,
+scan_en tree
+spine strip utilization 31.8%, top rows 22.1%               floorplan check and placement report of commit 4583534
 insertion, skew, boundary slack, budget margins             flat timing check on the layouts of c2ed0eb
 unit pin to slice clock pin                                 derived from the flat and slice-alone figures, an estimate
 slack through SRAM pins                                     estimate, the SRAMs have a typical-corner model only

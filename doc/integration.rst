@@ -1,9 +1,9 @@
 RSU integration notes
 =====================
 
-The RSU is placed in the chip as one hard macro, ``rsu``, 447.984 um wide and 392.040 um tall. Inside it, four instances of the hardened slice ``rsu_slice`` sit around the spine, and one slice database serves all four. The unit routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signal over it and connects to its pins from outside the outline. Its ports, registers and reset behaviour are specified in the RSU interface. Its floorplan, power grid and clock tree are described in the RSU floorplan and clocking.
+The RSU is placed in the chip as one hard macro, ``rsu``, 437.616 um wide and 392.040 um tall. Inside it, four instances of the hardened slice ``rsu_slice`` sit around the spine, and one slice database serves all four. The unit routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signal over it and connects to its pins from outside the outline. Its ports, registers and reset behaviour are specified in the RSU interface. Its floorplan, power grid and clock tree are described in the RSU floorplan and clocking.
 
-The outline is that of the routed unit of commit c2ed0eb, whose spine is 18 um wide. Its height is two slices of 681 rows, two port bands and one channel, and its width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice width is derived from the slice's cell area at every floorplan run, so the outline moves whenever that area does. The slice can take about 9% more cell area before the unit reaches a width over height of 1.2. The unit has not passed its whole sign-off run, so the outline and every view below are not signed off.
+The outline is that of the layouts of commit 4583534, in which the spine is 18 um wide. Its height is two slices of 681 rows, two port bands and one channel, and its width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice width is derived from the slice's cell area at every floorplan run, so the outline moves whenever that area does. The slice can take about 14% more cell area before the unit reaches a width over height of 1.2. The unit has not passed its whole sign-off run, so the outline and every view below are not signed off.
 
 Hand-off views
 --------------
@@ -33,12 +33,12 @@ File                    Contents
 
 The chip can time the unit from its Liberty views, or flat with the netlist and both SPEF files, as the flat timing check does (RSU project checks, section Flat timing).
 
-Every file was built from the layouts of commit c2ed0eb, and none has passed the sign-off. ``make check-handoff`` holds the views to each other and to the layout (RSU project checks, section Hand-off views), and passed 22 of 22 items on them. A small chip built around the unit places, routes and times the abstract and the slow and fast views with no fault (section Chip context).
+Every file was built from the layouts of commit 4583534, and none has passed the sign-off. ``make check-handoff`` holds the views to each other and to the layout (RSU project checks, section Hand-off views), and passed 22 of 22 items on the views of commit c2ed0eb. A small chip built around the unit placed, routed and timed the abstract and the slow and fast views of that commit with no fault (section Chip context).
 
 Abstract
 ~~~~~~~~
 
-The supply pins of the routed database are the M9 stripes of section Supply, one pin shape for each stripe, which the power grid stage makes. The session that writes the abstract fails if a supply pin lies on another layer. Every layer that holds a shape, M1 to M9 and the threshold-voltage implants, is blocked over the whole outline, including the area under the pins. The obstructions reach 0.023 um beyond the south and north edges.
+The supply pins of the routed database are the M9 stripes of section Supply, one pin shape for each stripe, which the power grid stage makes. The session that writes the abstract fails if a supply pin lies on another layer. Every layer that holds a shape, M1 to M9 and the threshold-voltage implants, is blocked over the whole outline, including the area under the pins. The obstructions end at the outline, because the rows stop one row short of the north and south edges and every shape of the unit lies inside it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -131,17 +131,17 @@ The origin is the lower-left corner of the unit in R0. The positions are the cen
 =====  =================================================================================  ====================  ======  =========
 Edge   Ports                                                                              From, to (um)         Layers  Bit 0 at
 =====  =================================================================================  ====================  ======  =========
-south  ``smp0_req_valid``, ``smp0_req``, ``smp0_rsp``                                     x 201.324 to 213.132  M5, M7  west end
-south  ``smp1_req_valid``, ``smp1_req``, ``smp1_rsp``                                     x 213.200 to 224.976  M5, M7  west end
-south  ``smp2_req_valid``, ``smp2_req``, ``smp2_rsp``                                     x 225.036 to 236.796  M5, M7  west end
-south  ``smp3_req_valid``, ``smp3_req``, ``smp3_rsp``                                     x 236.880 to 248.656  M5, M7  west end
-north  ``scan_in``                                                                        x 212.652 to 214.928  M5, M7  east end
-north  ``scan_en``                                                                        x 214.956             M5
-north  ``win_data``, ``win_last``, ``win_valid``, ``win_ready``                           x 215.056 to 223.888  M5, M7  east end
-north  ``rst_n``                                                                          x 223.932             M5
-north  ``clk``                                                                            x 224.016             M7
-north  ``sol_ready``, ``sol_valid``, ``sol_last``, ``sol_data``                           x 224.076 to 241.424  M5, M7  west end
-north  ``scan_out``                                                                       x 241.452 to 243.728  M5, M7  west end
+south  ``smp0_req_valid``, ``smp0_req``, ``smp0_rsp``                                     x 196.140 to 207.420  M5, M7  west end
+south  ``smp1_req_valid``, ``smp1_req``, ``smp1_rsp``                                     x 207.504 to 218.768  M5, M7  west end
+south  ``smp2_req_valid``, ``smp2_req``, ``smp2_rsp``                                     x 218.796 to 230.076  M5, M7  west end
+south  ``smp3_req_valid``, ``smp3_req``, ``smp3_rsp``                                     x 230.160 to 241.424  M5, M7  west end
+north  ``scan_in``                                                                        x 207.996 to 210.256  M5, M7  east end
+north  ``scan_en``                                                                        x 210.300             M5
+north  ``win_data``, ``win_last``, ``win_valid``, ``win_ready``                           x 210.384 to 218.704  M5, M7  east end
+north  ``rst_n``                                                                          x 218.748             M5
+north  ``clk``                                                                            x 218.832             M7
+north  ``sol_ready``, ``sol_valid``, ``sol_last``, ``sol_data``                           x 218.892 to 235.404  M5, M7  west end
+north  ``scan_out``                                                                       x 235.472 to 237.708  M5, M7  west end
 west   ``pclk``, ``presetn``, APB control, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``  y 193.356 to 199.116  M4, M6  south end
 east   none
 =====  =================================================================================  ====================  ======  =========
@@ -156,11 +156,11 @@ The unit has one supply pair, ``VDD`` and ``VSS``. The chip connects to the unit
 ===  ==========================  =====  ====================
 Net  M9 stripe centres, x (um)   Count  From, to, y (um)
 ===  ==========================  =====  ====================
-VSS  5.4 + 21.6k, k = 0 to 20    21     4.6 to 390.84
+VSS  5.4 + 21.6k, k = 0 to 19    20     4.6 to 390.84
 VDD  16.2 + 21.6k, k = 0 to 19   20     15.4 to 384.2
 ===  ==========================  =====  ====================
 
-The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below runs over the full width with the same pitch, 18 stripes of each net, VSS at y = 5.4 + 21.6k um and VDD at y = 16.2 + 21.6k um, and one more stripe runs along each band, VDD at y = 2.0 um and VSS at y = 390.04 um. The unit's static IR-drop analysis takes its supply at the M9 stripes, and the unit's share of the drop counts from there down. The chip's own drop above the stripes is outside that share. The project's own analysis of the top reads 1.679% on VDD and 0.925% on VSS against the top's 2% share (run record r08-pin-registers.rst), and the slice's sign-off reads 0.54% against its 1%.
+The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below runs over the full width with the same pitch, 18 stripes of each net, VSS at y = 5.4 + 21.6k um and VDD at y = 16.2 + 21.6k um (k = 0 to 17), and one more VSS stripe runs along the north band at y = 390.04 um. The unit's static IR-drop analysis takes its supply at the M9 stripes, and the unit's share of the drop counts from there down. The chip's own drop above the stripes is outside that share. The project's own analysis of the top reads 1.679% on VDD and 0.925% on VSS against the top's 2% share (run record r08-pin-registers.rst), and the slice's sign-off reads 0.54% against its 1%.
 
 The supply pins of the abstract are these M9 stripes (section Hand-off views).
 

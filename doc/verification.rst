@@ -180,9 +180,9 @@ Case                           Run                     Stimulus and checks
                                                        block both in its expansion and in its Schur update, and the next
                                                        point updates them again. A lost or stale update moves a drained sum
                                                        by far more than its tolerance
-``acc_cross_lane``             none                    At the default ``LANES`` of 2 the accumulator has one lane pair, so two
-                                                       lane pairs never meet on a word. With three lanes or more the updates
-                                                       of ``workload`` would reach both lane pairs
+``acc_cross_lane``             none                    The design's one lane updates a word's halves in two picks, so no two
+                                                       lanes ever meet on a word. With three lanes or more the updates of
+                                                       ``workload`` would reach both lane pairs
 =============================  ======================  =====================================================================
 
 The accumulator checks its own spacing rule (no word updated one, two or four cycles after another update of it) and its bank port claims with assertions, which end any run that breaks them. The model's ``merge_credit`` and ``source_not_reset`` cases are the ``backpressure`` and ``core_reset`` runs.
@@ -211,21 +211,21 @@ Case                    Stimulus and checks
 Results
 -------
 
-All ten runs pass on the RTL with ``make bench``, which builds in about two minutes and runs them in 6.9 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 556 at ``FIGURE lanes`` 2. Most of the ``limits`` run is the saturation of the two counters.
+All ten runs pass on the RTL of commit 960d99a with ``make bench``, which builds in about two minutes and runs them in 7.3 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 1097 at ``FIGURE lanes`` 1. Most of the ``limits`` run is the saturation of the two counters.
 
 =======================  ==========  ================
 Run                      Wall time   Cycles
 =======================  ==========  ================
-``workload``             0.45 s      21,363
-``backpressure``         0.74 s      45,945
-``loads``                0.78 s      30,763
-``apb``                  0.35 s      19,603
-``core_reset``           0.36 s      21,962
-``apb_reset``            0.17 s      9,355
-``reject``               0.15 s      8,090
-``window_pending``       0.53 s      25,411
-``drain_backpressure``   0.89 s      53,629
-``limits``               2.23 s      144,575
+``workload``             0.89 s      34,328
+``backpressure``         0.66 s      48,376
+``loads``                0.55 s      36,803
+``apb``                  0.29 s      21,253
+``core_reset``           0.37 s      25,884
+``apb_reset``            0.16 s      10,978
+``reject``               0.12 s      8,563
+``window_pending``       0.45 s      32,842
+``drain_backpressure``   0.73 s      53,860
+``limits``               3.08 s      151,621
 =======================  ==========  ================
 
 ``make bench`` writes the wall time of each run to ``build/bench/times.txt``.
@@ -242,6 +242,8 @@ spine
 the clear pass may end before the slices' busy has come back       every run, at power-up, by the check that ``win_ready``
                                                                    stays low for 256 cycles after a reset
 =================================================================  ==================================================
+
+The rule that ``win_ready`` stays low while the slices are busy ends with the last packet of the phase, as the bench sees it on the solver port. It used to end when the test task cleared its flag, and at one lane the ``drain_backpressure`` run failed three cycles after the drain's last beat, while the task was still inside an APB read of STATUS and the unit had rightly opened the window. The second change in the table above still fails that run with the rule as it now stands.
 
 An expected NaN changed to 0x7FC00001 in the ``limits`` vectors stops the run at the first NaN word.
 
