@@ -45,6 +45,8 @@ The ``exact_scale`` case gives one point in each slice (hosts 0, 3, 4 and 7, tow
 
 The centre pixel of each of these points has a residual of exactly zero, so it has full weight even with HUBER at its reset value of zero. A core reset of eight cycles follows the drain, while that pixel is still in the slice's sample result buffer, and the same points are then loaded and run again with the pairs left in the table. Their depth packets must match the first run's bit for bit, so no pixel taken before the reset may reach the image-space sums after it.
 
+The ``exact_couplings`` case gives host 2 exact pairs, built as those of ``exact_sums``, towards all seven other slots, and two points that use every one of them. H_pd of a point's seventh target (slot 7) is then held in the last coupling registers of its operand slot, which the points of ``exact_sums``, with two targets at most, never fill. Consecutive points take the two operand slots in turn, and both points are chosen with bit 11 of word 4 of their slot 7 beat set, so that bit stuck at zero in either slot changes a depth word. H_dd and b_d add up over seven targets, and the generator keeps their bounds below 2^24 as well. Hosts 6 and 7 get tie points as hosts 0 and 1 do, along x and along y, so the multiplier of slice 3 must also round a tie to the even value. PRIOR and FLOOR are those of ``exact_sums``, so every point is flagged.
+
 The phases rely on the warp giving a whole-pixel position exactly when the quotient is whole, which the specification's accuracy of 2^-10 pixel does not by itself promise.
 
 Vectors
@@ -63,7 +65,7 @@ File                  Line contents
                       each slice
 ====================  ============================================================================================
 
-A phase is one start or drain command. The vectors take 2.6 MB in all. Two stimuli of the ``limits`` run are made by the bench instead, because as vectors they would be large: the further starts that saturate SKIPPED, and 65,536 single-beat packets that cycle through the unknown types 0 and 4 to 15.
+A phase is one start or drain command. The vectors take 2.7 MB in all. Two stimuli of the ``limits`` run are made by the bench instead, because as vectors they would be large: the further starts that saturate SKIPPED, and 65,536 single-beat packets that cycle through the unknown types 0 and 4 to 15.
 
 Testbench
 ---------
@@ -110,7 +112,7 @@ Run                     Stimulus and checks
                         prints ``FIGURE cycles_per_point`` (mean time between depth packets of a slice from the third packet on,
                         over the four slices) and ``FIGURE lanes`` (CONFIG bits 2:0)
 ``backpressure``        4 points of every host in two targets, window with idle cycles, solver with random ready and long stalls
-                        through the run and the drain, then the cases ``exact_sums`` and ``exact_scale``
+                        through the run and the drain, then the cases ``exact_sums``, ``exact_scale`` and ``exact_couplings``
 ``loads``               340 points in slice 0 (300 of host 0, 40 of host 1), 512 and 0 in slice 1 in two packets that wrap at
                         index 511, a packet with two records past its count, one that ends four records early, and two packets
                         of unknown type. Most points are skipped or rejected. A drain, then a clear of hosts 0 and 2, 20 new
@@ -175,6 +177,8 @@ Case                           Run                     Stimulus and checks
 ``exact_scale``                ``backpressure``        one point in each slice with H_dd' and its scale exact powers of two
                                                        (below), a drain, a core reset of eight cycles, and the same points
                                                        again, all compared bit for bit
+``exact_couplings``            ``backpressure``        two exact points of host 2 in all seven targets and tie points of
+                                                       hosts 6 and 7 (below), a run and a drain compared bit for bit
 ``acc_spacing``                ``workload``            Every host has 12 consecutive points, each in four of the same six
                                                        targets, so one point updates the words of each target's diagonal
                                                        block both in its expansion and in its Schur update, and the next
@@ -211,21 +215,21 @@ Case                    Stimulus and checks
 Results
 -------
 
-All ten runs pass on the RTL of commit 960d99a with ``make bench``, which builds in about two minutes and runs them in 7.3 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 1097 at ``FIGURE lanes`` 1. Most of the ``limits`` run is the saturation of the two counters.
+All ten runs pass on the RTL of commit 960d99a with ``make bench``, which builds in about two minutes and runs them in 9.1 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 1097 at ``FIGURE lanes`` 1. Most of the ``limits`` run is the saturation of the two counters.
 
 =======================  ==========  ================
 Run                      Wall time   Cycles
 =======================  ==========  ================
-``workload``             0.89 s      34,328
-``backpressure``         0.66 s      48,376
-``loads``                0.55 s      36,803
-``apb``                  0.29 s      21,253
-``core_reset``           0.37 s      25,884
-``apb_reset``            0.16 s      10,978
-``reject``               0.12 s      8,563
-``window_pending``       0.45 s      32,842
-``drain_backpressure``   0.73 s      53,860
-``limits``               3.08 s      151,621
+``workload``             0.72 s      34,328
+``backpressure``         1.18 s      57,545
+``loads``                0.74 s      36,803
+``apb``                  0.48 s      21,253
+``core_reset``           0.54 s      25,884
+``apb_reset``            0.23 s      10,978
+``reject``               0.18 s      8,563
+``window_pending``       0.77 s      32,842
+``drain_backpressure``   1.27 s      53,860
+``limits``               3.03 s      151,621
 =======================  ==========  ================
 
 ``make bench`` writes the wall time of each run to ``build/bench/times.txt``.
@@ -289,6 +293,22 @@ Survivor                                           Verdict                      
 =================================================  ==============================  ================================================
 
 All ten runs pass with none of these changes on, also with the sign-off check's build options. The top's whole sign-off runs at commits 24ce8b6, c8ef89c, 7b52e60, c8ff1b3, 45decf5 and c2ed0eb drew the same mutants and left the same seven survivors (17, 22, 23, 24, 97, 98 and 103), with 26 of 30 caught and 17 of 20 in control logic. For 24 and 98 the verdict rests on how that check inverts a register (through its hold path), which the survival of both under the old runs supports: inverting the register's value alone makes 24 fail every run and makes 98 hang. The generator's FP32 check was seen to fail when fx of the exact pairs was set to 3, which makes 1/fx inexact.
+
+At one lane (commit 960d99a) the draw moved. With the vectors of that commit the top's check caught 24 of 30, and 17 of 20 in control logic. Survivors 15, 22, 23, 24, 97, 98 and 103 of the new draw are the changes 17, 22, 23, 24, 97, 98 and 103 above, with the same verdicts, and two were new.
+
+=====================================================  ======================  =============================================
+Survivor                                               Verdict                 Reason or run that fails
+=====================================================  ======================  =============================================
+4: bit 5 of the rounding constant of                   caught                  ``backpressure``, case ``exact_couplings``:
+``round_low`` set, lane multiplier of slice 3                                  word 6 of host 6's tie point is 0x4A004101
+                                                                               instead of 0x4A004100, because the tie is no
+                                                                               longer seen
+6: bit 11 of word 4 of the seventh target's            caught                  ``backpressure``, case ``exact_couplings``:
+coupling register in operand slot 1 stuck at 0                                 word 4 of the slot 7 beat of host 2's point
+(slice 1)                                                                      40 is 0x496E8100 instead of 0x496E8900
+=====================================================  ======================  =============================================
+
+Both were applied by hand to a scratch copy of the RTL in which only the named slice uses the changed modules, and the bench was built as ``make bench`` builds it. Each fails the ``backpressure`` run at the word above and passes the nine other runs, and the same stuck bit in operand slot 0 fails it at point 41. With the new case the top's check catches 26 of 30 and 17 of 20. No short test reaches the four survivors that remain, so the first bar is met with no margin.
 
 The slice's own mutant check runs the same bench with the mutant in ``u_slice0`` alone. It left five survivors and one in its control set. Each was applied by hand to a scratch copy of the slice's modules that only ``u_slice0`` uses, and the ten runs were built and run as above.
 

@@ -391,6 +391,13 @@ def backpressure(scene, seed, margin):
     script.configure(**POWER)
     script.send(points)
     script.run(exact_phase=True)
+
+    # points of slice 1 with all seven targets, and multiplier ties in slice 3
+    pairs, points = coupling_window(scene, rng)
+    script.configure(**EXACT)
+    script.send([[rm.clear_header(h)] for h in range(8)] + pairs + points)
+    script.run(exact_phase=True)
+    script.drain(exact_phase=True)
     return script
 
 
@@ -406,6 +413,10 @@ EXACT_SLOTS = (5, 1, 4, 6, 0, 3, 2, 7)
 POWER = dict(huber=64 * 16, prior=f32(2.0 ** 19), floor=f32(2.0 ** 18))
 POWER_HOSTS = ((0, 0), (3, 1), (4, 0), (7, 1))
 EXACT_OFFSETS = ((1, 1), (-1, 1), (1, -1), (-1, -1))
+COUPLING_HOST = 2
+COUPLING_WORD = 4
+COUPLING_BIT = 11
+TIE_HOSTS = ((6, 0), (7, 1))
 EXACT_STEPS = ((1, 1), (-1, 2), (2, -1), (1, -2), (-2, 1), (2, 2), (-1, -1), (1, 2))
 
 
@@ -521,6 +532,18 @@ def power_point(scene, host, target, axis, rng):
     return rm.pair_packet(host, target, entries), record
 
 
+def exact_pair(scene, host, target, step, centre):
+    """Pair that shifts the host's anchor by whole pixels onto centre, with k of step at rho of 2."""
+    cx, cy = centre
+    bias = scene.image.pixel(target, cx, cy)[0] - EXACT_LEVEL
+    matrix = np.eye(3)
+    matrix[0][2] = cx - EXACT_ANCHOR[0] - 2 * step[0]
+    matrix[1][2] = cy - EXACT_ANCHOR[1] - 2 * step[1]
+    kvec = np.array([float(step[0]), float(step[1]), 0.0])
+    entries = rm.pair_entries(matrix, kvec, (1.0, bias), (1.0, 1.0, float(cx), float(cy)))
+    return rm.pair_packet(host, target, entries), (step, centre, bias)
+
+
 def exact_window(scene, rng):
     """Pairs and points whose terms are small integers, so that FP32 gives them without rounding.
 
@@ -537,15 +560,8 @@ def exact_window(scene, rng):
         targets = [t for t in EXACT_SLOTS if t != host][:2]
         for n, target in enumerate(targets):
             step = EXACT_STEPS[(2 * host + n) % len(EXACT_STEPS)]
-            cx, cy = centres[target]
-            bias = scene.image.pixel(target, cx, cy)[0] - EXACT_LEVEL
-            matrix = np.eye(3)
-            matrix[0][2] = cx - EXACT_ANCHOR[0] - 2 * step[0]
-            matrix[1][2] = cy - EXACT_ANCHOR[1] - 2 * step[1]
-            kvec = np.array([float(step[0]), float(step[1]), 0.0])
-            entries = rm.pair_entries(matrix, kvec, (1.0, bias), (1.0, 1.0, float(cx), float(cy)))
-            pairs.append(rm.pair_packet(host, target, entries))
-            setup[host, target] = (step, (cx, cy), bias)
+            pair, setup[host, target] = exact_pair(scene, host, target, step, centres[target])
+            pairs.append(pair)
 
     packets = []
     for host in range(8):
@@ -586,6 +602,74 @@ def exact_window(scene, rng):
             pairs.append(pair)
             records.append(record)
         packets.append(points_packet(host, 40 + 8 * (host % 2), records))
+    return pairs, packets
+
+
+def coupling_window(scene, rng):
+    """Exact pairs and two points of one host with all seven targets used, and tie points of slice 3.
+
+    The back end keeps H_pd of a point's seventh target in the last coupling registers of the point's
+    operand slot, which no other exact case fills. Consecutive points take the two slots in turn, and
+    both points have bit COUPLING_BIT set in word COUPLING_WORD of that target, so the bit stuck at zero
+    in either slot changes a depth packet. The tie points repeat those of slice 0 for the multiplier of
+    slice 3.
+    """
+    host = COUPLING_HOST
+    targets = [t for t in range(8) if t != host]
+    setup = {}
+    pairs = []
+    for n, target in enumerate(targets):
+        step = EXACT_STEPS[(2 * host + n) % len(EXACT_STEPS)]
+        pair, setup[target] = exact_pair(scene, host, target, step, quiet_centre(scene.image, target))
+        pairs.append(pair)
+
+    model = rm.Rsu(scene.image)
+    model.write_reg(rm.REG_HUBER, EXACT["huber"])
+    model.load(as_stream(pairs))
+    load = {t: np.zeros(rm.TARGET_SUMS) for t in targets}
+    records = []
+    for _ in range(400):
+        dx, dy = (int(d) for d in rng.integers(-1, 2, size=2))
+        first = setup[targets[0]]
+        values = []
+        for du, dv in rm.PATTERN:
+            intensity = scene.image.pixel(targets[0], first[1][0] + dx + du, first[1][1] + dy + dv)[0]
+            values.append(int(round((intensity - first[2]) / 16.0)) + int(rng.integers(-2, 3)))
+        # H_dd and b_d add up over the seven targets, while each H_pd word belongs to one target
+        bounds = {}
+        totals = np.zeros(2)
+        widest = 0.0
+        for target in targets:
+            step, centre, bias = setup[target]
+            bound = exact_bound(scene.image, target, centre, (centre[0] + dx, centre[1] + dy), values, bias, step)
+            bounds[target] = np.concatenate([bound["hess"][np.triu_indices(8)], bound["grad"]])
+            totals += [bound["h_dd"], bound["b_d"]]
+            widest = max(widest, bound["h_pd"].max())
+        if max(totals.max(), widest) >= EXACT_LIMIT:
+            continue
+        if any((load[t] + b).max() >= EXACT_LIMIT for t, b in bounds.items()):
+            continue
+        index = 40 + len(records)
+        record = rm.point_record(host % 2, mask_of(targets), EXACT_ANCHOR[0] + dx, EXACT_ANCHOR[1] + dy,
+                                 EXACT_RHO, values)
+        result = model.evaluate(host // 2, index, record)
+        if result.flags or result.used != targets:
+            continue
+        if not (f32(result.terms[targets[-1]]["h_pd"][COUPLING_WORD]) >> COUPLING_BIT) & 1:
+            continue
+        for t, b in bounds.items():
+            load[t] += b
+        records.append(record)
+        if len(records) == 2:
+            break
+    else:
+        raise SystemExit(f"no exact point with seven targets for host {host}")
+
+    packets = [points_packet(host, 40, records)]
+    for tie_host, axis in TIE_HOSTS:
+        pair, record = tie_point(scene, tie_host, TIE_SLOT, axis, rng)
+        pairs.append(pair)
+        packets.append(points_packet(tie_host, 40 + 8 * (tie_host % 2), [record]))
     return pairs, packets
 
 

@@ -874,6 +874,12 @@ module rsu_tb;
     core_reset(8);
     send_segment(0);
     run_phase();
+
+    // points of slice 1 with all seven targets, and multiplier ties in slice 3
+    begin_case("exact_couplings");
+    send_segment(0);
+    run_phase();
+    drain_phase();
   endtask
 
   task automatic test_loads();
