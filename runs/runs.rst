@@ -276,3 +276,73 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - spine 26,988
      - r09-chip-context.rst
+   * - trial synthesis, one lane (960d99a)
+     - slice
+     - synthesis
+     - -153.2
+     - -
+     - -
+     - -
+     - -
+     - 95,135
+     - r10-lane-count.rst
+   * - trial synthesis, two lanes (960d99a)
+     - slice
+     - synthesis
+     - -161.8
+     - -
+     - -
+     - -
+     - -
+     - 98,720
+     - r10-lane-count.rst
+   * - trial synthesis, four lanes (960d99a)
+     - slice
+     - synthesis
+     - -199.5
+     - -
+     - -
+     - -
+     - -
+     - 110,001
+     - r10-lane-count.rst
+   * - 15 um spine, strap-free M7 lanes over all four slices
+     - top
+     - global route
+     - -155.9
+     - -
+     - +7.3
+     - 1
+     - -
+     - -
+     - r11-spine-and-port-registers.rst
+   * - 12 um spine, strap-free M7 lanes over all four slices
+     - top
+     - global route
+     - -53.3
+     - -
+     - -26.5
+     - 1,279
+     - -
+     - -
+     - r11-spine-and-port-registers.rst
+   * - 18 um spine, strap-free M7 lanes over all four slices
+     - top
+     - detailed route
+     - +47.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - -
+     - r11-spine-and-port-registers.rst
+   * - port registers at their pins, best of seven trials (window registers only)
+     - top
+     - global route
+     - +10.8
+     - -
+     - -
+     - 2
+     - -
+     - -
+     - r11-spine-and-port-registers.rst
