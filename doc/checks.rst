@@ -137,7 +137,7 @@ A negative margin means that the flat design takes more than the budget left to 
 
 A miss listed in signoff/pending under ``flat.ITEM`` (``*`` matches any text) stays ``OPEN``. A miss not listed there fails. A listed item fails with ``remove the row`` when it and every other item under the same row pass, and a row that matches no item fails the report. An item that was not measured, because a session stopped or a figure is missing, fails as well. The target exits with an error on any failure.
 
-The check was seen to fail on two bad inputs. A copy of the top's netlist with the clock pin of ``u_slice2`` left open (``tests/cases/flat/open_slice_clock.sh``) leaves 43,532 endpoints unconstrained, stops the session at the clock measurement with ``no clk sink in u_slice2``, and so fails ``unconstrained/func/SS`` and, as not measured, 22 insertion, skew and budget items. An SDC that adds 200 ps of setup uncertainty on ``clk`` (``tests/cases/flat/setup_cut.sdc``) acts as a 200 ps cut of the period, and took ``setup/func/FF`` from 125.2 ps to -74.8 ps, a failure. Run with ``FLAT_PENDING=tests/cases/flat/pending``, the same miss became ``OPEN`` and the listed, passing ``hold/func/FF`` failed with ``remove the row``:
+The check was seen to fail on two bad inputs when it was written (commit 46fdfa2). A copy of the top's netlist with the clock pin of ``u_slice2`` left open (``tests/cases/flat/open_slice_clock.sh``) left 43,532 endpoints unconstrained, stopped the session at the clock measurement with ``no clk sink in u_slice2``, and so failed ``unconstrained/func/SS`` and, as not measured, 22 insertion, skew and budget items. An SDC that then added 200 ps of setup uncertainty on ``clk`` (``tests/cases/flat/setup_cut.sdc``) acted as a 200 ps cut of the period, and took ``setup/func/FF`` from 125.2 ps to -74.8 ps, a failure. Run with ``FLAT_PENDING=tests/cases/flat/pending``, the same miss became ``OPEN`` and the listed, passing ``hold/func/FF`` failed with ``remove the row``:
 
 .. code-block:: sh
 
@@ -147,28 +147,30 @@ The check was seen to fail on two bad inputs. A copy of the top's netlist with t
    make flat-timing FLAT_DIR=build/flat/bad_sdc FLAT_MODES=func FLAT_CORNERS=FF \
      FLAT_SDC=tests/cases/flat/setup_cut.sdc FLAT_PENDING=tests/cases/flat/pending
 
+Both inputs were run again on the layouts of commit dea207f (the open clock pin in a scratch folder, the setup cut in the project's build folder, whose layouts are identical). The open clock pin left 42,527 endpoints unconstrained and failed the same 23 items. The 200 ps cut no longer failed, because ``setup/func/FF`` is +218.4 ps on these layouts, so the case now takes 300 ps (330 ps of setup uncertainty in place of 30). Run with the command above, it took ``setup/func/FF`` to -81.6 ps and failed (34 of 35 items pass), and with the test's pending rows the miss became ``OPEN`` and ``hold/func/FF`` failed with ``remove the row``.
+
 The check does not cover crosstalk, the ``pclk`` tree, or whether the top's layout is clean. A false path that the constraints leave timed, such as the scan inputs in ``func``, is reported like any other.
 
 IR drop of the top
 ------------------
 
-The sign-off command's analysis of the top takes the whole current of each slice at one node of the slice's supply terminal, and its figure is then the drop of a single via stack (section Open items in the README). The own check reads the routed top, keeps the M9 stripes as its sources as the sign-off does, and sets the supply to 0.7 V, the typical corner at which the sign-off takes its power. Each slice's power, from the slice's own sign-off run (``power_mw`` of its report), is spread evenly over current sinks placed on every via array that joins the top's M7 straps to the slice's M6 supply pins, 306 to 340 of them for each net and slice. The spine's cells take the powers that the top's sign-off run wrote for each instance. ``IR_SLICE_MW`` overrides the slice's power and ``IR_POWERS`` the cell powers.
+The sign-off command's analysis of the top takes the whole current of each slice at one node of the slice's supply terminal, and its figure is then the drop of a single via stack (RSU: residual and Schur unit, section Open items). The own check reads the routed top, keeps the M9 stripes as its sources as the sign-off does, and sets the supply to 0.7 V, the typical corner at which the sign-off takes its power. Each slice's power, from the slice's own sign-off run (``power_mw`` of its report), is spread evenly over current sinks placed on every via array that joins the top's M7 straps to the slice's M6 supply pins, 306 to 323 of them for each net and slice on the layouts of commit dea207f. The spine's cells take the powers that the top's sign-off run wrote for each instance. ``IR_SLICE_MW`` overrides the slice's power and ``IR_POWERS`` the cell powers.
 
-``report.txt`` has one line for each net, with the worst drop in percent of the supply against the top's 2% share, and the instance where it lies. A miss listed in signoff/pending under ``ir.top.drop-VDD`` or ``ir.top.drop-VSS`` stays ``OPEN``, a listed item that passes fails, and a missing input or report fails the target. With 1,000 mW a slice the check failed with 7.0% on VDD and 3.9% on VSS.
+``report.txt`` has one line for each net, with the worst drop in percent of the supply against the top's 2% share, and the instance where it lies. A miss listed in signoff/pending under ``ir.top.drop-VDD`` or ``ir.top.drop-VSS`` stays ``OPEN``, a listed item that passes fails, and a missing input or report fails the target. With 1,000 mW a slice the check failed with 4.880% on VDD and 7.421% on VSS, in a scratch session on the layouts of commit dea207f with the cell powers of that run's top sign-off.
 
 The check does not cover the inside of the slices, whose own 1% share the slice's sign-off run judges, current density, or how the current of a slice is really spread over its pins.
 
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.py`` reads the placed DEF of a level and its flow settings. At the slice it holds the start and placed utilization, the macro keep-outs, macro places and orientations, pin sides and layers, the scan chains and the routing layers. At the top it holds the aspect ratio, the slice places and orientations, the channels, the spine's logic utilization, pin edges and order, the spine's scan chains and the layers, and that every supply wire, via, cell pin and port pin lies inside the die, since the unit's abstract blocks the whole extent of its shapes. The last item failed on the placed top of commit 45decf5 (2 M1, 2 M2, 166 M3 and 162 M5 shapes, 500 vias and 65 cells beyond the north and south edges) and passes since commit c2ed0eb. At both levels the share of SLVT cells among the standard cells must be at most 28%. A miss listed in signoff/pending under ``floorplan.LEVEL.ITEM`` stays open, and a listed item that passes fails. With ``--slvt-limit 0.01`` the check failed on the placed slice (5.1%).
+``scripts/check_floorplan.py`` reads the placed DEF of a level and its flow settings. At the slice it holds the start and placed utilization, the macro keep-outs, macro places and orientations, pin sides and layers, the scan chains and the routing layers. At the top it holds the aspect ratio, the slice places and orientations, the channels, the spine's logic utilization, pin edges and order, the spine's scan chains and the layers, and that every supply wire, via, cell pin and port pin lies inside the die, since the unit's abstract blocks the whole extent of its shapes. The last item failed on the placed top of commit 45decf5 (2 M1, 2 M2, 166 M3 and 162 M5 shapes, 500 vias and 65 cells beyond the north and south edges) and passes since commit c2ed0eb, in the run at dea207f as well. At both levels the share of SLVT cells among the standard cells must be at most 28%. A miss listed in signoff/pending under ``floorplan.LEVEL.ITEM`` stays open, and a listed item that passes fails. With ``--slvt-limit 0.01`` the check failed on the placed slice of commit dea207f (4.9%, in a scratch run).
 
 Hand-off views
 --------------
 
 ``scripts/check_handoff.py`` reads the views that ``make handoff`` writes. The abstract must be a block named ``rsu`` of the routed unit's size with the supply pins VDD and VSS and no pin or blockage shape beyond its outline, and the netlist, the pin map and the Liberty view of every corner must have exactly its signal pins with the same directions. Every data input of a view must have setup and hold checks, except ``scan_en`` and ``scan_in``, which the functional constraints hold by case analysis, and every output must have a clock-to-output arc. The views are given from the slowest corner to the fastest, and each output's worst clock-to-output must be shorter in every view than in the one before, since a view written with several corners loaded takes the slow corner's delays. Both modes' constraints must create ``clk``. A miss listed in signoff/pending under ``handoff.ITEM`` (the item's name with dashes) stays open, and a listed item that passes fails.
 
-The check failed when the slow view was given as the fast one (461 of 461 outputs not faster than the typical view) and when the slice's DEF was given as the unit's layout (abstract size). The abstract of commit 45decf5 failed the outline item (15 of 1,312 shapes beyond it, the blockages from y = -0.023 um to 392.063 um). With the rows of ``tests/cases/handoff/pending`` (``--pending``), the first miss became ``OPEN`` and the listed, passing abstract size failed. It does not compare the views' arcs with flat timing. The chip context check below uses the views in a chip.
+The check failed when the slow view was given as the fast one (461 of 461 outputs not faster than the typical view) and when the slice's DEF was given as the unit's layout (abstract size). Both failed in the same way on the views of commit dea207f, in a scratch run. The abstract of commit 45decf5 failed the outline item (15 of 1,312 shapes beyond it, the blockages from y = -0.023 um to 392.063 um). With the rows of ``tests/cases/handoff/pending`` (``--pending``), the first miss became ``OPEN`` and the listed, passing abstract size failed, on those views too. It does not compare the views' arcs with flat timing. The chip context check below uses the views in a chip.
 
 Chip context
 ------------
@@ -202,9 +204,9 @@ Item                          Value                                             
                               chip registers, for each clock
 ============================  ========================================================================  =====
 
-``scan_in`` is exempt from the setup items and ``scan_out`` from the setup path, since the functional view holds no setup check at ``scan_in`` and the unit's own constraints drop the setup check of ``scan_out``. A session that stops, or a figure that is missing, fails the check. It first failed on the views of commit 45decf5, with 1,175 router markers between chip wires and the unit's obstructions, which then reached beyond the north and south edges, and it passes on those of commit c2ed0eb (RSU integration notes, section Chip context).
+``scan_in`` is exempt from the setup items and ``scan_out`` from the setup path, since the functional view holds no setup check at ``scan_in`` and the unit's own constraints drop the setup check of ``scan_out``. A session that stops, or a figure that is missing, fails the check. It first failed on the views of commit 45decf5, with 1,175 router markers between chip wires and the unit's obstructions, which then reached beyond the north and south edges. It passes on those of commit c2ed0eb and on those of the run at commit dea207f (RSU integration notes, section Chip context).
 
-``make check-chip-context-bad`` runs two bad inputs and fails unless each fails for its own reason. A copy of the abstract with ``apb_psel`` 5 um inside the west edge, under the obstructions (``tests/cases/chip_context/buried_pin.sh``), failed with ``CHIP CONTEXT FAIL: layout unit_pins_shorted 1; layout overflow 9; layout router_drc 3`` on the views of commit c2ed0eb, where ``apb_psel`` is the shorted pin. The slow view given to the hold session failed ``view_corner`` (0.630 V and 100 C against the FF libraries' 0.770 V and 0 C). Every hold slack passed with it, +83.6 ps out of the unit on ``clk`` against +25.5 ps with the fast view, so the corner is checked by its own item. ``CHIP_DIR``, ``CHIP_LEF``, ``CHIP_SLOW_VIEW`` and ``CHIP_FAST_VIEW`` give other views and folders.
+``make check-chip-context-bad`` runs two bad inputs and fails unless each fails for its own reason. A copy of the abstract with ``apb_psel`` 5 um inside the west edge, under the obstructions (``tests/cases/chip_context/buried_pin.sh``), failed with ``CHIP CONTEXT FAIL: layout unit_pins_shorted 1; layout overflow 9; layout router_drc 3`` on the views of commit c2ed0eb, where ``apb_psel`` is the shorted pin, and with the same message on the views of commit dea207f. The slow view given to the hold session failed ``view_corner`` (0.630 V and 100 C against the FF libraries' 0.770 V and 0 C). Every hold slack passed with it, on the views of dea207f +75.3 ps out of the unit on ``clk`` against +18.8 ps with the fast view (+83.6 ps against +25.5 ps on those of c2ed0eb), so the corner is checked by its own item. Both bad inputs of dea207f were run in a scratch session, with the check's own scripts and outputs outside the build folder, and not through the make target. ``CHIP_DIR``, ``CHIP_LEF``, ``CHIP_SLOW_VIEW`` and ``CHIP_FAST_VIEW`` give other views and folders.
 
 The check does not cover the supply connection, a chip clock tree, shift mode, crosstalk, the typical corner, or the netlist, parasitics and constraints among the views.
 
@@ -212,3 +214,24 @@ Flow gate
 ---------
 
 ``scripts/flow_gate.py`` reads the gate report of the last stage that each level reached. From placement it fails on unconstrained endpoints, constraints that match nothing, illegal placement, unconnected supplies and negative setup slack, from the tree on negative hold slack, from global routing on overflow, from detailed routing on unrouted nets and router markers, and at the final stage on slew, capacitance and fanout violations in the extracted timing. Misses listed in signoff/pending under ``flow.LEVEL.KEY`` stay open. The last rule failed on the top of commit 24ce8b6, with 4 slew violations, before the repair stage was added.
+
+Results
+-------
+
+``make signoff`` runs every check above after the sign-off command at both levels, except the equivalence proofs and the chip context check's bad inputs. In the clean rebuild at commit dea207f all of them passed. The equivalence proofs were not run in it. Where a section above gives a bad input's result on the layouts of dea207f, it comes from a scratch session outside the build folder.
+
+================================  =======================================================================
+Check                             Result at dea207f
+================================  =======================================================================
+flat timing                       116 of 116 items pass, setup +36.5 ps at SS, hold +7.3 ps at FF,
+                                  insertion 364.2 ps and skew 32.9 ps at SS
+scan shift                        8 chains of 2,584 to 2,585 flip-flops in the slice, 36 at the top
+four-state reset                  15 of 15 checks pass
+IR drop of the top                1.563% on VDD and 0.963% on VSS, against 2%
+floorplan, slice                  every item passes, SLVT 4.9% after placement
+floorplan, top                    every item passes except the spine's logic utilization, 31.8% against
+                                  66%, which signoff/pending lists and so stays open
+hand-off views                    22 of 22 items pass
+chip context                      ``CHIP CONTEXT PASS``
+flow gate                         every item passes at both levels
+================================  =======================================================================
