@@ -19,7 +19,7 @@ The unit is a rectangle with four copies of the hardened slice in its corners an
     +-------------------+--+-------+--+-------------------+
       south band: sample pins in slice order, west to east
 
-The sizes below are those of the design as built. Unless a figure names another source, it comes from the floorplan logs, stage reports and DEF files of the layouts of commit 4583534, which took the slice to GDS and the top to GDS with the slice merged in. Flat clock and boundary figures come from the flat timing check (RSU project checks, section Flat timing) on the layouts that their sections name. The section Sources of the figures separates settings, measurements, derived figures and estimates.
+The sizes below are those of the design as built. Unless a figure names another source, it comes from the floorplan logs, stage reports and DEF files of the layouts of commit 4583534, which took the slice to GDS and the top to GDS with the slice merged in. The clean rebuild of commit dea207f, from an empty build folder, rebuilt both levels with final DEF files identical to those, byte for byte, and its stage reports give the same figures. The flat clock and boundary figures, the power and IR-drop figures and the sign-off results come from that rebuild and the whole sign-off run that followed it, in which the project's own checks ran as well (RSU project checks, section Results). The section Sources of the figures separates settings, measurements, derived figures and estimates.
 
 Slice
 -----
@@ -147,7 +147,7 @@ spine logic at 66% over the rows that the slices leave   (2,605 / 0.66 + 4 x 207
 
 The spine's 15,253 cells take 2,605 um2 in the synthesis of the top. The slices and the least spine set the width at 437.584 um, which rounds up to 437.616 um. The spine is then 437.616 - 2 x 207.792 - 2 x 2 = 18.032 um wide, and the unit's width over height is 437.616 / 392.040 = 1.116, within 1.0 to 1.2.
 
-The spine is sized by its vertical routing, not by its logic. With a least spine of 15 um the global route of the top left one overflowing edge beside a north slice, and detailed routing took several nets of the spine's north half about 360 um round for 54 um of distance, which broke the slew limit. At 18 um both went away (section Routing resources). A 15 um spine that also kept a 10 um lane over each north slice free of M7 straps again left one overflowing edge at global route, with -155.9 ps of setup. The spine therefore stays at 18 um (run record A third spine width, and the unit's port registers). The synthesized spine has about half of the plan's 30,000 cells. The strip of the spine and its two channels is 22.032 x 392.04 = 8,637 um2, while the spine logic needs only 3,947 um2 of rows at 66%. The placed top fills 31.8% of the strip, against the specification's starting utilization of 66%. This is an open item of the sign-off. Over all top-level rows (spine, bands and channel, 15,941 um2) the placed cells and taps fill 22.1%.
+The spine is sized by its vertical routing, not by its logic. With a least spine of 15 um the global route of the top left one overflowing edge beside a north slice, and detailed routing took several nets of the spine's north half about 360 um round for 54 um of distance, which broke the slew limit. At 18 um both went away (section Routing resources). A 15 um spine that also kept a 10 um lane over each north slice free of M7 straps again left one overflowing edge at global route, with -155.9 ps of setup. The spine therefore stays at 18 um (run record A third spine width, and the unit's port registers). The synthesized spine has about half of the plan's 30,000 cells. The strip of the spine and its two channels is 22.032 x 392.04 = 8,637 um2, while the spine logic needs only 3,947 um2 of rows at 66%. The placed top fills 31.8% of the strip, against the specification's starting utilization of 66%. This is a miss of the project's floorplan check, which lists it as open (RSU project checks, section Floorplan check), and not an item of the sign-off command. Over all top-level rows (spine, bands and channel, 15,941 um2) the placed cells and taps fill 22.1%.
 
 Slice placement
 ~~~~~~~~~~~~~~~
@@ -220,6 +220,8 @@ M9      vertical mesh, 1.6 um, VSS at x = 5.4 um and VDD at 16.2 um       21.6  
 
 The M7 straps connect down to the slices' M6 supply pins. They are placed symmetrically about the spine centre line, VSS 2.7 um west of it and VDD 2.7 um east, so the nearest straps stand 2.64 um from the slices' pin edges, where their vias down to M6 would otherwise crowd the pins. M6 straps are kept out of 1 um strips along the north and south edges, because the pins there stand on M5 and M7 and a strap along the edge lay across every one of them. In the first routing that strap caused most of the 91 markers at the top. The sample lanes stop at the south band, where the buses turn to their pins, so the band's relay registers below the lanes are fed from straps overhead and not sideways on M5 and M6. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch breaks the cut spacing rule. The V8 arrays between M8 and M9 use 0.114 um, because the default pitch fails the GDS wire check.
 
+The mesh leaves the south band with no M8 stripe of VDD, as it leaves the north band with none of VSS. The grid script therefore also asks for one VDD stripe along the south band, at y = 2.0 um. The grid generator's report lists that stripe, but it is not in the layout. The lowest M8 stripe in the final DEF of the rebuild at commit dea207f is the VSS stripe at y = 5.4 um. Moving the stripe or changing the order of the grid definitions did not bring it back, and the cause is not known. The south band's VDD comes from the mesh stripe at y = 16.2 um, and the table above lists only the stripes that the layout holds.
+
 Layout results
 ~~~~~~~~~~~~~~
 
@@ -249,7 +251,7 @@ Macro                Count  Each (mW)  Slice (mW)
 total                                  24.0
 ===================  =====  =========  ==========
 
-The four slices draw 96 mW in their SRAMs, about 152 mA at 0.63 V. On the testbench's workload each slice draws 104.88 mW in all and the unit 436.36 mW, at the typical corner that the sign-off's power analysis uses. The slice's own drop is 0.544% against its 1%. The top's, from the M9 supply pins down to the slice pins and the spine's cells, is 1.611% on VDD and 0.835% on VSS against its 2% in the project's own analysis on the layouts of commit c2ed0eb, worst at a clock buffer of the south band below slice 0 (run records r08-pin-registers.rst and r09-chip-context.rst). Each band has a second M6 strap pair for its dense cells near the spine.
+The four slices draw 96 mW in their SRAMs by this estimate, about 152 mA at 0.63 V. On the testbench's workload each slice draws 102.20 mW in all and the unit 425.39 mW, at the typical corner that the sign-off's power analysis uses (sign-off runs of commit dea207f). The slice's own drop in its sign-off run is 0.506% on VSS and 0.498% on VDD, against its 1%. The top's, from the M9 supply pins down to the slice pins and the spine's cells, is 1.563% on VDD and 0.963% on VSS against its 2% in the project's own analysis of the same run, worst on VDD at a clock buffer of the south band below slice 3 (x = 251.7 um, y = 4.3 um) and on VSS at a leaf clock buffer in the channel beside slice 0 (RSU project checks, section IR drop of the top). The sign-off command's analysis of the top reads 4.335% on VDD and 4.517% on VSS, because it takes each slice's whole current at a single node of the slice's supply terminal, so its figure is that of one via stack. Both items are listed as a fault of the command. Each band has a second M6 strap pair for its dense cells near the spine.
 
 Clocks
 ------
@@ -271,28 +273,28 @@ The budgets are at the slow corner and are measured flat, from the unit's ``clk`
 ============================================  ===============  ==========================================
 Segment                                       Budget (ps)      Measured at SS (ps)
 ============================================  ===============  ==========================================
-unit pin to a slice clock pin                 220              not measured alone, about 160 to 180
-slice clock pin to its flip-flops and SRAMs   320              162.0 to 216.3 (slice alone, 4583534)
-insertion, every flip-flop and SRAM           540 planned      342.3 to 370.0
+unit pin to a slice clock pin                 220              not measured alone, about 160
+slice clock pin to its flip-flops and SRAMs   320              162.0 to 216.3 (slice alone)
+insertion, every flip-flop and SRAM           540 planned      331.3 to 364.2
 specification's limit                         650
-skew                                          80 target        27.8
+skew                                          80 target        32.9
 specification's limit on skew                 120
 ============================================  ===============  ==========================================
 
-The first segment is the difference between the flat arrivals at the slice sinks and the slice's own figures, which are taken with a driving cell on the slice's clock port, so it is only an estimate. The spine's registers are balanced to the mean arrival of the slices' registers, so even a spine register next to the clock pin sees about 350 ps of insertion. This keeps the two flip-flops of every slice pin on nearly the same edge.
+The first segment is the difference between the mean flat arrival in a slice (345.7 to 347.9 ps) and the slice's own clock arrival of 185.9 ps in its sign-off run, which is taken with a driving cell on the slice's clock port, so it is only an estimate. The slice-alone range comes from the slice's final stage report, with the early derate on the least and the late derate on the most. The spine's registers are balanced to the mean arrival of the slices' registers, so even a spine register next to the clock pin sees at least 331 ps of insertion. This keeps the two flip-flops of every slice pin on nearly the same edge.
 
 =========  ======  ==========  ===========  ==========  =========
 Group      Sinks   Least (ps)  Mean (ps)    Most (ps)   Skew (ps)
 =========  ======  ==========  ===========  ==========  =========
-spine      5,735   348.3       357.6        370.0       21.7
-u_slice0   21,191  342.9       352.2        366.6       23.8
-u_slice1   21,191  345.1       354.5        368.9       23.8
-u_slice2   21,191  344.9       354.2        368.7       23.8
-u_slice3   21,191  342.3       351.6        366.0       23.8
-all        90,499  342.3       353.4        370.0       27.8
+spine      5,735   331.3       346.8        357.3       25.9
+u_slice0   20,687  337.7       345.9        362.2       24.5
+u_slice1   20,687  339.7       347.9        364.2       24.5
+u_slice2   20,687  339.4       347.7        364.0       24.5
+u_slice3   20,687  337.5       345.7        362.0       24.5
+all        88,483  331.3       346.8        364.2       32.9
 =========  ======  ==========  ===========  ==========  =========
 
-At the fast corner the insertion is 225.9 to 246.5 ps and the skew 20.6 ps. At the slow corner the unit keeps 280.0 ps of the insertion limit and 92.2 ps of the skew limit. These figures come from the flat timing check on the layouts of commit c2ed0eb.
+At the fast corner the insertion is 218.8 to 245.2 ps and the skew 26.4 ps. At the slow corner the unit keeps 285.8 ps of the insertion limit and 87.1 ps of the skew limit. These figures come from the flat timing check of the run at commit dea207f. A slice group holds its 20,676 flip-flops and 11 SRAMs.
 
 APB clock
 ~~~~~~~~~
@@ -304,26 +306,26 @@ Boundary timing
 
 Every slice pin has a flip-flop on both sides with no logic between. The slice's constraints give the outside of each pin 400 ps of the 909 ps period, for the spine flip-flop's clock to output, the wire across the channel and the skew between spine and slice. That leaves the slice 909 - 400 - 30 = 479 ps after the setup uncertainty. The minimum delays are set to -25 ps, so the boundary flip-flops keep a 25 ps hold margin inside the slice. The slice's timing views are written one corner at a time from constraints without driving cells, since the driver's delay would otherwise enter every arc of the view and hide about 25 ps of hold at the top. For the same reason the top's hold repair adds 25 ps of hold uncertainty on the clock pins of the boundary flip-flops alone, so that the spine's own scan hops are not padded as well.
 
-Flat timing of both levels, with both levels' extracted parasitics, gives these results in functional mode (layouts of commit c2ed0eb, ``make flat-timing``).
+Flat timing of both levels, with both levels' extracted parasitics, gives these results in functional mode (flat timing check of the run at commit dea207f).
 
 ========================================  ==========  ==========
 Check                                     SS (ps)     FF (ps)
 ========================================  ==========  ==========
-worst setup slack of the unit             +35.7       +215.0
-worst hold slack of the unit              +19.2       +7.3
-setup through slice input pins            +314.5      +602.3
-setup through slice output pins           +497.7      +685.3
-hold through slice input pins             +195.7      +79.3
-hold through slice output pins            +109.9      +42.4
-least margin on a slice's 400 ps budgets  +109.9      +267.0
-least margin on a slice's -25 ps budgets  +29.2       +33.2
+worst setup slack of the unit             +36.5       +218.4
+worst hold slack of the unit              +21.1       +7.3
+setup through slice input pins            +345.9      +615.8
+setup through slice output pins           +507.0      +699.5
+hold through slice input pins             +184.9      +83.0
+hold through slice output pins            +104.8      +40.6
+least margin on a slice's 400 ps budgets  +117.8      +265.5
+least margin on a slice's -25 ps budgets  +33.7       +34.5
 ========================================  ==========  ==========
 
-The worst setup path lies in the reciprocal of a slice's point unit, and the worst hold path between the warp and the expansion queue of a slice. The budget margins are positive in all four slices. The least at SS are at ``u_slice3/out_ready`` (400 ps) and ``u_slice3/out_data[47]`` (-25 ps).
+The worst setup path lies in the reciprocal of a slice's point unit, and the worst hold path runs from the warp's multiplier to the residual unit of a slice. The budget margins are positive in all four slices. The least at SS are at ``u_slice3/out_ready`` (400 ps) and ``u_slice1/smp_req[8]`` (-25 ps).
 
-The placer pulls a spine register that serves all four slices, or that also steers spine logic, towards the middle of the spine, away from the slice pin. The top's placement therefore puts every spine register that takes a slice output at D, directly or through buffers, beside the slice pin, and removes those buffers. A spine register that alone drives a slice input is moved beside the pin only when it lies more than 100 um away, which in the layouts of commit 4583534 applied to four registers. Moving all 1,572 such registers crowded the slice edges until detailed routing no longer converged.
+The placer pulls a spine register that serves all four slices, or that also steers spine logic, towards the middle of the spine, away from the slice pin. The top's placement therefore puts every spine register that takes a slice output at D, directly or through buffers, beside the slice pin, and removes those buffers. A spine register that alone drives a slice input is moved beside the pin only when it lies more than 100 um away, which in the layouts of commit 4583534 (and of the rebuild at dea207f) applied to four registers. Moving all 1,572 such registers crowded the slice edges until detailed routing no longer converged.
 
-In shift mode the scan pins run straight between the unit's scan ports and the slices, with no spine register between. A shift cycle is 10 ns, so the slice gives its scan pins 4,500 ps of it as their budget on either side, and their margins are positive (the least is +41.8 ps, the minimum-delay check of the scan inputs of ``u_slice1`` at FF).
+In shift mode the scan pins run straight between the unit's scan ports and the slices, with no spine register between. A shift cycle is 10 ns, so the slice gives its scan pins 4,500 ps of it as their budget on either side, and their margins are positive (the least is +80.7 ps, the minimum-delay check of ``u_slice1/scan_in[7]`` at FF).
 
 Reset distribution
 ------------------
@@ -378,22 +380,27 @@ Figure                                                      Source
 row height, slice rows, bands, channels, least spine,       settings of the floorplan scripts
 pin steps, grid pitches, keep-outs
 slice 207.792 x 183.870 um, unit 437.616 x 392.040 um,      floorplan logs of commit 4583534, and the die areas and component
-spine 18.032 um, macro and slice positions                  positions of its floorplan and final DEF files
-pin positions and spans                                     final DEF files of 4583534 and the unit's pin map
-supply stripe positions                                     final DEF files of 4583534
-cells, utilization, slack, overflow, markers, SLVT share,   reports and logs of 4583534
-hold buffers, clock buffers, slice-alone insertion,
-scan_en tree
-spine strip utilization 31.8%, top rows 22.1%               floorplan check and placement report of commit 4583534
-insertion, skew, boundary slack, budget margins             flat timing check on the layouts of c2ed0eb
-unit pin to slice clock pin                                 derived from the flat and slice-alone figures, an estimate
+spine 18.032 um, macro and slice positions                  positions of its floorplan and final DEF files, rebuilt identically
+                                                            at dea207f
+pin positions and spans                                     final DEF files of 4583534 (identical at dea207f) and the unit's pin
+                                                            map
+supply stripe positions                                     final DEF files of 4583534, identical at dea207f
+cells, utilization, slack, overflow, markers, SLVT share,   reports and logs of 4583534, which the rebuild at dea207f repeated
+hold buffers, clock buffers, slice-alone insertion,         with the same figures
+scan_en tree, ``pclk`` insertion
+spine strip utilization 31.8%, top rows 22.1%               floorplan check of the run at dea207f and placement report of
+                                                            4583534
+insertion, skew, boundary slack, budget margins             flat timing check of the run at dea207f
+unit pin to slice clock pin                                 derived from the flat figures and the slice's sign-off run, an
+                                                            estimate
 slack through SRAM pins                                     estimate, the SRAMs have a typical-corner model only
 top slack across the slice pins                             estimate, the top sees the slices through their timing views
 routing tracks and power shares                             derived here from the grid settings
 about 400 signals through each half of the spine            plan estimate, checked against the pin counts
 SRAM power                                                  plan estimate
-IR drop and power                                           sign-off runs of the slice (fabe353) and top (c2ed0eb), ``make ir-top``
+power and IR drop                                           sign-off runs of both levels at dea207f, and that run's own IR check
+                                                            of the top (``make ir-top``)
 hold cells for the SRAM inputs                              plan estimate and the floorplan script's check
 ==========================================================  =====================================================================
 
-No whole sign-off run has passed at either level, so none of these figures is signed off. The static IR-drop analysis and the power figures from the workload activity have no result yet, and the GDS has not passed DRC and LVS.
+In the whole sign-off run at commit dea207f the slice passed (SIGNOFF PASS, 28 checks), and the slice is signed off. The top ended SIGNOFF OPEN with 28 checks passed. Its only open check is the static IR drop, whose two items are listed as a fault of the sign-off command, because the command takes each slice's whole current at a single node (section IR drop). The unit is therefore not signed off. The spine's utilization is a miss of the project's floorplan check and not of the sign-off (section Width and spine). The sign-off's DRC and LVS checks passed at both levels. The DRC deck ran on a sample of windows, 80 of the slice's 399 and 352 of its 1,760 at the top, and its markers lie only in rule classes that stock blocks break as well (RSU integration notes, section Design rules). The kit has no LVS deck, so LVS traced the metal and vias of the GDS to the cells' pins and extracted no device.

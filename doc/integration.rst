@@ -3,7 +3,9 @@ RSU integration notes
 
 The RSU is placed in the chip as one hard macro, ``rsu``, 437.616 um wide and 392.040 um tall. Inside it, four instances of the hardened slice ``rsu_slice`` sit around the spine, and one slice database serves all four. The unit routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signal over it and connects to its pins from outside the outline. Its ports, registers and reset behaviour are specified in the RSU interface. Its floorplan, power grid and clock tree are described in the RSU floorplan and clocking.
 
-The outline is that of the layouts of commit 4583534, in which the spine is 18 um wide. Its height is two slices of 681 rows, two port bands and one channel, and its width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice width is derived from the slice's cell area at every floorplan run, so the outline moves whenever that area does. The slice can take about 14% more cell area before the unit reaches a width over height of 1.2. The unit has not passed its whole sign-off run, so the outline and every view below are not signed off.
+The outline is that of the layouts of commit 4583534, in which the spine is 18 um wide. The clean rebuild of commit dea207f gave final DEF files of both levels identical to those of 4583534. The height is two slices of 681 rows, two port bands and one channel, and the width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice width is derived from the slice's cell area at every floorplan run, so the outline moves whenever that area does. The slice can take about 14% more cell area before the unit reaches a width over height of 1.2.
+
+In the whole sign-off run of that rebuild the slice passed (SIGNOFF PASS, 28 checks). The top ended SIGNOFF OPEN, with every check passed except the static IR drop, whose two items are listed as a fault of the sign-off command (section Supply). The unit is therefore not signed off, and neither are the outline and the views below.
 
 Hand-off views
 --------------
@@ -33,12 +35,12 @@ File                    Contents
 
 The chip can time the unit from its Liberty views, or flat with the netlist and both SPEF files, as the flat timing check does (RSU project checks, section Flat timing).
 
-Every file was built from the layouts of commit 4583534, and none has passed the sign-off. ``make check-handoff`` holds the views to each other and to the layout (RSU project checks, section Hand-off views), and passed 22 of 22 items on the views of commit c2ed0eb. A small chip built around the unit placed, routed and timed the abstract and the slow and fast views of that commit with no fault (section Chip context).
+In the run at commit dea207f the views were built by ``make handoff`` from the rebuilt layouts and checked by ``make check-handoff``, which holds them to each other and to the layout (RSU project checks, section Hand-off views). It passed 22 of 22 items. The chip context check then placed, routed and timed the abstract and the slow and fast views in a small chip with no fault (section Chip context). No view is signed off, since the top's sign-off run ended open.
 
 Abstract
 ~~~~~~~~
 
-The supply pins of the routed database are the M9 stripes of section Supply, one pin shape for each stripe, which the power grid stage makes. The session that writes the abstract fails if a supply pin lies on another layer. Every layer that holds a shape, M1 to M9 and the threshold-voltage implants, is blocked over the whole outline, including the area under the pins. The obstructions end at the outline, because the rows stop one row short of the north and south edges and every shape of the unit lies inside it.
+The supply pins of the routed database are the M9 stripes of section Supply, one pin shape for each stripe, which the power grid stage makes. The session that writes the abstract fails if a supply pin lies on another layer. Every layer that holds a shape, M1 to M9 and the threshold-voltage implants, is blocked over the whole outline, including the area under the pins. The obstructions end at the outline, because the rows stop one row short of the north and south edges and every shape of the unit lies inside it. The abstract declares no symmetry, so the unit can be placed in R0 only, the orientation in which the pin map gives its pins and the chip context check places it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -52,7 +54,7 @@ Constraints
 
 ``rsu_func.sdc`` and ``rsu_shift.sdc`` are written from a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, after the source constraints have been read in that mode with the clock tree marked as built. Each port delay is then a number counted from the clock pin of the spine register whose arrival is nearest the mean arrival of its clock (``-reference_pin``), and the files need nothing from the sign-off installation. Times are in ps and loads in fF, as the ``set_units`` line at the top of each file states. The driving cell of every input is the BUFx4 of the slow library.
 
-The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Read back into a session of the routed unit at the slow corner, on the layouts of commit c2ed0eb, each written file gave the same worst setup and hold slack as the source constraints in its mode (+63.5 ps and +19.2 ps in functional mode, +6,854.5 ps and +19.2 ps in shift mode). That comparison was made in a scratch session and is not a make target.
+The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Each file written in the run at commit dea207f was read back into a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, and gave the same worst setup and hold slack as the source constraints in its mode: +68.7 ps and +24.8 ps in functional mode, +6,832.2 ps and +24.8 ps in shift mode. That comparison was made in a scratch session outside the build folder and is not a make target.
 
 Pin map
 ~~~~~~~
@@ -92,29 +94,29 @@ The script fails on a command, option or word that it does not know, on a port d
 Chip context
 ------------
 
-``make check-chip-context`` uses the views as a chip would (RSU project checks, section Chip context). Its chip, ``rsu_chip``, holds the unit and a kit flip-flop (DFFHQNx1) beside each of the unit's 1,253 data pins, 792 that launch into the inputs and 461 that capture the outputs. The chip's only ports are the clocks and ``scan_en``. The die is 509.808 x 453.864 um, and the unit is placed FIXED in R0 at (30.912, 30.912) um. That margin is a multiple of 0.192 um, so the unit's pins stay on the chip's M4 to M7 tracks. The chip nets are routed on M2 to M7. There is no power grid, since the check is about pin access and the placement of the abstract.
+``make check-chip-context`` uses the views as a chip would (RSU project checks, section Chip context). Its chip, ``rsu_chip``, holds the unit and a kit flip-flop (DFFHQNx1) beside each of the unit's 1,253 data pins, 792 that launch into the inputs and 461 that capture the outputs. The chip's only ports are the clocks and ``scan_en``. The die is 499.440 x 453.864 um, and the unit is placed FIXED in R0 at (30.912, 30.912) um. That margin is a multiple of 0.192 um, so the unit's pins stay on the chip's M4 to M7 tracks. The chip nets are routed on M2 to M7. There is no power grid, since the check is about pin access and the placement of the abstract.
 
 Timing is in functional mode with ideal clocks, one corner to a session: setup at SS with the SS libraries and ``rsu_slow.lib``, and hold at FF with the FF libraries and ``rsu_fast.lib``. The wires are extracted from the routed chip with the platform's rules, which hold a single corner. The chip balances the unit's insertion, so its registers are clocked at the mean of the least and greatest insertion that the view's own clock_tree_path arcs give at the first slew index, because the port budgets count from the mean clock arrival and an ideal clock has no slew. Note that under ideal clocks the timer takes these figures off the unit's clock pin, which would put the unit's registers rather than its pin on the ideal edge. ``constraints/rsu_chip_context.sdc`` puts them back as latency on the pin, because the view's arcs count from there.
 
-The figures below are from ``build/chip-context/report.txt``, on the views that ``make handoff`` wrote from the layouts of commit c2ed0eb.
+The figures below are from the chip context check of the run at commit dea207f, on the views that ``make handoff`` wrote in that run. The check ended with ``CHIP CONTEXT PASS``.
 
 ======================================  ====================  ====================
 Figure                                  SS                    FF
 ======================================  ====================  ====================
-``clk`` insertion of the view (ps)      324.97 to 367.25      217.31 to 245.94
-``pclk`` insertion of the view (ps)     87.32 to 93.71        61.05 to 65.56
-chip register latency, clk, pclk (ps)   346.1, 90.5           231.6, 63.3
+``clk`` insertion of the view (ps)      315.65 to 361.78      211.07 to 245.39
+``pclk`` insertion of the view (ps)     80.27 to 85.02        56.34 to 59.91
+chip register latency, clk, pclk (ps)   338.7, 82.6           228.2, 58.1
 ======================================  ====================  ====================
 
 =================  =============  ============
 Paths              Setup at SS    Hold at FF
 =================  =============  ============
-into unit, clk     +368.3 ps      +93.1 ps
-into unit, pclk    +4,149.9 ps    +109.0 ps
-out of unit, clk   +461.7 ps      +25.5 ps
-out of unit, pclk  +4,466.4 ps    +95.3 ps
-chip, clk          +641.7 ps      +23.4 ps
-chip, pclk         +4,701.1 ps    +26.8 ps
+into unit, clk     +377.0 ps      +92.8 ps
+into unit, pclk    +4,277.3 ps    +92.7 ps
+out of unit, clk   +484.1 ps      +18.8 ps
+out of unit, pclk  +4,468.2 ps    +98.5 ps
+chip, clk          +576.1 ps      +22.8 ps
+chip, pclk         +4,721.9 ps    +25.4 ps
 =================  =============  ============
 
 Every endpoint is constrained, every data input of the unit has its check and every output a path to its register. ``scan_in`` has a hold check only, and the setup path from ``scan_out`` is false, as in the unit's own functional constraints. Placement is legal, global routing ends with no overflow, and detailed routing with no marker. All 1,256 signal pins are reached, and none is shorted to the unit.
@@ -160,9 +162,40 @@ VSS  5.4 + 21.6k, k = 0 to 19    20     4.6 to 390.84
 VDD  16.2 + 21.6k, k = 0 to 19   20     15.4 to 384.2
 ===  ==========================  =====  ====================
 
-The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below runs over the full width with the same pitch, 18 stripes of each net, VSS at y = 5.4 + 21.6k um and VDD at y = 16.2 + 21.6k um (k = 0 to 17), and one more VSS stripe runs along the north band at y = 390.04 um. The unit's static IR-drop analysis takes its supply at the M9 stripes, and the unit's share of the drop counts from there down. The chip's own drop above the stripes is outside that share. The project's own analysis of the top reads 1.679% on VDD and 0.925% on VSS against the top's 2% share (run record r08-pin-registers.rst), and the slice's sign-off reads 0.54% against its 1%.
+The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below runs over the full width with the same pitch, 18 stripes of each net, VSS at y = 5.4 + 21.6k um and VDD at y = 16.2 + 21.6k um (k = 0 to 17), and one more VSS stripe runs along the north band at y = 390.04 um. The grid script also asks for a VDD stripe along the south band at y = 2.0 um, which the grid generator's report lists, but the layout does not hold it and the cause is not known (RSU floorplan and clocking, section Layers and power grid). The lowest VDD stripe on M8 is therefore the one at y = 16.2 um.
 
 The supply pins of the abstract are these M9 stripes (section Hand-off views).
+
+The chip must supply the unit's power, which the top's sign-off power analysis puts at 425.39 mW on the testbench's workload at the typical corner, 102.2 mW for each slice, as the slice's own sign-off run gives it, and 16.59 mW for the spine and bands (run at commit dea207f). The figure leaves out glitch power, because the activity comes from a simulation without cell delays, and the SRAMs' share is an estimate.
+
+The unit's static IR-drop analysis takes its supply at the M9 stripes, and the specification's 3% counts from there down, 1% for the slice and 2% for the top. The chip's own drop above the stripes is outside that share. In the run at commit dea207f the slice's sign-off reads 0.498% on VDD and 0.506% on VSS. The top's sign-off reads 4.335% on VDD and 4.517% on VSS, because the command takes each slice's whole current at a single node of the slice's supply terminal, and both items are listed as a fault of the command. The project's own analysis of the top, which spreads each slice's current over the 306 to 323 via arrays that feed it, reads 1.563% on VDD and 0.963% on VSS against the top's 2% (RSU project checks, section IR drop of the top).
+
+Design rules
+------------
+
+The sign-off's drc check ran the kit's deck on the merged GDS of each level in the run at commit dea207f, over a sample of windows (80 of the slice's 399, 352 of its 1,760 at the top). The SRAMs are empty cells in the GDS, and the slice's check took them as their LEF pins. The check judges no rule class beyond those that the kit's stock blocks break as well, and it found no marker outside those classes at either level. A chip-level run of the deck will report these classes inside the unit's outline, and the chip must waive them there as it does for stock blocks.
+
+================  ==============  ==============
+Rule class        Slice markers   Top markers
+================  ==============  ==============
+``V4.M5.AUX.2``   11,022          46,751
+``V7.M8.AUX.2``   0               43,696
+``V5.M6.AUX.2``   8,182           36,588
+``V2.M3.AUX.2``   5,384           20,473
+``M1.S.2``        5,343           19,708
+``LIG.S.4-5``     5,029           18,703
+``V6.M7.AUX.2``   0               16,604
+``M4.S.5``        1,606           5,947
+``M5.S.5``        358             1,636
+``LIG.LISD.S.7``  20              156
+``M4.S.3``        29              152
+``M4.S.4``        17              66
+``V0.S.1``        5               39
+``GATE.S.1``      11              33
+total             37,006          210,552
+================  ==============  ==============
+
+The counts cover only the windows that the deck ran on.
 
 Clock
 -----
@@ -172,23 +205,24 @@ Clock
 ======================================================  ==============================  =======================
 Figure                                                  Limit or target                 Measured (ps)
 ======================================================  ==============================  =======================
-insertion, slow corner, every flip-flop and SRAM        at most 650 ps, 540 ps planned  342.3 to 370.0
-skew, slow corner                                       at most 120 ps, 80 ps target    27.8
-mean insertion, slow corner, every flip-flop and SRAM                                   353.4
-mean insertion, slow corner, spine registers                                            357.6
-insertion, fast corner                                                                  225.9 to 246.5
-skew, fast corner                                                                       20.6
-mean insertion, fast corner, every flip-flop and SRAM                                   235.6
+insertion, slow corner, every flip-flop and SRAM        at most 650 ps, 540 ps planned  331.3 to 364.2
+skew, slow corner                                       at most 120 ps, 80 ps target    32.9
+mean insertion, slow corner, every flip-flop and SRAM                                   346.8
+mean insertion, slow corner, spine registers                                            346.8
+insertion, fast corner                                                                  218.8 to 245.2
+skew, fast corner                                                                       26.4
+mean insertion, fast corner, every flip-flop and SRAM                                   232.5
+mean insertion, fast corner, spine registers                                            228.3
 ======================================================  ==============================  =======================
 
-The figures come from the flat timing check on the layouts of commit c2ed0eb, with both levels' extracted parasitics, over 90,499 sinks. They include about 5 ps of the driving cell that the constraints place on the clock port, and none of the SRAMs' internal clock paths.
+The figures come from the flat timing check of the run at commit dea207f, with both levels' extracted parasitics, over 88,483 sinks on ``clk``. They include about 5 ps of the driving cell that the constraints place on the clock port, and none of the SRAMs' internal clock paths.
 
-``pclk`` enters on the west edge and has a small tree of its own, with 87.4 to 103.5 ps of insertion at the slow corner in the top's own timing after routing. It has no insertion target. The unit treats ``clk`` and ``pclk`` as asynchronous.
+``pclk`` enters on the west edge and has a small tree of its own, with 86.4 to 101.7 ps of insertion at the slow corner in the top's own timing after routing (final stage report of the same run). It has no insertion target. The unit treats ``clk`` and ``pclk`` as asynchronous.
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the unit's registers. The chip must clock its own registers at the unit's ports to that arrival, so that the budgets hold once the unit is placed. Every input is driven by a BUFx4 in the constraints, clocks included, and every output is loaded with 5 fF. Clock uncertainty is 30 ps for setup and 8 ps for hold, with a 5% derate either way.
+The budgets count from the mean clock arrival at the unit's registers. The chip must clock its own registers at the unit's ports to that arrival, so that the budgets hold once the unit is placed. The chip context check of the run at commit dea207f takes it from the timing views as 338.7 ps at SS and 228.2 ps at FF on ``clk``, and 82.6 ps and 58.1 ps on ``pclk`` (section Chip context), and meets every budget there. Every input is driven by a BUFx4 in the constraints, clocks included, and every output is loaded with 5 fF. Clock uncertainty is 30 ps for setup and 8 ps for hold, with a 5% derate either way.
 
 =========================================================================================  =====  ================  =================
 Ports                                                                                      Clock  Input delay (ps)  Output delay (ps)
@@ -219,7 +253,7 @@ Resets
 The chip must keep these rules. The behaviour behind them is given in the RSU interface, section Resets.
 
 - ``rst_n`` may be asserted asynchronously. Its release is synchronized inside the unit, so the chip needs no synchronizer of its own. ``rst_n`` must stay low for at least eight ``clk`` cycles with ``clk`` running.
-- ``presetn`` must be synchronous to ``pclk``, as the APB protocol requires, and is timed with the APB inputs.
+- ``presetn`` must be synchronous to ``pclk``, as the APB protocol requires, and must stay low for at least one ``pclk`` cycle. It is timed with the APB inputs.
 - The window source and the solver must be reset by the same ``rst_n`` as the unit, so that both streams restart at a packet boundary.
 - Both resets must be applied at power-up, in either order, and again after a scan test.
 
@@ -233,16 +267,16 @@ func   low      909 ps  5 ns   functional operation, and capture cycles during a
 shift  high     10 ns   10 ns  shifting the chains
 =====  =======  ======  =====  ===========================================================
 
-Every chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same number. The lengths are those of the layouts of commit c2ed0eb, as the scan shift simulation traced them.
+Every chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same number. The lengths are those that the scan shift simulation of the run at commit dea207f traced, at one lane.
 
 ==========  ===============  =====  ==================
 Bits        Chains           Clock  Flip-flops a chain
 ==========  ===============  =====  ==================
-8i to 8i+7  slice i, 0 to 3  clk    2,647 to 2,648
+8i to 8i+7  slice i, 0 to 3  clk    2,584 to 2,585
 32 to 34    spine            clk    1,911 to 1,912
 35          spine            pclk   82
 ==========  ===============  =====  ==================
 
-The longest chain sets the shift time, 2,648 cycles or 26.5 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The clock gates of the unit are opened by ``scan_en`` during shift. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
+The longest chain sets the shift time, 2,585 cycles or 25.9 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The clock gates of the unit are opened by ``scan_en`` during shift. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
 
-Shift timing across both levels passes with 6.9 ns of setup slack at the slow corner in the flat check. The scan pins run straight between the unit's scan ports and the slices, with no spine register between, so the slice gives each of its scan pins 4,500 ps of the 10 ns shift cycle as its budget. The flat check meets those budgets in all four contexts with at least 41.8 ps to spare.
+Shift timing across both levels passes with 6,832.2 ps of setup slack at the slow corner and 7.3 ps of hold slack at the fast corner in the flat check of the run at commit dea207f. The scan pins run straight between the unit's scan ports and the slices, with no spine register between, so the slice gives each of its scan pins 4,500 ps of the 10 ns shift cycle as its budget. The flat check meets those budgets in all four contexts with at least 80.7 ps to spare.

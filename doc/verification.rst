@@ -215,7 +215,7 @@ Case                    Stimulus and checks
 Results
 -------
 
-All ten runs pass on the RTL of commit 960d99a with ``make bench``, which builds in about two minutes and runs them in 9.1 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 1097 at ``FIGURE lanes`` 1. Most of the ``limits`` run is the saturation of the two counters.
+All ten runs pass on the RTL of commit 960d99a with ``make bench``, which builds in about two minutes and runs them in 9.1 s together. The ``workload`` run gives ``FIGURE cycles_per_point`` 1097 at ``FIGURE lanes`` 1. Most of the ``limits`` run is the saturation of the two counters. In the whole sign-off run of the clean rebuild at commit dea207f the sign-off's bench check ran the ten runs again and passed at both levels (13 of 13 items at the slice, 14 of 14 at the top), with the same 1,097 cycles a point at one lane.
 
 =======================  ==========  ================
 Run                      Wall time   Cycles
@@ -308,7 +308,7 @@ coupling register in operand slot 1 stuck at 0                                 w
 (slice 1)                                                                      40 is 0x496E8100 instead of 0x496E8900
 =====================================================  ======================  =============================================
 
-Both were applied by hand to a scratch copy of the RTL in which only the named slice uses the changed modules, and the bench was built as ``make bench`` builds it. Each fails the ``backpressure`` run at the word above and passes the nine other runs, and the same stuck bit in operand slot 0 fails it at point 41. With the new case the top's check catches 26 of 30 and 17 of 20. No short test reaches the four survivors that remain, so the first bar is met with no margin.
+Both were applied by hand to a scratch copy of the RTL in which only the named slice uses the changed modules, and the bench was built as ``make bench`` builds it. Each fails the ``backpressure`` run at the word above and passes the nine other runs, and the same stuck bit in operand slot 0 fails it at point 41. With the new case the top's check catches 26 of 30 and 17 of 20. No short test reaches the four survivors that remain, so the first bar is met with no margin. The top's whole sign-off run of the clean rebuild at commit dea207f drew the same mutants and left the same survivors, 15, 22, 23 and 24, and 97, 98 and 103 in control logic, with 26 of 30 caught and 17 of 20 in control logic.
 
 The slice's own mutant check runs the same bench with the mutant in ``u_slice0`` alone. It left five survivors and one in its control set. Each was applied by hand to a scratch copy of the slice's modules that only ``u_slice0`` uses, and the ten runs were built and run as above.
 
@@ -342,16 +342,36 @@ one                                                                            s
 
 All ten runs of the earlier bench and vectors pass on the hand copies of 16 and 20, as the sign-off check found, and all ten runs of the new bench pass on 6. The verdict on 97 rests on reading the RTL alone, since it was not simulated. A first hand copy of 15 put the extra grant under the record unit's request, as the check's message places it, and failed nine runs. The check's own netlist of the mutant (build/signoff/rsu_slice/mutants/mutated.v) shows the changed constant in the multiplexer that the write enable selects, and a hand copy with the warp granted in every write cycle, in all four slices, passed all ten runs. Mutant 7 changes the ports only after a core reset that leaves a pixel with a residual of exactly zero at the head of the sample result buffer, because HUBER reads zero through the reset and every other stale pixel gets zero weight. The generator's FP32 check was seen to stop when PRIOR of ``exact_scale`` was set to 3 x 2^17, which makes the scale inexact. The slice's whole sign-off run at commit fabe353 left survivors 6, 15 and 97 (control), with 28 of 30 caught and 19 of 20 in control logic.
 
-Coverage over the ten runs, as the sign-off coverage check counts it, is below. The first column is that of the seven runs before the cases above were added, and neither column includes ``exact_scale`` or the STATUS read.
+At one lane the slice's whole sign-off run of the clean rebuild at commit dea207f drew again. It caught 28 of 30 and 19 of 20 in control logic, and left three survivors.
 
-============  ========================  ========================
-Measure       Seven runs                Ten runs
-============  ========================  ========================
-lines         99.02 % (2,927 of 2,956)  99.43 % (2,939 of 2,956)
-branches      97.54 % (951 of 975)      98.56 % (961 of 975)
-============  ========================  ========================
+=====================================================  ======================  =============================================
+Survivor                                               Verdict                 Reason or run that fails
+=====================================================  ======================  =============================================
+5: accumulator bank 6 write enable stuck at 1          no change at the ports  the change of survivor 6 above
+14: a write of the pair table also grants the warp     no change at the ports  the change of survivor 15 above
+106 (control): ``wb_kind[l] == WB_TEMP`` stuck at 1    no change at the ports  only a temp write-back carries an index above
+in the write enable of ``temp[23]`` alone                                      7. Coupling and scaled words carry 0 to 7 and
+                                                                               every other tag 0, so the enable is unchanged
+                                                                               once a reset has cleared the tag pipe, and
+                                                                               every program writes temp 23 (program cycle
+                                                                               35) before its first read (cycle 56). Stuck
+                                                                               for every temp, the compare fails all ten
+                                                                               runs at H_dd' and b_d of slice 0's first
+                                                                               depth packet
+=====================================================  ======================  =============================================
 
-The ten runs newly reach the saturating counter add, the infinity and NaN results of the FP32 adder, multiplier and reciprocal, and the 1/pz quotient of exactly one in the warp. These branches stay unreached:
+Survivors 5 and 14 are the changes 6 and 15 above under new numbers. The check's messages name the same lines as before (line 117 of ``rtl/slice/rsu_acc.sv``, ``next_we[6]`` stuck at 1, and line 35 of ``rtl/slice/rsu_fe_pairs.sv``, bit 2 of a constant in the logic of ``read_grant``), and neither file has changed since commit fabe353. Their verdicts rest on the hand copies above, which were not built again at one lane. The check's netlist of mutant 106 (build/signoff/rsu_slice/mutants/mutated.v of that run) applies the change to the write enable of ``temp[23]`` alone. A hand copy with the term stuck for ``temp[23]`` alone, in ``u_slice0`` only, passed all ten runs, and a copy with it stuck for every temp failed all ten.
+
+Coverage over the ten runs, as the sign-off coverage check counts it, is below. The first two columns are of the RTL before the change to one lane. The first is that of the seven runs before the cases above were added, and neither of the two includes ``exact_scale`` or the STATUS read. The last two are the slice's and the top's whole sign-off runs of the clean rebuild at commit dea207f, at one lane, with every case above.
+
+============  ========================  ========================  ========================  ==========================
+Measure       Seven runs                Ten runs                  Slice, dea207f            Top, dea207f
+============  ========================  ========================  ========================  ==========================
+lines         99.02 % (2,927 of 2,956)  99.43 % (2,939 of 2,956)  99.38 % (2,744 of 2,761)  99.45 % (3,066 of 3,083)
+branches      97.54 % (951 of 975)      98.56 % (961 of 975)      98.41 % (928 of 943)      98.58 % (1,041 of 1,056)
+============  ========================  ========================  ========================  ==========================
+
+The ten runs newly reach the saturating counter add, the infinity and NaN results of the FP32 adder, multiplier and reciprocal, and the 1/pz quotient of exactly one in the warp. In the runs at commit dea207f 15 branches stay unreached at both levels, all in the slice:
 
 =======================================  ===============================================================================
 Branch                                   Reason
@@ -361,6 +381,8 @@ Branch                                   Reason
 ``rsu_fe_warp`` and ``rsu_out_packet``
 ``rsu_fe_warp``, second pair read        the warp is the table's last reader by priority, and no run has another
 refused                                  reader ask in exactly the cycle after the warp's first read
+``rsu_fe_residual``, pair read refused   no run has the record unit ask for the table, or a pair packet write it,
+                                         in a cycle in which the residual unit asks
 ``rsu_fe_residual``, pair data late      the pair table always answers a granted read in the next cycle
 ``rsu_out_packet``, drained header or    no run has found the output buffer full at a drained header or pad beat,
 pad beat held back (two branches)        since the drain issues its words against the buffer's room
