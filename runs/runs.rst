@@ -346,3 +346,43 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - -
      - -
      - r11-spine-and-port-registers.rst
+   * - continuous integration in a clean clone (dea207f), 53 minutes
+     - both
+     - detailed route, flow gate PASS, equivalence proved
+     - slice +36.5, top +64.0
+     - 0
+     - slice +4.3, top +10.2
+     - 0
+     - 0
+     - slice 105,904, spine 25,480
+     - r12-release.rst
+   * - clean rebuild, whole sign-off of the slice (dea207f)
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +50.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 105,904
+     - r12-release.rst
+   * - clean rebuild, whole sign-off of the top (dea207f)
+     - top
+     - sign-off, ir open (SIGNOFF OPEN)
+     - +75.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - spine 25,480
+     - r12-release.rst
+   * - chip context of the hand-off views of dea207f
+     - chip around the unit
+     - detailed route, CHIP CONTEXT PASS
+     - +377.0
+     - 0
+     - +18.8
+     - 0
+     - 0
+     - 1,253 chip flip-flops
+     - r12-release.rst
