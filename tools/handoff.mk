@@ -10,9 +10,16 @@ HANDOFF_ENV = FLOW_OUT=$(TOP_DIR) HANDOFF_OUT=$(HANDOFF_DIR)
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,rsu.gds rsu.lef $(HANDOFF_CORNERS:%=rsu_%.lib) rsu.v rsu.spef \
   rsu_slice.spef $(HANDOFF_MODES:%=rsu_%.sdc) rsu_pins.csv rsu_budgets.csv)
 
-.PHONY: handoff
+.PHONY: handoff handoff-views
 
-handoff: $(HANDOFF_FILES)
+# The flow runs first in a call of its own, because the top is placed against the slice's own
+# views only where they exist when make reads its rules. Built straight from an empty build
+# folder, the top's stages would take the stand-in views and give another layout.
+handoff:
+	$(MAKE) flow
+	$(MAKE) handoff-views
+
+handoff-views: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
 
 define handoff_logged
