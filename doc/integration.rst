@@ -10,7 +10,7 @@ In the whole sign-off run of that rebuild the slice passed (SIGNOFF PASS, 28 che
 Hand-off views
 --------------
 
-``make handoff`` writes the views that the chip receives into ``build/handoff/``. It reads the routed databases, netlists and parasitics of both levels and the slice's timing views, so ``make flow`` must have run first. It runs no layout stage of its own, but make brings the flow's results up to date first where their inputs have changed.
+``make handoff`` writes the views that the chip receives into ``build/handoff/``. It reads the routed databases, netlists and parasitics of both levels and the slice's timing views. It first calls ``make flow``, which brings both levels up to date, and then writes the views in a second call. The top must be placed against the slice's own abstract and timing views, and make takes them only where they exist when it reads its rules. Built in a single call from an empty build folder, the top's stages took the slice's stand-in views and gave a top layout other than that of ``make flow``, with other netlist, parasitics, timing views and constraints. This was found when ``make handoff`` was run alone in a clean checkout after the run at commit dea207f, and the two calls have been in place since.
 
 ======================  ========================================================================
 File                    Contents

@@ -76,6 +76,8 @@ The flat timing check's bad input with a 200 ps setup cut no longer failed, beca
 
 The slice's mutant draw at one lane holds a new control survivor, 106 (``wb_kind[l] == WB_TEMP`` stuck at 1 in the write enable of ``temp[23]``). Only temp write-backs carry an index above 7, so the change has no effect once a reset has cleared the write-back tags. A hand copy with the compare stuck for that register passed all ten runs, and one with it stuck for every temp failed all ten (RSU verification, section Mutants).
 
+``make handoff`` was then run alone in a third clean clone (commit 8c14522, which differs from dea207f only in documents, the pending list's reasons and the flat check's bad input), and its views did not match those of the whole run. The abstract, the pin map and the slice's SPEF were equal, while the GDS, netlist, top SPEF, timing views and constraints differed. Its top had been placed against the slice's stand-in views (the log reads ``build/flow/rsu/slice/rsu_slice.lib``), because make takes the slice's own views only where they exist when it reads its rules, and a single call from an empty build folder reaches the top's stages before the slice has written them. ``make flow`` and ``make signoff`` build the top in a second call and were not affected. ``make handoff`` now runs ``make flow`` first in a call of its own (commit a10751e). Run again alone in a clean clone of that commit, it took 13 minutes, placed the top against the slice's own views, and wrote views equal to those of the whole run, file for file, except for the dates that the GDS records of each library and cell carry.
+
 The reasons of the two IR rows in signoff/pending were brought to this run's figures after it (commit 87d53d5). The pending list of dea207f holds the old figures in its reasons, and the rows' names, which the verdict reads, are the same.
 
 Not run
