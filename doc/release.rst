@@ -36,7 +36,7 @@ Check                                       Result at commit dea207f
 ==========================================  ================================================================
 continuous integration (``.ci/run``)        passed, 53 minutes
 slice, whole sign-off                       SIGNOFF PASS, 28 checks; setup +50.2 ps, hold +7.2 ps
-slice, ``--release``                        run, result in the run record
+slice, ``--release``                        SIGNOFF PASS, 29 checks, the record check among them
 top, whole sign-off                         SIGNOFF OPEN, 28 checks passed, ``ir`` open as listed;
                                             setup +75.2 ps, hold +10.1 ps
 top, ``--release``                          run, result in the run record

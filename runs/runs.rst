@@ -386,3 +386,13 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - 1,253 chip flip-flops
      - r12-release.rst
+   * - release run of the slice (dea207f)
+     - slice
+     - sign-off --release, SIGNOFF PASS
+     - +50.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 105,904
+     - r12-release.rst
