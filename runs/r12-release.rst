@@ -67,7 +67,7 @@ flow gate                           PASS at both levels
 Release runs
 ------------
 
-``signoff run signoff/rsu_slice.toml --release -j 8`` and then ``signoff run signoff/rsu.toml --release -j 14`` ran in the same clone after the whole runs, each into a folder of its own and one at a time. The slice's release run passed in 55 minutes (SIGNOFF PASS, 29 checks) with the figures of its whole run. Its ``record`` check, which the whole run's ``--record`` had written rather than compared, held all 16 figures to runs/signoff.csv. The output excerpt is runs/excerpts/rsu_slice-release-dea207f.txt.
+``signoff run signoff/rsu_slice.toml --release -j 8`` and then ``signoff run signoff/rsu.toml --release -j 14`` ran in the same clone after the whole runs, each into a folder of its own and one at a time. The slice's release run passed in 55 minutes (SIGNOFF PASS, 29 checks) with the figures of its whole run. Its ``record`` check, which the whole run had left out because ``--record`` wrote the figures, passed 16 of 16 items against runs/signoff.csv. The output excerpt is runs/excerpts/rsu_slice-release-dea207f.txt.
 
 @TOPREL@
 
