@@ -3,7 +3,7 @@ RSU release 1.0
 
 Release 1.0 of the RSU is tagged ``v1.0``. It holds the design at one FP32 lane a slice, the scripts that build both levels from RTL to GDS, and the make rules that write the hand-off views. The slice is signed off. The unit is not signed off, because the sign-off command's static IR-drop check of the top stays open as a fault of the command, and the spine's starting utilization is a listed miss of the project's floorplan check.
 
-The release was rebuilt from a clean checkout of commit dea207f (run record Clean rebuild and release runs of 1.0). The tagged commit differs from it only in the README, the documents, runs/, the reasons given in signoff/pending and the flat timing check's bad input, so its layouts and views are those of that run.
+The release was rebuilt from a clean checkout of commit dea207f (run record Clean rebuild and release runs of 1.0). The tagged commit differs from it only in the README, the documents, runs/, the reasons given in signoff/pending, the flat timing check's bad input and the make rule of the hand-off views, which now runs the flow in a call of its own first. Its layouts are those of that run, and ``make handoff`` in a clean checkout of commit a10751e wrote views equal to the run's, file for file, except for the dates in the GDS records.
 
 Contents
 --------
@@ -39,7 +39,7 @@ slice, whole sign-off                       SIGNOFF PASS, 28 checks; setup +50.2
 slice, ``--release``                        SIGNOFF PASS, 29 checks, the record check among them
 top, whole sign-off                         SIGNOFF OPEN, 28 checks passed, ``ir`` open as listed;
                                             setup +75.2 ps, hold +10.1 ps
-top, ``--release``                          run, result in the run record
+top, ``--release``                          SIGNOFF FAIL, 29 checks passed, only ``ir`` failed, as listed
 flat timing, both modes, SS and FF          116 of 116 items; setup +36.5 ps, hold +7.3 ps
 clock insertion and skew, flat              364.2 ps and 32.9 ps at SS, 245.2 ps and 26.4 ps at FF
 slice budgets, four contexts                64 of 64, least margins +117.8 ps and +33.7 ps
@@ -85,4 +85,5 @@ Known weaknesses
 - Timing through the SRAMs rests on a typical-only model, so it is an estimate at every corner, and SRAM power is the specification's figure.
 - The sign-off's DRC runs on a sample of windows (80 of 399 at the slice, 352 of 1,760 at the top), and the SRAMs are empty cells in the GDS.
 - The chip context check has no power grid, no chip clock tree and no shift mode.
+- A top stage called alone before the slice has written its views is built against stand-in views and gives another layout. ``make flow``, ``make signoff`` and ``make handoff`` build the top in a call of their own.
 - A ``--only ir`` run of the top whose slice GDS came from another build of the same layout left the slices at zero power without a note (run record Chip context of the hand-off views, and rows off the die edge).

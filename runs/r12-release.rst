@@ -69,7 +69,13 @@ Release runs
 
 ``signoff run signoff/rsu_slice.toml --release -j 8`` and then ``signoff run signoff/rsu.toml --release -j 14`` ran in the same clone after the whole runs, each into a folder of its own and one at a time. The slice's release run passed in 55 minutes (SIGNOFF PASS, 29 checks) with the figures of its whole run. Its ``record`` check, which the whole run had left out because ``--record`` wrote the figures, passed 16 of 16 items against runs/signoff.csv. The output excerpt is runs/excerpts/rsu_slice-release-dea207f.txt.
 
-@TOPREL@
+The top's release run ended SIGNOFF FAIL in 43 minutes, with 29 checks passed and only ``ir`` failed, with the figures above. A release run allows no open item, so the two listed ``tool:`` rows count as failures there. Its ``record`` check passed 18 of 18 items. The output excerpt is runs/excerpts/rsu-release-dea207f.txt.
+
+::
+
+    FAIL  ir           0 of 2 items passed, 928 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL rsu (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 Found in the run
 ----------------

@@ -396,3 +396,13 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - 105,904
      - r12-release.rst
+   * - release run of the top (dea207f)
+     - top
+     - sign-off --release, ir failed (SIGNOFF FAIL)
+     - +75.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - spine 25,480
+     - r12-release.rst
