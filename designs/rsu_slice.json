@@ -2,6 +2,7 @@
   "top": "rsu_slice",
   "files": [
     "rtl/rsu_pkg.sv",
+    "rtl/common/rsu_clock_gate.sv",
     "rtl/common/rsu_sram_256x128.sv",
     "rtl/common/rsu_sram_256x64.sv",
     "rtl/common/rsu_sram_64x256.sv",

@@ -5,6 +5,8 @@ BACKEND_RTL := \
   rtl/rsu_pkg.sv \
   rtl/macro_models/fakeram_256x64.sv \
   rtl/common/rsu_sram_256x64.sv \
+  rtl/common/rsu_clock_gate.sv \
+  rtl/cell_models/ICGx1_ASAP7_75t_R.sv \
   rtl/slice/rsu_fp_mul.sv \
   rtl/slice/rsu_fp_add.sv \
   rtl/slice/rsu_fp_recip.sv \

@@ -3,7 +3,8 @@
 FRONT_BUILD ?= $(BUILD)/front
 FRONT_SEED ?= 1
 FRONT_POINTS ?= 60
-FRONT_SOURCES ?= rtl/rsu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/macro_models/*.sv) $(wildcard rtl/slice/*.sv)
+FRONT_SOURCES ?= rtl/rsu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/macro_models/*.sv) $(wildcard rtl/cell_models/*.sv) \
+  $(wildcard rtl/slice/*.sv)
 FRONT_VERILATOR ?= verilator
 FRONT_THREADS ?= 2
 

@@ -1,5 +1,6 @@
 SPINE_BUILD := $(BUILD)/spine
-SPINE_RTL ?= rtl/rsu_pkg.sv rtl/common/rsu_sync2.sv $(wildcard rtl/spine/*.sv)
+SPINE_RTL ?= rtl/rsu_pkg.sv rtl/common/rsu_sync2.sv rtl/common/rsu_clock_gate.sv \
+  $(wildcard rtl/cell_models/*.sv) $(wildcard rtl/spine/*.sv)
 SPINE_BENCH := tests/spine/spine_cache_model.sv tests/spine/tb_spine.sv
 
 .PHONY: test-spine lint-spine
