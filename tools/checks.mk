@@ -57,7 +57,7 @@ scan-sim: scan-sim-slice scan-sim-top
 # four-state reset
 # XPROP_REPLACE names edited copies of RTL files, which take the place of the files of the same name.
 XPROP_RTL ?= rtl/rsu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/spine/*.sv) \
-  rtl/rsu.sv $(MACRO_MODELS)
+  rtl/rsu.sv $(MACRO_MODELS) $(wildcard rtl/cell_models/*.sv)
 XPROP_REPLACE ?=
 XPROP_SEED ?= 1
 XPROP_SOURCES = $(filter-out $(addprefix %/,$(notdir $(XPROP_REPLACE))),$(XPROP_RTL)) $(XPROP_REPLACE)

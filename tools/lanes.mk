@@ -9,7 +9,7 @@ LANE_DIR := $(BUILD)/lanes
 
 # mk/ is read after this file, so the lists that its rules use are spelled out here
 LANE_BENCH_RTL := $(filter-out rtl/rsu_pkg.sv,$(SLICE_RTL)) $(wildcard rtl/spine/*.sv) rtl/rsu.sv \
-  $(wildcard rtl/macro_models/*.sv)
+  $(wildcard rtl/macro_models/*.sv) $(wildcard rtl/cell_models/*.sv)
 
 $(LANE_DIR)/%/rsu_pkg.sv: rtl/rsu_pkg.sv
 	mkdir -p $(@D)
