@@ -1,5 +1,6 @@
 module rsu_sram_256x64 (
   input  logic clk,
+  input  logic scan_en,
   input  logic ce,
   input  logic we,
   input  logic [7:0] addr,
@@ -7,8 +8,18 @@ module rsu_sram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_mem (
+  logic gated_clk;
+
+  // the macro is clocked only in cycles that access it
+  rsu_clock_gate u_gate (
     .clk(clk),
+    .enable(ce),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  fakeram_256x64 u_mem (
+    .clk(gated_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),

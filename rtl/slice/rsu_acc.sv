@@ -4,6 +4,7 @@ module rsu_acc #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [UNITS-1:0] issue_valid,
   input  logic [UNITS-1:0][1:0] issue_halves,
   input  logic [UNITS-1:0][10:0] issue_addr,
@@ -152,6 +153,7 @@ module rsu_acc #(
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     rsu_sram_256x64 u_bank (
       .clk(clk),
+      .scan_en(scan_en),
       .ce(bank_ce[b]),
       .we(bank_we[b]),
       .addr(bank_row[b]),

@@ -3,6 +3,7 @@ module rsu_backend import rsu_pkg::*; #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic tt_valid,
   output logic tt_ready,
   input  logic tt_kind,
@@ -399,6 +400,7 @@ module rsu_backend import rsu_pkg::*; #(
   rsu_acc #(.LANES(LANES)) u_acc (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .issue_valid(acc_valid),
     .issue_halves(acc_halves),
     .issue_addr(acc_addr),

@@ -1,6 +1,7 @@
 module rsu_fe_pairs import rsu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic load_valid,
   input  logic [1:0] load_kind,
   input  logic [6:0] load_addr,
@@ -58,6 +59,7 @@ module rsu_fe_pairs import rsu_pkg::*; (
 
   rsu_sram_64x256 u_table (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(memory_enable),
     .we(write_entry),
     .addr(memory_addr),

@@ -1,6 +1,7 @@
 module rsu_fe_points import rsu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic load_valid,
   input  logic [1:0] load_kind,
   input  logic [8:0] load_addr,
@@ -30,6 +31,7 @@ module rsu_fe_points import rsu_pkg::*; (
   for (genvar bank = 0; bank < 2; bank++) begin : g_memory
     rsu_sram_256x128 u_memory (
       .clk(clk),
+      .scan_en(scan_en),
       .ce(memory_enable[bank]),
       .we(write_record),
       .addr(memory_addr),

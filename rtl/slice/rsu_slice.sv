@@ -148,7 +148,7 @@ module rsu_slice import rsu_pkg::*; #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic pins_unused;
-  assign pins_unused = scan_en ^ (^scan_in) ^ ld_addr[9];
+  assign pins_unused = (^scan_in) ^ ld_addr[9];
   /* verilator lint_on UNUSEDSIGNAL */
 
   // input pin registers
@@ -270,6 +270,7 @@ module rsu_slice import rsu_pkg::*; #(
   rsu_fe_points u_points (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .load_valid(load_valid),
     .load_kind(load_kind),
     .load_addr(load_addr[8:0]),
@@ -283,6 +284,7 @@ module rsu_slice import rsu_pkg::*; #(
   rsu_fe_pairs u_pairs (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .load_valid(load_valid),
     .load_kind(load_kind),
     .load_addr(load_addr[6:0]),
@@ -459,6 +461,7 @@ module rsu_slice import rsu_pkg::*; #(
   ) u_backend (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .tt_valid(tt_valid),
     .tt_ready(tt_ready),
     .tt_kind(tt_kind),

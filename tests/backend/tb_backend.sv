@@ -39,6 +39,7 @@ module tb_backend;
   rsu_backend #(.LANES(LANES)) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .tt_valid(tt_valid),
     .tt_ready(tt_ready),
     .tt_kind(tt_kind),
