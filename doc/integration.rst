@@ -277,6 +277,6 @@ Bits        Chains           Clock  Flip-flops a chain
 35          spine            pclk   82
 ==========  ===============  =====  ==================
 
-The longest chain sets the shift time, 2,585 cycles or 25.9 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The clock gates of the unit are opened by ``scan_en`` during shift. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
+The longest chain sets the shift time, 2,585 cycles or 25.9 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The unit's clock gates, one in front of each SRAM's clock pin so far, are opened by ``scan_en`` during shift, so every chain and every macro is clocked in shift mode. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
 
 Shift timing across both levels passes with 6,832.2 ps of setup slack at the slow corner and 7.3 ps of hold slack at the fast corner in the flat check of the run at commit dea207f. The scan pins run straight between the unit's scan ports and the slices, with no spine register between, so the slice gives each of its scan pins 4,500 ps of the 10 ns shift cycle as its budget. The flat check meets those budgets in all four contexts with at least 80.7 ps to spare.

@@ -1,9 +1,9 @@
 RSU release 1.0
 ===============
 
-Release 1.0 of the RSU is tagged ``v1.0``. It holds the design at one FP32 lane a slice, the scripts that build both levels from RTL to GDS, and the make rules that write the hand-off views. The slice is signed off. The unit is not signed off, because the sign-off command's static IR-drop check of the top stays open as a fault of the command, and the spine's starting utilization is a listed miss of the project's floorplan check.
+Release 1.0 of the RSU is commit 9f77ead, and its layouts and figures are those of commit dea207f. It holds the design at one FP32 lane a slice, the scripts that build both levels from RTL to GDS, and the make rules that write the hand-off views. The slice is signed off. The unit is not signed off, because the sign-off command's static IR-drop check of the top stays open as a fault of the command, and the spine's starting utilization is a listed miss of the project's floorplan check.
 
-The release was rebuilt from a clean checkout of commit dea207f (run record Clean rebuild and release runs of 1.0). The tagged commit differs from it only in the README, the documents, runs/, the reasons given in signoff/pending, the flat timing check's bad input and the make rule of the hand-off views, which now runs the flow in a call of its own first. Its layouts are those of that run, and ``make handoff`` in a clean checkout of commit a10751e wrote views equal to the run's, file for file, except for the dates in the GDS records.
+The release was rebuilt from a clean checkout of commit dea207f (run record Clean rebuild and release runs of 1.0). Commit 9f77ead differs from it only in the README, the documents, runs/, the reasons given in signoff/pending, the flat timing check's bad input and the make rule of the hand-off views, which now runs the flow in a call of its own first. Its layouts are those of that run, and ``make handoff`` in a clean checkout of commit a10751e wrote views equal to the run's, file for file, except for the dates in the GDS records.
 
 Contents
 --------
@@ -26,7 +26,7 @@ hand-off views      written by ``make handoff`` into build/handoff: GDS, abstrac
 documents           doc/, runs/ and the README
 ==================  ==================================================================================
 
-No netlist, layout, GDS, SPEF or log is committed. Every view is rebuilt from the tagged commit with the installed tools.
+No netlist, layout, GDS, SPEF or log is committed. Every view is rebuilt from commit 9f77ead with the installed tools.
 
 Results
 -------
