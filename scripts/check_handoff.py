@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 
+from abstract_table import read_abstract, read_table
+
 CLOCKS = {"clk", "pclk"}
+PIN_COLUMNS = ("port", "direction", "edge", "layer", "x_um", "y_um")
 
 
 def read_def_die(path):
@@ -120,6 +124,32 @@ def read_pin_map(path):
     return pins
 
 
+# positions in nanometres, the 0.001 um grid of the layouts
+def read_pin_rows(path):
+    with open(path) as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    if not rows or set(PIN_COLUMNS) - set(rows[0]):
+        raise ValueError(f"{path}: no rows under the columns {','.join(PIN_COLUMNS)}")
+    return {row["port"]: (row["direction"], row["edge"], row["layer"],
+                          round(float(row["x_um"]) * 1000), round(float(row["y_um"]) * 1000)) for row in rows}
+
+
+def um(value):
+    return f"{value / 1000:.3f}"
+
+
+def differences(current, reference, show):
+    lines = []
+    for name in sorted(set(current) | set(reference)):
+        if name not in current:
+            lines.append(f"{name} missing")
+        elif name not in reference:
+            lines.append(f"{name} not in the reference")
+        elif current[name] != reference[name]:
+            lines.append(f"{name} {show(current[name])}, reference {show(reference[name])}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--module", default="rsu")
@@ -130,6 +160,10 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--reference-pins", help="pin map of a release that the chip has placed, "
+                        "whose ports the pin map must keep with the same direction, edge, layer and position")
+    parser.add_argument("--reference-abstract", help="table of that release's abstract by scripts/abstract_table.py, "
+                        "whose outline, pin shapes and blockage extents the abstract must keep")
     args = parser.parse_args()
 
     # rows handoff.ITEM, with the item's name in words joined by dashes
@@ -152,7 +186,8 @@ def main():
                 print(f"OPEN {name}: {detail} ({pending[key]})")
             del pending[key]
             return
-        results.append(passed)
+        # passed can be an empty list or dict, which results.count(False) would not count
+        results.append(bool(passed))
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
     macro, block, size, lef_pins, rects = read_lef(args.lef)
@@ -180,6 +215,32 @@ def main():
     mismatched = sorted(set(pin_map.items()) ^ set(signals.items()))
     report("pin map", not mismatched and pin_map,
            f"{len(pin_map)} pins agree with the abstract" if not mismatched else f"{len(mismatched)} differ, first {mismatched[:4]}")
+
+    # The chip has placed the reference release, so every pin must stay where it was to the nanometre.
+    def compare(name, current, reference, things, agreed, show):
+        found = differences(current, reference, show)
+        report(name, reference and not found, agreed if not found else
+               f"{len(found)} of {len(set(current) | set(reference))} {things} differ, first " + "; ".join(found[:3]))
+
+    if args.reference_pins:
+        reference = read_pin_rows(args.reference_pins)
+        compare("pin map against reference", read_pin_rows(args.pins), reference, "ports",
+                f"{len(reference)} ports keep their direction, edge, layer and position",
+                lambda pin: f"{' '.join(pin[:3])} ({um(pin[3])}, {um(pin[4])})")
+
+    if args.reference_abstract:
+        current = read_abstract(args.lef)
+        reference = read_table(args.reference_abstract)
+        outlines = [{"macro": abstract["macro"], "width_um": um(abstract["size"][0]), "height_um": um(abstract["size"][1])}
+                    for abstract in (current, reference)]
+        compare("abstract outline against reference", *outlines, "fields",
+                f"{reference['macro']} of {outlines[1]['width_um']} by {outlines[1]['height_um']} um", str)
+        compare("abstract pins against reference", current["pins"], reference["pins"], "pins",
+                f"{len(reference['pins'])} pins keep their layers and shapes",
+                lambda shapes: ", ".join(f"{layer} ({' '.join(um(value) for value in box)})" for layer, *box in shapes))
+        compare("abstract blockages against reference", current["obstructions"], reference["obstructions"], "layers",
+                f"blockages on {len(reference['obstructions'])} layers keep their extent",
+                lambda box: f"({' '.join(um(value) for value in box)})")
 
     clock_to_output = {}
     for entry in args.lib:
