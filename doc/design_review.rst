@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan against the requirements added cases W1 to W5, and the first synthesis added W6. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or layout run that covers it. Testbench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan against the requirements added cases W1 to W5, and the first synthesis added W6. The plan of release 1.1 (clock gates in the RTL behind a wrapper, and threshold-voltage swaps after routing) was reviewed the same way against the requirements and release 1.0, which gave cases G1 to G5. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or layout run that covers it. Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The slice is 681 rows (183.87 um) tall, which gives about 211 um of width and a unit near 1.12.
      - aspect ratio in the floorplan check of the top
+   * - G1
+     - A gated register whose gate is enabled by its load condition alone misses its synchronous reset: ``clear_count`` in the accumulator is no longer clocked once its clear pass ends, so a later core reset never restarts the pass and the next window adds onto old sums, and the registers of ``rsu_regs`` keep written values through a core reset.
+     - serious
+     - Each gate's enable is the register's load condition ORed with that register's own reset (``rst_n`` in the core, the synchronized APB reset for the responder's ``clk`` half).
+     - ``core_reset`` and ``apb_reset``, the sign-off command's gate-level simulation from all ones, the four-state reset simulation
+   * - G2
+     - The slice's tree stage rehangs every SRAM clock pin on a new leaf buffer of the free tree, which would leave an SRAM's gate driving nothing. At the top only the branch nets go to the tree builder, so a gated spine register at a slice pin gets no balanced tree, while the boundary keeps +33.7 ps on its least minimum-delay budget.
+     - serious
+     - In the slice each SRAM's gate takes the place of the leaf buffer on the same parent net. At the top every gate's output net goes to the tree builder, balanced with the slices' mean arrival.
+     - flat insertion and skew at SS and FF, and the budgets in four contexts, after the first gated tree
+   * - G3
+     - The slice's width followed its synthesized area at 62% in steps of 0.432 um, and the unit's die and pins follow the slice, so removing hold multiplexers would move every pin of a unit that the chip has placed.
+     - serious
+     - Both outlines are fixed at release 1.0's and the floorplan reports the starting utilization at them.
+     - hand-off check of the pin map and abstract against release 1.0's
+   * - G4
+     - A clock gate whose test enable is held at 1 by case analysis passes no rising edge in the layout timer, so the own flat timing finds no clock at gated registers in shift, and the scan-shift tracer, which walks back through buffers and inverters only, loses the clock at a gate.
+     - serious
+     - The own flat timing of shift mode carries the case value on the scan flops' enable pins instead, so the gates pass ``clk``, and the tracer walks from a gate's output to its clock input.
+     - flat timing in shift and the scan-shift simulation, each seen to fail on a gated netlist with the old handling
+   * - G5
+     - Rewritten register blocks draw new mutants while the top meets its bar of 26 of 30 with no margin, and enables on registers that load in nearly every cycle add mutants that change power only.
+     - moderate
+     - Only registers that hold for most cycles are gated. The mutant check runs on the first gated RTL before layout, and a survivor gets its analysis and a better test outside the locked testbench, or is listed as a miss.
+     - sign-off mutant check at both levels on the first gated RTL

@@ -13,3 +13,40 @@ proc report_clock_tree {stage} {
     report_clock_skew -hold -include_internal_latency -scenes $scene -digits 1 >> $report
   }
 }
+
+# clock network walks
+proc clock_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc buffer_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# A net of the free tree reaches a clock port through buffers and inverters alone.
+proc free_clock_net {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [buffer_input_net $driver]
+  }
+  return 0
+}

@@ -32,8 +32,9 @@ set dont_use {
   SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 }
 
-# layout keeps the synthesis list but frees the scan flops, which repair may then size
-set dont_use_layout [lsearch -all -inline -not $dont_use SDF*]
+# layout keeps the synthesis list but frees the scan flops and the RTL's clock gates, which repair
+# and the tree builder may then size
+set dont_use_layout [lsearch -all -inline -not [lsearch -all -inline -not $dont_use SDF*] ICG*]
 lappend dont_use_layout SDFL*
 
 # scan twin of each flop that synthesis may use

@@ -107,7 +107,17 @@ set skew_bound {}
 if {[info exists ::env(TREE_SKEW_OPTION)]} {
   set skew_bound [list $::env(TREE_SKEW_OPTION) $skew_target]
 }
-clock_tree_synthesis -clk_nets [list $branch_net(north) $branch_net(south) $bus_clock_net] \
+# With a list of nets, the tree builder leaves the nets behind clock gates as they stand, so every
+# gate's output is listed too and gets a tree balanced with the rest.
+set tree_nets [list $branch_net(north) $branch_net(south) $bus_clock_net]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+puts [format "clock: trees on %d nets, %d of them behind clock gates" [llength $tree_nets] \
+  [expr {[llength $tree_nets] - 3}]]
+clock_tree_synthesis -clk_nets $tree_nets \
   -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {*}$skew_bound
 
 # port budgets now count from the mean register arrival

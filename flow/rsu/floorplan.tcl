@@ -31,14 +31,19 @@ set band [whole_rows $port_band]
 set channel [whole_rows $north_south_channel]
 set die_height [expr {2 * $band + 2 * $slice_height + $channel}]
 
-# The width is the largest of three needs: the least aspect ratio, the least spine, and the
-# starting utilization of spine logic over all that the slices leave. It is rounded up to 0.432 um,
-# which both the placement sites and the M5 tracks divide.
+# The width is release 1.0's, which the chip has placed with its pins. It must still cover the
+# largest of three needs: the least aspect ratio, the least spine, and the starting utilization of
+# spine logic over all that the slices leave, rounded up to 0.432 um, which both the placement
+# sites and the M5 tracks divide.
 set width_for_aspect [expr {$least_aspect * $die_height}]
 set width_for_spine [expr {2 * $slice_width + 2 * $spine_channel + $least_spine}]
 set width_for_logic [expr {($spine_cell_area / $start_utilization + 4 * $slice_width * $slice_height) / $die_height}]
-set die_width [expr {max($width_for_aspect, $width_for_spine, $width_for_logic)}]
-set die_width [expr {0.432 * ceil($die_width / 0.432 - 1e-6)}]
+set width_needed [expr {max($width_for_aspect, $width_for_spine, $width_for_logic)}]
+set width_needed [expr {0.432 * ceil($width_needed / 0.432 - 1e-6)}]
+set die_width 437.616
+if {$width_needed > $die_width + 1e-6} {
+  error [format "floorplan: the unit needs %.3f um of width, above the outline's %.3f um" $width_needed $die_width]
+}
 set aspect [expr {$die_width / $die_height}]
 if {$aspect > $most_aspect} {
   error [format "floorplan: width over height is %.3f, above %.1f" $aspect $most_aspect]

@@ -8,14 +8,18 @@ read_constraints $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# The tree builder puts the SRAMs on a macro tree of their own that comes well apart from the
-# registers, so their clock pins are taken off here and hung on the register tree below.
-set sram_clock_pins {}
+# Each SRAM is clocked through its own clock gate. The tree builder would put the gates on a macro
+# tree of their own that comes well apart from the registers, so their clock inputs are taken off
+# here and hung on the register tree below, where each gate takes the place of a leaf buffer.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clock_pins $pin
-  $pin disconnect
+  set gate [clock_driver [[$inst findITerm clk] getNet]]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  lappend sram_gates $gate
+  [$gate findITerm CLK] disconnect
 }
 
 # register tree
@@ -29,47 +33,42 @@ if {[info exists ::env(TREE_SKEW_OPTION)]} {
 }
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers {*}$skew_bound
 
-# Each SRAM gets a leaf buffer of its own, driven from the net above the leaf buffer nearest its
-# clock pin. Its clock pin takes 25 fF, as much as 50 registers, which on a register leaf clocked
-# it about 25 ps late and on the net above slowed the edges of every leaf there.
+# Each SRAM gate stands beside the leaf buffer nearest its macro's clock pin and is driven from the
+# net above that buffer. The macro's clock pin takes 25 fF, as much as 50 registers, which on a
+# register leaf clocked it about 25 ps late and on the net above slowed the edges of every leaf
+# there. Only buffers of the free tree count, so that no SRAM hangs behind a register group's gate.
 set leaf_buffers [dict create]
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set leaf_buffers [$iterm getInst] [$iterm getAvgXY]
+  set buffer [clock_driver [$clock_pin getNet]]
+  if {$buffer eq "NULL" || [string match ICG* [[$buffer getMaster] getName]]} continue
+  if {![free_clock_net [buffer_input_net $buffer]]} continue
+  dict set leaf_buffers $buffer [$buffer getLocation]
+}
+set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+foreach gate $sram_gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
     }
   }
-}
-set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set count 0
-foreach pin $sram_clock_pins {
-  lassign [$pin getAvgXY] found x y
   set nearest {}
   dict for {buffer place} $leaf_buffers {
-    lassign $place found buffer_x buffer_y
+    lassign $place buffer_x buffer_y
     set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {![llength $nearest] || $distance < [lindex $nearest 1]} {
       set nearest [list $buffer $distance]
     }
   }
   set buffer [lindex $nearest 0]
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
-    }
-  }
-  set sram_buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$count]
-  $sram_buffer setLocation {*}[$buffer getLocation]
-  $sram_buffer setPlacementStatus PLACED
-  [$sram_buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block clknet_sram_$count]
-  $net setSigType CLOCK
-  [$sram_buffer findITerm Y] connect $net
-  $pin connect $net
-  puts [format "clock: %s from %s beside %s" [[$pin getInst] getName] [$parent getName] [$buffer getName]]
-  incr count
+  set parent [buffer_input_net $buffer]
+  $gate swapMaster $sram_gate_master
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $parent
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  puts [format "clock: gate %s from %s beside %s" [$gate getName] [$parent getName] [$buffer getName]]
 }
 global_connect
 

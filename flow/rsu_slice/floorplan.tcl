@@ -22,10 +22,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Width for the starting utilization over cells and macros, rounded up to 0.432 um so that both the
-# placement sites and the M5 tracks divide it.
-set slice_width [expr {0.432 * ceil(($cell_area + $macro_area) / ($start_utilization * $slice_height) / 0.432)}]
-puts [format "slice %.3f x %.3f um, cells %.0f um2, macros %.0f um2" $slice_width $slice_height $cell_area $macro_area]
+# The outline is release 1.0's, which the chip has placed with its pins. That width came from the
+# starting utilization over cells and macros, rounded up to 0.432 um so that both the placement
+# sites and the M5 tracks divide it, and the utilization at it is now reported instead.
+set slice_width 207.792
+set utilization [expr {($cell_area + $macro_area) / ($slice_width * $slice_height)}]
+puts [format "slice %.3f x %.3f um, cells %.0f um2, macros %.0f um2, starting utilization %.1f%% against %.0f%%" \
+  $slice_width $slice_height $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $slice_width $slice_height] \
