@@ -45,8 +45,11 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch_m7 -offset $
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $mesh_pitch -offset [expr {5.4 - $core_y}]
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.4
 # The mesh leaves the south band with no M8 stripe of VDD and the north band with none of VSS, so
-# one more stripe of the missing net runs along each band.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VDD -pitch $mesh_pitch -offset [expr {2.0 - $core_y}] -number_of_straps 1
+# one more stripe of the missing net runs along each band. pdngen leaves out, without a message, a
+# stripe that comes within 2.0 um of one defined before it on the same layer (twice the 1.0 um
+# spacing of wide M8), so the south one is centred at 1.7 um, 2.1 um clear of the mesh's VSS stripe
+# at 4.6 um.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VDD -pitch $mesh_pitch -offset [expr {1.7 - $core_y}] -number_of_straps 1
 add_pdn_stripe -grid top -layer M8 -width 1.6 -nets VSS -pitch $mesh_pitch -offset [expr {$die_height - 2.0 - $core_y}] -number_of_straps 1
 # The band cells near the spine draw nearly 4 W/mm2. With one M6 pair in each band their current ran
 # sideways on the rails and M5 to it, for 1.93% of drop against the top's 2%, so each band gets a
