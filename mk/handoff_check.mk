@@ -45,4 +45,12 @@ check-handoff-bad:
 	  || { echo "handoff: the outline item did not find the width changed"; exit 1; }
 	@grep -E '^FAIL abstract blockages against reference: ' $(HANDOFF_BAD_DIR)/wide_outline.out \
 	  || { echo "handoff: the blockages item did not find the extent changed"; exit 1; }
-	@echo "handoff: both bad references failed as expected"
+
+	tests/cases/handoff/shifted_supply.sh $(HANDOFF_REFERENCE_ABSTRACT) $(HANDOFF_BAD_DIR)/shifted_supply_abstract.csv
+	@if $(HANDOFF_CHECK) --pending /dev/null --reference-abstract $(HANDOFF_BAD_DIR)/shifted_supply_abstract.csv \
+	  > $(HANDOFF_BAD_DIR)/shifted_supply.out 2>&1; then \
+	  echo "handoff: the shifted supply shape passed"; exit 1; \
+	fi
+	@grep -E '^FAIL abstract supply pins against reference: .* VDD ' $(HANDOFF_BAD_DIR)/shifted_supply.out \
+	  || { echo "handoff: the supply item did not find the VDD shape uncovered"; exit 1; }
+	@echo "handoff: the three bad references failed as expected"

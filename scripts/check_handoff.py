@@ -235,9 +235,25 @@ def main():
                     for abstract in (current, reference)]
         compare("abstract outline against reference", *outlines, "fields",
                 f"{reference['macro']} of {outlines[1]['width_um']} by {outlines[1]['height_um']} um", str)
-        compare("abstract pins against reference", current["pins"], reference["pins"], "pins",
-                f"{len(reference['pins'])} pins keep their layers and shapes",
+        supply_names = {"VDD", "VSS"}
+        signal_pins = [{name: shapes for name, shapes in abstract["pins"].items() if name not in supply_names}
+                       for abstract in (current, reference)]
+        compare("abstract pins against reference", *signal_pins, "pins",
+                f"{len(signal_pins[1])} signal pins keep their layers and shapes",
                 lambda shapes: ", ".join(f"{layer} ({' '.join(um(value) for value in box)})" for layer, *box in shapes))
+        # Supply pins may grow with the grid, since the chip joins them anywhere on the reference's
+        # shapes, but every reference shape must lie inside a shape of the same pin and layer.
+        uncovered = []
+        for name in sorted(supply_names):
+            for layer, *box in reference["pins"].get(name, []):
+                if not any(shape_layer == layer and shape[0] <= box[0] and shape[1] <= box[1]
+                           and shape[2] >= box[2] and shape[3] >= box[3]
+                           for shape_layer, *shape in current["pins"].get(name, [])):
+                    uncovered.append(f"{name} {layer} ({' '.join(um(value) for value in box)})")
+        covered = sum(len(reference["pins"].get(name, [])) for name in supply_names)
+        report("abstract supply pins against reference", covered and not uncovered,
+               f"every one of {covered} reference supply shapes lies inside a supply pin" if not uncovered
+               else f"{len(uncovered)} of {covered} reference supply shapes uncovered, first " + "; ".join(uncovered[:3]))
         compare("abstract blockages against reference", current["obstructions"], reference["obstructions"], "layers",
                 f"blockages on {len(reference['obstructions'])} layers keep their extent",
                 lambda box: f"({' '.join(um(value) for value in box)})")
