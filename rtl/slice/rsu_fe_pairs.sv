@@ -18,15 +18,21 @@ module rsu_fe_pairs import rsu_pkg::*; (
   logic [127:0] low_half;
   logic [5:0] memory_addr;
   logic memory_enable;
+  logic low_clk;
 
   assign load_half = load_valid & (load_kind == LD_PAIR);
   assign write_entry = load_half & load_addr[0];
 
   // the memory has no write mask, so the low half waits here for its high half
-  always_ff @(posedge clk) begin
-    if (load_half & !load_addr[0]) begin
-      low_half <= load_data;
-    end
+  rsu_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(load_half & !load_addr[0]),
+    .scan_en(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_half <= load_data;
   end
 
   // fixed priority, lowest index first, writes above all

@@ -19,6 +19,8 @@ module rsu_fe_points import rsu_pkg::*; (
   logic [127:0] memory_data [2];
   logic read_upper;
   logic [511:0] host_bits;
+  logic host_clk;
+  logic valid_clk;
 
   assign write_record = load_valid & (load_kind == LD_POINT);
   assign clear_host = load_valid & (load_kind == LD_CLEAR);
@@ -49,18 +51,30 @@ module rsu_fe_points import rsu_pkg::*; (
   assign read_record = read_upper ? memory_data[1][112:0] : memory_data[0][112:0];
 
   // valid and host bits
-  always_ff @(posedge clk) begin
-    if (write_record) begin
-      host_bits[load_addr[8:0]] <= load_data[112];
-    end
+  rsu_clock_gate u_host_gate (
+    .clk(clk),
+    .enable(write_record),
+    .scan_en(scan_en),
+    .gated_clk(host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
+    host_bits[load_addr[8:0]] <= load_data[112];
   end
 
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_valid_gate (
+    .clk(clk),
+    .enable(write_record | clear_host | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       valid_bits <= '0;
     end else if (write_record) begin
       valid_bits[load_addr[8:0]] <= 1'b1;
-    end else if (clear_host) begin
+    end else begin
       valid_bits <= valid_bits & (load_addr[0] ? ~host_bits : host_bits);
     end
   end
