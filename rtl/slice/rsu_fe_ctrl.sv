@@ -1,6 +1,7 @@
 module rsu_fe_ctrl (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [1:0] slice_index,
   input  logic run_start,
   output logic running,
@@ -40,6 +41,8 @@ module rsu_fe_ctrl (
   logic [7:0] record_mask;
   logic [7:0] remaining;
   logic [7:0] lowest;
+  logic point_clk;
+  logic remaining_clk;
 
   // the host's own slot is never a target
   assign record_mask = read_record[111:104] & ~(8'd1 << {slice_index, read_record[112]});
@@ -132,17 +135,34 @@ module rsu_fe_ctrl (
   end
 
   // point held while its targets go to the warp
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_point_gate (
+    .clk(clk),
+    .enable(state == CAPTURE),
+    .scan_en(scan_en),
+    .gated_clk(point_clk)
+  );
+
+  always_ff @(posedge point_clk) begin
+    target_point <= read_index;
+    target_host <= read_record[112];
+    mask <= record_mask;
+    target_u <= read_record[103:92];
+    target_v <= read_record[91:80];
+    target_rho <= read_record[79:64];
+    target_bytes <= read_record[63:0];
+  end
+
+  rsu_clock_gate u_remaining_gate (
+    .clk(clk),
+    .enable((state == CAPTURE) | target_valid & target_ready),
+    .scan_en(scan_en),
+    .gated_clk(remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
     if (state == CAPTURE) begin
-      target_point <= read_index;
-      target_host <= read_record[112];
-      mask <= record_mask;
       remaining <= record_mask;
-      target_u <= read_record[103:92];
-      target_v <= read_record[91:80];
-      target_rho <= read_record[79:64];
-      target_bytes <= read_record[63:0];
-    end else if (target_valid & target_ready) begin
+    end else begin
       remaining <= remaining & ~lowest;
     end
   end

@@ -3,6 +3,7 @@ module rsu_fe_div #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic in_valid,
   input  logic [25:0] in_remainder,
   input  logic [11:0] in_low,
@@ -20,9 +21,17 @@ module rsu_fe_div #(
   logic [25:0] divisor [STAGES+1];
   logic [19:0] bits [STAGES+1];
   logic [TAG_WIDTH-1:0] tag [STAGES+1];
+  logic input_clk;
 
   // inputs registered, so that the caller's select stays out of the first stage
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .scan_en(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     remainder[0] <= in_remainder;
     divisor[0] <= in_divisor;
     bits[0] <= {in_low, 8'd0};
@@ -47,6 +56,11 @@ module rsu_fe_div #(
     logic [28:0] less_three;
     logic [1:0] digit;
     logic [25:0] next_remainder;
+    logic stage_clk;
+    logic [25:0] stage_remainder;
+    logic [25:0] stage_divisor;
+    logic [19:0] stage_bits;
+    logic [TAG_WIDTH-1:0] stage_tag;
 
     assign shifted = {remainder[stage], bits[stage][19:18]};
     assign less_one = {1'b0, shifted} - {3'd0, divisor[stage]};
@@ -69,12 +83,24 @@ module rsu_fe_div #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      remainder[stage+1] <= next_remainder;
-      divisor[stage+1] <= divisor[stage];
-      bits[stage+1] <= {bits[stage][17:0], digit};
-      tag[stage+1] <= tag[stage];
+    rsu_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(valid[stage]),
+      .scan_en(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_remainder <= next_remainder;
+      stage_divisor <= divisor[stage];
+      stage_bits <= {bits[stage][17:0], digit};
+      stage_tag <= tag[stage];
     end
+
+    assign remainder[stage+1] = stage_remainder;
+    assign divisor[stage+1] = stage_divisor;
+    assign bits[stage+1] = stage_bits;
+    assign tag[stage+1] = stage_tag;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -3,6 +3,7 @@ module rsu_fe_huber #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic start,
   input  logic [16:0] in_high,
   input  logic [13:0] in_low,
@@ -30,6 +31,8 @@ module rsu_fe_huber #(
   logic [17:0] second_difference;
   logic [16:0] second_remainder;
   logic second_bit;
+  logic operand_clk;
+  logic step_clk;
 
   // two restoring steps a cycle, seven cycles for the fourteen weight bits
   assign first_shifted = {remainder, bits[13]};
@@ -42,14 +45,31 @@ module rsu_fe_huber #(
   assign second_bit = !second_difference[17];
   assign second_remainder = second_bit ? second_difference[16:0] : second_shifted[16:0];
 
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    divisor <= in_divisor;
+    inlier <= in_inlier;
+    side <= in_side;
+  end
+
+  rsu_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(start | active),
+    .scan_en(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       remainder <= in_high;
-      divisor <= in_divisor;
       bits <= in_low;
-      inlier <= in_inlier;
-      side <= in_side;
-    end else if (active) begin
+    end else begin
       remainder <= second_remainder;
       bits <= {bits[11:0], first_bit, second_bit};
     end

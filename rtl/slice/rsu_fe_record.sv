@@ -1,6 +1,7 @@
 module rsu_fe_record import rsu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic snapshot_full,
   input  logic snapshot_has_target,
   input  logic snapshot_has_end,
@@ -54,21 +55,39 @@ module rsu_fe_record import rsu_pkg::*; (
   logic [2:0] convert_valid;
   logic [2:0][4:0] convert_index;
 
+  logic [8:0] point;
+  logic [31:0] zinv;
+  logic [255:0] intrinsics;
+  logic [31:0] kz;
+  logic [31:0] converted [CONVERSIONS];
+  logic convert_in_clk;
+  logic take_clk;
+  logic intrinsics_clk;
+  logic kz_clk;
+
   // every field is copied on taking, and the sums are read within fifteen cycles, before a new last pixel can write them
   assign take_snapshot = (state == A_IDLE) & snapshot_full & !tt_valid;
   assign snapshot_take = take_snapshot;
   assign idle = (state == A_IDLE) & !tt_valid;
 
   // one converter, eighteen values a target
+  rsu_clock_gate u_convert_in_gate (
+    .clk(clk),
+    .enable(feed_index < 5'(CONVERSIONS)),
+    .scan_en(scan_en),
+    .gated_clk(convert_in_clk)
+  );
+
+  always_ff @(posedge convert_in_clk) begin
+    case (feed_index)
+      5'd15: convert_in <= 46'({rho});
+      5'd16: convert_in <= 46'({centre_x, 4'd0});
+      5'd17: convert_in <= 46'({centre_y, 4'd0});
+      default: convert_in <= snapshot_sums[feed_index[3:0]];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (feed_index < 5'(CONVERSIONS)) begin
-      case (feed_index)
-        5'd15: convert_in <= 46'({rho});
-        5'd16: convert_in <= 46'({centre_x, 4'd0});
-        5'd17: convert_in <= 46'({centre_y, 4'd0});
-        default: convert_in <= snapshot_sums[feed_index[3:0]];
-      endcase
-    end
     convert_index <= {convert_index[1:0], feed_index};
   end
 
@@ -169,53 +188,95 @@ module rsu_fe_record import rsu_pkg::*; (
   end
 
   // record fields
-  always_ff @(posedge clk) begin
-    if (take_snapshot) begin
-      host <= snapshot_host;
-      slot <= snapshot_slot;
-      rho <= snapshot_rho;
-      centre_x <= snapshot_xc;
-      centre_y <= snapshot_yc;
-      tt_data.point <= snapshot_point;
-      tt_data.host <= snapshot_host;
-      tt_data.slot <= snapshot_slot;
-      tt_data.zinv <= snapshot_zinv;
+  rsu_clock_gate u_take_gate (
+    .clk(clk),
+    .enable(take_snapshot),
+    .scan_en(scan_en),
+    .gated_clk(take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    host <= snapshot_host;
+    slot <= snapshot_slot;
+    rho <= snapshot_rho;
+    centre_x <= snapshot_xc;
+    centre_y <= snapshot_yc;
+    point <= snapshot_point;
+    zinv <= snapshot_zinv;
+  end
+
+  rsu_clock_gate u_intrinsics_gate (
+    .clk(clk),
+    .enable(pair_data_valid & !entry_pending),
+    .scan_en(scan_en),
+    .gated_clk(intrinsics_clk)
+  );
+
+  always_ff @(posedge intrinsics_clk) begin
+    intrinsics <= pair_data;
+  end
+
+  rsu_clock_gate u_kz_gate (
+    .clk(clk),
+    .enable(pair_data_valid & entry_pending),
+    .scan_en(scan_en),
+    .gated_clk(kz_clk)
+  );
+
+  always_ff @(posedge kz_clk) begin
+    kz <= pair_data[31:0];
+  end
+
+  for (genvar index = 0; index < CONVERSIONS; index++) begin : g_converted
+    logic converted_clk;
+    logic [31:0] value;
+
+    rsu_clock_gate u_converted_gate (
+      .clk(clk),
+      .enable(convert_valid[2] & (convert_index[2] == 5'(index))),
+      .scan_en(scan_en),
+      .gated_clk(converted_clk)
+    );
+
+    always_ff @(posedge converted_clk) begin
+      value <= convert_out;
     end
-    if (pair_data_valid & !entry_pending) begin
-      tt_data.fx <= pair_data[31:0];
-      tt_data.fy <= pair_data[63:32];
-      tt_data.cx <= pair_data[95:64];
-      tt_data.cy <= pair_data[127:96];
-      tt_data.fx_inv <= pair_data[159:128];
-      tt_data.fy_inv <= pair_data[191:160];
-      tt_data.kx <= pair_data[223:192];
-      tt_data.ky <= pair_data[255:224];
-    end
-    if (pair_data_valid & entry_pending) begin
-      tt_data.kz <= pair_data[31:0];
-    end
-    if (convert_valid[2]) begin
-      case (convert_index[2])
-        5'd0: tt_data.sxx <= convert_out;
-        5'd1: tt_data.sxy <= convert_out;
-        5'd2: tt_data.syy <= convert_out;
-        5'd3: tt_data.sxa <= convert_out;
-        5'd4: tt_data.sxb <= convert_out;
-        5'd5: tt_data.sya <= convert_out;
-        5'd6: tt_data.syb <= convert_out;
-        5'd7: tt_data.saa <= convert_out;
-        5'd8: tt_data.sab <= convert_out;
-        5'd9: tt_data.sbb <= convert_out;
-        5'd10: tt_data.srx <= convert_out;
-        5'd11: tt_data.sry <= convert_out;
-        5'd12: tt_data.sra <= convert_out;
-        5'd13: tt_data.srb <= convert_out;
-        5'd14: tt_data.srr <= convert_out;
-        5'd15: tt_data.rho <= convert_out;
-        5'd16: tt_data.xc <= convert_out;
-        default: tt_data.yc <= convert_out;
-      endcase
-    end
+
+    assign converted[index] = value;
+  end
+
+  always_comb begin
+    tt_data.point = point;
+    tt_data.host = host;
+    tt_data.slot = slot;
+    tt_data.zinv = zinv;
+    tt_data.fx = intrinsics[31:0];
+    tt_data.fy = intrinsics[63:32];
+    tt_data.cx = intrinsics[95:64];
+    tt_data.cy = intrinsics[127:96];
+    tt_data.fx_inv = intrinsics[159:128];
+    tt_data.fy_inv = intrinsics[191:160];
+    tt_data.kx = intrinsics[223:192];
+    tt_data.ky = intrinsics[255:224];
+    tt_data.kz = kz;
+    tt_data.sxx = converted[0];
+    tt_data.sxy = converted[1];
+    tt_data.syy = converted[2];
+    tt_data.sxa = converted[3];
+    tt_data.sxb = converted[4];
+    tt_data.sya = converted[5];
+    tt_data.syb = converted[6];
+    tt_data.saa = converted[7];
+    tt_data.sab = converted[8];
+    tt_data.sbb = converted[9];
+    tt_data.srx = converted[10];
+    tt_data.sry = converted[11];
+    tt_data.sra = converted[12];
+    tt_data.srb = converted[13];
+    tt_data.srr = converted[14];
+    tt_data.rho = converted[15];
+    tt_data.xc = converted[16];
+    tt_data.yc = converted[17];
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module rsu_fe_residual (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [15:0] cfg_huber,
   input  logic desc_push,
   input  logic desc_has_target,
@@ -118,6 +119,15 @@ module rsu_fe_residual (
   logic [14:0] weight;
   logic sums_done;
   logic pixel_load;
+  logic snapshot_last;
+  logic snapshot_end;
+  logic current_clk;
+  logic snapshot_clk;
+  logic r0_clk;
+  logic r1_clk;
+  logic r2_clk;
+  logic r3_clk;
+  logic r4_clk;
 
   // descriptors in target order
   rsu_fe_fifo #(
@@ -126,6 +136,7 @@ module rsu_fe_residual (
   ) u_desc (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(desc_push),
     .push_data({desc_has_target, desc_has_end, desc_point, desc_host, desc_slot, desc_rho, desc_xc, desc_yc, desc_zinv}),
     .pop(desc_pop),
@@ -190,12 +201,17 @@ module rsu_fe_residual (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((state == R_WAIT) & pair_data_valid) begin
-      current_desc <= desc_head;
-      brightness_a <= pair_data[31:0];
-      brightness_b <= pair_data[63:32];
-    end
+  rsu_clock_gate u_current_gate (
+    .clk(clk),
+    .enable((state == R_WAIT) & pair_data_valid),
+    .scan_en(scan_en),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_desc <= desc_head;
+    brightness_a <= pair_data[31:0];
+    brightness_b <= pair_data[63:32];
   end
 
   // snapshot ownership
@@ -218,10 +234,20 @@ module rsu_fe_residual (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_start & (pixel_count == 3'd7)) begin
+  assign snapshot_last = pixel_start & (pixel_count == 3'd7);
+  assign snapshot_end = (state == R_IDLE) & desc_not_empty & !head_has_target & !snapshot_claimed;
+
+  rsu_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(snapshot_last | snapshot_end),
+    .scan_en(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    if (snapshot_last) begin
       {snapshot_has_target, snapshot_has_end, snapshot_point, snapshot_host, snapshot_slot, snapshot_rho, snapshot_xc, snapshot_yc, snapshot_zinv} <= current_desc;
-    end else if ((state == R_IDLE) & desc_not_empty & !head_has_target & !snapshot_claimed) begin
+    end else begin
       {snapshot_has_target, snapshot_has_end, snapshot_point, snapshot_host, snapshot_slot, snapshot_rho, snapshot_xc, snapshot_yc, snapshot_zinv} <= desc_head;
     end
   end
@@ -235,7 +261,14 @@ module rsu_fe_residual (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_r0_gate (
+    .clk(clk),
+    .enable(pixel_start),
+    .scan_en(scan_en),
+    .gated_clk(r0_clk)
+  );
+
+  always_ff @(posedge r0_clk) begin
     intensity_0 <= result_intensity;
     gradient_x_0 <= result_gradient_x;
     gradient_y_0 <= result_gradient_y;
@@ -244,7 +277,14 @@ module rsu_fe_residual (
   end
 
   // r1: a Ih, with Ih = 16 x byte, as two partial products of four byte bits
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_r1_gate (
+    .clk(clk),
+    .enable(stage_valid[0]),
+    .scan_en(scan_en),
+    .gated_clk(r1_clk)
+  );
+
+  always_ff @(posedge r1_clk) begin
     prediction_low_1 <= brightness_a * $signed({1'b0, byte_0[3:0]});
     prediction_high_1 <= brightness_a * $signed({1'b0, byte_0[7:4]});
     offset_1 <= brightness_b;
@@ -261,7 +301,14 @@ module rsu_fe_residual (
   assign difference_2 = 43'(signed'({1'b0, intensity_1})) * 256 - 43'(offset_1) * 256 - 43'(prediction_high_1) * 16
                         - 43'(prediction_low_1) + 43'd255;
 
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_r2_gate (
+    .clk(clk),
+    .enable(stage_valid[1]),
+    .scan_en(scan_en),
+    .gated_clk(r2_clk)
+  );
+
+  always_ff @(posedge r2_clk) begin
     residual_2 <= 35'(difference_2 >>> 8);
     gradient_x_2 <= gradient_x_1;
     gradient_y_2 <= gradient_y_1;
@@ -270,7 +317,14 @@ module rsu_fe_residual (
   end
 
   // r3: magnitude
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_r3_gate (
+    .clk(clk),
+    .enable(stage_valid[2]),
+    .scan_en(scan_en),
+    .gated_clk(r3_clk)
+  );
+
+  always_ff @(posedge r3_clk) begin
     magnitude_3 <= residual_2[34] ? 34'(-residual_2) : 34'(residual_2);
     residual_3 <= 28'(residual_2 >>> 6);
     gradient_x_3 <= gradient_x_2;
@@ -291,7 +345,14 @@ module rsu_fe_residual (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_r4_gate (
+    .clk(clk),
+    .enable(stage_valid[3]),
+    .scan_en(scan_en),
+    .gated_clk(r4_clk)
+  );
+
+  always_ff @(posedge r4_clk) begin
     magnitude_4 <= magnitude_3;
     inlier_4 <= magnitude_3 <= 34'(threshold);
     top_bit_4 <= top_bit;
@@ -324,6 +385,7 @@ module rsu_fe_residual (
     ) u_huber (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .start(huber_start[unit]),
       .in_high(dividend[30:14]),
       .in_low(dividend[13:0]),
@@ -343,6 +405,7 @@ module rsu_fe_residual (
   rsu_fe_sums u_sums (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .pixel_load(pixel_load),
     .pixel_weight(weight),
     .pixel_gradient_x(weighted_side[21:0]),

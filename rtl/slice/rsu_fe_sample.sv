@@ -3,6 +3,7 @@ module rsu_fe_sample #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic ring_reserve,
   input  logic ring_write,
   input  logic [2:0] ring_pixel,
@@ -57,16 +58,27 @@ module rsu_fe_sample #(
   logic [27:0] result_intensity_held;
   logic signed [21:0] gradient_x;
   logic [COUNT_WIDTH-1:0] result_count;
+  logic [3:0] interpolate_enable;
+  logic ring_clk;
+  logic held_clk;
+  logic byte_late_clk;
+  logic intensity_clk;
+  logic gradient_x_clk;
 
   // position ring: a reserved target of eight entries sits above the committed ones
   assign used = commit_pointer - read_pointer;
   assign ring_space = !reserved & (used <= 5'd8);
   assign ring_head = ring[read_pointer[3:0]];
 
-  always_ff @(posedge clk) begin
-    if (ring_write) begin
-      ring[4'(commit_pointer[3:0] + {1'b0, ring_pixel})] <= ring_data;
-    end
+  rsu_clock_gate u_ring_gate (
+    .clk(clk),
+    .enable(ring_write),
+    .scan_en(scan_en),
+    .gated_clk(ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    ring[4'(commit_pointer[3:0] + {1'b0, ring_pixel})] <= ring_data;
   end
 
   always_ff @(posedge clk) begin
@@ -109,10 +121,12 @@ module rsu_fe_sample #(
   // fractions and host byte of each request in flight
   rsu_fe_fifo #(
     .WIDTH(24),
-    .DEPTH(RESULT_DEPTH)
+    .DEPTH(RESULT_DEPTH),
+    .GATED(1'b0)
   ) u_track (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(request_valid),
     .push_data({ring_head[47:40], ring_head[27:20], ring_head[7:0]}),
     .pop(response_valid),
@@ -122,12 +136,17 @@ module rsu_fe_sample #(
   );
 
   // interpolation: intensity in the response cycle, then the gradients from a held copy
-  always_ff @(posedge clk) begin
-    if (response_valid) begin
-      gradients_held <= {response[143:132], response[107:96], response[71:60], response[35:24],
-                         response[131:120], response[95:84], response[59:48], response[23:12]};
-      track_held <= track_head;
-    end
+  rsu_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(response_valid),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    gradients_held <= {response[143:132], response[107:96], response[71:60], response[35:24],
+                       response[131:120], response[95:84], response[59:48], response[23:12]};
+    track_held <= track_head;
   end
 
   always_ff @(posedge clk) begin
@@ -159,8 +178,16 @@ module rsu_fe_sample #(
     frac_y = response_valid ? track_head[15:8] : track_held[15:8];
   end
 
+  // each stage of the interpolator runs for the three quantities of a response
+  assign interpolate_enable[0] = response_valid | (interpolate_valid[1:0] != '0);
+  assign interpolate_enable[1] = interpolate_valid[2:0] != '0;
+  assign interpolate_enable[2] = interpolate_valid[3:1] != '0;
+  assign interpolate_enable[3] = interpolate_valid[4:2] != '0;
+
   rsu_fe_bilinear u_interpolate (
     .clk(clk),
+    .scan_en(scan_en),
+    .stage_enable(interpolate_enable),
     .signed_values(!response_valid),
     .value0(value0),
     .value1(value1),
@@ -180,16 +207,37 @@ module rsu_fe_sample #(
   end
 
   // results gather over three cycles; gradients keep ten fractional bits
-  always_ff @(posedge clk) begin
-    if (interpolate_valid[2]) begin
-      byte_late <= track_held[23:16];
-    end
-    if (interpolate_valid[INTERPOLATE_LATENCY-1]) begin
-      intensity <= interpolated[27:0];
-    end
-    if (interpolate_valid[INTERPOLATE_LATENCY]) begin
-      gradient_x <= 22'(interpolated >>> 6);
-    end
+  rsu_clock_gate u_byte_late_gate (
+    .clk(clk),
+    .enable(interpolate_valid[2]),
+    .scan_en(scan_en),
+    .gated_clk(byte_late_clk)
+  );
+
+  rsu_clock_gate u_intensity_gate (
+    .clk(clk),
+    .enable(interpolate_valid[INTERPOLATE_LATENCY-1]),
+    .scan_en(scan_en),
+    .gated_clk(intensity_clk)
+  );
+
+  rsu_clock_gate u_gradient_x_gate (
+    .clk(clk),
+    .enable(interpolate_valid[INTERPOLATE_LATENCY]),
+    .scan_en(scan_en),
+    .gated_clk(gradient_x_clk)
+  );
+
+  always_ff @(posedge byte_late_clk) begin
+    byte_late <= track_held[23:16];
+  end
+
+  always_ff @(posedge intensity_clk) begin
+    intensity <= interpolated[27:0];
+  end
+
+  always_ff @(posedge gradient_x_clk) begin
+    gradient_x <= 22'(interpolated >>> 6);
   end
 
   rsu_fe_fifo #(
@@ -198,6 +246,7 @@ module rsu_fe_sample #(
   ) u_results (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(interpolate_valid[INTERPOLATE_LATENCY+1]),
     .push_data({byte_late, 22'(interpolated >>> 6), gradient_x, intensity}),
     .pop(result_pop),

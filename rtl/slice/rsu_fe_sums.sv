@@ -1,6 +1,7 @@
 module rsu_fe_sums (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic pixel_load,
   input  logic [14:0] pixel_weight,
   input  logic signed [21:0] pixel_gradient_x,
@@ -28,6 +29,11 @@ module rsu_fe_sums (
   localparam int SRB = 13;
   localparam int SRR = 14;
   localparam int PHASES = 13;
+
+  // phase slot of each sum's update, srr down to sxx, and the slots in use
+  localparam logic [14:0][3:0] LANE_PHASE = {4'd12, 4'd7, 4'd9, 4'd11, 4'd10, 4'd2, 4'd9, 4'd10, 4'd6, 4'd8, 4'd5,
+                                             4'd7, 4'd9, 4'd8, 4'd7};
+  localparam logic [PHASES-1:0] LANE_PHASES = 13'b1_1111_1110_0100;
 
   logic [PHASES-1:0] phase;
   logic [PHASES-1:0] last_phase;
@@ -59,13 +65,21 @@ module rsu_fe_sums (
   logic signed [35:0] byte_product;
 
   logic signed [45:0] accumulator [15];
-  logic [14:0] update;
   logic [14:0] update_last;
   logic signed [45:0] update_value [15];
 
   logic signed [45:0] main_lane_sum;
   logic signed [45:0] byte_lane_sum;
   logic signed [45:0] trivial_lane_sum;
+
+  logic operand_a_clk;
+  logic operand_b_clk;
+  logic weighted_x_clk;
+  logic weighted_y_clk;
+  logic weighted_r_clk;
+  logic weight_byte_clk;
+  logic [PHASES-1:0] accumulator_clk;
+  logic [PHASES-1:0] sums_clk;
 
   // phase of the pixel in flight; pixels are at least six cycles apart, and every lane and operand
   // select below uses each phase slot modulo six once
@@ -79,20 +93,33 @@ module rsu_fe_sums (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_load) begin
-      weight_a <= pixel_weight;
-      gradient_x_a <= pixel_gradient_x;
-      gradient_y_a <= pixel_gradient_y;
-      residual_a <= pixel_residual;
-      byte_a <= pixel_byte;
-    end
-    if (phase[3]) begin
-      gradient_x_b <= gradient_x_a;
-      gradient_y_b <= gradient_y_a;
-      residual_b <= residual_a;
-      byte_b <= byte_a;
-    end
+  rsu_clock_gate u_operand_a_gate (
+    .clk(clk),
+    .enable(pixel_load),
+    .scan_en(scan_en),
+    .gated_clk(operand_a_clk)
+  );
+
+  always_ff @(posedge operand_a_clk) begin
+    weight_a <= pixel_weight;
+    gradient_x_a <= pixel_gradient_x;
+    gradient_y_a <= pixel_gradient_y;
+    residual_a <= pixel_residual;
+    byte_a <= pixel_byte;
+  end
+
+  rsu_clock_gate u_operand_b_gate (
+    .clk(clk),
+    .enable(phase[3]),
+    .scan_en(scan_en),
+    .gated_clk(operand_b_clk)
+  );
+
+  always_ff @(posedge operand_b_clk) begin
+    gradient_x_b <= gradient_x_a;
+    gradient_y_b <= gradient_y_a;
+    residual_b <= residual_a;
+    byte_b <= byte_a;
   end
 
   // weighted terms w gx, w gy, w r and w Ih, three cycles through the multiplier
@@ -116,24 +143,56 @@ module rsu_fe_sums (
     .SLICES(4)
   ) u_scale (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(phase[3:0] != '0),
     .a(scale_a),
     .b(scale_b),
     .product(scale_product)
   );
 
-  always_ff @(posedge clk) begin
-    if (phase[3]) begin
-      weighted_x <= 27'(scale_product >>> 12);
-    end
-    if (phase[4]) begin
-      weighted_y <= 27'(scale_product >>> 12);
-    end
-    if (phase[5]) begin
-      weighted_r <= 27'(scale_product >>> 12);
-    end
-    if (phase[6]) begin
-      weight_byte <= scale_product[22:0];
-    end
+  rsu_clock_gate u_weighted_x_gate (
+    .clk(clk),
+    .enable(phase[3]),
+    .scan_en(scan_en),
+    .gated_clk(weighted_x_clk)
+  );
+
+  rsu_clock_gate u_weighted_y_gate (
+    .clk(clk),
+    .enable(phase[4]),
+    .scan_en(scan_en),
+    .gated_clk(weighted_y_clk)
+  );
+
+  rsu_clock_gate u_weighted_r_gate (
+    .clk(clk),
+    .enable(phase[5]),
+    .scan_en(scan_en),
+    .gated_clk(weighted_r_clk)
+  );
+
+  rsu_clock_gate u_weight_byte_gate (
+    .clk(clk),
+    .enable(phase[6]),
+    .scan_en(scan_en),
+    .gated_clk(weight_byte_clk)
+  );
+
+  always_ff @(posedge weighted_x_clk) begin
+    weighted_x <= 27'(scale_product >>> 12);
+  end
+
+  always_ff @(posedge weighted_y_clk) begin
+    weighted_y <= 27'(scale_product >>> 12);
+  end
+
+  always_ff @(posedge weighted_r_clk) begin
+    weighted_r <= 27'(scale_product >>> 12);
+  end
+
+  always_ff @(posedge weight_byte_clk) begin
+    weight_byte <= scale_product[22:0];
   end
 
   // products of the weighted terms with gx, gy and r
@@ -165,6 +224,9 @@ module rsu_fe_sums (
     .SLICES(4)
   ) u_main (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(phase[9:4] != '0),
     .a(main_a),
     .b(main_b),
     .product(main_product)
@@ -190,6 +252,9 @@ module rsu_fe_sums (
     .SLICES(3)
   ) u_byte (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(phase[7:4] != '0),
     .a(byte_lane_a),
     .b(byte_lane_b),
     .product(byte_product)
@@ -235,82 +300,85 @@ module rsu_fe_sums (
   end
 
   always_comb begin
-    update = '0;
     update_last = '0;
     for (int index = 0; index < 15; index++) begin
       update_value[index] = '0;
     end
 
-    update[SXX] = phase[7];
     update_last[SXX] = last_phase[7];
     update_value[SXX] = main_lane_sum;
-    update[SXY] = phase[8];
     update_last[SXY] = last_phase[8];
     update_value[SXY] = main_lane_sum;
-    update[SYY] = phase[9];
     update_last[SYY] = last_phase[9];
     update_value[SYY] = main_lane_sum;
-    update[SRX] = phase[10];
     update_last[SRX] = last_phase[10];
     update_value[SRX] = main_lane_sum;
-    update[SRY] = phase[11];
     update_last[SRY] = last_phase[11];
     update_value[SRY] = main_lane_sum;
-    update[SRR] = phase[12];
     update_last[SRR] = last_phase[12];
     update_value[SRR] = main_lane_sum;
 
-    update[SXA] = phase[7];
     update_last[SXA] = last_phase[7];
     update_value[SXA] = byte_lane_sum;
-    update[SYA] = phase[8];
     update_last[SYA] = last_phase[8];
     update_value[SYA] = byte_lane_sum;
-    update[SRA] = phase[9];
     update_last[SRA] = last_phase[9];
     update_value[SRA] = byte_lane_sum;
-    update[SAA] = phase[10];
     update_last[SAA] = last_phase[10];
     update_value[SAA] = byte_lane_sum;
 
-    update[SBB] = phase[2];
     update_last[SBB] = last_phase[2];
     update_value[SBB] = trivial_lane_sum;
-    update[SXB] = phase[5];
     update_last[SXB] = last_phase[5];
     update_value[SXB] = trivial_lane_sum;
-    update[SYB] = phase[6];
     update_last[SYB] = last_phase[6];
     update_value[SYB] = trivial_lane_sum;
-    update[SRB] = phase[7];
     update_last[SRB] = last_phase[7];
     update_value[SRB] = trivial_lane_sum;
-    update[SAB] = phase[9];
     update_last[SAB] = last_phase[9];
     update_value[SAB] = trivial_lane_sum;
   end
 
   // the last pixel of a target writes the snapshot and restarts its sum from zero
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 15; index++) begin
-        accumulator[index] <= '0;
-      end
-    end else begin
-      for (int index = 0; index < 15; index++) begin
-        if (update[index]) begin
-          accumulator[index] <= update_last[index] ? '0 : update_value[index];
-        end
-      end
+  for (genvar slot = 0; slot < PHASES; slot++) begin : g_slot
+    if (LANE_PHASES[slot]) begin : g_used
+      rsu_clock_gate u_accumulator_gate (
+        .clk(clk),
+        .enable(phase[slot] | !rst_n),
+        .scan_en(scan_en),
+        .gated_clk(accumulator_clk[slot])
+      );
+
+      rsu_clock_gate u_sums_gate (
+        .clk(clk),
+        .enable(last_phase[slot]),
+        .scan_en(scan_en),
+        .gated_clk(sums_clk[slot])
+      );
+    end else begin : g_unused
+      assign accumulator_clk[slot] = 1'b0;
+      assign sums_clk[slot] = 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 15; index++) begin
-      if (update[index] & update_last[index]) begin
-        sums[index] <= update_value[index];
+  for (genvar lane = 0; lane < 15; lane++) begin : g_lane
+    logic signed [45:0] running;
+    logic [45:0] total;
+
+    always_ff @(posedge accumulator_clk[LANE_PHASE[lane]]) begin
+      if (!rst_n) begin
+        running <= '0;
+      end else begin
+        running <= update_last[lane] ? '0 : update_value[lane];
       end
     end
+
+    always_ff @(posedge sums_clk[LANE_PHASE[lane]]) begin
+      total <= update_value[lane];
+    end
+
+    assign accumulator[lane] = running;
+    assign sums[lane] = total;
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module rsu_fe_warp (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [11:0] cfg_width,
   input  logic [11:0] cfg_height,
   input  logic target_valid,
@@ -170,6 +171,22 @@ module rsu_fe_warp (
   logic rejected;
   logic used_before;
 
+  logic current_clk;
+  logic matrix_clk;
+  logic translation_clk;
+  logic base_x_clk;
+  logic base_y_clk;
+  logic base_z_clk;
+  logic p0_clk;
+  logic p1_clk;
+  logic p2_clk;
+  logic p3_clk;
+  logic p4_clk;
+  logic x_held_clk;
+  logic centre_clk;
+  logic zinv_clk;
+  logic desc_clk;
+
   assign target_ready = state == W_IDLE;
   assign idle = (state == W_IDLE) & !tail_busy;
 
@@ -177,18 +194,23 @@ module rsu_fe_warp (
   assign pair_request = (state == W_READ0) | (state == W_READ1);
   assign pair_addr = {current_host, current_slot, 1'b0, state == W_READ1};
 
-  always_ff @(posedge clk) begin
-    if (target_valid & target_ready) begin
-      current_point <= target_point;
-      current_host <= target_host;
-      current_slot <= target_slot;
-      current_u <= target_u;
-      current_v <= target_v;
-      current_rho <= target_rho;
-      current_bytes <= target_bytes;
-      current_first <= target_first;
-      current_last <= target_last;
-    end
+  rsu_clock_gate u_current_gate (
+    .clk(clk),
+    .enable(target_valid & target_ready),
+    .scan_en(scan_en),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_point <= target_point;
+    current_host <= target_host;
+    current_slot <= target_slot;
+    current_u <= target_u;
+    current_v <= target_v;
+    current_rho <= target_rho;
+    current_bytes <= target_bytes;
+    current_first <= target_first;
+    current_last <= target_last;
   end
 
   always_ff @(posedge clk) begin
@@ -198,20 +220,33 @@ module rsu_fe_warp (
   end
 
   // entry 0 holds the M columns and the translations of rows x and y, entry 1 the rest
-  always_ff @(posedge clk) begin
-    if (pair_data_valid & !entry_pending) begin
-      m00 <= pair_data[31:0];
-      m01 <= pair_data[63:32];
-      m10 <= pair_data[95:64];
-      m11 <= pair_data[127:96];
-      m20 <= pair_data[159:128];
-      m21 <= pair_data[191:160];
-    end
-    if (pair_data_valid & entry_pending) begin
-      kx <= pair_data[63:32];
-      ky <= pair_data[95:64];
-      kz <= pair_data[127:96];
-    end
+  rsu_clock_gate u_matrix_gate (
+    .clk(clk),
+    .enable(pair_data_valid & !entry_pending),
+    .scan_en(scan_en),
+    .gated_clk(matrix_clk)
+  );
+
+  always_ff @(posedge matrix_clk) begin
+    m00 <= pair_data[31:0];
+    m01 <= pair_data[63:32];
+    m10 <= pair_data[95:64];
+    m11 <= pair_data[127:96];
+    m20 <= pair_data[159:128];
+    m21 <= pair_data[191:160];
+  end
+
+  rsu_clock_gate u_translation_gate (
+    .clk(clk),
+    .enable(pair_data_valid & entry_pending),
+    .scan_en(scan_en),
+    .gated_clk(translation_clk)
+  );
+
+  always_ff @(posedge translation_clk) begin
+    kx <= pair_data[63:32];
+    ky <= pair_data[95:64];
+    kz <= pair_data[127:96];
   end
 
   // base projection of the point itself, nine products through one multiplier
@@ -240,6 +275,9 @@ module rsu_fe_warp (
     .SLICES(3)
   ) u_base_multiplier (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid((state == W_BASE) & (base_count < 4'd9)),
     .a(multiplier_a),
     .b(multiplier_b),
     .product(product)
@@ -250,20 +288,48 @@ module rsu_fe_warp (
     product_row <= {product_row[1:0], base_count < 4'd3 ? 2'd0 : base_count < 4'd6 ? 2'd1 : 2'd2};
   end
 
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_base_x_gate (
+    .clk(clk),
+    .enable(pair_data_valid & !entry_pending | product_valid[2] & (product_row[2] == 2'd0)),
+    .scan_en(scan_en),
+    .gated_clk(base_x_clk)
+  );
+
+  always_ff @(posedge base_x_clk) begin
     if (pair_data_valid & !entry_pending) begin
       base_x <= 50'(signed'(pair_data[223:192])) * 4096;
-      base_y <= 50'(signed'(pair_data[255:224])) * 4096;
-    end else if (product_valid[2] & (product_row[2] == 2'd0)) begin
+    end else begin
       base_x <= base_x + 50'(product);
     end
-    if (pair_data_valid & entry_pending) begin
-      base_z <= 50'(signed'(pair_data[31:0])) * 4096;
-    end else if (product_valid[2] & (product_row[2] == 2'd2)) begin
-      base_z <= base_z + 50'(product);
-    end
+  end
+
+  rsu_clock_gate u_base_y_gate (
+    .clk(clk),
+    .enable(pair_data_valid & !entry_pending | product_valid[2] & (product_row[2] == 2'd1)),
+    .scan_en(scan_en),
+    .gated_clk(base_y_clk)
+  );
+
+  always_ff @(posedge base_y_clk) begin
     if (product_valid[2] & (product_row[2] == 2'd1)) begin
       base_y <= base_y + 50'(product);
+    end else begin
+      base_y <= 50'(signed'(pair_data[255:224])) * 4096;
+    end
+  end
+
+  rsu_clock_gate u_base_z_gate (
+    .clk(clk),
+    .enable(pair_data_valid & entry_pending | product_valid[2] & (product_row[2] == 2'd2)),
+    .scan_en(scan_en),
+    .gated_clk(base_z_clk)
+  );
+
+  always_ff @(posedge base_z_clk) begin
+    if (pair_data_valid & entry_pending) begin
+      base_z <= 50'(signed'(pair_data[31:0])) * 4096;
+    end else begin
+      base_z <= base_z + 50'(product);
     end
   end
 
@@ -359,13 +425,18 @@ module rsu_fe_warp (
   end
 
   // p0: projection of the pattern pixel
-  always_ff @(posedge clk) begin
-    if ((state == W_PIXELS) & (pace == 2'd0)) begin
-      p0_pixel <= pixel;
-      p0_x <= base_x + scaled(offset_u, m00) + scaled(offset_v, m01);
-      p0_y <= base_y + scaled(offset_u, m10) + scaled(offset_v, m11);
-      p0_z <= base_z + scaled(offset_u, m20) + scaled(offset_v, m21);
-    end
+  rsu_clock_gate u_p0_gate (
+    .clk(clk),
+    .enable((state == W_PIXELS) & (pace == 2'd0)),
+    .scan_en(scan_en),
+    .gated_clk(p0_clk)
+  );
+
+  always_ff @(posedge p0_clk) begin
+    p0_pixel <= pixel;
+    p0_x <= base_x + scaled(offset_u, m00) + scaled(offset_v, m01);
+    p0_y <= base_y + scaled(offset_u, m10) + scaled(offset_v, m11);
+    p0_z <= base_z + scaled(offset_u, m20) + scaled(offset_v, m21);
   end
 
   // p1: sign and depth checks, normalising shift of pz
@@ -386,7 +457,14 @@ module rsu_fe_warp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_p1_gate (
+    .clk(clk),
+    .enable(p0_valid),
+    .scan_en(scan_en),
+    .gated_clk(p1_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
     p1_pixel <= p0_pixel;
     p1_x <= p0_x[47:0];
     p1_y <= p0_y[47:0];
@@ -414,7 +492,14 @@ module rsu_fe_warp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_p2_gate (
+    .clk(clk),
+    .enable(p1_valid),
+    .scan_en(scan_en),
+    .gated_clk(p2_clk)
+  );
+
+  always_ff @(posedge p2_clk) begin
     p2_pixel <= p1_pixel;
     p2_divisor <= divisor;
     p2_x_high <= x_shifted[37:12];
@@ -423,12 +508,35 @@ module rsu_fe_warp (
     p2_y_low <= y_shifted[11:0];
     p2_x_ok <= p1_z_ok & p1_x_ok & (x_shifted[53:38] == '0);
     p2_y_ok <= p1_z_ok & p1_y_ok & (y_shifted[53:38] == '0);
+  end
+
+  rsu_clock_gate u_p3_gate (
+    .clk(clk),
+    .enable(p2_valid),
+    .scan_en(scan_en),
+    .gated_clk(p3_clk)
+  );
+
+  always_ff @(posedge p3_clk) begin
     p3_pixel <= p2_pixel;
     p3_divisor <= p2_divisor;
     p3_y_high <= p2_y_high;
     p3_y_low <= p2_y_low;
     p3_y_ok <= p2_y_ok;
+  end
+
+  rsu_clock_gate u_p4_gate (
+    .clk(clk),
+    .enable(p3_valid),
+    .scan_en(scan_en),
+    .gated_clk(p4_clk)
+  );
+
+  always_ff @(posedge p4_clk) begin
     p4_divisor <= p3_divisor;
+  end
+
+  always_ff @(posedge clk) begin
     if (p1_valid & (p1_pixel == 3'd4)) begin
       centre_shift <= p1_shift;
     end
@@ -461,6 +569,7 @@ module rsu_fe_warp (
   ) u_divider (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(divide_valid),
     .in_remainder(divide_remainder),
     .in_low(divide_low),
@@ -486,21 +595,42 @@ module rsu_fe_warp (
   assign ring_pixel = quotient_pixel;
   assign ring_data = {tail_slot, tail_bytes[quotient_pixel * 8 +: 8], quotient, x_held};
 
-  always_ff @(posedge clk) begin
-    if (quotient_valid & (quotient_kind == KIND_X)) begin
-      x_held <= quotient;
-      x_held_ok <= quotient_ok & ((13'(quotient[19:8]) + 13'd2) <= 13'(cfg_width));
-    end
-    if (quotient_valid & (quotient_kind == KIND_Y) & (quotient_pixel == 3'd4)) begin
-      centre_x <= x_held;
-      centre_y <= quotient;
-    end
-    if (quotient_valid & (quotient_kind == KIND_Z)) begin
-      if (quotient[19]) begin
-        centre_zinv <= {1'b0, 8'(centre_shift) + 8'd108, 23'd0};
-      end else begin
-        centre_zinv <= {1'b0, 8'(centre_shift) + 8'd107, quotient[17:0], 5'd0};
-      end
+  rsu_clock_gate u_x_held_gate (
+    .clk(clk),
+    .enable(quotient_valid & (quotient_kind == KIND_X)),
+    .scan_en(scan_en),
+    .gated_clk(x_held_clk)
+  );
+
+  always_ff @(posedge x_held_clk) begin
+    x_held <= quotient;
+    x_held_ok <= quotient_ok & ((13'(quotient[19:8]) + 13'd2) <= 13'(cfg_width));
+  end
+
+  rsu_clock_gate u_centre_gate (
+    .clk(clk),
+    .enable(quotient_valid & (quotient_kind == KIND_Y) & (quotient_pixel == 3'd4)),
+    .scan_en(scan_en),
+    .gated_clk(centre_clk)
+  );
+
+  always_ff @(posedge centre_clk) begin
+    centre_x <= x_held;
+    centre_y <= quotient;
+  end
+
+  rsu_clock_gate u_zinv_gate (
+    .clk(clk),
+    .enable(quotient_valid & (quotient_kind == KIND_Z)),
+    .scan_en(scan_en),
+    .gated_clk(zinv_clk)
+  );
+
+  always_ff @(posedge zinv_clk) begin
+    if (quotient[19]) begin
+      centre_zinv <= {1'b0, 8'(centre_shift) + 8'd108, 23'd0};
+    end else begin
+      centre_zinv <= {1'b0, 8'(centre_shift) + 8'd107, quotient[17:0], 5'd0};
     end
   end
 
@@ -551,18 +681,23 @@ module rsu_fe_warp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (complete) begin
-      desc_has_target <= !rejected;
-      desc_has_end <= tail_last;
-      desc_point <= tail_point;
-      desc_host <= tail_host;
-      desc_slot <= tail_slot;
-      desc_rho <= tail_rho;
-      desc_xc <= centre_x;
-      desc_yc <= centre_y;
-      desc_zinv <= centre_zinv;
-    end
+  rsu_clock_gate u_desc_gate (
+    .clk(clk),
+    .enable(complete),
+    .scan_en(scan_en),
+    .gated_clk(desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    desc_has_target <= !rejected;
+    desc_has_end <= tail_last;
+    desc_point <= tail_point;
+    desc_host <= tail_host;
+    desc_slot <= tail_slot;
+    desc_rho <= tail_rho;
+    desc_xc <= centre_x;
+    desc_yc <= centre_y;
+    desc_zinv <= centre_zinv;
   end
 
 endmodule

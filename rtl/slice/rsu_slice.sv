@@ -299,6 +299,7 @@ module rsu_slice import rsu_pkg::*; #(
   rsu_fe_ctrl u_ctrl (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .slice_index(slice_number),
     .run_start(start_accept),
     .running(ctrl_running),
@@ -323,6 +324,7 @@ module rsu_slice import rsu_pkg::*; #(
   rsu_fe_warp u_warp (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .cfg_width(width),
     .cfg_height(height),
     .target_valid(target_valid),
@@ -367,6 +369,7 @@ module rsu_slice import rsu_pkg::*; #(
   rsu_fe_sample u_sample (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .ring_reserve(ring_reserve),
     .ring_write(ring_write),
     .ring_pixel(ring_pixel),
@@ -389,6 +392,7 @@ module rsu_slice import rsu_pkg::*; #(
   rsu_fe_residual u_residual (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .cfg_huber(huber),
     .desc_push(desc_push),
     .desc_has_target(desc_has_target),
@@ -430,6 +434,7 @@ module rsu_slice import rsu_pkg::*; #(
   rsu_fe_record u_record (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .snapshot_full(snapshot_full),
     .snapshot_has_target(snapshot_has_target),
     .snapshot_has_end(snapshot_has_end),
