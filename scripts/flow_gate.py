@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["3_place", "4_cts", "5_1_global_route", "5_route", "5_2_eco", "6_final"]
+STAGES = ["3_place", "4_cts", "5_1_global_route", "5_route", "5_2_eco", "5_3_vt", "6_final"]
 
 # key, the stage from which it is judged, the test that fails it
 RULES = [

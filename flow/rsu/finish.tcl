@@ -4,7 +4,7 @@ source flow/common/clock.tcl
 
 read_top_corners
 read_top_physical
-read_db $out/5_2_eco.odb
+read_db $out/5_3_vt.odb
 set ::clock_tree_built 1
 read_top_constraints
 set_top_layers

@@ -3,7 +3,7 @@ source flow/common/gate.tcl
 source flow/common/clock.tcl
 
 read_corners
-read_db $out/5_route.odb
+read_db $out/5_3_vt.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
