@@ -11,7 +11,7 @@ SLICE_SDC := constraints/rsu_slice.sdc constraints/rsu_slice_views.sdc constrain
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 SLICE_SETUP := flow/rsu_slice/setup.tcl $(FLOW_COMMON) $(SLICE_SDC) /opt/signoff/sdc.tcl
 
-.PHONY: flow synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice finish-slice views-slice gds-slice check-floorplan-slice early-slice FORCE
+.PHONY: flow synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice vt-slice finish-slice views-slice gds-slice check-floorplan-slice early-slice FORCE
 
 # A stage reruns when the hash of its input files and settings changes, not their dates: the stamp
 # is rewritten only then.
@@ -99,9 +99,19 @@ $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/stamps/route
 route-slice: $(SLICE_DIR)/5_route.odb
 	@cat $(SLICE_DIR)/reports/5_route.slack.rpt $(SLICE_DIR)/reports/5_route.gate
 
+# threshold-voltage recovery on the routed database
+$(SLICE_DIR)/stamps/vt: $(SLICE_DIR)/5_route.odb FORCE
+	$(call stamp,$(SLICE_DIR)/5_route.def $(SLICE_SETUP) flow/rsu_slice/vt_recovery.tcl,$(SLICE_THREADS) $(shell laypnr -version))
+
+$(SLICE_DIR)/5_3_vt.odb: $(SLICE_DIR)/stamps/vt
+	$(call logged,5_3_vt,env $(LAYPNR_ENV) laypnr -threads $(SLICE_THREADS) -exit flow/rsu_slice/vt_recovery.tcl)
+
+vt-slice: $(SLICE_DIR)/5_3_vt.odb
+	@cat $(SLICE_DIR)/reports/5_3_vt.rpt $(SLICE_DIR)/reports/5_3_vt.gate
+
 # fillers, final database and extracted timing
-$(SLICE_DIR)/stamps/finish: $(SLICE_DIR)/5_route.odb FORCE
-	$(call stamp,$(SLICE_DIR)/5_route.def $(SLICE_SETUP) flow/rsu_slice/finish.tcl,$(SLICE_THREADS) $(shell laypnr -version))
+$(SLICE_DIR)/stamps/finish: $(SLICE_DIR)/5_3_vt.odb FORCE
+	$(call stamp,$(SLICE_DIR)/5_3_vt.def $(SLICE_SETUP) flow/rsu_slice/finish.tcl,$(SLICE_THREADS) $(shell laypnr -version))
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/stamps/finish
 	$(call logged,6_final,env $(LAYPNR_ENV) laypnr -threads $(SLICE_THREADS) -exit flow/rsu_slice/finish.tcl)

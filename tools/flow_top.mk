@@ -5,7 +5,7 @@ TOP_RTL ?= rtl/rsu_pkg.sv $(filter-out rtl/common/rsu_sram_%,$(wildcard rtl/comm
   $(wildcard rtl/spine/*.sv) rtl/rsu.sv
 TOP_SETUP := flow/rsu/setup.tcl $(FLOW_COMMON) constraints/rsu.sdc /opt/signoff/sdc.tcl
 
-.PHONY: slice-views-top synth-top floorplan-top place-top cts-top global-route-top route-top eco-top finish-top gds-top
+.PHONY: slice-views-top synth-top floorplan-top place-top cts-top global-route-top route-top eco-top vt-top finish-top gds-top
 
 define top_logged
 	@mkdir -p $(TOP_DIR)/logs
@@ -25,10 +25,12 @@ ifneq ($(wildcard $(SLICE_ABSTRACT) $(SLICE_VIEW_SLOW) $(SLICE_VIEW_FAST)),)
 TOP_SLICE_LEF := $(SLICE_ABSTRACT)
 TOP_SLICE_SLOW := $(SLICE_VIEW_SLOW)
 TOP_SLICE_FAST := $(SLICE_VIEW_FAST)
+TOP_SLICE_TYPICAL := $(SLICE_DIR)/rsu_slice_typical.lib
 else
 TOP_SLICE_LEF := $(TOP_DIR)/slice/rsu_slice.lef
 TOP_SLICE_SLOW := $(TOP_DIR)/slice/rsu_slice.lib
 TOP_SLICE_FAST := $(TOP_DIR)/slice/rsu_slice.lib
+TOP_SLICE_TYPICAL := $(TOP_DIR)/slice/rsu_slice.lib
 endif
 ifneq ($(wildcard rtl/slice/rsu_slice.sv),)
 TOP_SLICE_PORTS := rtl/slice/rsu_slice.sv
@@ -49,7 +51,7 @@ slice-views-top: $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST) $(TOP_SLIC
 
 TOP_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST)
 TOP_ENV := FLOW_OUT=$(TOP_DIR) SDC_MODE=merged TREE_SKEW_OPTION=-max_skew SLICE_LEF=$(TOP_SLICE_LEF) \
-  SLICE_LIB_SLOW=$(TOP_SLICE_SLOW) SLICE_LIB_FAST=$(TOP_SLICE_FAST)
+  SLICE_LIB_SLOW=$(TOP_SLICE_SLOW) SLICE_LIB_FAST=$(TOP_SLICE_FAST) SLICE_LIB_TYPICAL=$(TOP_SLICE_TYPICAL)
 
 # synthesis, with the slices as black boxes
 $(TOP_DIR)/stamps/synth: $(TOP_SLICE_PORTS) FORCE
@@ -130,8 +132,18 @@ eco-top: $(TOP_DIR)/5_2_eco.odb
 	@cat $(TOP_DIR)/reports/5_2_eco.slack.rpt $(TOP_DIR)/reports/5_2_eco.gate
 
 # fillers, final database and extracted timing
-$(TOP_DIR)/stamps/finish: $(TOP_DIR)/5_2_eco.odb FORCE
-	$(call stamp,$(TOP_DIR)/5_2_eco.def $(TOP_SETUP) flow/rsu/finish.tcl,$(TOP_THREADS) $(shell laypnr -version))
+# threshold-voltage recovery on the routed database
+$(TOP_DIR)/stamps/vt: $(TOP_DIR)/5_2_eco.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_2_eco.def $(TOP_SETUP) $(TOP_SLICE_TYPICAL) flow/rsu/vt_recovery.tcl,$(TOP_THREADS) $(shell laypnr -version))
+
+$(TOP_DIR)/5_3_vt.odb: $(TOP_DIR)/stamps/vt
+	$(call top_logged,5_3_vt,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/vt_recovery.tcl)
+
+vt-top: $(TOP_DIR)/5_3_vt.odb
+	@cat $(TOP_DIR)/reports/5_3_vt.rpt $(TOP_DIR)/reports/5_3_vt.gate
+
+$(TOP_DIR)/stamps/finish: $(TOP_DIR)/5_3_vt.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_3_vt.def $(TOP_SETUP) flow/rsu/finish.tcl,$(TOP_THREADS) $(shell laypnr -version))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/finish
 	$(call top_logged,6_final,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/finish.tcl)
