@@ -284,6 +284,7 @@ module rsu_backend import rsu_pkg::*; #(
 
   rsu_be_opfile #(.LANES(LANES)) u_file (
     .clk(clk),
+    .scan_en(scan_en),
     .record_write(record_write),
     .record_data(tt_data),
     .cfg_prior(cfg_prior),

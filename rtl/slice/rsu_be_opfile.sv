@@ -2,6 +2,7 @@ module rsu_be_opfile import rsu_pkg::*; #(
   parameter int LANES = 4
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic record_write,
   input  target_terms_t record_data,
   input  logic [31:0] cfg_prior,
@@ -54,11 +55,11 @@ module rsu_be_opfile import rsu_pkg::*; #(
 
   logic [FIELDS-1:0][31:0] record;
   logic [FIELDS-1:0][31:0] late;
-  logic [TEMPS-1:0][31:0] temp;
-  logic [1:0][6:0][7:0][31:0] coupling;
-  logic [1:0][31:0] hdd;
-  logic [1:0][31:0] bd;
-  logic [1:0][7:0][31:0] scaled;
+  logic [31:0] temp [TEMPS];
+  logic [31:0] coupling [2][7][8];
+  logic [31:0] hdd [2];
+  logic [31:0] bd [2];
+  logic [31:0] scaled [2][8];
   logic [FIELDS-1:0][31:0] incoming;
 
   assign incoming = {
@@ -71,16 +72,32 @@ module rsu_be_opfile import rsu_pkg::*; #(
     record_data.yc, record_data.xc, record_data.rho
   };
 
-  always_ff @(posedge clk) begin
-    if (record_write) begin
-      record <= incoming;
-    end
+  logic record_clk;
+
+  rsu_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(record_write),
+    .scan_en(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= incoming;
   end
 
   // fields read after the copy, kept only where the program has a late read
-  always_ff @(posedge clk) begin
+  logic late_clk;
+
+  rsu_clock_gate u_late_gate (
+    .clk(clk),
+    .enable(issue_copy),
+    .scan_en(scan_en),
+    .gated_clk(late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
     for (int f = 0; f < FIELDS; f++) begin
-      if (issue_copy && late_fields[f]) begin
+      if (late_fields[f]) begin
         late[f] <= record[f];
       end
     end
@@ -144,9 +161,15 @@ module rsu_be_opfile import rsu_pkg::*; #(
     end
   end
 
-  assign coupling_vector = coupling[vector_slot][vector_k];
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      coupling_vector[i] = coupling[vector_slot][vector_k][i];
+      scaled_rows[0][i] = scaled[0][i];
+      scaled_rows[1][i] = scaled[1][i];
+    end
+  end
+
   assign depth_vector = bd[vector_slot];
-  assign scaled_rows = scaled;
 
   // depth packet words
   always_comb begin
@@ -160,28 +183,155 @@ module rsu_be_opfile import rsu_pkg::*; #(
   assign finish_hdd = hdd[finish_slot];
 
   // write-back, each register from the lanes whose program writes it
-  always_ff @(posedge clk) begin
+  logic [TEMPS-1:0] temp_load;
+  logic [TEMPS-1:0][31:0] temp_next;
+  logic [1:0][6:0][7:0] coupling_load;
+  logic [1:0][6:0][7:0][31:0] coupling_next;
+  logic [1:0] hdd_load;
+  logic [1:0][31:0] hdd_next;
+  logic [1:0] bd_load;
+  logic [1:0][31:0] bd_next;
+  logic [1:0][7:0] scaled_load;
+  logic [1:0][7:0][31:0] scaled_next;
+
+  always_comb begin
+    temp_load = '0;
+    coupling_load = '0;
+    hdd_load = '0;
+    bd_load = '0;
+    scaled_load = '0;
+    for (int t = 0; t < TEMPS; t++) begin
+      temp_next[t] = wb_value[0];
+    end
+    for (int s = 0; s < 2; s++) begin
+      hdd_next[s] = wb_value[0];
+      bd_next[s] = wb_value[0];
+      for (int i = 0; i < 8; i++) begin
+        scaled_next[s][i] = wb_value[0];
+        for (int k = 0; k < 7; k++) begin
+          coupling_next[s][k][i] = wb_value[0];
+        end
+      end
+    end
     for (int l = 0; l < LANES; l++) begin
       for (int t = 0; t < TEMPS; t++) begin
         if (writes[l][t] && wb_kind[l] == WB_TEMP && wb_index[l] == 5'(t)) begin
-          temp[t] <= wb_value[l];
+          temp_load[t] = 1'b1;
+          temp_next[t] = wb_value[l];
         end
       end
-      for (int i = 0; i < 8; i++) begin
-        if (writes[l][32+i] && wb_kind[l] == WB_COUPLING && wb_index[l][2:0] == 3'(i)) begin
-          coupling[wb_slot[l]][wb_k[l]][i] <= wb_value[l];
+      for (int s = 0; s < 2; s++) begin
+        if (wb_slot[l] == 1'(s)) begin
+          for (int k = 0; k < 7; k++) begin
+            for (int i = 0; i < 8; i++) begin
+              if (writes[l][32+i] && wb_kind[l] == WB_COUPLING && wb_k[l] == 3'(k) && wb_index[l][2:0] == 3'(i)) begin
+                coupling_load[s][k][i] = 1'b1;
+                coupling_next[s][k][i] = wb_value[l];
+              end
+            end
+          end
+          if (writes[l][40] && wb_kind[l] == WB_HDD) begin
+            hdd_load[s] = 1'b1;
+            hdd_next[s] = wb_value[l];
+          end
+          if (writes[l][41] && wb_kind[l] == WB_BD) begin
+            bd_load[s] = 1'b1;
+            bd_next[s] = wb_value[l];
+          end
+          for (int i = 0; i < 8; i++) begin
+            if (scales(l, i) && wb_kind[l] == WB_SCALED && wb_index[l][2:0] == 3'(i)) begin
+              scaled_load[s][i] = 1'b1;
+              scaled_next[s][i] = wb_value[l];
+            end
+          end
         end
       end
-      if (writes[l][40] && wb_kind[l] == WB_HDD) begin
-        hdd[wb_slot[l]] <= wb_value[l];
+    end
+  end
+
+  for (genvar t = 0; t < TEMPS; t++) begin : g_temp
+    logic temp_clk;
+    logic [31:0] temp_word;
+
+    rsu_clock_gate u_temp_gate (
+      .clk(clk),
+      .enable(temp_load[t]),
+      .scan_en(scan_en),
+      .gated_clk(temp_clk)
+    );
+
+    always_ff @(posedge temp_clk) begin
+      temp_word <= temp_next[t];
+    end
+
+    assign temp[t] = temp_word;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic hdd_clk;
+    logic bd_clk;
+    logic [31:0] hdd_word;
+    logic [31:0] bd_word;
+
+    rsu_clock_gate u_hdd_gate (
+      .clk(clk),
+      .enable(hdd_load[s]),
+      .scan_en(scan_en),
+      .gated_clk(hdd_clk)
+    );
+
+    always_ff @(posedge hdd_clk) begin
+      hdd_word <= hdd_next[s];
+    end
+
+    assign hdd[s] = hdd_word;
+
+    rsu_clock_gate u_bd_gate (
+      .clk(clk),
+      .enable(bd_load[s]),
+      .scan_en(scan_en),
+      .gated_clk(bd_clk)
+    );
+
+    always_ff @(posedge bd_clk) begin
+      bd_word <= bd_next[s];
+    end
+
+    assign bd[s] = bd_word;
+
+    for (genvar i = 0; i < 8; i++) begin : g_word
+      logic scaled_clk;
+      logic [31:0] scaled_word;
+
+      rsu_clock_gate u_scaled_gate (
+        .clk(clk),
+        .enable(scaled_load[s][i]),
+        .scan_en(scan_en),
+        .gated_clk(scaled_clk)
+      );
+
+      always_ff @(posedge scaled_clk) begin
+        scaled_word <= scaled_next[s][i];
       end
-      if (writes[l][41] && wb_kind[l] == WB_BD) begin
-        bd[wb_slot[l]] <= wb_value[l];
-      end
-      for (int i = 0; i < 8; i++) begin
-        if (scales(l, i) && wb_kind[l] == WB_SCALED && wb_index[l][2:0] == 3'(i)) begin
-          scaled[wb_slot[l]][i] <= wb_value[l];
+
+      assign scaled[s][i] = scaled_word;
+
+      for (genvar k = 0; k < 7; k++) begin : g_target
+        logic coupling_clk;
+        logic [31:0] coupling_word;
+
+        rsu_clock_gate u_coupling_gate (
+          .clk(clk),
+          .enable(coupling_load[s][k][i]),
+          .scan_en(scan_en),
+          .gated_clk(coupling_clk)
+        );
+
+        always_ff @(posedge coupling_clk) begin
+          coupling_word <= coupling_next[s][k][i];
         end
+
+        assign coupling[s][k][i] = coupling_word;
       end
     end
   end
