@@ -46,9 +46,7 @@ module rsu_acc #(
 
   logic [8:0] clear_count;
   logic [UNITS-1:0][63:0] word_in;
-  logic [UNITS-1:0][63:0] pass_d1;
-  logic [UNITS-1:0][63:0] pass_d2;
-  logic [UNITS-1:0][63:0] pass_d3;
+  logic [63:0] pass_d3 [UNITS];
   logic [UNITS-1:0][63:0] unit_word;
 
   // operation pipeline, stage k holds the op issued k cycles ago
@@ -136,6 +134,27 @@ module rsu_acc #(
       bank_we <= next_we;
       bank_read_q <= bank_ce & ~bank_we;
     end
+  end
+
+  // rows and write selects matter only with a bank enabled, so they load only while a port can be claimed
+  logic bank_load;
+  logic bank_clk;
+
+  always_comb begin
+    bank_load = clearing;
+    for (int u = 0; u < UNITS; u++) begin
+      bank_load = bank_load | stage[1][u].valid | stage[5][u].valid;
+    end
+  end
+
+  rsu_clock_gate u_bank_gate (
+    .clk(clk),
+    .enable(bank_load),
+    .scan_en(scan_en),
+    .gated_clk(bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     bank_row <= next_row;
     bank_wsel <= next_wsel;
   end
@@ -197,13 +216,50 @@ module rsu_acc #(
     end
   end
 
-  // half not updated rides along with the adder
-  always_ff @(posedge clk) begin
-    for (int u = 0; u < UNITS; u++) begin
-      pass_d1[u] <= word_in[u];
-      pass_d2[u] <= pass_d1[u];
-      pass_d3[u] <= pass_d2[u];
+  // half not updated rides along with the adder, each stage loading only behind a valid op
+  for (genvar u = 0; u < UNITS; u++) begin : g_pass
+    logic pass_d1_clk;
+    logic pass_d2_clk;
+    logic pass_d3_clk;
+
+    rsu_clock_gate u_pass_d1_gate (
+      .clk(clk),
+      .enable(stage[3][u].valid),
+      .scan_en(scan_en),
+      .gated_clk(pass_d1_clk)
+    );
+
+    rsu_clock_gate u_pass_d2_gate (
+      .clk(clk),
+      .enable(stage[4][u].valid),
+      .scan_en(scan_en),
+      .gated_clk(pass_d2_clk)
+    );
+
+    rsu_clock_gate u_pass_d3_gate (
+      .clk(clk),
+      .enable(stage[5][u].valid),
+      .scan_en(scan_en),
+      .gated_clk(pass_d3_clk)
+    );
+
+    logic [63:0] d1;
+    logic [63:0] d2;
+    logic [63:0] d3;
+
+    always_ff @(posedge pass_d1_clk) begin
+      d1 <= word_in[u];
     end
+
+    always_ff @(posedge pass_d2_clk) begin
+      d2 <= d1;
+    end
+
+    always_ff @(posedge pass_d3_clk) begin
+      d3 <= d2;
+    end
+
+    assign pass_d3[u] = d3;
   end
 
   always_comb begin
@@ -219,12 +275,27 @@ module rsu_acc #(
   end
 
   // drained words leave after A1
+  logic drain_load;
+  logic drain_clk;
+
+  assign drain_load = stage[3][0].valid && stage[3][0].drain;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
     end else begin
-      drain_valid <= stage[3][0].valid && stage[3][0].drain;
+      drain_valid <= drain_load;
     end
+  end
+
+  rsu_clock_gate u_drain_gate (
+    .clk(clk),
+    .enable(drain_load),
+    .scan_en(scan_en),
+    .gated_clk(drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
     drain_word <= bank_rdata[stage[3][0].addr[2:0]];
   end
 
