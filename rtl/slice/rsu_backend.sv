@@ -248,6 +248,7 @@ module rsu_backend import rsu_pkg::*; #(
   rsu_seq_schur #(.LANES(LANES)) u_schur (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .job_valid(job_valid),
     .job_slot(job_slot),
     .job_count(job_count),

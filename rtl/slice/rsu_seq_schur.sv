@@ -4,6 +4,7 @@ module rsu_seq_schur #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic job_valid,
   input  logic job_slot,
   input  logic [2:0] job_count,
@@ -106,11 +107,11 @@ module rsu_seq_schur #(
   logic [2:0] block_b;
   logic blocks_left;
   logic [1:0] entry_valid;
-  logic [1:0] entry_diag;
-  logic [1:0] entry_buffer;
-  logic [1:0][10:0] entry_base;
-  logic [1:0][7:0][31:0] entry_v;
-  logic [1:0][31:0] entry_depth;
+  logic entry_diag [2];
+  logic entry_buffer [2];
+  logic [10:0] entry_base [2];
+  logic [7:0][31:0] entry_v [2];
+  logic [31:0] entry_depth [2];
 
   logic [BANKS-1:0][1:0] cursor_entry;
   logic [BANKS-1:0][1:0] cursor_word;
@@ -170,12 +171,22 @@ module rsu_seq_schur #(
     end else if (job_done) begin
       active <= 1'b0;
     end
-    if (job_take) begin
-      slot <= job_slot;
-      host <= job_host;
-      index <= job_index;
-      scale <= job_scale;
-    end
+  end
+
+  logic job_clk;
+
+  rsu_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(job_take),
+    .scan_en(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    slot <= job_slot;
+    host <= job_host;
+    index <= job_index;
+    scale <= job_scale;
   end
 
   // the slot is free once every block is in the window, so the next job scales while the last blocks drain
@@ -208,7 +219,20 @@ module rsu_seq_schur #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // scaling state moves only during a job, so it is clocked while a job runs or starts
+  logic scaling_load;
+  logic scaling_clk;
+
+  assign scaling_load = active || job_take || !rst_n;
+
+  rsu_clock_gate u_scaling_gate (
+    .clk(clk),
+    .enable(scaling_load),
+    .scan_en(scan_en),
+    .gated_clk(scaling_clk)
+  );
+
+  always_ff @(posedge scaling_clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (!rst_n || job_take) begin
         scale_next[l] <= 6'(l);
@@ -228,7 +252,7 @@ module rsu_seq_schur #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scaling_clk) begin
     if (!rst_n || job_take) begin
       floor_pipe <= '0;
       target_ready <= '0;
@@ -314,13 +338,40 @@ module rsu_seq_schur #(
       entry_valid <= valid_next;
       head <= head ^ retire;
     end
-    if (load) begin
-      entry_diag[head ^ load_entry] <= next_diag;
-      entry_buffer[head ^ load_entry] <= next_buffer;
-      entry_base[head ^ load_entry] <= next_base;
-      entry_v[head ^ load_entry] <= coupling_vector;
-      entry_depth[head ^ load_entry] <= depth_vector;
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = load && (head ^ load_entry) == 1'(e);
+
+    rsu_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic diag;
+    logic buffer;
+    logic [10:0] base;
+    logic [7:0][31:0] vector;
+    logic [31:0] depth;
+
+    always_ff @(posedge entry_clk) begin
+      diag <= next_diag;
+      buffer <= next_buffer;
+      base <= next_base;
+      vector <= coupling_vector;
+      depth <= depth_vector;
     end
+
+    assign entry_diag[e] = diag;
+    assign entry_buffer[e] = buffer;
+    assign entry_base[e] = base;
+    assign entry_v[e] = vector;
+    assign entry_depth[e] = depth;
   end
 
   // issued word history for the spacing rules
@@ -410,6 +461,22 @@ module rsu_seq_schur #(
     end else begin
       candidate <= next_candidate & ~next_blocked;
     end
+  end
+
+  // candidate and pick fields are read only behind their valid bits, which all need a job, an entry or a candidate
+  logic pick_load;
+  logic pick_clk;
+
+  assign pick_load = busy || candidate != '0;
+
+  rsu_clock_gate u_pick_gate (
+    .clk(clk),
+    .enable(pick_load),
+    .scan_en(scan_en),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
     candidate_addr <= next_addr;
     candidate_low <= next_low;
     candidate_high <= next_high;
@@ -488,6 +555,9 @@ module rsu_seq_schur #(
       word_valid_q <= pick_word;
       scale_valid <= pick_scale;
     end
+  end
+
+  always_ff @(posedge pick_clk) begin
     for (int u = 0; u < UNITS; u++) begin
       word_addr_q[u] <= candidate_addr[pick_bank[u]];
       low_q[u] <= candidate_low[pick_bank[u]];
