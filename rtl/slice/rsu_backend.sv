@@ -210,6 +210,7 @@ module rsu_backend import rsu_pkg::*; #(
   rsu_be_point u_point (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfg_floor(cfg_floor),
     .point_open(point_open),
     .open_slot(open_slot),

@@ -1,6 +1,7 @@
 module rsu_be_point (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [31:0] cfg_floor,
   input  logic point_open,
   input  logic open_slot,
@@ -47,7 +48,7 @@ module rsu_be_point (
   logic [1:0][2:0] count;
   logic [1:0][6:0][2:0] index;
   logic [1:0] flag;
-  logic [1:0][31:0] scale;
+  logic [31:0] scale [2];
   logic [1:0] schur_pending;
   logic [1:0] schur_skip;
   logic [1:0] schur_running;
@@ -115,13 +116,33 @@ module rsu_be_point (
     if (point_close) begin
       finish_slot <= close_slot;
     end
-    if (finish_compare) begin
-      recip_in <= finish_hdd;
-    end
   end
 
-  rsu_fp_recip u_recip (
+  logic recip_in_clk;
+
+  rsu_clock_gate u_recip_in_gate (
     .clk(clk),
+    .enable(finish_compare),
+    .scan_en(scan_en),
+    .gated_clk(recip_in_clk)
+  );
+
+  always_ff @(posedge recip_in_clk) begin
+    recip_in <= finish_hdd;
+  end
+
+  // the reciprocal runs only while a point finishes, long enough to flush its pipeline with the held input
+  logic recip_clk;
+
+  rsu_clock_gate u_recip_gate (
+    .clk(clk),
+    .enable(finishing),
+    .scan_en(scan_en),
+    .gated_clk(recip_clk)
+  );
+
+  rsu_fp_recip u_recip (
+    .clk(recip_clk),
     .a(recip_in),
     .y(recip_out)
   );
@@ -186,9 +207,28 @@ module rsu_be_point (
         end
       end
     end
-    if (finishing && finish_timer == 5'd1) begin
-      scale[finish_slot] <= recip_out;
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_scale
+    logic scale_load;
+    logic scale_clk;
+
+    assign scale_load = finishing && finish_timer == 5'd1 && finish_slot == 1'(slot);
+
+    rsu_clock_gate u_scale_gate (
+      .clk(clk),
+      .enable(scale_load),
+      .scan_en(scan_en),
+      .gated_clk(scale_clk)
+    );
+
+    logic [31:0] scale_word;
+
+    always_ff @(posedge scale_clk) begin
+      scale_word <= recip_out;
     end
+
+    assign scale[slot] = scale_word;
   end
 
   assign slot_free = ~used;
