@@ -160,6 +160,7 @@ module rsu_backend import rsu_pkg::*; #(
   rsu_seq_expand #(.LANES(LANES)) u_expand (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .slice_index(slice_index),
     .tt_valid(tt_valid && !clearing),
     .tt_ready(tt_ready_raw),

@@ -4,6 +4,7 @@ module rsu_seq_expand import rsu_pkg::*; #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [1:0] slice_index,
   input  logic tt_valid,
   output logic tt_ready,
@@ -110,6 +111,12 @@ module rsu_seq_expand import rsu_pkg::*; #(
   logic [UNITS-1:0][4:0] rom_word;
 
   micro_op_t queue [AHEAD];
+  micro_op_t queue_data [AHEAD];
+  micro_op_t queue_next [AHEAD];
+  logic [AHEAD-1:0] queue_valid;
+  logic [AHEAD-1:0][LANES-1:0][1:0] queue_kind;
+  logic [AHEAD-1:0][UNITS-1:0] queue_word_valid;
+  logic [AHEAD-1:0] queue_load;
   micro_op_t fetched;
 
   logic next_valid;
@@ -291,16 +298,60 @@ module rsu_seq_expand import rsu_pkg::*; #(
   assign fetch_word_addr = fetched.word_addr;
 
   // lookahead queue, entry d issues in d cycles
+  always_comb begin
+    for (int d = 0; d < AHEAD - 1; d++) begin
+      queue_next[d] = queue[d+1];
+    end
+    queue_next[AHEAD-1] = fetched;
+    for (int d = 0; d < AHEAD; d++) begin
+      queue_load[d] = queue_next[d].valid || !rst_n;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int d = 0; d < AHEAD; d++) begin
-        queue[d] <= '0;
-      end
+      queue_valid <= '0;
+      queue_kind <= '0;
+      queue_word_valid <= '0;
     end else begin
-      for (int d = 0; d < AHEAD - 1; d++) begin
-        queue[d] <= queue[d+1];
+      for (int d = 0; d < AHEAD; d++) begin
+        queue_valid[d] <= queue_next[d].valid;
+        queue_kind[d] <= queue_next[d].kind;
+        queue_word_valid[d] <= queue_next[d].word_valid;
       end
-      queue[AHEAD-1] <= fetched;
+    end
+  end
+
+  // the other fields are read only behind the valid, kind or word valid bits, so they load only with a valid op
+  for (genvar d = 0; d < AHEAD; d++) begin : g_queue
+    logic queue_clk;
+
+    rsu_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(queue_load[d]),
+      .scan_en(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    micro_op_t queue_op;
+
+    always_ff @(posedge queue_clk) begin
+      if (!rst_n) begin
+        queue_op <= '0;
+      end else begin
+        queue_op <= queue_next[d];
+      end
+    end
+
+    assign queue_data[d] = queue_op;
+  end
+
+  always_comb begin
+    for (int d = 0; d < AHEAD; d++) begin
+      queue[d] = queue_data[d];
+      queue[d].valid = queue_valid[d];
+      queue[d].kind = queue_kind[d];
+      queue[d].word_valid = queue_word_valid[d];
     end
   end
 
