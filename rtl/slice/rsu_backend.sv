@@ -441,6 +441,7 @@ module rsu_backend import rsu_pkg::*; #(
   rsu_out_packet u_out (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .packet_valid(packet_valid),
     .packet_slot(packet_slot),
     .packet_point(packet_point),

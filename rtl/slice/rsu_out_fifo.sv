@@ -4,6 +4,7 @@ module rsu_out_fifo #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -14,7 +15,7 @@ module rsu_out_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  logic [DEPTH-1:0][WIDTH-1:0] store;
+  logic [WIDTH-1:0] store [DEPTH];
   logic [AW-1:0] read_pointer;
   logic [AW-1:0] write_pointer;
 
@@ -32,9 +33,28 @@ module rsu_out_fifo #(
       end
       count <= count + (AW+1)'(push) - (AW+1)'(pop);
     end
-    if (push) begin
-      store[write_pointer] <= push_data;
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_store
+    logic store_load;
+    logic store_clk;
+
+    assign store_load = push && write_pointer == AW'(entry);
+
+    rsu_clock_gate u_store_gate (
+      .clk(clk),
+      .enable(store_load),
+      .scan_en(scan_en),
+      .gated_clk(store_clk)
+    );
+
+    logic [WIDTH-1:0] store_word;
+
+    always_ff @(posedge store_clk) begin
+      store_word <= push_data;
     end
+
+    assign store[entry] = store_word;
   end
 
   assign head = store[read_pointer];

@@ -1,6 +1,7 @@
 module rsu_out_packet import rsu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic packet_valid,
   input  logic packet_slot,
   input  logic [8:0] packet_point,
@@ -60,7 +61,21 @@ module rsu_out_packet import rsu_pkg::*; (
 
   assign m = beat[1:0];
   assign beat_total = {packet_count, 2'b00} + 6'd8;
-  assign room = 32'(count) + 32'(in_flight) < DEPTH - 1;
+
+  // room is registered from the next count and words in flight, so the buffer's write enables stay shallow
+  logic pop;
+  logic [2:0] in_flight_next;
+
+  assign pop = out_valid && out_ready;
+  assign in_flight_next = in_flight + (drain_issue ? 3'd1 : 3'd0) - (drain_valid ? 3'd1 : 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= 32'(count) + 32'(push) - 32'(pop) + 32'(in_flight_next) < DEPTH - 1;
+    end
+  end
 
   // beat 3 of a header carries bits 255:192 of the solver header
   always_comb begin
@@ -116,9 +131,10 @@ module rsu_out_packet import rsu_pkg::*; (
   rsu_out_fifo #(.WIDTH(65), .DEPTH(DEPTH)) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(push),
     .push_data(drain_valid ? {1'b0, drain_word} : push_data),
-    .pop(out_valid && out_ready),
+    .pop(pop),
     .head(head),
     .empty(empty),
     .count(count)
@@ -143,7 +159,7 @@ module rsu_out_packet import rsu_pkg::*; (
       region_word <= 5'd0;
       words_sent <= 10'd0;
     end else begin
-      in_flight <= in_flight + (drain_issue ? 3'd1 : 3'd0) - (drain_valid ? 3'd1 : 3'd0);
+      in_flight <= in_flight_next;
       case (state)
         IDLE: begin
           beat <= 6'd0;
