@@ -160,6 +160,7 @@ module rsu_backend import rsu_pkg::*; #(
   rsu_seq_expand #(.LANES(LANES)) u_expand (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .slice_index(slice_index),
     .tt_valid(tt_valid && !clearing),
     .tt_ready(tt_ready_raw),
@@ -210,6 +211,7 @@ module rsu_backend import rsu_pkg::*; #(
   rsu_be_point u_point (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfg_floor(cfg_floor),
     .point_open(point_open),
     .open_slot(open_slot),
@@ -248,6 +250,7 @@ module rsu_backend import rsu_pkg::*; #(
   rsu_seq_schur #(.LANES(LANES)) u_schur (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .job_valid(job_valid),
     .job_slot(job_slot),
     .job_count(job_count),
@@ -284,6 +287,7 @@ module rsu_backend import rsu_pkg::*; #(
 
   rsu_be_opfile #(.LANES(LANES)) u_file (
     .clk(clk),
+    .scan_en(scan_en),
     .record_write(record_write),
     .record_data(tt_data),
     .cfg_prior(cfg_prior),
@@ -437,6 +441,7 @@ module rsu_backend import rsu_pkg::*; #(
   rsu_out_packet u_out (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .packet_valid(packet_valid),
     .packet_slot(packet_slot),
     .packet_point(packet_point),
