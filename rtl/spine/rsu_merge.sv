@@ -1,6 +1,7 @@
 module rsu_merge (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [3:0] slice_out_valid,
   output logic [3:0] slice_out_ready,
@@ -26,6 +27,7 @@ module rsu_merge (
   logic available;
   logic load;
   logic send;
+  logic solver_clk;
 
   for (genvar i = 0; i < 4; i++) begin : g_buffer
     rsu_merge_buffer #(
@@ -33,6 +35,7 @@ module rsu_merge (
     ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .slice_out_valid(slice_out_valid[i]),
       .slice_out_ready(slice_out_ready[i]),
       .slice_out_data(slice_out_data[i]),
@@ -89,10 +92,16 @@ module rsu_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      sol_data <= head_data[pick];
-    end
+  // send carries sol_ready from its port, so this enable is timed from the port's budget
+  rsu_clock_gate u_solver_gate (
+    .clk(clk),
+    .enable(send),
+    .scan_en(scan_en),
+    .gated_clk(solver_clk)
+  );
+
+  always_ff @(posedge solver_clk) begin
+    sol_data <= head_data[pick];
   end
 
 endmodule

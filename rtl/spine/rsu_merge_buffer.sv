@@ -3,6 +3,7 @@ module rsu_merge_buffer #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic slice_out_valid,
   output logic slice_out_ready,
@@ -75,14 +76,29 @@ module rsu_merge_buffer #(
   end
 
   // assembly of solver beats
-  // constant indexes on the left-hand side, which every reader of the RTL takes alike
+  // a gate for each quarter, so that a slice beat clocks only the 64 flops it writes
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    for (genvar part = 0; part < 4; part++) begin : g_quarter
+      logic quarter_clk;
+      logic [63:0] quarter_data;
+
+      rsu_clock_gate u_quarter_gate (
+        .clk(clk),
+        .enable(accept & (write_select == 1'(entry)) & (quarter == 2'(part))),
+        .scan_en(scan_en),
+        .gated_clk(quarter_clk)
+      );
+
+      always_ff @(posedge quarter_clk) begin
+        quarter_data <= stored_beat;
+      end
+
+      assign beats[entry][part * 64 +: 64] = quarter_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
-      for (int part = 0; part < 4; part++) begin
-        if (accept & (write_select == 1'(entry)) & (quarter == 2'(part))) begin
-          beats[entry][part * 64 +: 64] <= stored_beat;
-        end
-      end
       if (accept & (write_select == 1'(entry))) begin
         beats_last[entry] <= beat_last;
       end

@@ -190,6 +190,7 @@ module rsu_spine (
   rsu_merge u_merge (
     .clk(clk),
     .rst_n(merge_rst_n),
+    .scan_en(scan_en),
     .slice_out_valid(slice_out_valid),
     .slice_out_ready(slice_out_ready),
     .slice_out_data(slice_out_data),
