@@ -1,6 +1,7 @@
 module rsu_loader (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic win_valid,
   output logic win_ready,
@@ -59,17 +60,35 @@ module rsu_loader (
   logic [9:0] load_addr;
   logic [127:0] load_data;
 
+  logic record_clk;
+  logic beat_clk;
+
   // port registers, two entries deep
   // win_ready is registered, so it drops one cycle late and the second entry takes the beat already on its way
   assign push = win_valid & win_ready;
   assign take = (count != 2'd0) & !(between & stop);
   assign committed = 3'(count) + 3'(win_ready) - 3'(take);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_pointer] <= win_data;
-      entry_last[write_pointer] <= win_last;
+  // push carries win_valid from its port, so these enables are timed from the port's budget
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic entry_clk;
+    logic [127:0] stored_data;
+    logic stored_last;
+
+    rsu_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push & (write_pointer == 1'(entry))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_data <= win_data;
+      stored_last <= win_last;
     end
+
+    assign entry_data[entry] = stored_data;
+    assign entry_last[entry] = stored_last;
   end
 
   always_ff @(posedge clk) begin
@@ -138,19 +157,24 @@ module rsu_loader (
   end
 
   // record position, loaded by every header before use
-  always_ff @(posedge clk) begin
-    if (take) begin
-      if (between) begin
-        host <= header_host;
-        target <= header_target;
-        index <= header_first;
-        remaining <= header_count;
-        record <= '0;
-      end else if (emit) begin
-        index <= index + 9'd1;
-        remaining <= remaining - 10'd1;
-        record <= record + 4'd1;
-      end
+  rsu_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(take & (between | emit)),
+    .scan_en(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (between) begin
+      host <= header_host;
+      target <= header_target;
+      index <= header_first;
+      remaining <= header_count;
+      record <= '0;
+    end else begin
+      index <= index + 9'd1;
+      remaining <= remaining - 10'd1;
+      record <= record + 4'd1;
     end
   end
 
@@ -165,12 +189,17 @@ module rsu_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take & emit) begin
-      load_kind <= emit_kind;
-      load_addr <= emit_addr;
-      load_data <= emit_data;
-    end
+  rsu_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(take & emit),
+    .scan_en(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    load_kind <= emit_kind;
+    load_addr <= emit_addr;
+    load_data <= emit_data;
   end
 
   // slice pin registers
@@ -183,14 +212,30 @@ module rsu_loader (
   end
 
   // each slice's bus changes only for its own beats, so the other three stay quiet
+  // pin registers behind a gate: their branch of the tree must not arrive earlier than the free one,
+  // or the hold budget at the slice's load pins shrinks
   for (genvar i = 0; i < 4; i++) begin : g_pin
-    always_ff @(posedge clk) begin
-      if (load_valid[i]) begin
-        slice_ld_kind[i] <= load_kind;
-        slice_ld_addr[i] <= load_addr;
-        slice_ld_data[i] <= load_data;
-      end
+    logic pin_clk;
+    logic [1:0] pin_kind;
+    logic [9:0] pin_addr;
+    logic [127:0] pin_data;
+
+    rsu_clock_gate u_pin_gate (
+      .clk(clk),
+      .enable(load_valid[i]),
+      .scan_en(scan_en),
+      .gated_clk(pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
+      pin_kind <= load_kind;
+      pin_addr <= load_addr;
+      pin_data <= load_data;
     end
+
+    assign slice_ld_kind[i] = pin_kind;
+    assign slice_ld_addr[i] = pin_addr;
+    assign slice_ld_data[i] = pin_data;
   end
 
   assign in_packet = !between;

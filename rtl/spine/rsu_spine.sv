@@ -173,6 +173,7 @@ module rsu_spine (
   rsu_loader u_loader (
     .clk(clk),
     .rst_n(loader_rst_n),
+    .scan_en(scan_en),
     .win_valid(win_valid),
     .win_ready(win_ready),
     .win_data(win_data),
