@@ -2,6 +2,7 @@ module rsu_apb_responder (
   input  logic clk,
   input  logic presetn,
   input  logic core_rst_n,
+  input  logic scan_en,
   input  logic request,
   input  logic [11:0] request_addr,
   input  logic request_write,
@@ -19,6 +20,7 @@ module rsu_apb_responder (
 
   logic apb_rst_n;
   logic request_seen;
+  logic response_clk;
 
   rsu_sync2 u_reset_sync (
     .clk(clk),
@@ -50,11 +52,16 @@ module rsu_apb_responder (
   end
 
   // response, an error while the core is in reset
-  always_ff @(posedge clk) begin
-    if (reg_access) begin
-      response_rdata <= reg_rdata;
-      response_error <= reg_error | !core_rst_n;
-    end
+  rsu_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(reg_access),
+    .scan_en(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_rdata <= reg_rdata;
+    response_error <= reg_error | !core_rst_n;
   end
 
 endmodule

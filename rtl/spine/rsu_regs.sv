@@ -1,6 +1,7 @@
 module rsu_regs (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic reg_access,
   input  logic reg_write,
@@ -80,6 +81,16 @@ module rsu_regs (
   logic [2:0] settle;
   logic cfg_hold;
 
+  logic huber_write;
+  logic prior_write;
+  logic depth_floor_write;
+  logic image_write;
+  logic huber_clk;
+  logic prior_clk;
+  logic depth_floor_clk;
+  logic image_clk;
+  logic configuration_clk;
+
   function automatic logic [2:0] count_events(input logic [3:0] events);
     return 3'(events[0]) + 3'(events[1]) + 3'(events[2]) + 3'(events[3]);
   endfunction
@@ -125,27 +136,70 @@ module rsu_regs (
   // configuration registers
   assign write_access = reg_access & reg_write;
 
-  always_ff @(posedge clk) begin
+  assign huber_write = write_access & (reg_addr == ADDR_HUBER);
+  assign prior_write = write_access & (reg_addr == ADDR_PRIOR);
+  assign depth_floor_write = write_access & (reg_addr == ADDR_FLOOR);
+  assign image_write = write_access & (reg_addr == ADDR_IMAGE);
+
+  rsu_clock_gate u_huber_gate (
+    .clk(clk),
+    .enable(huber_write | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(huber_clk)
+  );
+
+  rsu_clock_gate u_prior_gate (
+    .clk(clk),
+    .enable(prior_write | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(prior_clk)
+  );
+
+  rsu_clock_gate u_depth_floor_gate (
+    .clk(clk),
+    .enable(depth_floor_write | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(depth_floor_clk)
+  );
+
+  rsu_clock_gate u_image_gate (
+    .clk(clk),
+    .enable(image_write | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(image_clk)
+  );
+
+  always_ff @(posedge huber_clk) begin
     if (!rst_n) begin
       huber <= '0;
+    end else begin
+      huber <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge prior_clk) begin
+    if (!rst_n) begin
       prior <= '0;
+    end else begin
+      prior <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge depth_floor_clk) begin
+    if (!rst_n) begin
       depth_floor <= '0;
+    end else begin
+      depth_floor <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge image_clk) begin
+    if (!rst_n) begin
       width <= WIDTH_RESET;
       height <= HEIGHT_RESET;
-    end else if (write_access) begin
-      if (reg_addr == ADDR_HUBER) begin
-        huber <= reg_wdata[15:0];
-      end
-      if (reg_addr == ADDR_PRIOR) begin
-        prior <= reg_wdata;
-      end
-      if (reg_addr == ADDR_FLOOR) begin
-        depth_floor <= reg_wdata;
-      end
-      if (reg_addr == ADDR_IMAGE) begin
-        width <= reg_wdata[11:0];
-        height <= reg_wdata[27:16];
-      end
+    end else begin
+      width <= reg_wdata[11:0];
+      height <= reg_wdata[27:16];
     end
   end
 
@@ -208,14 +262,21 @@ module rsu_regs (
   end
 
   // configuration pins follow the registers only while no run or drain is pending or under way
-  always_ff @(posedge clk) begin
-    if (!cfg_hold) begin
-      slice_cfg_huber <= {4{huber}};
-      slice_cfg_prior <= {4{prior}};
-      slice_cfg_floor <= {4{depth_floor}};
-      slice_cfg_width <= {4{width}};
-      slice_cfg_height <= {4{height}};
-    end
+  // pin registers behind a gate: their branch of the tree must not arrive earlier than the free one,
+  // or the hold budget at the slice's configuration pins shrinks
+  rsu_clock_gate u_configuration_gate (
+    .clk(clk),
+    .enable(!cfg_hold),
+    .scan_en(scan_en),
+    .gated_clk(configuration_clk)
+  );
+
+  always_ff @(posedge configuration_clk) begin
+    slice_cfg_huber <= {4{huber}};
+    slice_cfg_prior <= {4{prior}};
+    slice_cfg_floor <= {4{depth_floor}};
+    slice_cfg_width <= {4{width}};
+    slice_cfg_height <= {4{height}};
   end
 
   // read and error decode

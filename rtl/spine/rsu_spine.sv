@@ -128,6 +128,7 @@ module rsu_spine (
     .clk(clk),
     .presetn(presetn),
     .core_rst_n(control_rst_n),
+    .scan_en(scan_en),
     .request(request),
     .request_addr(request_addr),
     .request_write(request_write),
@@ -146,6 +147,7 @@ module rsu_spine (
   rsu_regs u_regs (
     .clk(clk),
     .rst_n(control_rst_n),
+    .scan_en(scan_en),
     .reg_access(reg_access),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
