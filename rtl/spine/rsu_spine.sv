@@ -128,6 +128,7 @@ module rsu_spine (
     .clk(clk),
     .presetn(presetn),
     .core_rst_n(control_rst_n),
+    .scan_en(scan_en),
     .request(request),
     .request_addr(request_addr),
     .request_write(request_write),
@@ -146,6 +147,7 @@ module rsu_spine (
   rsu_regs u_regs (
     .clk(clk),
     .rst_n(control_rst_n),
+    .scan_en(scan_en),
     .reg_access(reg_access),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -173,6 +175,7 @@ module rsu_spine (
   rsu_loader u_loader (
     .clk(clk),
     .rst_n(loader_rst_n),
+    .scan_en(scan_en),
     .win_valid(win_valid),
     .win_ready(win_ready),
     .win_data(win_data),
@@ -190,6 +193,7 @@ module rsu_spine (
   rsu_merge u_merge (
     .clk(clk),
     .rst_n(merge_rst_n),
+    .scan_en(scan_en),
     .slice_out_valid(slice_out_valid),
     .slice_out_ready(slice_out_ready),
     .slice_out_data(slice_out_data),
