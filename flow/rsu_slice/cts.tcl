@@ -63,6 +63,12 @@ foreach gate $sram_gates {
   }
   set buffer [lindex $nearest 0]
   set parent [buffer_input_net $buffer]
+  # The gate is about 50 ps slower than a leaf buffer at SS, so it hangs one level higher where
+  # the tree has one.
+  set upper [clock_driver $parent]
+  if {$upper ne "NULL" && ![string match ICG* [[$upper getMaster] getName]] && [free_clock_net [buffer_input_net $upper]]} {
+    set parent [buffer_input_net $upper]
+  }
   $gate swapMaster $sram_gate_master
   $gate setLocation {*}[$buffer getLocation]
   $gate setPlacementStatus PLACED
