@@ -1,0 +1,75 @@
+# power by unit and group, for the workload of the sign-off run and for idle
+# The analysis reads what the sign-off's power check read: the layout, the typical parasitics, the
+# ports' drivers and loads, and the TT Liberty of all three threshold voltages.
+POWER_BUILD ?= $(BUILD)/power
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_FLOW ?= $(BUILD)/flow
+POWER_THREADS ?= 2
+POWER_KIT_LIBS ?= $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*))
+POWER_ALLOWANCE ?= signoff/rsu_slice.limits.toml
+POWER_MACRO_MODELS ?= $(wildcard rtl/macro_models/*.sv)
+POWER_CELL_MODELS ?= $(POWER_BUILD)/cells/asap7_cells.v
+POWER_IDLE_CYCLES ?= 4000
+POWER_IDLE_SLICE ?= u_slice0
+POWER_IDLE_SAIF = $(POWER_BUILD)/idle/idle.saif
+POWER_IDLE_NETLISTS = $(POWER_BUILD)/idle/rsu_slice.v $(POWER_BUILD)/idle/rsu.v
+
+power_libs = $(POWER_KIT_LIBS) $(sort $(wildcard $(POWER_SIGNOFF)/$(1)/power/macro*.lib))
+
+# one analysis: level, activity, output folder
+define power_analysis
+	@mkdir -p $(3)
+	@test -n "$(POWER_KIT_LIBS)" || { echo "power: no TT Liberty under $(FLOW_HOME)"; exit 1; }
+	env POWER_LIBS="$(call power_libs,$(1))" POWER_DB=$(POWER_SIGNOFF)/$(1)/layout/final.odb \
+	  POWER_SPEF=$(POWER_SIGNOFF)/$(1)/parasitics/TT.spef POWER_SDC=$(POWER_SIGNOFF)/$(1)/power/ports.sdc \
+	  POWER_ACTIVITY=$(2) POWER_OUT=$(3) \
+	  openroad -no_splash -no_init -threads $(POWER_THREADS) -exit scripts/power_breakdown.tcl > $(3)/power.log 2>&1 \
+	  || { grep -E '^(Error|power)' $(3)/power.log; exit 1; }
+	@grep -q '^POWER FINISHED' $(3)/power.log || { echo "power: analysis of $(1) did not finish"; exit 1; }
+	@grep '^power:' $(3)/power.log
+endef
+
+.PHONY: power-breakdown power-idle
+
+power-breakdown:
+	$(call power_analysis,rsu_slice,$(POWER_SIGNOFF)/rsu_slice/activity/activity.tcl,$(POWER_BUILD)/workload/rsu_slice)
+	$(call power_analysis,rsu,$(POWER_SIGNOFF)/rsu/activity/activity.tcl,$(POWER_BUILD)/workload/rsu)
+	python3 scripts/power_breakdown.py table --level slice --clock clk \
+	  --cells $(POWER_BUILD)/workload/rsu_slice/cells.tsv --pins $(POWER_BUILD)/workload/rsu_slice/pins.tsv \
+	  --allowance $(POWER_ALLOWANCE) --report $(POWER_SIGNOFF)/rsu_slice/report.json \
+	  --title "Slice power, workload" --out $(POWER_BUILD)/workload/slice
+	python3 scripts/power_breakdown.py table --level top --clock clk pclk --block rsu_slice \
+	  --cells $(POWER_BUILD)/workload/rsu/cells.tsv --pins $(POWER_BUILD)/workload/rsu/pins.tsv \
+	  --report $(POWER_SIGNOFF)/rsu/report.json \
+	  --title "Spine power, workload" --out $(POWER_BUILD)/workload/spine
+	python3 scripts/power_breakdown.py unit --slice-table $(POWER_BUILD)/workload/slice.csv \
+	  --top-table $(POWER_BUILD)/workload/spine.csv --title "Unit power, workload" --out $(POWER_BUILD)/workload/unit
+
+$(POWER_CELL_MODELS): scripts/kit_cell_models.py
+	python3 scripts/kit_cell_models.py --out $@
+
+# the netlists without fillers and taps, which have no simulation model
+$(POWER_BUILD)/idle/%.v: $(POWER_FLOW)/%/final.v
+	@mkdir -p $(dir $@)
+	grep -v '^ *[A-Za-z0-9_]* [^ ]* ();$$' $< > $@
+
+$(POWER_IDLE_SAIF): tests/idle/idle_tb.sv $(POWER_CELL_MODELS) $(POWER_IDLE_NETLISTS)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	$(power_idle_sim)
+
+power-idle: $(POWER_IDLE_SAIF)
+	python3 scripts/power_breakdown.py activity --saif $(POWER_IDLE_SAIF) --scope idle_tb/dut/$(POWER_IDLE_SLICE) \
+	  --netlist $(POWER_BUILD)/idle/rsu_slice.v --cycles $(POWER_IDLE_CYCLES) --out $(POWER_BUILD)/idle/rsu_slice.activity
+	python3 scripts/power_breakdown.py activity --saif $(POWER_IDLE_SAIF) --scope idle_tb/dut \
+	  --netlist $(POWER_BUILD)/idle/rsu.v --cycles $(POWER_IDLE_CYCLES) --out $(POWER_BUILD)/idle/rsu.activity
+	$(call power_analysis,rsu_slice,$(POWER_BUILD)/idle/rsu_slice.activity,$(POWER_BUILD)/idle/rsu_slice)
+	$(call power_analysis,rsu,$(POWER_BUILD)/idle/rsu.activity,$(POWER_BUILD)/idle/rsu)
+	python3 scripts/power_breakdown.py table --level slice --clock clk \
+	  --cells $(POWER_BUILD)/idle/rsu_slice/cells.tsv --pins $(POWER_BUILD)/idle/rsu_slice/pins.tsv \
+	  --allowance $(POWER_ALLOWANCE) --title "Slice power, idle" --out $(POWER_BUILD)/idle/slice
+	python3 scripts/power_breakdown.py table --level top --clock clk pclk --block rsu_slice \
+	  --cells $(POWER_BUILD)/idle/rsu/cells.tsv --pins $(POWER_BUILD)/idle/rsu/pins.tsv \
+	  --title "Spine power, idle" --out $(POWER_BUILD)/idle/spine
+	python3 scripts/power_breakdown.py unit --slice-table $(POWER_BUILD)/idle/slice.csv \
+	  --top-table $(POWER_BUILD)/idle/spine.csv --title "Unit power, idle" --out $(POWER_BUILD)/idle/unit
