@@ -8,6 +8,8 @@ from pathlib import Path
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdhoBDHO][0-9a-fA-FxXzZ_]+|\d+|\S")
 BUFFER = re.compile(r"^(BUF|HB|assign$)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+# integrated clock gates, which pass the clock from CLK to GCLK whenever scan_en is high
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 class Netlist:
@@ -129,6 +131,8 @@ class Netlist:
             cell = self.instances[inst][0]
             if (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "Y":
                 return inst, cell
+            if CLOCK_GATE.match(cell) and pin == "GCLK":
+                return inst, cell
         return None, None
 
 
@@ -148,7 +152,7 @@ def clock_port(netlist, net):
         if inst is None:
             return None, inverted
         inverted ^= bool(INVERTER.match(cell))
-        net = netlist.instances[inst][1].get("A")
+        net = netlist.instances[inst][1].get("CLK" if CLOCK_GATE.match(cell) else "A")
     return None, inverted
 
 

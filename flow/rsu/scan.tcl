@@ -1,4 +1,4 @@
-# What drives a net, seen through buffers and inverters: {port NAME}, {inst INSTANCE} or nothing.
+# What drives a net, seen through buffers, inverters and clock gates: {port NAME}, {inst INSTANCE} or nothing.
 proc source_of {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
@@ -12,6 +12,11 @@ proc source_of {net} {
     }
     if {$driver eq "NULL"} {
       return {}
+    }
+    # a clock gate passes its clock input to the gated registers, and is open in shift
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
       return [list inst $driver]
