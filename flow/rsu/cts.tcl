@@ -107,18 +107,23 @@ set skew_bound {}
 if {[info exists ::env(TREE_SKEW_OPTION)]} {
   set skew_bound [list $::env(TREE_SKEW_OPTION) $skew_target]
 }
-# With a list of nets, the tree builder leaves the nets behind clock gates as they stand, so every
-# gate's output is listed too and gets a tree balanced with the rest.
-set tree_nets [list $branch_net(north) $branch_net(south) $bus_clock_net]
+# With a list of nets, the tree builder leaves the nets behind clock gates as they stand. The
+# gates' own trees are therefore built first, and the branch trees after them, so that the branches
+# are balanced with the time behind each gate. Built in one call, the gated registers of the spine
+# came 100 to 170 ps after the slices' registers at SS.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[$inst findITerm GCLK] getNet]
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-puts [format "clock: trees on %d nets, %d of them behind clock gates" [llength $tree_nets] \
-  [expr {[llength $tree_nets] - 3}]]
-clock_tree_synthesis -clk_nets $tree_nets \
-  -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {*}$skew_bound
+puts [format "clock: %d nets behind clock gates" [llength $gated_nets]]
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers {*}$skew_bound
+}
+clock_tree_synthesis -clk_nets [list $branch_net(north) $branch_net(south) $bus_clock_net] \
+  -buf_list $tree_buffers {*}$skew_bound
 
 # port budgets now count from the mean register arrival
 set ::clock_tree_built 1

@@ -23,6 +23,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
+# Scan hops between registers behind different clock gates can miss hold by a few ps once the
+# wires are extracted, so hold is repaired here too, on the same extracted wires.
+repair_timing -hold -hold_margin 2
 detailed_placement
 set touched [dict create]
 foreach inst [$block getInsts] {
