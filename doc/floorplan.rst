@@ -19,7 +19,7 @@ The unit is a rectangle with four copies of the hardened slice in its corners an
     +-------------------+--+-------+--+-------------------+
       south band: sample pins in slice order, west to east
 
-The sizes below are those of the design as built. Unless a figure names another source, it comes from the floorplan logs, stage reports and DEF files of the layouts of commit 4583534, which took the slice to GDS and the top to GDS with the slice merged in. The clean rebuild of commit dea207f, from an empty build folder, rebuilt both levels with final DEF files identical to those, byte for byte, and its stage reports give the same figures. The flat clock and boundary figures, the power and IR-drop figures and the sign-off results come from that rebuild and the whole sign-off run that followed it, in which the project's own checks ran as well (RSU project checks, section Results). The section Sources of the figures separates settings, measurements, derived figures and estimates.
+Release 1.1 keeps both outlines, every pin position and the scripts' placement rules of release 1.0, and adds clock gates to the RTL and a threshold-voltage recovery stage after routing (sections Clock gates and Threshold voltage). Its layout figures are in the run record Clock gating and threshold-voltage recovery and in the README. The sizes below are those of release 1.0 as built. Unless a figure names another source, it comes from the floorplan logs, stage reports and DEF files of the layouts of commit 4583534, which took the slice to GDS and the top to GDS with the slice merged in. The clean rebuild of commit dea207f, from an empty build folder, rebuilt both levels with final DEF files identical to those, byte for byte, and its stage reports give the same figures. The flat clock and boundary figures, the power and IR-drop figures and the sign-off results come from that rebuild and the whole sign-off run that followed it, in which the project's own checks ran as well (RSU project checks, section Results). The section Sources of the figures separates settings, measurements, derived figures and estimates.
 
 Slice
 -----
@@ -38,7 +38,7 @@ With A = 23,659 um2 of cells and macros (below), the plan's 176.04 um slice woul
 Width
 ~~~~~
 
-The width is set by the starting utilization of 62% over cells and macros, and rounded up to 0.432 um, which both the placement sites and the M5 tracks divide.
+The width was set in release 1.0 by the starting utilization of 62% over cells and macros, and rounded up to 0.432 um, which both the placement sites and the M5 tracks divide. It is now fixed at that value, 207.792 um, because the chip has placed the unit by its 1.0 abstract, and the floorplan reports the starting utilization at it. The gated slice of release 1.1 has 11,937 um2 of cells after synthesis, without the hold multiplexers that its gates replaced, and starts at 57.4%.
 
 ===================  =====  ============  ==========
 Macro                Count  Size (um)     Area (um2)
@@ -215,12 +215,14 @@ M7      vertical straps, 0.544 um, VDD at x = 5.508 um and VSS at         10.8  
 M8      horizontal mesh, 1.6 um, VSS at y = 5.4 um and VDD at 16.2 um     21.6        whole unit
 M8      one more stripe of the north band's missing net, VSS at                       north band
         y = 390.04 um
+M8      one more stripe of the south band's missing net, VDD at                       south band
+        y = 1.7 um (release 1.1)
 M9      vertical mesh, 1.6 um, VSS at x = 5.4 um and VDD at 16.2 um       21.6        whole unit
 ======  ================================================================  ==========  ===============================================
 
 The M7 straps connect down to the slices' M6 supply pins. They are placed symmetrically about the spine centre line, VSS 2.7 um west of it and VDD 2.7 um east, so the nearest straps stand 2.64 um from the slices' pin edges, where their vias down to M6 would otherwise crowd the pins. M6 straps are kept out of 1 um strips along the north and south edges, because the pins there stand on M5 and M7 and a strap along the edge lay across every one of them. In the first routing that strap caused most of the 91 markers at the top. The sample lanes stop at the south band, where the buses turn to their pins, so the band's relay registers below the lanes are fed from straps overhead and not sideways on M5 and M6. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch breaks the cut spacing rule. The V8 arrays between M8 and M9 use 0.114 um, because the default pitch fails the GDS wire check.
 
-The mesh leaves the south band with no M8 stripe of VDD, as it leaves the north band with none of VSS. The grid script therefore also asks for one VDD stripe along the south band, at y = 2.0 um. The grid generator's report lists that stripe, but it is not in the layout. The lowest M8 stripe in the final DEF of the rebuild at commit dea207f is the VSS stripe at y = 5.4 um. Moving the stripe or changing the order of the grid definitions did not bring it back, and the cause is not known. The south band's VDD comes from the mesh stripe at y = 16.2 um, and the table above lists only the stripes that the layout holds.
+The mesh leaves the south band with no M8 stripe of VDD, as it leaves the north band with none of VSS, so the grid script adds one stripe of the missing net along each band. In release 1.0 the south stripe was asked for at y = 2.0 um and was not in the layout, although the grid generator's report listed it. A sweep of stripe centres showed that the generator leaves out, without a message, a stripe within 2.0 um of an M8 stripe defined before it, which is twice the spacing of wide M8. The stripe at 2.0 um (1.2 to 2.8 um) was 1.8 um from the mesh's VSS stripe at 4.6 to 6.2 um. Release 1.1 centres it at 1.7 um, 2.1 um clear, and the layout holds it with 40 M7 and 20 M9 via arrays. The VDD M7 straps and M9 stripes then reach down to it, so the VDD supply pins of the abstract now start at y = 0.9 um instead of 15.4 um. On the 1.0 layout with the stripe added, the own IR check of the top read 1.069% on VDD and 1.146% on VSS, against 1.563% and 0.963% without it.
 
 Layout results
 ~~~~~~~~~~~~~~
@@ -261,7 +263,9 @@ Core clock tree
 
 ``clk`` enters at the north edge on M7, at x = 218.832 um, one M7 track east of the spine's centre line. A root buffer 1 um below the pin drives a trunk of BUFx12f buffers down the centre line to the centre of the unit (y = 196.02 um), in four steps of about 49 um. Steps of no more than 50 um keep the trunk's slew under 30 ps at the slow corner. At the centre the trunk splits into a north and a south branch of two steps each, which end at the height of the slice clock pins (y = 99.98 um for the south slices and 291.98 um for the north slices). The pins stand on the slices' spine edges, about 11 um to either side of the centre line (x = 207.757 um and 229.859 um). Every path from the unit's pin to a slice clock pin is therefore about 300 um long, the north ones included, since they go by way of the centre. The spine's own leaf trees hang on the same two branches, and the tree builder balances them against the slices' insertion, which the slice timing views carry.
 
-Inside a slice the clock pin is at mid-height on the spine edge, so the farthest sinks, at the west corners of the west banks, are about 208 um across and 92 um up or down, some 300 um of Manhattan distance. The slice's register tree has 479 clock buffers, 422 of them leaf buffers. Each SRAM clock pin has a BUFx12f leaf buffer of its own, driven from the net above the register leaf buffer nearest the SRAM. The SRAM clock pin takes 25 fF, as much as 50 flip-flops. Hung on a register leaf, it was clocked about 25 ps late and slowed the edges of its neighbours, and the first routing read 91.3 ps of skew at the slow corner.
+Clock gates stand in the RTL behind the wrapper ``rsu_clock_gate`` (316 in a slice and 47 in the spine in release 1.1), with ``scan_en`` on every test enable. At the top the trees behind the spine's gates are built first and the branch trees after them, because the tree builder, given the gates' output nets in the same call, left the spine's gated registers up to 170 ps after the slices' at SS. Built in that order, the branches are balanced with the time behind each gate (run record Clock gating and threshold-voltage recovery).
+
+Inside a slice the clock pin is at mid-height on the spine edge, so the farthest sinks, at the west corners of the west banks, are about 208 um across and 92 um up or down, some 300 um of Manhattan distance. The slice's register tree has 479 clock buffers, 422 of them leaf buffers. In release 1.0 each SRAM clock pin had a BUFx12f leaf buffer of its own, driven from the net above the register leaf buffer nearest the SRAM. In release 1.1 the SRAM's clock gate (sized to ICGx5) takes that buffer's place one level higher, because the gate is about 50 ps slower than a leaf buffer at SS. The SRAM clock pin takes 25 fF, as much as 50 flip-flops. Hung on a register leaf, it was clocked about 25 ps late and slowed the edges of its neighbours, and the first routing read 91.3 ps of skew at the slow corner.
 
 Until the tree is built, the top places with the slice clock pins set 320 ps early, the planned insertion inside a slice, so that a spine register and the slice register it feeds are timed on nearly the same edge, as they will be once the tree balances them.
 

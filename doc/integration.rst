@@ -159,10 +159,10 @@ The unit has one supply pair, ``VDD`` and ``VSS``. The chip connects to the unit
 Net  M9 stripe centres, x (um)   Count  From, to, y (um)
 ===  ==========================  =====  ====================
 VSS  5.4 + 21.6k, k = 0 to 19    20     4.6 to 390.84
-VDD  16.2 + 21.6k, k = 0 to 19   20     15.4 to 384.2
+VDD  16.2 + 21.6k, k = 0 to 19   20     0.9 to 384.2
 ===  ==========================  =====  ====================
 
-The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below runs over the full width with the same pitch, 18 stripes of each net, VSS at y = 5.4 + 21.6k um and VDD at y = 16.2 + 21.6k um (k = 0 to 17), and one more VSS stripe runs along the north band at y = 390.04 um. The grid script also asks for a VDD stripe along the south band at y = 2.0 um, which the grid generator's report lists, but the layout does not hold it and the cause is not known (RSU floorplan and clocking, section Layers and power grid). The lowest VDD stripe on M8 is therefore the one at y = 16.2 um.
+The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below runs over the full width with the same pitch, 18 stripes of each net, VSS at y = 5.4 + 21.6k um and VDD at y = 16.2 + 21.6k um (k = 0 to 17), and one more VSS stripe runs along the north band at y = 390.04 um. One more VDD stripe runs along the south band at y = 1.7 um (release 1.1), and the VDD M9 stripes reach down to it, so they start at y = 0.9 um. In release 1.0 that stripe was missing from the layout and the VDD stripes started at y = 15.4 um. Every supply shape of the 1.0 abstract lies inside a supply pin of the 1.1 abstract, which the hand-off check holds (RSU floorplan and clocking, section Layers and power grid).
 
 The supply pins of the abstract are these M9 stripes (section Hand-off views).
 
@@ -277,6 +277,6 @@ Bits        Chains           Clock  Flip-flops a chain
 35          spine            pclk   82
 ==========  ===============  =====  ==================
 
-The longest chain sets the shift time, 2,585 cycles or 25.9 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The unit's clock gates, one in front of each SRAM's clock pin so far, are opened by ``scan_en`` during shift, so every chain and every macro is clocked in shift mode. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
+The longest chain sets the shift time, 2,585 cycles or 25.9 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The unit's clock gates (one in front of each SRAM's clock pin, 316 in each slice and 47 in the spine in all) are opened by ``scan_en`` during shift, so every chain and every macro is clocked in shift mode. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
 
 Shift timing across both levels passes with 6,832.2 ps of setup slack at the slow corner and 7.3 ps of hold slack at the fast corner in the flat check of the run at commit dea207f. The scan pins run straight between the unit's scan ports and the slices, with no spine register between, so the slice gives each of its scan pins 4,500 ps of the 10 ns shift cycle as its budget. The flat check meets those budgets in all four contexts with at least 80.7 ps to spare.
