@@ -53,13 +53,13 @@ The check does not cover scan mode, the power-up state, glitches and clock-domai
 Scan shift
 ----------
 
-The chains are found by tracing the netlist from each ``scan_in`` bit. A chain passes from a scan flip-flop's output to the scan input of the next, through buffers, inverters and assignments, and ends at the ``scan_out`` bit of the same index. At the top a chain that enters a slice continues at the slice's ``scan_out`` pin of the same index, with the length and polarity found in the slice's own netlist. Tracing fails when a chain ends anywhere else, fans out to two scan inputs, reaches a flip-flop twice, runs on more than one clock or on an inverted clock, or when a scan flip-flop is left in no chain. The slice must have 8 chains and the top 36.
+The chains are found by tracing the netlist from each ``scan_in`` bit. A chain passes from a scan flip-flop's output to the scan input of the next, through buffers, inverters and assignments, and a flip-flop's clock is traced back through buffers, inverters and clock gates (from a gate's output to its clock input, since every gate is open in shift), and ends at the ``scan_out`` bit of the same index. At the top a chain that enters a slice continues at the slice's ``scan_out`` pin of the same index, with the length and polarity found in the slice's own netlist. Tracing fails when a chain ends anywhere else, fans out to two scan inputs, reaches a flip-flop twice, runs on more than one clock or on an inverted clock, or when a scan flip-flop is left in no chain. The slice must have 8 chains and the top 36.
 
 The testbench holds the netlist in shift mode (``scan_en`` high) with every other input low, and runs each clock at 10 ns, the clocks a quarter period apart. A random pattern is fed into each chain on the falling edge of its own clock. Every bit must come out at the chain's ``scan_out`` exactly as many edges later as the chain has flip-flops, for 256 bits. The kit's scan flip-flops have only an inverted output, so a chain of odd length returns the complement of its input, and the polarity found by tracing is applied. The netlist runs from an unknown state with the kit's cell models, without timing, and with the project's SRAM models.
 
 At the top the slices are stand-ins. Each passes every chain through a shift register of the length that the slice's own chain has, so the top run checks the top's wiring of the slice chains, and the slice run checks the slices.
 
-The check does not cover capture cycles, shift timing or the drive of the ``scan_en`` tree. ``SCAN_STAGE`` picks a stage, and ``SCAN_NETLIST_SLICE`` and ``SCAN_NETLIST_TOP`` give a netlist directly.
+Before the tracer passed clock gates, it failed all eight chains of the gated slice netlist of release 1.1 (flops on several clocks, one of them none), which is how it was seen to fail on a gated netlist. The check does not cover capture cycles, shift timing or the drive of the ``scan_en`` tree. ``SCAN_STAGE`` picks a stage, and ``SCAN_NETLIST_SLICE`` and ``SCAN_NETLIST_TOP`` give a netlist directly.
 
 Four-state reset
 ----------------
@@ -149,6 +149,8 @@ The check was seen to fail on two bad inputs when it was written (commit 46fdfa2
 
 Both inputs were run again on the layouts of commit dea207f (the open clock pin in a scratch folder, the setup cut in the project's build folder, whose layouts are identical). The open clock pin left 42,527 endpoints unconstrained and failed the same 23 items. The 200 ps cut no longer failed, because ``setup/func/FF`` is +218.4 ps on these layouts, so the case now takes 300 ps (330 ps of setup uncertainty in place of 30). Run with the command above, it took ``setup/func/FF`` to -81.6 ps and failed (34 of 35 items pass), and with the test's pending rows the miss became ``OPEN`` and ``hold/func/FF`` failed with ``remove the row``.
 
+In shift mode the constraints hold ``scan_en`` at 1 by case analysis, and so every clock gate's test enable. The router's timer passes the clock through such a gate, so on the gated layouts of release 1.1 all 88,503 registers and SRAMs have a clock in shift. An SDC that stops the clock at every gate (``tests/cases/flat/gates_closed.sdc``, run as ``make flat-timing FLAT_MODES=shift FLAT_CORNERS=SS FLAT_SDC=tests/cases/flat/gates_closed.sdc``) left 165,468 endpoints unconstrained and failed six items, so a timer that lost the clock at the gates would fail the check.
+
 The check does not cover crosstalk, the ``pclk`` tree, or whether the top's layout is clean. A false path that the constraints leave timed, such as the scan inputs in ``func``, is reported like any other.
 
 IR drop of the top
@@ -170,7 +172,7 @@ Hand-off views
 
 ``scripts/check_handoff.py`` reads the views that ``make handoff`` writes. The abstract must be a block named ``rsu`` of the routed unit's size with the supply pins VDD and VSS and no pin or blockage shape beyond its outline, and the netlist, the pin map and the Liberty view of every corner must have exactly its signal pins with the same directions. Every data input of a view must have setup and hold checks, except ``scan_en`` and ``scan_in``, which the functional constraints hold by case analysis, and every output must have a clock-to-output arc. The views are given from the slowest corner to the fastest, and each output's worst clock-to-output must be shorter in every view than in the one before, since a view written with several corners loaded takes the slow corner's delays. Both modes' constraints must create ``clk``. A miss listed in signoff/pending under ``handoff.ITEM`` (the item's name with dashes) stays open, and a listed item that passes fails.
 
-The check failed when the slow view was given as the fast one (461 of 461 outputs not faster than the typical view) and when the slice's DEF was given as the unit's layout (abstract size). Both failed in the same way on the views of commit dea207f, in a scratch run. The abstract of commit 45decf5 failed the outline item (15 of 1,312 shapes beyond it, the blockages from y = -0.023 um to 392.063 um). With the rows of ``tests/cases/handoff/pending`` (``--pending``), the first miss became ``OPEN`` and the listed, passing abstract size failed, on those views too. It does not compare the views' arcs with flat timing. The chip context check below uses the views in a chip.
+The check failed when the slow view was given as the fast one (461 of 461 outputs not faster than the typical view) and when the slice's DEF was given as the unit's layout (abstract size). Both failed in the same way on the views of commit dea207f, in a scratch run. The abstract of commit 45decf5 failed the outline item (15 of 1,312 shapes beyond it, the blockages from y = -0.023 um to 392.063 um). With the rows of ``tests/cases/handoff/pending`` (``--pending``), the first miss became ``OPEN`` and the listed, passing abstract size failed, on those views too. The chip has placed release 1.0, so the pin map and the abstract are also compared with 1.0's, kept as references in ``tests/cases/handoff/`` (the pin map as written, and a table of the abstract written by ``scripts/abstract_table.py``). Every port must keep its direction, edge, layer and position to the nanometre, every signal pin its layers and shapes, the outline its size and the blockages their extent on each layer. Supply pins may grow with the grid, but every supply shape of 1.0 must lie inside a supply pin of the same net and layer. ``make check-handoff-bad`` runs the check against three bad references (a pin moved by 0.072 um, an outline 0.432 um wider, a VDD shape moved by 0.5 um), and passes only if each fails its own items. It does not compare the views' arcs with flat timing. The chip context check below uses the views in a chip.
 
 Chip context
 ------------
