@@ -400,6 +400,106 @@ smallest normal                          is built to give
 the smallest normal
 =======================================  ===============================================================================
 
+Sign-off mutant check on the gated RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off mutant check on the gated RTL (commit d7f936e and later) drew new mutants at both levels and passed both bars.
+
+=======  ===================  ===================  =====================  =====================
+Level    Caught, 1.0          Control, 1.0         Caught, gated RTL      Control, gated RTL
+=======  ===================  ===================  =====================  =====================
+slice    28 of 30             19 of 20             27 of 30               19 of 20
+top      26 of 30             17 of 20             28 of 30               17 of 20
+=======  ===================  ===================  =====================  =====================
+
+Nine mutants survived. Six of them were applied by hand to a scratch copy of the RTL, outside the repository, and the unit test of their part of the slice was run against it, ``make test-backend`` for the back end and ``make test-front`` for the front end and the slice's control. A change in one of the slice's modules was made in every instance of the module.
+
+==============================================  ======================  ===================================================
+Survivor                                        Verdict                 Reason
+==============================================  ======================  ===================================================
+slice 6: accumulator bank 6 write enable        no change at the ports  every read of bank 6 also writes zero to the word,
+stuck at 1 (``next_we[6]``, line 116 of                                 because a read selects no unit's write data. The
+``rtl/slice/rsu_acc.sv``)                                               memory still returns the old word, and the op's
+                                                                        own write-back, or the drain's clearing write,
+                                                                        rewrites it four cycles later. A read of the same
+                                                                        word one, two or four cycles later is never issued
+                                                                        (spacing rules), one three cycles later is
+                                                                        forwarded, and a core reset between the two is
+                                                                        followed by the clear pass
+slice 14: a write of the pair table also        no change at the ports  the check's netlist of this draw puts the changed
+grants the warp (line 42 of                                             constant on the grant that the table's write enable
+``rtl/slice/rsu_fe_pairs.sv``)                                          selects, as for survivor 15 of 1.0. Pair entries
+                                                                        are written only while the slice's ``busy`` is low,
+                                                                        and then the warp is idle with its tail done. An
+                                                                        idle warp only loads its matrix and base registers
+                                                                        from the stray data, and the first read of every
+                                                                        target loads them again before the base products
+                                                                        use them
+slice 33: bit 5 of slot 1's Schur scale         reachable               every Schur term of a point held in point slot 1
+inverted (``g_scale[1].scale_word``)                                    is off by 2^-18 of its value, far inside the
+                                                                        bench's tolerance. The bench compares Schur terms
+                                                                        exactly only in ``exact_scale``, with one point a
+                                                                        slice, which does not take slot 1
+slice 111 (control): ``drain_active`` falls     reachable               ``busy`` falls while the drain's last beat still
+while ``out_valid`` is high (line 213 of                                waits in the out pin register, against the slice
+``rtl/slice/rsu_slice.sv``)                                             interface. At the unit the beat waits there while
+                                                                        the solver holds ``sol_ready`` low at the end of a
+                                                                        drain. STATUS then shows the slice idle, and once
+                                                                        the other slices are idle a start or drain written
+                                                                        in that time is taken where it must be ignored.
+                                                                        The spine keeps ``win_ready``
+                                                                        low, since its own buffer of that slice still
+                                                                        holds the beat's three other quarters
+top 11: bit 14 of operand B stuck at 0 when     reachable               the check's netlist forces the bit when lane 0
+lane 0 reads source 34 (``value_b``, slice 3)                           reads temp 2 as operand B. At one lane temp 2 holds
+                                                                        ey, rp and jy1 in turn, which are read as B by the
+                                                                        products jdy, jx0, jy1, px1 and py1. The bench's
+                                                                        exact phases give these values few significant
+                                                                        bits, so bit 14 is never set there
+top 17: ``packet_head`` stuck at 0 in buffer 0  no change at the ports  as in 1.0: buffer 0 writes slice number 0 into
+                                                                        bits 59:58 of header beat 3, which the slice
+                                                                        always sends as zero
+top 97 (control): warp ``tail_busy`` inverted   no change at the ports  survivor 98 of 1.0. The gated RTL leaves the
+(slice 2)                                                               register's logic as it was
+top 102 (control): residual ``stage_valid``     no change for a legal   survivor 103 of 1.0. The register still shifts in
+not reset (slice 2)                             reset                   ``pixel_start``, which is low from the second cycle
+                                                                        of a reset, so it empties within six cycles
+top 109 (control): the multiplier's             no change for a legal   its input is ``phase[9:4] != 0``, and ``phase`` is
+``operand_valid`` not reset                     reset                   reset, so the register is zero from the second
+(``u_residual.u_sums.u_main``, slice 2)                                 cycle of a reset on. A legal reset lasts at least
+                                                                        eight cycles
+==============================================  ======================  ===================================================
+
+Two unit tests were added or extended for the reachable survivors.
+
+- The back end's ``exact`` test (``tests/backend``) sends points whose every FP32 operation is exact, in any order of evaluation, and compares the depth packets and both drained hosts bit for bit. The Jacobians are small integers, and each of six points has an H_dd' that is a power of two (4, 8 or 16), so the scale and every Schur term are exact. Successive points take both point slots, and three of them have two targets, which fills off-diagonal blocks. Two flagged points have Jd_y = (1 + 2^-9)/4, whose mantissa has bit 14 set. The generator stops unless every expected word is an FP32 value. ``make test-backend`` runs the test at one, two and four lanes, with random ``out_ready``.
+- The front end's test (``tests/front``) holds ``out_ready`` high only one cycle in eight during a drain, so the drain's last beat waits at ``out_valid``. In every cycle ``busy`` must be high while ``out_valid`` is high, and the drain must give exactly two packets.
+
+============================================  ==========================================================  ========================
+Hand copy                                     Result with the change                                       Unchanged RTL
+============================================  ==========================================================  ========================
+slice 6: bank 6 write enable register loads   every back-end run passes with assertions off. With them     all pass
+``next_we`` with bit 6 set                    on, as ``make test-backend`` builds, the
+                                              accumulator's assertion "bank data used without an enabled
+                                              read" stops the first run at cycle 253
+slice 14: grant bit 2 set in every write      ``make test-front`` passes                                   passes
+cycle
+slice 33: slot 1's scale read with bit 5      ``exact`` fails at one lane with 348 errors, the first at     all pass
+inverted                                      sum 0 of host 0 (0.749999 instead of 0.75). ``basic`` and
+                                              ``throughput`` pass at one lane
+slice 111: ``!out_valid`` dropped from the    ``make test-front`` fails: ``busy`` is low for three          passes
+fall of ``drain_active``                      cycles while the last beat waits, and the drain is seen to
+                                              give one packet
+top 11: bit 14 of lane 0's operand B cleared  ``basic`` already fails at one lane with 109 errors (depth    all pass
+when it reads source 34                       word 0 of point 4 is 6.31972e10 instead of 6.31071e10,
+                                              tolerance 6.16e7). ``exact`` fails with 21 errors, the
+                                              first at H_dd' of point 19 (1.125 instead of 1.12549)
+top 109: ``operand_valid`` not reset in       ``make test-front`` passes                                   passes
+every instance of the multiplier
+============================================  ==========================================================  ========================
+
+The unit tests were built with the makefiles' own options, which keep the RTL's assertions, while the sign-off check reads the RTL without them. For survivor 6 the back end was also built with ``--no-assert``. Survivors 17, 97 and 102 were not simulated again, and their verdicts rest on the reasons of 1.0 and on reading the gated RTL. The effect of survivor 111 at the unit was found by reading the RTL of the slice and the spine and was not simulated, because the bench has no case that writes a command while a drain's last beat waits. The sign-off mutant check was not run again with the new tests, since it runs only the bench, so its figures above are unchanged.
+
 Not checked
 -----------
 

@@ -21,7 +21,7 @@ BACKEND_RTL := \
   rtl/slice/rsu_out_packet.sv \
   rtl/slice/rsu_backend.sv
 
-BACKEND_TESTS := basic throughput
+BACKEND_TESTS := basic throughput exact
 
 .PHONY: test-backend backend-rom-check
 
@@ -40,11 +40,13 @@ $(BACKEND_BUILD)/lanes%/Vtb_backend: $(BACKEND_RTL) tests/backend/tb_backend.sv
 $(BACKEND_BUILD)/stim_%.txt: tests/backend/gen_vectors.py
 	python3 tests/backend/gen_vectors.py --test $* --out $(BACKEND_BUILD)
 
-# every lane count runs both tests
+# every lane count runs every test, the exact one compared bit for bit
 test-backend: backend-rom-check $(BACKEND_LANE_COUNTS:%=$(BACKEND_BUILD)/lanes%/Vtb_backend) $(BACKEND_TESTS:%=$(BACKEND_BUILD)/stim_%.txt)
 	set -e; for lanes in $(BACKEND_LANE_COUNTS); do \
 	  $(BACKEND_BUILD)/lanes$$lanes/Vtb_backend +stim=$(BACKEND_BUILD)/stim_basic.txt \
 	    +expect=$(BACKEND_BUILD)/expect_basic.txt +backpressure=1 +verilator+rand+reset+2; \
 	  $(BACKEND_BUILD)/lanes$$lanes/Vtb_backend +stim=$(BACKEND_BUILD)/stim_throughput.txt \
 	    +expect=$(BACKEND_BUILD)/expect_throughput.txt +verilator+rand+reset+2; \
+	  $(BACKEND_BUILD)/lanes$$lanes/Vtb_backend +stim=$(BACKEND_BUILD)/stim_exact.txt \
+	    +expect=$(BACKEND_BUILD)/expect_exact.txt +backpressure=1 +verilator+rand+reset+2; \
 	done

@@ -3,7 +3,8 @@
 
 Records of the front-to-back stream are drawn at random, the expected depth
 packets and drained blocks are computed in double precision with numpy, and
-both are written as text into the build folder:
+both are written as text into the build folder. The exact test uses fixed
+points instead and is compared bit for bit:
 
     python3 tests/backend/gen_vectors.py --test basic --out build/backend
 """
@@ -143,6 +144,39 @@ class Model:
         return sums, tols
 
 
+def exact_record(sxx, sxy, ky=0.0):
+    rec = dict.fromkeys(FIELDS, 0.0)
+    rec.update(rho=1.0, zinv=1.0, fx=1.0, fy=1.0, fx_inv=1.0, fy_inv=1.0,
+               cx=320.0, cy=240.0, xc=321.0, yc=240.0, kx=0.0 if ky else 1.0,
+               ky=ky, sxx=sxx, sxy=sxy, syy=2.0, sxa=2.0, sxb=-1.0, sya=1.0,
+               syb=3.0, saa=5.0, sab=-2.0, sbb=4.0, srx=3.0, sry=-2.0,
+               sra=1.0, srb=-1.0)
+    return rec
+
+
+def exact_points():
+    """Points whose every FP32 operation is exact, for a bit-for-bit compare.
+
+    Integer Jacobians and a depth Hessian that is a power of two give an
+    exact Schur scale, and successive points fill both point slots. The
+    flagged points carry Jd_y = (1 + 2^-9) / 4, whose mantissa has bit 14 set.
+    """
+    schur = [(1, [(0, exact_record(3.0, 1.0))]),
+             (0, [(1, exact_record(7.0, -1.0))]),
+             (1, [(4, exact_record(3.0, 2.0)), (6, exact_record(4.0, 1.0))]),
+             (0, [(0, exact_record(1.0, 1.0)), (5, exact_record(2.0, -1.0))]),
+             (0, [(7, exact_record(15.0, 1.0))]),
+             (1, [(1, exact_record(7.0, 2.0)), (2, exact_record(8.0, 1.0))])]
+    fine = f32(0.25 + 2.0 ** -11)
+    flagged = [(0, [(5, exact_record(0.0, 0.0, ky=fine))]),
+               (1, [(0, exact_record(0.0, 1.0, ky=fine)),
+                    (7, exact_record(0.0, 0.0, ky=-fine))])]
+    points = []
+    for n, (host, records) in enumerate(schur + flagged):
+        points.append((3 * n + 1, host, records))
+    return points
+
+
 def make_points(rng, count, targets, flat_every=0, vary=False):
     points = []
     next_index = 0
@@ -165,7 +199,7 @@ def make_points(rng, count, targets, flat_every=0, vary=False):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--test", default="basic",
-                        choices=["basic", "throughput"])
+                        choices=["basic", "throughput", "exact"])
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--out", default="build/backend")
     args = parser.parse_args()
@@ -174,12 +208,17 @@ def main():
     stim = []
     expect = []
 
+    exact = args.test == "exact"
+
     def drain():
         stim.append("D")
         for host in range(2):
             sums, tols = model.drain(host)
             expect.append("B %d" % host)
             for value, tol in zip(sums, tols):
+                if exact:
+                    assert f32(value) == value, "inexact sum %r" % value
+                    tol = 0.0
                 expect.append("%.17g %.17g" % (value, tol))
 
     def run(points):
@@ -194,6 +233,9 @@ def main():
                                                 int(flagged), len(records)))
             values = [hdd, bd] + [x for hpd in hpds for x in hpd]
             tol = TOLERANCE * max(abs(x) for x in values)
+            if exact:
+                assert all(f32(x) == x for x in values), "inexact point %d" % index
+                tol = 0.0
             expect.append(" ".join("%.17g" % x for x in values) +
                           " %.17g" % tol)
 
@@ -202,6 +244,10 @@ def main():
         run(make_points(rng, 14, 4, flat_every=5, vary=True))
         drain()
         run(make_points(rng, 6, 4))
+        drain()
+    elif exact:
+        drain()
+        run(exact_points())
         drain()
     else:
         run(make_points(rng, 40, 4))

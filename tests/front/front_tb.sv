@@ -14,6 +14,9 @@ module front_tb;
   logic start = 1'b0;
   logic drain = 1'b0;
   logic busy;
+  logic out_ready = 1'b1;
+  logic out_ready_seen = 1'b0;
+  bit paced = 1'b0;
   logic [15:0] cfg_huber;
   logic [11:0] cfg_width;
   logic [11:0] cfg_height;
@@ -66,7 +69,7 @@ module front_tb;
     .ev_flag(ev_flag),
     .ev_reject(ev_reject),
     .out_valid(out_valid),
-    .out_ready(1'b1),
+    .out_ready(out_ready),
     .out_data(out_data),
     .out_last(out_last),
     .smp_req_valid(smp_req_valid),
@@ -148,6 +151,19 @@ module front_tb;
         fail("ev_flag raised by the front end test");
       end
     end
+  end
+
+  // busy until the last beat has left
+  always @(posedge clk) begin
+    if (rst_n && out_valid === 1'b1 && busy !== 1'b1) begin
+      fail("busy low while a packet beat waits at out_valid");
+    end
+    out_ready_seen <= out_ready;
+  end
+
+  // during a drain out_ready is high one cycle in eight, so the drain's last beat waits at out_valid
+  always @(negedge clk) begin
+    out_ready <= !paced || (cycle % 8 == 0);
   end
 
   // records at the back end's port
@@ -246,6 +262,7 @@ module front_tb;
     end
     @(negedge clk);
     drain = 1'b1;
+    paced = 1'b1;
     @(negedge clk);
     drain = 1'b0;
     started = cycle;
@@ -257,10 +274,14 @@ module front_tb;
     end
     while (busy === 1'b1 && cycle - started < WATCHDOG) begin
       @(posedge clk);
-      packets += int'(out_valid === 1'b1 && out_last === 1'b1);
+      packets += int'(out_valid === 1'b1 && out_last === 1'b1 && out_ready_seen === 1'b1);
     end
+    paced = 1'b0;
     if (busy !== 1'b0) begin
       fail("drain did not finish");
+    end
+    if (packets != 2) begin
+      fail($sformatf("drain gave %0d packets, expected 2", packets));
     end
     $display("drain: %0d cycles, %0d packets", cycle - started, packets);
   endtask
