@@ -79,7 +79,8 @@ module idle_tb;
 
   always @(posedge clk) begin
     cycles++;
-    if (ready_at < 0 && win_ready === 1'b1) ready_at = cycles;
+    // registers start at random values, so win_ready counts only once the reset has been released
+    if (ready_at < 0 && rst_n && win_ready === 1'b1) ready_at = cycles;
     if (cycles > IDLE_START && (win_ready !== 1'b1 || sol_valid !== 1'b0 || smp_req_valid !== 4'b0)) begin
       if (faults == 0) $error("idle: the unit left idle at cycle %0d", cycles);
       faults++;
