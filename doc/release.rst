@@ -1,6 +1,8 @@
 RSU release 1.0
 ===============
 
+Release 1.1, the unit's power recovery, is not yet released. Its RTL has clock gates behind a wrapper, its flow builds the trees through them and recovers threshold voltage after routing, and its layouts of commit 75c2006 draw 183.13 mW on the workload and 133.7 mW at idle against 425.39 and 403.34 mW here (run record Clock gating and threshold-voltage recovery, and the README's table). The clean rebuild, the whole sign-off from a clean checkout and the hand-off views of the release are still to be run. This document describes release 1.0.
+
 Release 1.0 of the RSU is commit 9f77ead, and its layouts and figures are those of commit dea207f. It holds the design at one FP32 lane a slice, the scripts that build both levels from RTL to GDS, and the make rules that write the hand-off views. The slice is signed off. The unit is not signed off, because the sign-off command's static IR-drop check of the top stays open as a fault of the command, and the spine's starting utilization is a listed miss of the project's floorplan check.
 
 The release was rebuilt from a clean checkout of commit dea207f (run record Clean rebuild and release runs of 1.0). Commit 9f77ead differs from it only in the README, the documents, runs/, the reasons given in signoff/pending, the flat timing check's bad input and the make rule of the hand-off views, which now runs the flow in a call of its own first. Its layouts are those of that run, and ``make handoff`` in a clean checkout of commit a10751e wrote views equal to the run's, file for file, except for the dates in the GDS records.

@@ -105,6 +105,36 @@ SLVT share of cells                    10.7%           3.6%            2.9%     
 
 The figures are the stage's own reports, with the flow's parasitics. On the 1.0 layouts the stage took the slice's cell leakage at TT from 142.5 to 67.2 uW. Leakage is 1.5% of a slice's power at TT, so the stage matters mainly at SS, where it is about 7 times larger.
 
+Power
+-----
+
+The sign-off ``power`` check ran on the layouts of commit 75c2006 (whole sign-off runs of both levels), and ``make power-idle`` and the breakdown script on the same inputs. Power in mW at TT:
+
+==========================  ============  ============  ============  ============
+Group, one slice            1.0 workload  1.1 workload  1.0 idle      1.1 idle
+==========================  ============  ============  ============  ============
+clock network               12.00         4.16          12.00         3.60
+register clock pins         26.32         3.66          27.77         2.86
+register data               1.24          2.05          0.01          0.01
+combinational logic         4.43          3.83          0.01          0.02
+SRAM Liberty                32.65         4.00          32.55         0.00
+SRAM fixed allowance        24.00         24.00         24.00         24.00
+leakage                     1.57          1.54          1.60          1.55
+total                       102.20        43.24         97.94         32.04
+==========================  ============  ============  ============  ============
+
+=============================  ============  ============  ==================
+Figure                         1.0           1.1           Target
+=============================  ============  ============  ==================
+spine and bands, workload      16.59         10.19         
+unit, workload                 425.39        183.13        at most 340
+spine and bands, idle          11.55         5.57
+unit, idle                     403.34        133.72        at most 161.3 (40%)
+unit, idle, without allowance  307.3         37.7
+=============================  ============  ============  ==================
+
+Both power targets are met. The slice's accumulator is now mostly its fixed SRAM allowance (16 of 22.5 mW). The threshold-voltage recovery saves little at TT, because leakage is 1.5 mW a slice and 1.4 mW of that is the SRAMs'.
+
 Not run or open
 ---------------
 
