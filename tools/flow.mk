@@ -11,7 +11,7 @@ SLICE_SDC := constraints/rsu_slice.sdc constraints/rsu_slice_views.sdc constrain
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 SLICE_SETUP := flow/rsu_slice/setup.tcl $(FLOW_COMMON) $(SLICE_SDC) /opt/signoff/sdc.tcl
 
-.PHONY: flow synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice vt-slice finish-slice views-slice gds-slice check-floorplan-slice early-slice FORCE
+.PHONY: flow synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice vt-slice finish-slice views-slice gds-slice check-floorplan-slice early-slice clone-trial-slice FORCE
 
 # A stage reruns when the hash of its input files and settings changes, not their dates: the stamp
 # is rewritten only then.
@@ -164,3 +164,20 @@ check-floorplan-slice: $(SLICE_DIR)/3_place.odb
 
 early-slice: $(SLICE_DIR)/3_place.odb
 	signoff run signoff/rsu_slice.toml --early $(SLICE_DIR)/3_place.def
+
+# Trial, outside the flow: register gates cloned by placement cluster after the slice's placement,
+# then the slice's tree stage on the result, in a folder of its own.
+CLONE_TRIAL_SPAN ?= 50
+CLONE_TRIAL_DIR = $(BUILD)/trials/clone$(CLONE_TRIAL_SPAN)
+
+clone-trial-slice: $(SLICE_DIR)/3_place.odb
+	@mkdir -p $(CLONE_TRIAL_DIR)/reports $(CLONE_TRIAL_DIR)/logs
+	cp $(SLICE_DIR)/reports/3_place.* $(CLONE_TRIAL_DIR)/reports/
+	env FLOW_OUT=$(CLONE_TRIAL_DIR) TRIAL_PLACE=$(SLICE_DIR)/3_place.odb TRIAL_SPAN=$(CLONE_TRIAL_SPAN) \
+	  laypnr -threads $(SLICE_THREADS) -exit flow/rsu_slice/clone_trial.tcl > $(CLONE_TRIAL_DIR)/logs/3_place.log 2>&1 \
+	  || { tail -20 $(CLONE_TRIAL_DIR)/logs/3_place.log; exit 1; }
+	@grep '^trial:' $(CLONE_TRIAL_DIR)/logs/3_place.log
+	env $(LAYPNR_ENV) FLOW_OUT=$(CLONE_TRIAL_DIR) laypnr -threads $(SLICE_THREADS) -exit flow/rsu_slice/cts.tcl \
+	  > $(CLONE_TRIAL_DIR)/logs/4_cts.log 2>&1 || { tail -20 $(CLONE_TRIAL_DIR)/logs/4_cts.log; exit 1; }
+	@cat $(CLONE_TRIAL_DIR)/reports/4_cts.slack.rpt
+	@grep -E '^corner|skew$$' $(CLONE_TRIAL_DIR)/reports/4_cts.clock.rpt
