@@ -29,7 +29,7 @@ define power_analysis
 	@grep '^power:' $(3)/power.log
 endef
 
-.PHONY: power-breakdown power-idle
+.PHONY: power-breakdown power-idle gate-spread
 
 power-breakdown:
 	$(call power_analysis,rsu_slice,$(POWER_SIGNOFF)/rsu_slice/activity/activity.tcl,$(POWER_BUILD)/workload/rsu_slice)
@@ -73,3 +73,19 @@ power-idle: $(POWER_IDLE_SAIF)
 	  --title "Spine power, idle" --out $(POWER_BUILD)/idle/spine
 	python3 scripts/power_breakdown.py unit --slice-table $(POWER_BUILD)/idle/slice.csv \
 	  --top-table $(POWER_BUILD)/idle/spine.csv --title "Unit power, idle" --out $(POWER_BUILD)/idle/unit
+
+# how far each clock gate's registers lie from it, through the tree behind the gate
+define gate_spread
+	@mkdir -p $(POWER_BUILD)/spread
+	env SPREAD_DEF=$(POWER_FLOW)/$(1)/final.def SPREAD_OUT=$(POWER_BUILD)/spread/$(1).tsv $(2) \
+	  openroad -no_splash -no_init -threads $(POWER_THREADS) -exit scripts/gate_spread.tcl > $(POWER_BUILD)/spread/$(1).log 2>&1 \
+	  || { grep -E '^Error' $(POWER_BUILD)/spread/$(1).log; exit 1; }
+	@grep -q '^SPREAD FINISHED' $(POWER_BUILD)/spread/$(1).log || { echo "spread: $(1) did not finish"; exit 1; }
+	@awk -F'\t' 'NR > 1 { gates++; sinks += $$2; buffers += $$3; if ($$8 > 50) far++; if ($$8 > most) { most = $$8; name = $$1 } } \
+	  END { printf "spread $(1): %d gates, %d sinks, %d tree buffers behind them, %d with a sink over 50 um away, farthest %.1f um (%s)\n", \
+	  gates, sinks, buffers, far, most, name }' $(POWER_BUILD)/spread/$(1).tsv
+endef
+
+gate-spread:
+	$(call gate_spread,rsu_slice,)
+	$(call gate_spread,rsu,SPREAD_LEF=$(POWER_FLOW)/rsu_slice/rsu_slice.lef)
