@@ -120,8 +120,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - G4
      - A clock gate whose test enable is held at 1 by case analysis passes no rising edge in the layout timer, so the own flat timing finds no clock at gated registers in shift, and the scan-shift tracer, which walks back through buffers and inverters only, loses the clock at a gate.
      - serious
-     - The own flat timing of shift mode carries the case value on the scan flops' enable pins instead, so the gates pass ``clk``, and the tracer walks from a gate's output to its clock input.
-     - flat timing in shift and the scan-shift simulation, each seen to fail on a gated netlist with the old handling
+     - The own flat timing keeps its case value on ``scan_en``, because the timer that it runs in passes ``clk`` through a gate whose test enable is held at 1 (all 88,503 sinks of the gated layouts are clocked in shift), and the scan-shift tracer walks from a gate's output to its clock input.
+     - flat timing in shift, seen to fail on constraints that stop the clock at every gate (165,468 endpoints unconstrained); the scan-shift simulation, whose old tracer failed every slice chain on the gated netlist
    * - G5
      - Rewritten register blocks draw new mutants while the top meets its bar of 26 of 30 with no margin, and enables on registers that load in nearly every cycle add mutants that change power only.
      - moderate

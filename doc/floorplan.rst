@@ -107,16 +107,17 @@ The M6 straps are the slice's supply pins. The SRAMs bring their supplies out as
 Layout results
 ~~~~~~~~~~~~~~
 
-==============  =========  =========  ========  =======  =======
-Stage           WNS (ps)   Hold (ps)  Overflow  Markers  Cells
-==============  =========  =========  ========  =======  =======
-place           +21.4      -21.9                         102,586
-clock tree      +21.0      +7.0                          105,249
-global route    +26.8      +7.6       0                  105,904
-detailed route  +36.5      +4.3       0         0        105,904
-==============  =========  =========  ========  =======  =======
+==========================  =========  =========  ========  =======  =======
+Stage                       WNS (ps)   Hold (ps)  Overflow  Markers  Cells
+==========================  =========  =========  ========  =======  =======
+place                       +25.7      -20.9                         80,475
+clock tree                  +26.3      +6.6                          86,648
+global route                +21.3      +6.4       0                  88,718
+detailed route              +32.3      +5.6       0         0        88,718
+threshold-voltage recovery  +20.0      +5.6       0         0        88,718
+==========================  =========  =========  ========  =======  =======
 
-Setup is at the slow corner and hold at the fast corner, and the total negative slack is zero at every stage. The cell counts leave out the SRAMs, taps and fillers. After routing the cells and macros take 26,353 um2, 69% of the 38,207 um2 slice. The SRAMs have a typical-corner timing model only, which the constraints derate by 10% either way, so every slack through an SRAM pin is an estimate.
+The figures are those of release 1.1 (clean rebuild of commit 95d5000). Setup is at the slow corner and hold at the fast corner, and the total negative slack is zero at every stage. The cell counts leave out the SRAMs, taps and fillers. After routing the cells and macros take 24,975 um2, 65% of the 38,207 um2 slice. Release 1.0 ended detailed routing at +36.5 ps and +4.3 ps with 105,904 cells and 69%, since its hold multiplexers and its clock were not gated. The SRAMs have a typical-corner timing model only, which the constraints derate by 10% either way, so every slack through an SRAM pin is an estimate.
 
 Unit
 ----
@@ -227,17 +228,18 @@ The mesh leaves the south band with no M8 stripe of VDD, as it leaves the north 
 Layout results
 ~~~~~~~~~~~~~~
 
-====================  =========  ====================  ========  =======  ======
-Stage                 WNS (ps)   Hold (ps)             Overflow  Markers  Cells
-====================  =========  ====================  ========  =======  ======
-place                 +67.5      -259.8 (ideal clock)                     19,690
-clock tree            +3.1       +9.8                                     23,009
-global route          +73.9      +10.0                 0                  25,473
-detailed route        +73.2      +10.2                 0         0        25,473
-repair after routing  +64.0      +10.2                 0         0        25,480
-====================  =========  ====================  ========  =======  ======
+==========================  =========  ====================  ========  =======  ======
+Stage                       WNS (ps)   Hold (ps)             Overflow  Markers  Cells
+==========================  =========  ====================  ========  =======  ======
+place                       +87.6      -259.6 (ideal clock)                     14,934
+clock tree                  +31.9      -36.2                                    19,263
+global route                +53.1      +2.3                  0                  24,802
+detailed route              +62.5      +0.4                  0         0        24,802
+repair after routing        +62.4      +10.0                 0         0        25,239
+threshold-voltage recovery  +32.2      +10.0                 0         0        25,239
+==========================  =========  ====================  ========  =======  ======
 
-The cell counts are the top's standard cells, without the slices and taps. The repair after routing buffered seven nets on their extracted wires and routed 18 nets again. Its layout is the final one. These slacks see each slice through its timing view, so they are estimates of the paths that cross into a slice. The flat figures in the section Boundary timing replace them there.
+The figures are those of release 1.1 (clean rebuild of commit 95d5000). The cell counts are the top's standard cells, without the slices and taps. The repair after routing fixes slew, capacitance and fanout on the extracted wires and repairs hold, then routes the nets that it touched again. The recovery stage's layout is the final one. Release 1.0 ended its repair after routing at +64.0 ps and +10.2 ps with 25,480 cells. These slacks see each slice through its timing view, so they are estimates of the paths that cross into a slice. The flat figures in the section Boundary timing replace them there.
 
 IR drop
 ~~~~~~~

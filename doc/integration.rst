@@ -3,9 +3,9 @@ RSU integration notes
 
 The RSU is placed in the chip as one hard macro, ``rsu``, 437.616 um wide and 392.040 um tall. Inside it, four instances of the hardened slice ``rsu_slice`` sit around the spine, and one slice database serves all four. The unit routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signal over it and connects to its pins from outside the outline. Its ports, registers and reset behaviour are specified in the RSU interface. Its floorplan, power grid and clock tree are described in the RSU floorplan and clocking.
 
-The outline is that of the layouts of commit 4583534, in which the spine is 18 um wide. The clean rebuild of commit dea207f gave final DEF files of both levels identical to those of 4583534. The height is two slices of 681 rows, two port bands and one channel, and the width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice width is derived from the slice's cell area at every floorplan run, so the outline moves whenever that area does. The slice can take about 14% more cell area before the unit reaches a width over height of 1.2.
+The outline is that of release 1.0 (layouts of commit 4583534, in which the spine is 18 um wide), and release 1.1 keeps it and every pin position, which the hand-off check holds against 1.0's pin map and abstract. The height is two slices of 681 rows, two port bands and one channel, and the width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice's width is fixed at 207.792 um.
 
-In the whole sign-off run of that rebuild the slice passed (SIGNOFF PASS, 28 checks). The top ended SIGNOFF OPEN, with every check passed except the static IR drop, whose two items are listed as a fault of the sign-off command (section Supply). The unit is therefore not signed off, and neither are the outline and the views below.
+These notes describe release 1.1, commit 95d5000 (RSU releases). In the whole sign-off of a clean rebuild of that commit, with the release bars, the slice and the top both ended SIGNOFF PASS, so the unit and the views below are signed off. The project's own checks passed on the same layouts, apart from the spine's starting utilization, which is listed as open.
 
 Hand-off views
 --------------
@@ -35,7 +35,7 @@ File                    Contents
 
 The chip can time the unit from its Liberty views, or flat with the netlist and both SPEF files, as the flat timing check does (RSU project checks, section Flat timing).
 
-In the run at commit dea207f the views were built by ``make handoff`` from the rebuilt layouts and checked by ``make check-handoff``, which holds them to each other and to the layout (RSU project checks, section Hand-off views). It passed 22 of 22 items. The chip context check then placed, routed and timed the abstract and the slow and fast views in a small chip with no fault (section Chip context). No view is signed off, since the top's sign-off run ended open.
+In the release run at commit 95d5000 the views were built from the rebuilt layouts and checked by ``make check-handoff``, which holds them to each other, to the layout and to release 1.0's pin map and abstract (RSU project checks, section Hand-off views). It passed 27 of 27 items. The chip context check then placed, routed and timed the abstract and the slow and fast views in a small chip with no fault (section Chip context). ``make handoff`` in a second clean checkout of the same commit wrote the same views, byte for byte apart from the dates in the GDS records.
 
 Abstract
 ~~~~~~~~
@@ -54,7 +54,7 @@ Constraints
 
 ``rsu_func.sdc`` and ``rsu_shift.sdc`` are written from a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, after the source constraints have been read in that mode with the clock tree marked as built. Each port delay is then a number counted from the clock pin of the spine register whose arrival is nearest the mean arrival of its clock (``-reference_pin``), and the files need nothing from the sign-off installation. Times are in ps and loads in fF, as the ``set_units`` line at the top of each file states. The driving cell of every input is the BUFx4 of the slow library.
 
-The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Each file written in the run at commit dea207f was read back into a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, and gave the same worst setup and hold slack as the source constraints in its mode: +68.7 ps and +24.8 ps in functional mode, +6,832.2 ps and +24.8 ps in shift mode. That comparison was made in a scratch session outside the build folder and is not a make target.
+The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Each file written in the run at commit dea207f was read back into a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, and gave the same worst setup and hold slack as the source constraints in its mode: +68.7 ps and +24.8 ps in functional mode, +6,832.2 ps and +24.8 ps in shift mode. That comparison was made in a scratch session outside the build folder, is not a make target, and was not repeated on the views of release 1.1.
 
 Pin map
 ~~~~~~~
@@ -98,25 +98,25 @@ Chip context
 
 Timing is in functional mode with ideal clocks, one corner to a session: setup at SS with the SS libraries and ``rsu_slow.lib``, and hold at FF with the FF libraries and ``rsu_fast.lib``. The wires are extracted from the routed chip with the platform's rules, which hold a single corner. The chip balances the unit's insertion, so its registers are clocked at the mean of the least and greatest insertion that the view's own clock_tree_path arcs give at the first slew index, because the port budgets count from the mean clock arrival and an ideal clock has no slew. Note that under ideal clocks the timer takes these figures off the unit's clock pin, which would put the unit's registers rather than its pin on the ideal edge. ``constraints/rsu_chip_context.sdc`` puts them back as latency on the pin, because the view's arcs count from there.
 
-The figures below are from the chip context check of the run at commit dea207f, on the views that ``make handoff`` wrote in that run. The check ended with ``CHIP CONTEXT PASS``.
+The figures below are from the chip context check of the release run at commit 95d5000, on the views written in that run. The check ended with ``CHIP CONTEXT PASS``.
 
 ======================================  ====================  ====================
 Figure                                  SS                    FF
 ======================================  ====================  ====================
-``clk`` insertion of the view (ps)      315.65 to 361.78      211.07 to 245.39
-``pclk`` insertion of the view (ps)     80.27 to 85.02        56.34 to 59.91
-chip register latency, clk, pclk (ps)   338.7, 82.6           228.2, 58.1
+``clk`` insertion of the view (ps)      324.53 to 397.67      219.12 to 268.40
+``pclk`` insertion of the view (ps)     82.49 to 87.72        58.69 to 62.79
+chip register latency, clk, pclk (ps)   361.1, 85.1           243.8, 60.7
 ======================================  ====================  ====================
 
 =================  =============  ============
 Paths              Setup at SS    Hold at FF
 =================  =============  ============
-into unit, clk     +377.0 ps      +92.8 ps
-into unit, pclk    +4,277.3 ps    +92.7 ps
-out of unit, clk   +484.1 ps      +18.8 ps
-out of unit, pclk  +4,468.2 ps    +98.5 ps
-chip, clk          +576.1 ps      +22.8 ps
-chip, pclk         +4,721.9 ps    +25.4 ps
+into unit, clk     +342.6 ps      +93.2 ps
+into unit, pclk    +4,153.7 ps    +81.7 ps
+out of unit, clk   +473.1 ps      +27.6 ps
+out of unit, pclk  +4,534.0 ps    +54.0 ps
+chip, clk          +634.5 ps      +23.5 ps
+chip, pclk         +4,804.7 ps    +27.3 ps
 =================  =============  ============
 
 Every endpoint is constrained, every data input of the unit has its check and every output a path to its register. ``scan_in`` has a hold check only, and the setup path from ``scan_out`` is false, as in the unit's own functional constraints. Placement is legal, global routing ends with no overflow, and detailed routing with no marker. All 1,256 signal pins are reached, and none is shorted to the unit.
@@ -166,34 +166,35 @@ The M9 stripes end at the outermost M8 stripes of their net. The M8 mesh below r
 
 The supply pins of the abstract are these M9 stripes (section Hand-off views).
 
-The chip must supply the unit's power, which the top's sign-off power analysis puts at 425.39 mW on the testbench's workload at the typical corner, 102.2 mW for each slice, as the slice's own sign-off run gives it, and 16.59 mW for the spine and bands (run at commit dea207f). The figure leaves out glitch power, because the activity comes from a simulation without cell delays, and the SRAMs' share is an estimate.
+The chip must supply the unit's power, which the top's sign-off power analysis puts at 183.13 mW on the testbench's workload at the typical corner, 43.24 mW for each slice, as the slice's own sign-off run gives it, and 10.19 mW for the spine and bands (release run at commit 95d5000). An idle unit, with both clocks running after reset and no window loaded, draws 133.7 mW by the project's own analysis with the same method. The specification's fixed SRAM allowance is 96 mW of each figure (2.0 mW for each 256x64 or 64x256 macro and 3.0 mW for each 256x128), and without it the unit draws 87.1 mW on the workload and 37.7 mW at idle. Release 1.0 drew 425.39 mW and 403.34 mW. The figures leave out glitch power, because the activity comes from simulations without cell delays, and the SRAMs' share is an estimate.
 
-The unit's static IR-drop analysis takes its supply at the M9 stripes, and the specification's 3% counts from there down, 1% for the slice and 2% for the top. The chip's own drop above the stripes is outside that share. In the run at commit dea207f the slice's sign-off reads 0.498% on VDD and 0.506% on VSS. The top's sign-off reads 4.335% on VDD and 4.517% on VSS, because the command takes each slice's whole current at a single node of the slice's supply terminal, and both items are listed as a fault of the command. The project's own analysis of the top, which spreads each slice's current over the 306 to 323 via arrays that feed it, reads 1.563% on VDD and 0.963% on VSS against the top's 2% (RSU project checks, section IR drop of the top).
+The unit's static IR-drop analysis takes its supply at the M9 stripes, and the specification's 3% counts from there down, 1% for the slice and 2% for the top. The chip's own drop above the stripes is outside that share. In the release run at commit 95d5000 the slice's sign-off reads 0.469% on VDD and 0.467% on VSS. The top's sign-off reads 1.826% on VDD and 1.911% on VSS. It takes each slice's whole current at a single node of the slice's supply terminal, so its figure is that of one via stack and errs high. The project's own analysis of the top, which spreads each slice's current over the 306 to 323 via arrays that feed it, reads 0.928% on VDD and 1.051% on VSS (RSU project checks, section IR drop of the top). Both are within the top's 2%, and with the slice's own drop the worst path from an M9 stripe to a slice cell comes to about 1.5%, half of the specification's 3%.
 
 Design rules
 ------------
 
-The sign-off's drc check ran the kit's deck on the merged GDS of each level in the run at commit dea207f, over a sample of windows (80 of the slice's 399, 352 of its 1,760 at the top). The SRAMs are empty cells in the GDS, and the slice's check took them as their LEF pins. The check judges no rule class beyond those that the kit's stock blocks break as well, and it found no marker outside those classes at either level. A chip-level run of the deck will report these classes inside the unit's outline, and the chip must waive them there as it does for stock blocks.
+The sign-off's drc check ran the kit's deck on the merged GDS of each level in the release run at commit 95d5000, over a sample of windows (80 of the slice's 399, 352 of its 1,760 at the top). The SRAMs are empty cells in the GDS, and the slice's check took them as their LEF pins. The check judges no rule class beyond those that the kit's stock blocks break as well, and it found no marker outside those classes at either level. A chip-level run of the deck will report these classes inside the unit's outline, and the chip must waive them there as it does for stock blocks.
 
-================  ==============  ==============
-Rule class        Slice markers   Top markers
-================  ==============  ==============
-``V4.M5.AUX.2``   11,022          46,751
-``V7.M8.AUX.2``   0               43,696
-``V5.M6.AUX.2``   8,182           36,588
-``V2.M3.AUX.2``   5,384           20,473
-``M1.S.2``        5,343           19,708
-``LIG.S.4-5``     5,029           18,703
-``V6.M7.AUX.2``   0               16,604
-``M4.S.5``        1,606           5,947
-``M5.S.5``        358             1,636
-``LIG.LISD.S.7``  20              156
-``M4.S.3``        29              152
-``M4.S.4``        17              66
-``V0.S.1``        5               39
-``GATE.S.1``      11              33
-total             37,006          210,552
-================  ==============  ==============
+===================  ==============  ==============
+Rule class           Slice markers   Top markers
+===================  ==============  ==============
+``V4.M5.AUX.2``      10,852          46,678
+``V7.M8.AUX.2``      0               45,502
+``V5.M6.AUX.2``      9,000           39,126
+``V2.M3.AUX.2``      5,278           20,270
+``M1.S.2``           5,615           19,804
+``LIG.S.4-5``        5,397           18,756
+``V6.M7.AUX.2``      0               16,372
+``M4.S.5``           1,673           6,690
+``M5.S.5``           470             2,269
+``V0.S.1``           128             335
+``LIG.LISD.S.7``     192             168
+``M4.S.3``           27              113
+``M4.S.4``           15              55
+``GATE.S.1``         0               22
+``GATE.ACTIVE.S.4``  0               2
+total                38,647          216,162
+===================  ==============  ==============
 
 The counts cover only the windows that the deck ran on.
 
@@ -205,24 +206,24 @@ Clock
 ======================================================  ==============================  =======================
 Figure                                                  Limit or target                 Measured (ps)
 ======================================================  ==============================  =======================
-insertion, slow corner, every flip-flop and SRAM        at most 650 ps, 540 ps planned  331.3 to 364.2
-skew, slow corner                                       at most 120 ps, 80 ps target    32.9
-mean insertion, slow corner, every flip-flop and SRAM                                   346.8
-mean insertion, slow corner, spine registers                                            346.8
-insertion, fast corner                                                                  218.8 to 245.2
-skew, fast corner                                                                       26.4
-mean insertion, fast corner, every flip-flop and SRAM                                   232.5
-mean insertion, fast corner, spine registers                                            228.3
+insertion, slow corner, every flip-flop and SRAM        at most 650 ps, 540 ps planned  339.5 to 398.3
+skew, slow corner                                       at most 120 ps, 80 ps target    58.7
+mean insertion, slow corner, every flip-flop and SRAM                                   373.5
+mean insertion, slow corner, spine registers                                            384.5
+insertion, fast corner                                                                  227.1 to 266.7
+skew, fast corner                                                                       39.7
+mean insertion, fast corner, every flip-flop and SRAM                                   247.9
+mean insertion, fast corner, spine registers                                            253.0
 ======================================================  ==============================  =======================
 
-The figures come from the flat timing check of the run at commit dea207f, with both levels' extracted parasitics, over 88,483 sinks on ``clk``. They include about 5 ps of the driving cell that the constraints place on the clock port, and none of the SRAMs' internal clock paths.
+The figures come from the flat timing check of the release run at commit 95d5000, with both levels' extracted parasitics, over 88,503 sinks on ``clk``. They include about 5 ps of the driving cell that the constraints place on the clock port, and none of the SRAMs' internal clock paths.
 
-``pclk`` enters on the west edge and has a small tree of its own, with 86.4 to 101.7 ps of insertion at the slow corner in the top's own timing after routing (final stage report of the same run). It has no insertion target. The unit treats ``clk`` and ``pclk`` as asynchronous.
+``pclk`` enters on the west edge and has a small tree of its own, with 85.8 to 101.7 ps of insertion at the slow corner in the top's own timing after routing (final stage report of the same run). It has no insertion target. The unit treats ``clk`` and ``pclk`` as asynchronous.
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the unit's registers. The chip must clock its own registers at the unit's ports to that arrival, so that the budgets hold once the unit is placed. The chip context check of the run at commit dea207f takes it from the timing views as 338.7 ps at SS and 228.2 ps at FF on ``clk``, and 82.6 ps and 58.1 ps on ``pclk`` (section Chip context), and meets every budget there. Every input is driven by a BUFx4 in the constraints, clocks included, and every output is loaded with 5 fF. Clock uncertainty is 30 ps for setup and 8 ps for hold, with a 5% derate either way.
+The budgets count from the mean clock arrival at the unit's registers. The chip must clock its own registers at the unit's ports to that arrival, so that the budgets hold once the unit is placed. The chip context check of the release run at commit 95d5000 takes it from the timing views as 361.1 ps at SS and 243.8 ps at FF on ``clk``, and 85.1 ps and 60.7 ps on ``pclk`` (section Chip context), and meets every budget there. Every input is driven by a BUFx4 in the constraints, clocks included, and every output is loaded with 5 fF. Clock uncertainty is 30 ps for setup and 8 ps for hold, with a 5% derate either way.
 
 =========================================================================================  =====  ================  =================
 Ports                                                                                      Clock  Input delay (ps)  Output delay (ps)
@@ -267,16 +268,16 @@ func   low      909 ps  5 ns   functional operation, and capture cycles during a
 shift  high     10 ns   10 ns  shifting the chains
 =====  =======  ======  =====  ===========================================================
 
-Every chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same number. The lengths are those that the scan shift simulation of the run at commit dea207f traced, at one lane.
+Every chain runs from a ``scan_in`` bit to the ``scan_out`` bit of the same number. The lengths are those that the scan shift simulation of the release run at commit 95d5000 traced.
 
 ==========  ===============  =====  ==================
 Bits        Chains           Clock  Flip-flops a chain
 ==========  ===============  =====  ==================
-8i to 8i+7  slice i, 0 to 3  clk    2,584 to 2,585
+8i to 8i+7  slice i, 0 to 3  clk    2,585 to 2,586
 32 to 34    spine            clk    1,911 to 1,912
 35          spine            pclk   82
 ==========  ===============  =====  ==================
 
-The longest chain sets the shift time, 2,585 cycles or 25.9 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The unit's clock gates (one in front of each SRAM's clock pin, 316 in each slice and 47 in the spine in all) are opened by ``scan_en`` during shift, so every chain and every macro is clocked in shift mode. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
+The longest chain sets the shift time, 2,586 cycles or 25.9 us for each load at 10 ns. Both clocks must be pulsed while the chains shift, because bit 35 shifts on ``pclk``. The unit's clock gates (one in front of each SRAM's clock pin, 316 in each slice and 47 in the spine in all) are opened by ``scan_en`` during shift, so every chain and every macro is clocked in shift mode. In functional operation ``scan_en`` must be held low and every ``scan_in`` bit driven to a fixed level, since the chain inputs keep their hold checks in every mode.
 
-Shift timing across both levels passes with 6,832.2 ps of setup slack at the slow corner and 7.3 ps of hold slack at the fast corner in the flat check of the run at commit dea207f. The scan pins run straight between the unit's scan ports and the slices, with no spine register between, so the slice gives each of its scan pins 4,500 ps of the 10 ns shift cycle as its budget. The flat check meets those budgets in all four contexts with at least 80.7 ps to spare.
+Shift timing across both levels passes with 6,759.5 ps of setup slack at the slow corner and 5.6 ps of hold slack at the fast corner in the flat check of the release run at commit 95d5000. The scan pins run straight between the unit's scan ports and the slices, with no spine register between, so the slice gives each of its scan pins 4,500 ps of the 10 ns shift cycle as its budget. The flat check meets those budgets in all four contexts with at least 43.6 ps to spare (a minimum delay at the scan inputs of ``u_slice1`` at FF).

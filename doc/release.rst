@@ -1,14 +1,146 @@
-RSU release 1.0
-===============
+RSU releases
+============
 
-Release 1.1, the unit's power recovery, is not yet released. Its RTL has clock gates behind a wrapper, its flow builds the trees through them and recovers threshold voltage after routing, and its layouts of commit 75c2006 draw 183.13 mW on the workload and 133.7 mW at idle against 425.39 and 403.34 mW here (run record Clock gating and threshold-voltage recovery, and the README's table). The clean rebuild, the whole sign-off from a clean checkout and the hand-off views of the release are still to be run. This document describes release 1.0.
+The RSU is released by commit. Each release is built from its commit with the installed tools, and no netlist, layout, GDS, SPEF or log is committed. Release 1.1 is the unit's power recovery, and release 1.0 the first hand-off.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 95d5000. It is release 1.0's design with clock gates in the RTL, clock trees built through them at both levels, and a threshold-voltage recovery stage on each routed database. The outlines, the pin map and the abstract are those of 1.0. The layouts and figures below come from a clean rebuild of commit 95d5000 (run record Clean rebuild and release runs of 1.1). Both levels are signed off. The slice's and the top's ``--release`` runs ended SIGNOFF PASS, and the project's own checks passed on the same layouts, apart from the spine's starting utilization, which is listed as open.
+
+Later commits change only the documents, the run records, the wording of a row in signoff/pending, and two make rules that neither the flow nor the sign-off reads (``make gate-spread`` and the cloning trial ``make clone-trial-slice``).
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+==================  ==================================================================================
+Item                Change
+==================  ==================================================================================
+RTL                 clock gates behind the wrapper ``rsu_clock_gate`` (316 in each slice and 47 in the
+                    spine), each SRAM's clock gated by its chip enable, hold multiplexers removed
+                    behind the gates (run record Clock gating and threshold-voltage recovery)
+flow                outlines fixed at 1.0's, each SRAM's gate in place of a leaf buffer of the slice's
+                    tree, the top's gated trees built ahead of its branches, hold repair in the top's
+                    routed ECO, threshold-voltage recovery at both levels, the south band's M8 VDD
+                    stripe (RSU floorplan and clocking, section Layers and power grid)
+checks              scan tracing through clock gates, the hand-off check against 1.0's pin map and
+                    abstract, the idle bench and the power breakdown (``make power-idle``,
+                    ``make power-breakdown``)
+==================  ==================================================================================
+
+Results
+~~~~~~~
+
+==========================================  ==============================  ==============================
+Check or figure                             1.0, at commit dea207f          1.1, at commit 95d5000
+==========================================  ==============================  ==============================
+continuous integration (``.ci/run``)        passed, 53 minutes              passed, 53 minutes
+slice, whole sign-off                       SIGNOFF PASS, 28 checks;        SIGNOFF PASS with
+                                            ``--release`` PASS, 29          ``--release``, 29 checks
+top, whole sign-off                         SIGNOFF OPEN, ``ir`` open;      SIGNOFF PASS with
+                                            ``--release`` FAIL on ``ir``    ``--release``, 30 checks
+slice setup at SS, hold at FF               +50.2 ps, +7.2 ps               +24.5 ps, +6.0 ps
+top setup at SS, hold at FF                 +75.2 ps, +10.1 ps              +24.8 ps, +9.9 ps
+flat setup and hold, both modes             +36.5 ps, +7.3 ps;              +17.0 ps, +5.6 ps;
+                                            shift +6,832.2 ps, +7.3 ps      shift +6,759.5 ps, +5.6 ps
+flat insertion, SS and FF                   364.2 ps, 245.2 ps              398.3 ps, 266.7 ps
+flat skew, SS and FF                        32.9 ps, 26.4 ps                58.7 ps, 39.7 ps
+slice budgets, four contexts                64 of 64, least +117.8 ps and   64 of 64, least +89.6 ps and
+                                            +33.7 ps                        +31.2 ps
+unit power, workload                        425.39 mW                       183.13 mW (target 340)
+unit power, idle                            403.34 mW                       133.72 mW (target 161.3)
+slice and spine power, workload             102.20 mW, 16.59 mW             43.24 mW, 10.19 mW
+slice IR drop, VDD and VSS                  0.498%, 0.506%                  0.469%, 0.467%
+top IR drop, sign-off                       4.335%, 4.517% (open, tool)     1.826%, 1.911%
+top IR drop, own check                      1.563%, 0.963%                  0.928%, 1.051%
+slice cells, synthesis and routed           95,135 and 105,904              75,415 and 88,718
+spine cells, synthesis and routed           15,253 and 25,480               11,338 and 25,239
+slice and top cell area                     16,228 um2, 3,940 um2           14,851 um2, 3,785 um2
+slice utilization, start and routed         62%, 69.0%                      57.4%, 65.4%
+SLVT share, slice and top                   8.3%, 4.2%                      3.6%, 2.3%
+slice cell leakage at TT, SS                142.5 uW, not measured          114.6 uW, 851.9 uW
+scan shift, four-state reset                8 and 36 chains; 15 of 15       8 and 36 chains; 15 of 15
+floorplan and SLVT                          all but the spine (open)        all but the spine (open)
+hand-off views, chip context                22 of 22; CHIP CONTEXT PASS     27 of 27; CHIP CONTEXT PASS
+==========================================  ==============================  ==============================
+
+The 1.1 figures come from the whole sign-off and own checks of the run record Clean rebuild and release runs of 1.1, the power by unit from ``make power-breakdown`` and ``make power-idle`` on that run's inputs, and the leakage from the recovery stage's reports with the flow's parasitics (run record Clock gating and threshold-voltage recovery). The 1.0 figures come from the run record Clean rebuild and release runs of 1.0 and Power by unit in release 1.0.
+
+Power by group
+~~~~~~~~~~~~~~
+
+Power in mW at TT, for one slice, from ``make power-breakdown`` and ``make power-idle`` on the inputs of each release's whole sign-off run. The workload is the testbench's ``workload`` run, and idle is the unit with both clocks running after reset and no window loaded (``tests/idle``).
+
+==========================  ============  ============  ============  ============
+Group, one slice            1.0 workload  1.1 workload  1.0 idle      1.1 idle
+==========================  ============  ============  ============  ============
+clock network               12.00         4.16          12.00         3.60
+register clock pins         26.32         3.66          27.77         2.86
+register data               1.24          2.05          0.01          0.01
+combinational logic         4.43          3.83          0.01          0.02
+SRAM Liberty                32.65         4.00          32.55         0.00
+SRAM fixed allowance        24.00         24.00         24.00         24.00
+leakage                     1.57          1.54          1.60          1.55
+total                       102.20        43.24         97.94         32.04
+==========================  ============  ============  ============  ============
+
+=================================  ============  ============  ============  ============
+Level                              1.0 workload  1.1 workload  1.0 idle      1.1 idle
+=================================  ============  ============  ============  ============
+spine and port bands               16.59         10.19         11.55         5.57
+unit                               425.39        183.13        403.34        133.72
+unit, without the SRAM allowance   329.39        87.13         307.34        37.72
+=================================  ============  ============  ============  ============
+
+The power of each slice unit and spine unit is in the run record Clean rebuild and release runs of 1.1. The register clock pins fall by seven times and the SRAMs' Liberty power by eight. Register data rose from 1.24 to 2.05 mW in the workload, and the cause was not analysed.
+
+Closed in 1.1
+~~~~~~~~~~~~~
+
+- The findings on 1.0: the integration notes' scan section now describes the unit's real clock gates, 1.0 and 1.1 are named by commit, and the south band's M8 VDD stripe is in the layout. The grid generator drops a stripe that lies within 2.0 um of an M8 stripe defined before it, and the stripe now lies at y = 1.7 um.
+- Unit power at most 340 mW on the workload and idle power at most 40% of 1.0's, both met.
+- The sign-off command's IR drop of the top passes at the gated slice's power, so its ``tool:`` rows are gone.
+- The unit keeps 1.0's outline, pin positions and abstract, which the hand-off check holds.
+
+Open in 1.1
+~~~~~~~~~~~
+
+================================================  ==============================  ================================================
+Item                                              Best figure                     Cause
+================================================  ==============================  ================================================
+``floorplan.top.spine-logic-utilization``         27.1% of the spine strip,       the spine's width is set by the vertical routing
+(the project's floorplan check)                   against a 66% start             through its north half, which a 15 um spine could
+                                                                                  not carry in three attempts, and its logic is well
+                                                                                  under the estimate
+clock gates cloned by placement cluster           none cloned; 149 of the         a trial at the slice's tree stage raised skew and
+                                                  slice's 316 gates have a        doubled the free tree, whose buffers toggle in
+                                                  register over 50 um away        every cycle (run record Clock gates cloned by
+                                                                                  placement cluster)
+================================================  ==============================  ================================================
+
+Known weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup keeps about +20 ps in each level's flow after threshold-voltage recovery, +24.5 ps (slice) and +24.8 ps (top) at sign-off, and +17.0 ps flat, against +36.5 ps flat in 1.0.
+- No clock gate is cloned. The slice's farthest register lies 121.2 um from its gate and the spine's 157.1 um.
+- Flat hold slack is +5.6 ps at FF, inside the slices.
+- The reachable survivors of the mutant draw on the gated RTL are caught by unit tests that the sign-off's mutant check does not run (RSU verification, section Results).
+- Timing through the SRAMs rests on a typical-only model, so it is an estimate at every corner, and SRAM power is the specification's fixed allowance plus the Liberty figure, also an estimate. The allowance is 96 mW of the unit's workload power and nearly all of its idle power.
+- The idle figure counts ``u_slice0``'s activity four times, from one seed and without delays.
+- The sign-off's DRC runs on a sample of windows, and the SRAMs are empty cells in the GDS.
+- The unit's port registers lie up to 174 um from their pins, as in 1.0.
+- The chip context check has no power grid, no chip clock tree and no shift mode.
+- A top stage called alone before the slice has written its views is built against stand-in views and gives another layout. ``make flow``, ``make signoff`` and ``make handoff`` build the top in a call of their own.
+
+Release 1.0
+-----------
 
 Release 1.0 of the RSU is commit 9f77ead, and its layouts and figures are those of commit dea207f. It holds the design at one FP32 lane a slice, the scripts that build both levels from RTL to GDS, and the make rules that write the hand-off views. The slice is signed off. The unit is not signed off, because the sign-off command's static IR-drop check of the top stays open as a fault of the command, and the spine's starting utilization is a listed miss of the project's floorplan check.
 
 The release was rebuilt from a clean checkout of commit dea207f (run record Clean rebuild and release runs of 1.0). Commit 9f77ead differs from it only in the README, the documents, runs/, the reasons given in signoff/pending, the flat timing check's bad input and the make rule of the hand-off views, which now runs the flow in a call of its own first. Its layouts are those of that run, and ``make handoff`` in a clean checkout of commit a10751e wrote views equal to the run's, file for file, except for the dates in the GDS records.
 
-Contents
---------
+Contents of 1.0
+~~~~~~~~~~~~~~~
 
 ==================  ==================================================================================
 Item                Contents
@@ -30,8 +162,8 @@ documents           doc/, runs/ and the README
 
 No netlist, layout, GDS, SPEF or log is committed. Every view is rebuilt from commit 9f77ead with the installed tools.
 
-Results
--------
+Results of 1.0
+~~~~~~~~~~~~~~
 
 ==========================================  ================================================================
 Check                                       Result at commit dea207f
@@ -51,8 +183,8 @@ IR drop of the top, own check               1.563% on VDD, 0.963% on VSS, agains
 hand-off views, chip context                22 of 22 items; CHIP CONTEXT PASS
 ==========================================  ================================================================
 
-Closed
-------
+Closed in 1.0
+~~~~~~~~~~~~~
 
 - Lane count: one lane a slice, from trial synthesis of the whole slice at one, two and four lanes. One lane comes nearest the 68,000-cell estimate (95,135 cells) and retires a four-target point in 1,097 lane cycles against the limit of 1,126.
 - Size against the estimates: the slice's and the spine's cells, unit by unit, stand in the specification, section Size and throughput.
@@ -61,8 +193,8 @@ Closed
 - Both levels passed their whole sign-off on the final layouts as stated above, and every own check passed on the same layouts.
 - The hand-off views are built by ``make handoff``, checked against each other and the layout, and placed, routed and timed in a small chip with the unit unchanged.
 
-Open
-----
+Open in 1.0
+~~~~~~~~~~~
 
 ================================================  ==============================  ================================================
 Item                                              Best figure                     Cause
@@ -76,8 +208,8 @@ Item                                              Best figure                   
                                                                                   of the estimate
 ================================================  ==============================  ================================================
 
-Known weaknesses
-----------------
+Known weaknesses of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 - The own IR check of the top keeps 0.44 points of its 2% share on VDD, worst at a clock buffer in the south band.
 - The grid script's M8 VDD stripe along the south band is left out by the grid generator, although its report lists it. The cause is not known, and the south band is fed from the mesh stripe at y = 16.2 um.

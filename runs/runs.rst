@@ -406,3 +406,113 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - spine 25,480
      - r12-release.rst
+   * - gated RTL and tree through the gates, one call of the tree builder at the top (between d7f936e and 75c2006)
+     - top
+     - layout, flat timing
+     - -83.4 (flat)
+     - -
+     - -21.0 (flat, FF)
+     - 0
+     - -
+     - -
+     - r14-clock-gating.rst
+   * - gated layouts with threshold-voltage recovery (75c2006)
+     - slice
+     - GDS
+     - +20.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 88,718
+     - r14-clock-gating.rst
+   * - gated layouts with threshold-voltage recovery (75c2006)
+     - top
+     - GDS
+     - +32.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - spine 25,239
+     - r14-clock-gating.rst
+   * - whole sign-off of the slice (75c2006), record failed on moved figures
+     - slice
+     - sign-off, 28 passed
+     - +24.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 88,718
+     - r14-clock-gating.rst
+   * - whole sign-off of the top (75c2006), levels failed on the slice's report
+     - top
+     - sign-off, 28 passed
+     - +24.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - spine 25,239
+     - r14-clock-gating.rst
+   * - clock gates cloned by cluster, span 50 um (placed slice of 95d5000)
+     - slice
+     - clock tree (trial)
+     - +27.5
+     - 0
+     - +6.2
+     - -
+     - -
+     - 86,041
+     - r15-gate-cloning.rst
+   * - clock gates cloned by cluster, span 80 um (placed slice of 95d5000)
+     - slice
+     - clock tree (trial)
+     - +22.5
+     - 0
+     - +6.1
+     - -
+     - -
+     - 85,836
+     - r15-gate-cloning.rst
+   * - continuous integration in a clean clone (95d5000), 53 minutes
+     - both
+     - detailed route, flow gate PASS, equivalence proved
+     - slice +32.3, top +62.5
+     - 0
+     - slice +5.6, top +0.4 (+10.0 after the ECO)
+     - 0
+     - 0
+     - slice 88,718, spine 25,239
+     - r16-release-1.1.rst
+   * - release run of the slice (95d5000)
+     - slice
+     - sign-off --release, SIGNOFF PASS
+     - +24.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 88,718
+     - r16-release-1.1.rst
+   * - release run of the top (95d5000)
+     - top
+     - sign-off --release, SIGNOFF PASS
+     - +24.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - spine 25,239
+     - r16-release-1.1.rst
+   * - chip context of the hand-off views of 95d5000
+     - chip around the unit
+     - detailed route, CHIP CONTEXT PASS
+     - +342.6
+     - 0
+     - +23.5
+     - 0
+     - 0
+     - 1,253 chip flip-flops
+     - r16-release-1.1.rst
