@@ -160,7 +160,7 @@ hand-off views      written by ``make handoff`` into build/handoff: GDS, abstrac
 documents           doc/, runs/ and the README
 ==================  ==================================================================================
 
-No netlist, layout, GDS, SPEF or log is committed. Every view is rebuilt from commit 9f77ead with the installed tools.
+No netlist, layout, GDS, SPEF or log is committed. Every view is rebuilt from commit 9f77ead with the installed tools. On the machine that built release 1.1, ``make flow THREADS=6`` in a clean checkout of commit 9f77ead built both levels again in 15 minutes and passed the flow gate, with its recorded figures: the slice at +36.5 ps and +4.3 ps with 105,904 cells after routing, and the top at +64.0 ps and +10.2 ps with 25,480 cells after its repair (run record Clean rebuild and release runs of 1.1). Its sign-off was not run again.
 
 Results of 1.0
 ~~~~~~~~~~~~~~

@@ -126,6 +126,11 @@ total                           16.59         10.19         11.55          5.57
 
 At idle a slice's clock network draws 3.60 mW, which is the free tree, the gates' clock pins and the branches to the registers left on the free clock. Of the 2.86 mW of register clock pins that remain, the lane and the pin registers take 1.41 mW, since the gating rule leaves them on the free clock (run record Clock gating and threshold-voltage recovery). Every SRAM's Liberty power is zero at idle, because its gate is closed. The spine's register file draws more at idle (1.18 mW) than in the workload (0.35 mW), and that was not analysed. Without the specification's fixed SRAM allowance of 96 mW, the unit draws 37.7 mW at idle.
 
+Release 1.0 rebuilt
+-------------------
+
+A third clean checkout, of commit 9f77ead (release 1.0), ran ``make flow THREADS=6`` on the same machine in 15 minutes and passed the flow gate. Its stage reports give the figures recorded for 1.0: the slice at +36.5 ps setup and +4.3 ps hold after routing with 105,904 cells, and the top at +64.0 ps and +10.2 ps after its repair with 25,480 cells. Release 1.0 therefore still builds from its commit. Its sign-off was not run again.
+
 Not run or open
 ---------------
 
