@@ -92,7 +92,7 @@ unit                               425.39        183.13        403.34        133
 unit, without the SRAM allowance   329.39        87.13         307.34        37.72
 =================================  ============  ============  ============  ============
 
-The power of each slice unit and spine unit is in the run record Clean rebuild and release runs of 1.1. The register clock pins fall by seven times and the SRAMs' Liberty power by eight. Register data rose from 1.24 to 2.05 mW in the workload, and the cause was not analysed.
+The power of each slice unit and spine unit is in the run record Clean rebuild and release runs of 1.1. The register clock pins fall by seven times and the SRAMs' Liberty power by eight. Register data rose from 1.24 to 2.05 mW in the workload, and the operand file's share went from 0.01 to 0.97 mW, more than the whole rise, while other units fell slightly. Its flip-flops lost their hold multiplexers, and their data pins are likely to follow the write-back data while their gates are closed. That cause is inferred from the breakdown and was not traced.
 
 Closed in 1.1
 ~~~~~~~~~~~~~

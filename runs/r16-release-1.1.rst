@@ -124,7 +124,7 @@ clock to the slices              0.13          0.13          0.13          0.13
 total                           16.59         10.19         11.55          5.57
 =======================  ============  ============  ============  ============
 
-At idle a slice's clock network draws 3.60 mW, which is the free tree, the gates' clock pins and the branches to the registers left on the free clock. Of the 2.86 mW of register clock pins that remain, the lane and the pin registers take 1.41 mW, since the gating rule leaves them on the free clock (run record Clock gating and threshold-voltage recovery). Every SRAM's Liberty power is zero at idle, because its gate is closed. The spine's register file draws more at idle (1.18 mW) than in the workload (0.35 mW), and that was not analysed. Without the specification's fixed SRAM allowance of 96 mW, the unit draws 37.7 mW at idle.
+At idle a slice's clock network draws 3.60 mW, which is the free tree, the gates' clock pins and the branches to the registers left on the free clock. Of the 2.86 mW of register clock pins that remain, the lane and the pin registers take 1.41 mW, since the gating rule leaves them on the free clock (run record Clock gating and threshold-voltage recovery). Every SRAM's Liberty power is zero at idle, because its gate is closed. In the workload, register data rose from 1.24 to 2.05 mW a slice, and the operand file's share went from 0.01 to 0.97 mW, more than the whole rise. Its flip-flops lost their hold multiplexers, and their data pins are likely to follow the write-back data while their gates are closed. That cause is inferred from the breakdown and was not traced. The spine's register file draws more at idle (1.18 mW) than in the workload (0.35 mW), and that was not analysed. Without the specification's fixed SRAM allowance of 96 mW, the unit draws 37.7 mW at idle.
 
 Release 1.0 rebuilt
 -------------------
