@@ -17,15 +17,15 @@ ci-flow:
 	$(MAKE) $(CI_FLOW_TARGETS) SLICE_THREADS=$(THREADS) TOP_THREADS=$(THREADS)
 
 ci-early: ci-flow
-	signoff run signoff/rsu_slice.toml --early $(BUILD)/flow/rsu_slice/3_place.def --out $(CI_OUT)/rsu_slice.early
-	signoff run signoff/rsu.toml --early $(BUILD)/flow/rsu/3_place.def --out $(CI_OUT)/rsu.early
+	signoff run signoff/rsu_slice.toml --early $(BUILD)/flow/rsu_slice/3_1_spares.def --out $(CI_OUT)/rsu_slice.early
+	signoff run signoff/rsu.toml --early $(BUILD)/flow/rsu/3_1_spares.def --out $(CI_OUT)/rsu.early
 
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan-slice check-floorplan-top
 
 ci-gate: ci-flow
-	python3 scripts/flow_gate.py rsu_slice rsu
+	python3 scripts/flow_gate.py rsu_slice rsu rsu_eco
 
-check-floorplan-top: $(BUILD)/flow/rsu/3_place.odb
-	openroad -python -exit scripts/check_floorplan.py --level top --def $(BUILD)/flow/rsu/3_place.def \
+check-floorplan-top: $(BUILD)/flow/rsu/3_1_spares.odb
+	openroad -python -exit scripts/check_floorplan.py --level top --def $(BUILD)/flow/rsu/3_1_spares.def \
 	  --settings flow/rsu/setup.tcl --lef $(TOP_SLICE_LEF)

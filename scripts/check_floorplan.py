@@ -116,16 +116,41 @@ def is_physical(master):
         master.getName().startswith(("TAPCELL", "FILLER", "DECAP"))
 
 
-def check_utilization(block, settings, targets):
+def synthesized_area(db, path):
+    # cells and macros of the synthesized netlist, by the area of their masters
+    if not os.path.isfile(path):
+        raise FileNotFoundError(path)
+    area = 0.0
+    found = 0
+    micron = db.getTech().getDbUnitsPerMicron()
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(\w+)\s+\S+\s*\(\s*$|\s*(\w+)\s+\S+\s*\(\s*\.", line)
+            if not match:
+                continue
+            master = db.findMaster(match.group(1) or match.group(2))
+            if master is None:
+                continue
+            area += master.getWidth() * master.getHeight() / micron / micron
+            found += 1
+    if not found:
+        raise ValueError(f"no cell of the kit in {path}")
+    return area, found
+
+
+def check_utilization(db, block, synth_path, targets):
     die = block.getCoreArea()
     core = microns(block, die.dx()) * microns(block, die.dy())
     used = 0.0
     for inst in block.getInsts():
         box = inst.getBBox()
         used += microns(block, box.getDX()) * microns(block, box.getDY())
-    start = number(settings, "start_utilization")
-    report("start utilization setting", abs(start - targets["start_utilization"]) < 1e-6,
-           f"{start:.2f} against {targets['start_utilization']:.2f}")
+    # the outline no longer follows the netlist, so the starting figure is measured, not read from the settings
+    start_area, start_cells = synthesized_area(db, synth_path)
+    start = start_area / core
+    report("starting utilization", abs(start - targets["start_utilization"]) <= 0.01,
+           f"{start * 100:.1f}% ({start_cells} cells and macros, {start_area:.0f} um2 of {core:.0f} um2), "
+           f"target {targets['start_utilization'] * 100:.0f}%")
     share = used / core
     high = targets["start_utilization"] + targets["utilization_growth"]
     report("placed utilization", targets["start_utilization"] <= share <= high,
@@ -321,6 +346,21 @@ def trace_chain(start):
         net = flop.findITerm("QN").getNet()
 
 
+SPARE_FLOPS_PER_ISLAND = 2
+
+
+def spare_flops(block, covered):
+    """Spare flip-flops outside every chain, after checking that each island holds its two."""
+    # a spare flip-flop has no chain until an ECO uses it, so it is set aside by name, and only the
+    # islands' exact count of them may be
+    islands = {i.getName().split("_")[1] for i in block.getInsts() if i.getName().startswith("spare_")}
+    spares = [i for i in block.getInsts() if i.getName().startswith("spare_") and i.findITerm("SI") is not None]
+    expected = SPARE_FLOPS_PER_ISLAND * len(islands)
+    report("spare flip-flops", len(spares) == expected,
+           f"{len(spares)} in {len(islands)} islands, {expected} expected")
+    return {i.getId() for i in spares} - covered
+
+
 def check_scan(block, targets):
     inputs = scan_ports(block, "scan_in")
     outputs = scan_ports(block, "scan_out")
@@ -339,8 +379,9 @@ def check_scan(block, targets):
         report(f"scan chain {bit}", members and expected in ends and not covered & {m.getId() for m in members},
                f"{len(members)} flops from scan_in[{bit}] to {', '.join(ends) or 'nothing'}")
         covered |= {m.getId() for m in members}
-    report("every scan flop in a chain", len(covered) == len(scan_flops),
-           f"{len(covered)} of {len(scan_flops)}")
+    set_aside = spare_flops(block, covered)
+    report("every scan flop in a chain", len(covered) == len(scan_flops) - len(set_aside),
+           f"{len(covered)} of {len(scan_flops)}, {len(set_aside)} unused spares set aside")
     if lengths and min(lengths) > 0:
         report("chain balance", max(lengths) <= 1.05 * min(lengths) + 1, f"{min(lengths)} to {max(lengths)} flops")
     enable = block.findBTerm("scan_en")
@@ -496,7 +537,9 @@ def check_top(block, targets):
                f"{len(members)} flops from scan_in[{bit}] to {', '.join(ends) or 'nothing'}")
         covered |= {m.getId() for m in members}
     spine_flops = [i for i in block.getInsts() if i.findITerm("SI") is not None]
-    report("every spine scan flop in a chain", len(covered) == len(spine_flops), f"{len(covered)} of {len(spine_flops)}")
+    set_aside = spare_flops(block, covered)
+    report("every spine scan flop in a chain", len(covered) == len(spine_flops) - len(set_aside),
+           f"{len(covered)} of {len(spine_flops)}, {len(set_aside)} unused spares set aside")
 
 
 def main():
@@ -505,6 +548,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[], help="abstracts of hardened blocks")
+    parser.add_argument("--synth", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--slvt-limit", type=float, default=0.28)
     args = parser.parse_args()
@@ -516,7 +560,9 @@ def main():
         settings = read_settings(args.settings)
         db, block = load(args.def_path, args.lef)
         if args.level == "slice":
-            check_utilization(block, settings, targets)
+            if not args.synth:
+                raise ValueError("the slice check needs the synthesized netlist (--synth)")
+            check_utilization(db, block, args.synth, targets)
             check_keepouts(block, settings, targets)
             check_macros(block)
             check_pins_slice(block, targets)

@@ -4,7 +4,8 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["3_place", "4_cts", "5_1_global_route", "5_route", "5_2_eco", "5_3_vt", "6_final"]
+# the metal-only ECO of the top writes one gate report, eco, in a folder of its own
+STAGES = ["3_place", "3_1_spares", "4_cts", "5_1_global_route", "5_route", "5_2_eco", "5_3_vt", "6_final", "eco"]
 
 # key, the stage from which it is judged, the test that fails it
 RULES = [
@@ -74,8 +75,8 @@ def main():
         print(f"{block}: last stage {last}")
 
         # slew, capacitance and fanout misses on the extracted wires of the final stage
-        if last == "6_final":
-            electrical = reports / "6_final.electrical.rpt"
+        if last in ("6_final", "eco"):
+            electrical = reports / f"{last}.electrical.rpt"
             if electrical.exists():
                 text = electrical.read_text()
                 values["electrical_violations"] = float(text.count("(VIOLATED)"))

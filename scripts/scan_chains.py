@@ -10,6 +10,7 @@ BUFFER = re.compile(r"^(BUF|HB|assign$)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 # integrated clock gates, which pass the clock from CLK to GCLK whenever scan_en is high
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE_FLOPS_PER_ISLAND = 2
 
 
 class Netlist:
@@ -243,6 +244,17 @@ def trace(netlist, in_name, out_name, blocks):
         chains.append({"index": index, "in": start, "out": end, "length": length, "inverts": parity,
                        "clock": clock, "first": flops[0], "last": flops[-1]})
     unchained = [name for name, (cell, pins) in netlist.instances.items() if is_scan_flop(cell) and name not in chained]
+    # A spare flip-flop joins no chain until an ECO uses it. Spares are set aside by name, and every
+    # island must hold exactly its two, so that a real register out of the chains still fails.
+    islands = {name.split("_")[1] for name in netlist.instances if name.startswith("spare_")}
+    spares = [name for name, (cell, pins) in netlist.instances.items() if is_scan_flop(cell) and name.startswith("spare_")]
+    if len(spares) != SPARE_FLOPS_PER_ISLAND * len(islands):
+        problems.append(f"{len(spares)} spare flops in {len(islands)} islands, "
+                        f"{SPARE_FLOPS_PER_ISLAND * len(islands)} expected")
+    set_aside = [name for name in unchained if name.startswith("spare_")]
+    unchained = [name for name in unchained if not name.startswith("spare_")]
+    if set_aside:
+        print(f"scan {netlist.top}: {len(set_aside)} unused spare flops set aside, {len(spares) - len(set_aside)} in chains")
     if unchained:
         problems.append(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
     return chains, problems

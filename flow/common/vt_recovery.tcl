@@ -56,13 +56,29 @@ proc short_endpoints {path_delay scene floor} {
   return $found
 }
 
+# Spare flip-flops have their clock pins tied low until an ECO uses them. They are set aside by
+# name, and their count must equal the spare flip-flops placed, so that a real register left
+# unclocked is still counted. A spare clock gate has no register clock pin, so it is not listed.
 proc registers_without_clock {} {
   with_output_to_variable text { check_setup -verbose -no_clock }
   set count 0
+  set spares 0
   foreach line [split $text "\n"] {
-    if {[regexp {^\s+\S+$} $line]} {
+    if {![regexp {^\s+(\S+)$} $line -> pin]} continue
+    if {[string match spare_* $pin]} {
+      incr spares
+    } else {
       incr count
     }
+  }
+  set expected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+      incr expected
+    }
+  }
+  if {$spares != $expected} {
+    error "vt recovery: $spares spare clock pins without a clock, against $expected spare registers"
   }
   return $count
 }
@@ -75,7 +91,7 @@ proc slower_master {inst} {
   if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
     return NULL
   }
-  if {[string match ICG* $base] || [$inst isDoNotTouch]} {
+  if {[string match ICG* $base] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
     return NULL
   }
   foreach iterm [$inst getITerms] {

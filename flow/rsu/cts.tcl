@@ -5,7 +5,7 @@ source flow/common/hold.tcl
 
 read_top_corners
 read_top_physical
-read_db $out/3_place.odb
+read_db $out/3_1_spares.odb
 read_top_constraints
 set_top_layers
 set block [ord::get_db_block]
@@ -111,11 +111,13 @@ if {[info exists ::env(TREE_SKEW_OPTION)]} {
 # gates' own trees are therefore built first, and the branch trees after them, so that the branches
 # are balanced with the time behind each gate. Built in one call, the gated registers of the spine
 # came 100 to 170 ps after the slices' registers at SS.
+# A spare gate's output is open, and a net without loads is never handed to the tree builder.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
-  }
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+  lappend gated_nets $net
 }
 puts [format "clock: %d nets behind clock gates" [llength $gated_nets]]
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

@@ -42,6 +42,9 @@ set sample_lane_width 10.0
 
 # placement
 set place_density 0.60
+
+# spare cells: every register within this distance of an island
+set spare_reach 25.0
 # planned clock insertion inside a slice
 set slice_insertion 320
 

@@ -3,7 +3,7 @@ source flow/common/gate.tcl
 source flow/common/clock.tcl
 
 read_corners
-read_db $out/3_place.odb
+read_db $out/3_1_spares.odb
 read_constraints $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

@@ -39,3 +39,6 @@ set clock_layers M4-M6
 # placement
 set place_density 0.6
 set setup_margin 10
+
+# spare cells: every register within this distance of an island
+set spare_reach 25.0
