@@ -5,7 +5,7 @@ HANDOFF_REFERENCE_PINS ?= tests/cases/handoff/rsu_pins_1.0.csv
 HANDOFF_REFERENCE_ABSTRACT ?= tests/cases/handoff/rsu_abstract_1.0.csv
 
 # the fast view comes last, so that each view is held to be faster than the one before it
-HANDOFF_CHECK = python3 scripts/check_handoff.py --lef $(HANDOFF_DIR)/rsu.lef --def $(TOP_DIR)/final.def \
+HANDOFF_CHECK = python3 scripts/check_handoff.py --lef $(HANDOFF_DIR)/rsu.lef --def $(UNIT_DIR)/final.def \
   --lib slow=$(HANDOFF_DIR)/rsu_slow.lib --lib typical=$(HANDOFF_DIR)/rsu_typical.lib \
   --lib fast=$(HANDOFF_DIR)/rsu_fast.lib --verilog $(HANDOFF_DIR)/rsu.v --pins $(HANDOFF_DIR)/rsu_pins.csv \
   $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/rsu_$(mode).sdc)
@@ -16,7 +16,7 @@ check-handoff: handoff
 # Each bad reference must fail its own items against the views as they are, which this rule does
 # not rebuild. No open items are read, so that a row of signoff/pending can't turn a miss into OPEN.
 HANDOFF_BAD_DIR ?= $(BUILD)/handoff-bad
-HANDOFF_CHECKED = $(TOP_DIR)/final.def $(addprefix $(HANDOFF_DIR)/,rsu.lef rsu.v rsu_pins.csv \
+HANDOFF_CHECKED = $(UNIT_DIR)/final.def $(addprefix $(HANDOFF_DIR)/,rsu.lef rsu.v rsu_pins.csv \
   $(HANDOFF_CORNERS:%=rsu_%.lib) $(HANDOFF_MODES:%=rsu_%.sdc))
 
 check-handoff-bad:

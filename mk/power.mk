@@ -11,8 +11,10 @@ POWER_MACRO_MODELS ?= $(wildcard rtl/macro_models/*.sv)
 POWER_CELL_MODELS ?= $(POWER_BUILD)/cells/asap7_cells.v
 POWER_IDLE_CYCLES ?= 4000
 POWER_IDLE_SLICE ?= u_slice0
+# the top's flow folder and sign-off run: rsu for the base, rsu_eco for the unit with its ECO
+POWER_TOP ?= rsu
 POWER_IDLE_SAIF = $(POWER_BUILD)/idle/idle.saif
-POWER_IDLE_NETLISTS = $(POWER_BUILD)/idle/rsu_slice.v $(POWER_BUILD)/idle/rsu.v
+POWER_IDLE_NETLISTS = $(POWER_BUILD)/idle/rsu_slice.v $(POWER_BUILD)/idle/$(POWER_TOP).v
 
 power_libs = $(POWER_KIT_LIBS) $(sort $(wildcard $(POWER_SIGNOFF)/$(1)/power/macro*.lib))
 
@@ -33,14 +35,14 @@ endef
 
 power-breakdown:
 	$(call power_analysis,rsu_slice,$(POWER_SIGNOFF)/rsu_slice/activity/activity.tcl,$(POWER_BUILD)/workload/rsu_slice)
-	$(call power_analysis,rsu,$(POWER_SIGNOFF)/rsu/activity/activity.tcl,$(POWER_BUILD)/workload/rsu)
+	$(call power_analysis,$(POWER_TOP),$(POWER_SIGNOFF)/$(POWER_TOP)/activity/activity.tcl,$(POWER_BUILD)/workload/rsu)
 	python3 scripts/power_breakdown.py table --level slice --clock clk \
 	  --cells $(POWER_BUILD)/workload/rsu_slice/cells.tsv --pins $(POWER_BUILD)/workload/rsu_slice/pins.tsv \
 	  --allowance $(POWER_ALLOWANCE) --report $(POWER_SIGNOFF)/rsu_slice/report.json \
 	  --title "Slice power, workload" --out $(POWER_BUILD)/workload/slice
 	python3 scripts/power_breakdown.py table --level top --clock clk pclk --block rsu_slice \
 	  --cells $(POWER_BUILD)/workload/rsu/cells.tsv --pins $(POWER_BUILD)/workload/rsu/pins.tsv \
-	  --report $(POWER_SIGNOFF)/rsu/report.json \
+	  --report $(POWER_SIGNOFF)/$(POWER_TOP)/report.json \
 	  --title "Spine power, workload" --out $(POWER_BUILD)/workload/spine
 	python3 scripts/power_breakdown.py unit --slice-table $(POWER_BUILD)/workload/slice.csv \
 	  --top-table $(POWER_BUILD)/workload/spine.csv --title "Unit power, workload" --out $(POWER_BUILD)/workload/unit
@@ -62,9 +64,9 @@ power-idle: $(POWER_IDLE_SAIF)
 	python3 scripts/power_breakdown.py activity --saif $(POWER_IDLE_SAIF) --scope idle_tb/dut/$(POWER_IDLE_SLICE) \
 	  --netlist $(POWER_BUILD)/idle/rsu_slice.v --cycles $(POWER_IDLE_CYCLES) --out $(POWER_BUILD)/idle/rsu_slice.activity
 	python3 scripts/power_breakdown.py activity --saif $(POWER_IDLE_SAIF) --scope idle_tb/dut \
-	  --netlist $(POWER_BUILD)/idle/rsu.v --cycles $(POWER_IDLE_CYCLES) --out $(POWER_BUILD)/idle/rsu.activity
+	  --netlist $(POWER_BUILD)/idle/$(POWER_TOP).v --cycles $(POWER_IDLE_CYCLES) --out $(POWER_BUILD)/idle/rsu.activity
 	$(call power_analysis,rsu_slice,$(POWER_BUILD)/idle/rsu_slice.activity,$(POWER_BUILD)/idle/rsu_slice)
-	$(call power_analysis,rsu,$(POWER_BUILD)/idle/rsu.activity,$(POWER_BUILD)/idle/rsu)
+	$(call power_analysis,$(POWER_TOP),$(POWER_BUILD)/idle/rsu.activity,$(POWER_BUILD)/idle/rsu)
 	python3 scripts/power_breakdown.py table --level slice --clock clk \
 	  --cells $(POWER_BUILD)/idle/rsu_slice/cells.tsv --pins $(POWER_BUILD)/idle/rsu_slice/pins.tsv \
 	  --allowance $(POWER_ALLOWANCE) --title "Slice power, idle" --out $(POWER_BUILD)/idle/slice
