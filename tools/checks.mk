@@ -16,6 +16,7 @@ $(CELL_MODELS): scripts/kit_cell_models.py
 SCAN_STAGE ?=
 SCAN_NETLIST_SLICE ?=
 SCAN_NETLIST_TOP ?=
+SCAN_TOP_DIR ?= $(TOP_DIR)
 
 define scan_netlist
 	@mkdir -p $(3)
@@ -47,7 +48,7 @@ scan-sim-slice: $(CELL_MODELS)
 
 # the slices at the top are stand-ins that pass each chain through as many flops as the slice has
 scan-sim-top: $(CELL_MODELS) scan-sim-slice
-	$(call scan_netlist,$(TOP_DIR),$(SCAN_NETLIST_TOP),$(CHECKS_DIR)/scan/rsu)
+	$(call scan_netlist,$(SCAN_TOP_DIR),$(SCAN_NETLIST_TOP),$(CHECKS_DIR)/scan/rsu)
 	python3 scripts/scan_chains.py --netlist $(CHECKS_DIR)/scan/rsu/netlist.v --top rsu --expect 36 \
 	  --block rsu_slice=$(CHECKS_DIR)/scan/rsu_slice/chains.json --out $(CHECKS_DIR)/scan/rsu
 	$(call scan_run,$(CHECKS_DIR)/scan/rsu,$(CHECKS_DIR)/scan/rsu/netlist.v $(CHECKS_DIR)/scan/rsu/rsu_slice_standin.sv)

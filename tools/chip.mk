@@ -2,7 +2,7 @@
 
 CHIP_DIR = $(BUILD)/chip-context
 CHIP_THREADS ?= 4
-CHIP_VIEWS = $(BUILD)/handoff
+CHIP_VIEWS = $(HANDOFF_DIR)
 CHIP_LEF ?= $(CHIP_VIEWS)/rsu.lef
 CHIP_SLOW_VIEW ?= $(CHIP_VIEWS)/rsu_slow.lib
 CHIP_FAST_VIEW ?= $(CHIP_VIEWS)/rsu_fast.lib

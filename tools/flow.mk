@@ -11,7 +11,7 @@ SLICE_SDC := constraints/rsu_slice.sdc constraints/rsu_slice_views.sdc constrain
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 SLICE_SETUP := flow/rsu_slice/setup.tcl $(FLOW_COMMON) $(SLICE_SDC) /opt/signoff/sdc.tcl
 
-.PHONY: flow synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice vt-slice finish-slice views-slice gds-slice check-floorplan-slice early-slice clone-trial-slice FORCE
+.PHONY: flow synth-slice floorplan-slice place-slice spares-slice cts-slice global-route-slice route-slice vt-slice finish-slice views-slice gds-slice check-floorplan-slice early-slice clone-trial-slice FORCE
 
 # A stage reruns when the hash of its input files and settings changes, not their dates: the stamp
 # is rewritten only then.
@@ -69,9 +69,19 @@ $(SLICE_DIR)/3_place.png: $(SLICE_DIR)/3_place.odb flow/common/picture.tcl
 place-slice: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.png
 	@cat $(SLICE_DIR)/reports/3_place.slack.rpt $(SLICE_DIR)/reports/3_place.cells.rpt
 
+# spare-cell islands, fixed in place before the tree
+$(SLICE_DIR)/stamps/spares: $(SLICE_DIR)/3_place.odb FORCE
+	$(call stamp,$(SLICE_DIR)/3_place.def $(SLICE_SETUP) flow/common/spares.tcl flow/rsu_slice/spares.tcl,$(SLICE_THREADS) $(shell laypnr -version))
+
+$(SLICE_DIR)/3_1_spares.odb: $(SLICE_DIR)/stamps/spares
+	$(call logged,3_1_spares,env $(LAYPNR_ENV) laypnr -threads $(SLICE_THREADS) -exit flow/rsu_slice/spares.tcl)
+
+spares-slice: $(SLICE_DIR)/3_1_spares.odb
+	@cat $(SLICE_DIR)/reports/3_1_spares.rpt | tail -2
+
 # clock tree, with a leaf buffer of its own for each SRAM, then repair against the tree
-$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb FORCE
-	$(call stamp,$(SLICE_DIR)/3_place.def $(SLICE_SETUP) flow/rsu_slice/cts.tcl,$(SLICE_THREADS) $(shell laypnr -version))
+$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_1_spares.odb FORCE
+	$(call stamp,$(SLICE_DIR)/3_1_spares.def $(SLICE_SETUP) flow/rsu_slice/cts.tcl,$(SLICE_THREADS) $(shell laypnr -version))
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/stamps/cts
 	$(call logged,4_cts,env $(LAYPNR_ENV) laypnr -threads $(SLICE_THREADS) -exit flow/rsu_slice/cts.tcl)
@@ -158,12 +168,12 @@ $(SLICE_DIR)/final.png: $(SLICE_DIR)/stamps/gds
 
 gds-slice: $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.png
 
-check-floorplan-slice: $(SLICE_DIR)/3_place.odb
-	openroad -python -exit scripts/check_floorplan.py --level slice --def $(SLICE_DIR)/3_place.def \
-	  --settings flow/rsu_slice/setup.tcl
+check-floorplan-slice: $(SLICE_DIR)/3_1_spares.odb
+	openroad -python -exit scripts/check_floorplan.py --level slice --def $(SLICE_DIR)/3_1_spares.def \
+	  --settings flow/rsu_slice/setup.tcl --synth $(SLICE_DIR)/1_synth.v
 
-early-slice: $(SLICE_DIR)/3_place.odb
-	signoff run signoff/rsu_slice.toml --early $(SLICE_DIR)/3_place.def
+early-slice: $(SLICE_DIR)/3_1_spares.odb
+	signoff run signoff/rsu_slice.toml --early $(SLICE_DIR)/3_1_spares.def
 
 # Trial, outside the flow: register gates cloned by placement cluster after the slice's placement,
 # then the slice's tree stage on the result, in a folder of its own.

@@ -5,7 +5,7 @@ TOP_RTL ?= rtl/rsu_pkg.sv $(filter-out rtl/common/rsu_sram_%,$(wildcard rtl/comm
   $(wildcard rtl/spine/*.sv) rtl/rsu.sv
 TOP_SETUP := flow/rsu/setup.tcl $(FLOW_COMMON) constraints/rsu.sdc /opt/signoff/sdc.tcl
 
-.PHONY: slice-views-top synth-top floorplan-top place-top cts-top global-route-top route-top eco-top vt-top finish-top gds-top
+.PHONY: slice-views-top synth-top floorplan-top place-top spares-top cts-top global-route-top route-top eco-top vt-top finish-top gds-top
 
 define top_logged
 	@mkdir -p $(TOP_DIR)/logs
@@ -91,9 +91,19 @@ place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png
 	@cat $(TOP_DIR)/reports/3_place.slack.rpt $(TOP_DIR)/reports/3_place.utilization.rpt \
 	  $(TOP_DIR)/reports/3_place.cells.rpt
 
+# spare-cell islands along the spine and in the port bands, fixed in place before the tree
+$(TOP_DIR)/stamps/spares: $(TOP_DIR)/3_place.odb FORCE
+	$(call stamp,$(TOP_DIR)/3_place.def $(TOP_SETUP) flow/common/spares.tcl flow/rsu/spares.tcl,$(TOP_THREADS) $(shell laypnr -version))
+
+$(TOP_DIR)/3_1_spares.odb: $(TOP_DIR)/stamps/spares
+	$(call top_logged,3_1_spares,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/spares.tcl)
+
+spares-top: $(TOP_DIR)/3_1_spares.odb
+	@cat $(TOP_DIR)/reports/3_1_spares.rpt | tail -2
+
 # trunk, leaf trees and pclk tree, then repair against the tree
-$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb FORCE
-	$(call stamp,$(TOP_DIR)/3_place.def $(TOP_SETUP) flow/rsu/cts.tcl,$(TOP_THREADS) $(shell laypnr -version))
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_1_spares.odb FORCE
+	$(call stamp,$(TOP_DIR)/3_1_spares.def $(TOP_SETUP) flow/rsu/cts.tcl,$(TOP_THREADS) $(shell laypnr -version))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
 	$(call top_logged,4_cts,env $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/cts.tcl)
@@ -170,7 +180,8 @@ $(TOP_DIR)/final_gds.png: $(TOP_DIR)/final.gds flow/common/gds_picture.py
 
 gds-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/final_gds.png
 
-# Both levels as far as they go. The top is made by a second call, which finds the slice views
-# that the first has written; the call fails if either level does.
+# Both levels as far as they go, then the top's metal-only ECO. The top is made by a second call,
+# which finds the slice views that the first has written; the call fails if any part does.
 flow:
-	@$(MAKE) -k views-slice gds-slice; status=$$?; $(MAKE) gds-top || status=1; exit $$status
+	@$(MAKE) -k views-slice gds-slice; status=$$?; $(MAKE) gds-top || status=1; \
+	  $(MAKE) eco-layout gds-eco || status=1; exit $$status

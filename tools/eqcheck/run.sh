@@ -8,6 +8,7 @@ clocks=
 blackbox=
 stage=
 netlist=
+hint_dir=
 threads=4
 wall=3600
 while [ $# -gt 0 ]; do
@@ -19,6 +20,7 @@ while [ $# -gt 0 ]; do
     --blackbox) blackbox=$2; shift 2 ;;
     --stage) stage=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
+    --hints) hint_dir=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --wall) wall=$2; shift 2 ;;
     --) shift; break ;;
@@ -83,10 +85,12 @@ if [ "$unknowns" -gt 0 ]; then
   echo "equiv $top: note: the reference holds $unknowns x or undriven findings (in/findings.txt), taken as don't care"
 fi
 
-# synthesis stages guide the search
+# Synthesis stages guide the search. After a metal-only ECO they come from the synthesis that the
+# layout's cells came from, which --hints names.
+[ -n "$hint_dir" ] || hint_dir="$flow/stages"
 hints=
-if [ -d "$flow/stages" ]; then
-  cp -r "$flow/stages" "$work/in/stages"
+if [ -d "$hint_dir" ]; then
+  cp -r "$hint_dir" "$work/in/stages"
   hints="'in/stages'"
 fi
 
