@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan against the requirements added cases W1 to W5, and the first synthesis added W6. The plan of release 1.1 (clock gates in the RTL behind a wrapper, and threshold-voltage swaps after routing) was reviewed the same way against the requirements and release 1.0, which gave cases G1 to G5. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or layout run that covers it. Testbench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan against the requirements added cases W1 to W5, and the first synthesis added W6. The plan of release 1.1 (clock gates in the RTL behind a wrapper, and threshold-voltage swaps after routing) was reviewed the same way against the requirements and release 1.0, which gave cases G1 to G5. The plan of release 1.2 (spare-cell islands in both levels' base layers, then a metal-only ECO of the configuration pins' clock gate) was reviewed against the requirements and release 1.1, which gave cases E1 to E5. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the testbench run or layout run that covers it. Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - Only registers that hold for most cycles are gated. The mutant check runs on the first gated RTL before layout, and a survivor gets its analysis and a better test outside the locked testbench, or is listed as a miss.
      - sign-off mutant check at both levels on the first gated RTL
+   * - E1
+     - A spare scan flip-flop with its clock, enable and inputs tied low is an unclocked register with no chain, so the flow gate, the threshold-voltage stage's count of clock pins without a clock, flat timing, the chip context check, the scan-chain tracer and the floorplan check's chain rule would fail at both levels, and the threshold-voltage stage would swap spare flip-flops, which are not dont_touch.
+     - serious
+     - The threshold-voltage stage skips cells named ``spare_*`` and sets their clock pins aside, which must number exactly the spare flip-flops placed. The floorplan check and the scan-chain tracer set spare flip-flops outside every chain aside, and require exactly two a island. The flow gate and flat timing never meet a spare, whose inputs are constants, and the chip context check reads only the unit's views.
+     - ``make test-spare-faults``: a slice register left unclocked fails the scan tracer, the threshold-voltage count (1), the flow gate (4 unconstrained endpoints) and flat timing (12); one made to look like a spare under its own name fails the floorplan chain rule and the scan tracer
+   * - E2
+     - The top's tree stage hands the output net of every clock gate to the tree builder, and an open spare gate output gives it no net. Islands placed before stitching would also meet the scan-domain tracer, which finds a tie cell behind a spare flip-flop's clock.
+     - serious
+     - Spares go in after the chains are stitched, in a stage of their own before the tree, and the tree stage hands over only gate outputs with loads.
+     - both levels built through routing with spares in CI (flow gate)
+   * - E3
+     - With the write strobe itself opening the configuration gate, the pin registers sample the old register value on the edge that the register takes the new one, and nothing opens the gate again, so the next run uses the old threshold. A write in the first cycle after the hold falls is lost the same way.
+     - serious
+     - ``cfg_stale`` is set by every configuration write and by the core reset and held while the pins are held, and the gate's enable is ``cfg_stale`` and not ``cfg_hold``.
+     - ``make test-eco`` (the pins of patched and released RTL compared over 22,054 cycles) and ``make test-eco-first`` (the first version fails at cycle 60, after an idle write); the locked testbench on the ECO's netlist in its sign-off run
+   * - E4
+     - The used spare flip-flop's clock comes from a leaf net and its chain neighbours may hang on other branches. A metal-only change can add no buffer, and release 1.1 saw such hops miss hold by 2 ps after routing.
+     - serious
+     - The flip-flop joins the chain between two neighbours on its own leaf of ``clk``, never inside a synchronizer, and each new hop passes one of the island's hold buffers. Only the changed nets are routed again.
+     - the ECO stage's timing report (hold on the new hops +47.7 and +60.2 ps at FF) and flat hold in both modes on the ECO'd unit
+   * - E5
+     - ASAP7 has no MUX2, so a lookup of it fails and the spare stage stops at both levels.
+     - minor
+     - An AO22 with an inverter stands for a multiplexer, and every master is looked up before any cell is made, so that a missing one stops the stage whole.
+     - the spare stage at both levels in CI

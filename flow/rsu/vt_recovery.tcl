@@ -3,6 +3,11 @@ source flow/common/gate.tcl
 source flow/common/clock.tcl
 source flow/common/vt_recovery.tcl
 
+# Flat timing measures the spine's output ports from the mean clock arrival of all registers, the
+# slices' included, which lies about 22 ps before the spine's own. With the common floor of 20 ps
+# the sol_data outputs came out at -10.4 ps flat against +24.7 ps here, so the top keeps 45 ps.
+set setup_floor 45
+
 read_recovery_corners
 read_liberty -corner slow $slice_lib_slow
 read_liberty -corner fast $slice_lib_fast
