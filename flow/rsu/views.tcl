@@ -3,7 +3,7 @@ source flow/common/kit.tcl
 set out $::env(FLOW_OUT)
 set handoff $::env(HANDOFF_OUT)
 set view $::env(VIEW)
-if {$view ni {abstract timing constraints}} {
+if {$view ni {abstract timing constraints readback}} {
   error "views: unknown view $view"
 }
 file mkdir $handoff
@@ -48,6 +48,12 @@ if {$view eq "abstract"} {
   if {$view eq "timing"} {
     read_sdc constraints/rsu_views.sdc
     write_timing_model -library_name rsu_$corner -cell_name rsu $handoff/rsu_$corner.lib
+  } elseif {$view eq "readback"} {
+    # worst slacks under the source or the written constraints of one mode, to compare them
+    read_sdc $::env(READBACK_SDC)
+    set channel [open $::env(READBACK_OUT) w]
+    puts $channel [format "setup %.1f hold %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
+    close $channel
   } else {
     read_sdc constraints/rsu.sdc
     set mode $::env(SDC_MODE)
