@@ -12,7 +12,7 @@ HANDOFF_ENV = FLOW_OUT=$(UNIT_DIR) HANDOFF_OUT=$(HANDOFF_DIR)
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,rsu.gds rsu.lef $(HANDOFF_CORNERS:%=rsu_%.lib) rsu.v rsu.spef \
   rsu_slice.spef $(HANDOFF_MODES:%=rsu_%.sdc) rsu_pins.csv rsu_budgets.csv)
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views check-sdc-readback
 
 # The flow runs first in a call of its own, because the top is placed against the slice's own
 # views only where they exist when make reads its rules. Built straight from an empty build
@@ -109,3 +109,27 @@ $(HANDOFF_DIR)/rsu_pins.csv: $(UNIT_DIR)/final.odb scripts/pin_map.py
 
 $(HANDOFF_DIR)/rsu_budgets.csv: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/rsu_%.sdc) scripts/port_budgets.py
 	python3 scripts/port_budgets.py $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/rsu_$(mode).sdc) --out $@
+
+# Each written constraint file is read back into a session of the routed unit at the slow corner,
+# and must give the worst setup and hold slack of the source constraints in its mode.
+check-sdc-readback: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/rsu_%.sdc)
+	@mkdir -p $(HANDOFF_DIR)/readback
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for source in constraints/rsu.sdc $(HANDOFF_DIR)/rsu_$$mode.sdc; do \
+	    name=$${mode}_$$(basename $$source .sdc); \
+	    rm -f $(HANDOFF_DIR)/readback/$$name.txt; \
+	    env $(HANDOFF_ENV) VIEW=readback VIEW_CORNER=slow SDC_MODE=$$mode SLICE_VIEW=$(SLICE_DIR)/rsu_slice_slow.lib \
+	      READBACK_SDC=$$source READBACK_OUT=$(HANDOFF_DIR)/readback/$$name.txt \
+	      laypnr -threads $(HANDOFF_THREADS) -exit flow/rsu/views.tcl > $(HANDOFF_DIR)/readback/$$name.log 2>&1 \
+	      || { tail -5 $(HANDOFF_DIR)/readback/$$name.log; status=1; }; \
+	  done; \
+	  source=$$(cat $(HANDOFF_DIR)/readback/$${mode}_rsu.txt 2>/dev/null); \
+	  written=$$(cat $(HANDOFF_DIR)/readback/$${mode}_rsu_$${mode}.txt 2>/dev/null); \
+	  if [ -n "$$source" ] && [ "$$source" = "$$written" ]; then \
+	    echo "PASS $$mode: $$written with the written constraints, as with the source"; \
+	  else \
+	    echo "FAIL $$mode: written '$$written', source '$$source'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
