@@ -170,7 +170,7 @@ def reach(block, cells, limit):
     distance, name, island = max(distances)
     beyond = sum(1 for item in distances if item[0] > limit)
     say(f"farthest register: {name}, {distance:.2f} um from island {island}")
-    say(f"registers: {len(registers)}, {beyond} beyond {limit:g} um (Manhattan, centre to island centre)")
+    say(f"registers: {len(registers)}, {beyond} beyond {limit:g} um (straight line, centre to island centre)")
     if distance > limit:
         fail(f"register {name} is {distance:.2f} um from the nearest island, limit {limit:g} um")
 

@@ -218,6 +218,11 @@ join_pin $spare(hold1) A $stale_n
 join_pin $spare(hold1) Y $scan_out_of
 join_pin $following SI $scan_out_of
 
+# the spare flip-flop and the RTL register that it holds, for the equivalence proof
+set channel [open $out/reports/eco.registers.txt w]
+puts $channel "[$flop getName] u_spine.u_regs.cfg_stale\$_DFF_P_"
+close $channel
+
 foreach label [array names spare] {
   if {$label ne "dff0"} {
     $spare($label) setDoNotTouch 1
