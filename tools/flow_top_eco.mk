@@ -56,6 +56,6 @@ gds-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
 
 # the ECO'd netlist against the patched RTL
 equiv-eco: $(ECO_DIR)/final.odb $(ECO_RTL_DIR)/spine/rsu_regs.sv
-	tools/eqcheck/run.sh --top rsu --flow $(ECO_DIR) --stage final --hints $(TOP_DIR)/stages \
+	tools/eqcheck/run.sh --top rsu --flow $(ECO_DIR) --stage final --pairs $(ECO_DIR)/reports/eco.registers.txt \
 	  --out $(EQUIV_DIR)/rsu_eco --clocks "clk pclk" \
 	  --blackbox rsu_slice $(EQUIV_OPTIONS) $(ECO_TOP_RTL) $(TOP_SLICE_PORTS)

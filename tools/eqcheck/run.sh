@@ -9,6 +9,7 @@ blackbox=
 stage=
 netlist=
 hint_dir=
+pairs=
 threads=4
 wall=3600
 while [ $# -gt 0 ]; do
@@ -21,6 +22,7 @@ while [ $# -gt 0 ]; do
     --stage) stage=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --hints) hint_dir=$2; shift 2 ;;
+    --pairs) pairs=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --wall) wall=$2; shift 2 ;;
     --) shift; break ;;
@@ -92,6 +94,21 @@ hints=
 if [ -d "$hint_dir" ]; then
   cp -r "$hint_dir" "$work/in/stages"
   hints="'in/stages'"
+fi
+
+# A register that an ECO builds from a spare keeps the spare's name, which eqcheck can't pair with
+# the RTL's. A copy of the netlist with each such register under its RTL name goes last in the
+# chain of stages, so the search pairs it by name. The copy is a hint, and eqcheck believes none.
+if [ -n "$pairs" ]; then
+  [ -n "$hints" ] || { echo "equiv $top: --pairs needs the synthesis stages" >&2; exit 2; }
+  cp "$work/in/net.v" "$work/in/stages/renamed.v"
+  while read -r candidate golden; do
+    [ -n "$candidate" ] || continue
+    grep -q " $candidate (" "$work/in/stages/renamed.v" || { echo "equiv $top: no instance $candidate" >&2; exit 1; }
+    sed -i "s| $candidate (| \\\\$golden  (|" "$work/in/stages/renamed.v"
+    echo "equiv $top: $candidate taken as $golden in the last stage"
+  done < "$pairs"
+  sed -i -e "/^guide /i middle renamed renamed.v $top" -e "/^guide /s/\$/ renamed/" "$work/in/stages/hints.lec"
 fi
 
 # job
