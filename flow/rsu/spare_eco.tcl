@@ -158,7 +158,6 @@ proc join_pin {inst pin net} {
   dict set touched [$net getName] $net
 }
 
-global_route -start_incremental
 foreach label [array names spare] {
   $spare($label) setDoNotTouch 0
 }
@@ -245,42 +244,16 @@ if {[dict size $cells_before]} {
   error "eco: [dict size $cells_before] cells were removed"
 }
 
-# Only the nets that the change connects lose their wires and are routed again.
+# Only the nets that the change connects are routed again, in a session of their own in which every
+# other wire is held. The clock leaf keeps its wire and gains a branch to the new sink, so that the
+# tree's other sinks keep their arrival.
 set channel [open $out/reports/eco.nets.rpt w]
 foreach net [dict values $touched] {
   puts $channel [$net getName]
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL" && $net ne $leaf} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 close $channel
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $out/reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-check_antennas -report_file $out/reports/eco.antenna.rpt
-
-save_stage final
-write_verilog $out/final.v
-write_sdc $out/final.sdc
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
-report_stage_timing eco
-report_checks -path_delay min -scenes fast -through [get_pins spare_${island}_*/*] -group_path_count 5 -digits 1 \
-  > $out/reports/eco.paths.rpt
-report_checks -path_delay max -scenes slow -through [get_pins spare_${island}_*/*] -group_path_count 5 -digits 1 \
-  >> $out/reports/eco.paths.rpt
-report_clock_tree eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/eco.electrical.rpt
-# the incremental global route counts no overflow, so the base's figure stands
-set overflow -1
-set channel [open $base/reports/6_final.gate]
-while {[gets $channel line] >= 0} {
-  if {[lindex $line 0] eq "overflow"} {
-    set overflow [lindex $line 1]
-  }
-}
-close $channel
-write_gate_report eco $overflow 1
+puts "eco: [dict size $touched] nets to route again"
+save_stage eco_connected
