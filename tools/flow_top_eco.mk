@@ -27,15 +27,30 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/synth
 
 synth-eco: $(ECO_DIR)/1_synth.v
 
-# spares connected on the base's final database, and only the changed nets routed again
+# Spares are connected on the base's final database (laypnr). Every other net's wire is then held
+# as special wire (openroad), the changed nets are routed alone (laypnr) and their routes are put
+# into the connected layout, which is timed and saved (laypnr).
+ECO_SCRIPTS := flow/rsu/spare_eco.tcl scripts/hold_wires.py flow/rsu/eco_route.tcl scripts/splice_nets.py \
+  flow/rsu/eco_finish.tcl
+ECO_ENV = $(TOP_ENV) FLOW_OUT=$(ECO_DIR) ECO_BASE=$(TOP_DIR) ECO_HELD_DEF=$(ECO_DIR)/eco_held.def \
+  ECO_ROUTED_DEF=$(ECO_DIR)/eco_routed.def ECO_SPLICED_DEF=$(ECO_DIR)/eco_spliced.def
+
 $(ECO_DIR)/stamps/eco: $(TOP_DIR)/final.odb FORCE
-	$(call stamp,$(TOP_DIR)/final.def $(TOP_DIR)/reports/3_place.scan.rpt $(TOP_SETUP) flow/rsu/spare_eco.tcl,$(TOP_THREADS) $(shell laypnr -version))
+	$(call stamp,$(TOP_DIR)/final.def $(TOP_DIR)/reports/3_place.scan.rpt $(TOP_SETUP) $(ECO_SCRIPTS),$(TOP_THREADS) $(shell laypnr -version))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/eco
 	@mkdir -p $(ECO_DIR)/reports
-	$(call eco_logged,eco,env $(TOP_ENV) FLOW_OUT=$(ECO_DIR) ECO_BASE=$(TOP_DIR) \
-	  laypnr -threads $(TOP_THREADS) -exit flow/rsu/spare_eco.tcl)
+	@rm -f $(ECO_DIR)/eco_held.def $(ECO_DIR)/eco_routed.def $(ECO_DIR)/eco_spliced.def
+	$(call eco_logged,eco,env $(ECO_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/spare_eco.tcl)
 	@grep '^eco:' $(ECO_DIR)/logs/eco.log
+	$(call eco_logged,eco_hold,openroad -python -exit scripts/hold_wires.py --def $(ECO_DIR)/eco_connected.def \
+	  --lef $(TOP_SLICE_LEF) --routed $(ECO_DIR)/reports/eco.nets.rpt --out $(ECO_DIR)/eco_held.def)
+	@grep '^hold:' $(ECO_DIR)/logs/eco_hold.log
+	$(call eco_logged,eco_route,env $(ECO_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/eco_route.tcl)
+	$(call eco_logged,eco_splice,python3 scripts/splice_nets.py --into $(ECO_DIR)/eco_connected.def \
+	  --routed $(ECO_DIR)/eco_routed.def --nets $(ECO_DIR)/reports/eco.nets.rpt --out $(ECO_DIR)/eco_spliced.def)
+	@cat $(ECO_DIR)/logs/eco_splice.log
+	$(call eco_logged,eco_finish,env $(ECO_ENV) laypnr -threads $(TOP_THREADS) -exit flow/rsu/eco_finish.tcl)
 
 eco-layout: $(ECO_DIR)/final.odb $(ECO_DIR)/1_synth.v
 	@cat $(ECO_DIR)/reports/eco.slack.rpt $(ECO_DIR)/reports/eco.gate
