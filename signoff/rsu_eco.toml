@@ -14,3 +14,8 @@ keep = ["base_layers", "pins", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = ["spare_a2_dff0"]
 reason = "the spare flip-flop that holds cfg_stale is the one new clock sink, on a spine leaf of clk"
+
+# the ECO's own targets: no net beyond the 20 that it connects is routed again
+[[goal]]
+figure = "nets_rerouted"
+max = 20
