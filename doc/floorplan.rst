@@ -347,6 +347,22 @@ Each slice has eight chains between its own scan pins, so no chain crosses a par
 
 The chain lengths are listed in the RSU integration notes, section Scan. The placement of the top built a ``scan_en`` tree of 250 buffers with a largest fanout of 46.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry islands of spare cells, so that a later change of function can be made in metal. An island holds two scan flip-flops (SDFHx1), a clock gate (ICGx1), two NAND2, two NOR2, two inverters, a buffer, two hold buffers (HB1xp67), an AOI22, an OAI22, an AO22, an XOR2 and one tie-low and one tie-high cell, all LVT. The kit has no MUX2, so a multiplexer is built from the AO22 and an inverter. Every input is tied to the island's tie-low cell and every output is open. The cells are named ``spare_<island>_<cell>``, and the logic cells and the tie net are dont_touch. The flip-flops are not, because the tree builder stops on a dont_touch flip-flop.
+
+The islands are placed by ``flow/rsu_slice/spares.tcl`` and ``flow/rsu/spares.tcl`` in a stage of their own, after global placement and the scan stitching, so that the chains never meet a spare, and before the tree stage, which at the top hands the tree builder only clock-gate outputs that have loads. In the slice there is one island at the free point nearest the centre of each tile of about 30 x 30 um that is at least a quarter free of macros and halos. At the top there is one island every 30 um along the spine strip and three in each port band, one at the middle of each third of the band's registers. At both levels islands are then added at the register farthest from every island until each register lies within 25 um of one (``spare_reach``). The spares are legalized with the rest of the placement and then fixed, and no later repair sizes, swaps or removes them.
+
+=====  =======  =====  ==========  =======================  =================
+Level  Islands  Cells  Area (um2)  Leakage, TT and SS (uW)  Farthest register
+=====  =======  =====  ==========  =======================  =================
+slice  41       738    94.45       0.89, 8.60               24.78 um
+top    22       396    50.68       0.48, 4.61               17.51 um
+=====  =======  =====  ==========  =======================  =================
+
+The figures are from ``make spare-report-slice`` and ``make spare-report-top`` on the final layouts. The leakage is the kit's state-averaged figure, which is above that of tied-low cells.
+
 Threshold voltage
 -----------------
 

@@ -54,7 +54,7 @@ Constraints
 
 ``rsu_func.sdc`` and ``rsu_shift.sdc`` are written from a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, after the source constraints have been read in that mode with the clock tree marked as built. Each port delay is then a number counted from the clock pin of the spine register whose arrival is nearest the mean arrival of its clock (``-reference_pin``), and the files need nothing from the sign-off installation. Times are in ps and loads in fF, as the ``set_units`` line at the top of each file states. The driving cell of every input is the BUFx4 of the slow library.
 
-The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Each file written in the run at commit dea207f was read back into a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, and gave the same worst setup and hold slack as the source constraints in its mode: +68.7 ps and +24.8 ps in functional mode, +6,832.2 ps and +24.8 ps in shift mode. That comparison was made in a scratch session outside the build folder, is not a make target, and was not repeated on the views of release 1.1.
+The make rule fails when a written file sources another file, names ``/opt/signoff`` or creates no clock, and sets the file aside with the suffix ``.rejected``. Each file written in the run at commit dea207f was read back into a session of the routed unit at the slow corner, with the slice's slow view and the top's SPEF, and gave the same worst setup and hold slack as the source constraints in its mode: +68.7 ps and +24.8 ps in functional mode, +6,832.2 ps and +24.8 ps in shift mode. That comparison was not repeated on the views of release 1.1. It is now ``make check-sdc-readback``, and on the views of the ECO'd unit of release 1.2 it gives +44.5 ps and +32.8 ps in functional mode and +6,801.2 ps and +32.8 ps in shift mode with both the written and the source constraints. A copy of the functional file with the ``clk`` period cut to 900 ps gives +35.5 ps, which the comparison fails.
 
 Pin map
 ~~~~~~~
@@ -124,6 +124,35 @@ Every endpoint is constrained, every data input of the unit has its check and ev
 The first run of the check, on the views of commit 45decf5, failed on the routing. The router left 1,195 markers, and 1,175 of them named the unit, at the 1,173 pins of the north and south edges. The abstract's obstructions on every layer reached 0.023 um beyond those edges (``RECT 0 -0.023 447.984 392.063``), so a wire that reached a pin from outside had to cross them. The unit's rows then ran to the die edge, so the outer rails, the grid's vias on them and the M5 straps that end on those vias stood partly outside the outline, and the abstract's obstructions cover the whole extent of the unit's shapes. Since commit c2ed0eb the rows stop one row short of the north and south edges, every shape of the unit lies inside its outline, and the obstructions end at it. With the old obstructions cut back to the outline (``tests/cases/chip_context/clipped_obstructions.sh``), the old views had already routed with no marker.
 
 The check does not cover the supply connection, a chip clock tree with its skew and its slew at the unit's clock pins, shift mode, crosstalk or the typical corner. A clock whose registers lie on another edge of the unit than its pin takes a chip port of its own on that edge (``clk_south``, ``pclk_north``), because the global router took a single net for both edges straight across the unit rather than round it.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the base layers of both levels hold spare cells in islands (RSU floorplan and clocking, section Spare cells), so that a change of function can be made in metal on the released base layers. Each slice carries the slice's islands, so the unit as a whole has the following spare capacity.
+
+==============================  ==================  ================  =======================
+Cell                            Slice (41 islands)  Top (22 islands)  Unit (4 slices and top)
+==============================  ==================  ================  =======================
+scan flip-flop (SDFHx1)         82                  44                372
+clock gate (ICGx1)              41                  22                186
+NAND2                           82                  44                372
+NOR2                            82                  44                372
+inverter (INVx1)                82                  44                372
+buffer (BUFx2)                  41                  22                186
+hold buffer (HB1xp67)           82                  44                372
+AOI22, OAI22, AO22, XOR2        41 of each          22 of each        186 of each
+tie-low, tie-high               41 of each          22 of each        186 of each
+==============================  ==================  ================  =======================
+
+The AO22 with an inverter stands for a multiplexer, which the kit lacks. After the ECO of release 1.2 the top has one island fewer in full: island ``a2`` has used a flip-flop, both NOR2, a NAND2, both inverters, the OAI22, the AOI22, both hold buffers and its tie-high cell.
+
+A change inside the slice is made the same way on the slice's database, and all four instances take it with the slice's new views and GDS. A metal-only change is made in this order, as the release 1.2 ECO of the top was made (run record Configuration pins at idle, a metal-only ECO):
+
+1. The RTL change and its test stand as a patch in ``eco/``, which make applies to a copy of rtl/ under ``build/eco``. The released RTL and scripts are not changed, so ``make flow`` still builds the released base.
+2. The patched RTL is synthesized as the reference of the proof and of the sign-off's ``equiv``.
+3. An ECO script on the base's final database connects spare cells of the nearest island by query, with no cell added, removed, moved or resized. A new flip-flop takes its clock from the nearest leaf of the free ``clk`` tree and joins a chain between two neighbours on that leaf, never inside a synchronizer, through the island's hold buffers.
+4. Every other net's wire is held as special wire, only the changed nets are routed, and their routes are spliced into the layout, which is checked whole. M8 and M9 are not touched.
+5. The ECO'd netlist is proved against the patched RTL, with the new register named to the proof by its RTL name, and the ECO's own sign-off configuration (``signoff/rsu_eco.toml``) holds the layout to the base with its ``[frozen]`` table (base layers, pins, outline, clock tree with the new sink excepted) and to no more than the changed nets rerouted.
 
 Outline and pin map
 -------------------
