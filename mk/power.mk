@@ -91,3 +91,14 @@ endef
 gate-spread:
 	$(call gate_spread,rsu_slice,)
 	$(call gate_spread,rsu,SPREAD_LEF=$(POWER_FLOW)/rsu_slice/rsu_slice.lef)
+
+# The ECO's own targets at idle: the spine's register file at most 0.40 mW, and the unit below the
+# base. Both breakdowns come from make power-idle, the ECO's with POWER_TOP=rsu_eco.
+ECO_IDLE_BASE ?= $(BUILD)/power/idle
+ECO_IDLE ?= $(BUILD)/power-eco/idle
+ECO_IDLE_REGISTER_FILE_MW ?= 0.40
+
+.PHONY: check-eco-idle
+check-eco-idle:
+	python3 scripts/check_eco_idle.py --base-unit $(ECO_IDLE_BASE)/unit.csv --unit $(ECO_IDLE)/unit.csv \
+	  --spine $(ECO_IDLE)/spine.csv --register-file-mw $(ECO_IDLE_REGISTER_FILE_MW)

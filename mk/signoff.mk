@@ -20,7 +20,7 @@ signoff-top: signoff-slice
 # The base's hand-off views go to folders of their own, since the unit is handed over with its ECO.
 signoff-own: signoff-top
 	@status=0; \
-	$(MAKE) -k flat-timing scan-sim xprop-sim check-floorplan-slice check-floorplan-top ir-top || status=1; \
+	$(MAKE) -k flat-timing scan-sim xprop-sim check-floorplan-slice check-floorplan-top ir-top power-idle || status=1; \
 	$(MAKE) -k check-handoff check-chip-context UNIT_DIR=$(TOP_DIR) HANDOFF_DIR=$(BUILD)/handoff-base \
 	  CHIP_DIR=$(BUILD)/chip-context-base || status=1; \
 	python3 scripts/flow_gate.py rsu_slice rsu rsu_eco || status=1; \
@@ -37,5 +37,6 @@ signoff-own-eco: signoff-eco
 	  FLAT_TOP_SPEF=$(ECO_DIR)/final.spef || status=1; \
 	$(MAKE) -k scan-sim xprop-sim CHECKS_DIR=$(BUILD)/checks-eco SCAN_TOP_DIR=$(ECO_DIR) SCAN_STAGE=final \
 	  XPROP_REPLACE=$(BUILD)/eco/rtl/spine/rsu_regs.sv || status=1; \
-	$(MAKE) -k test-eco test-eco-first check-handoff check-chip-context || status=1; \
+	$(MAKE) -k test-eco test-eco-first check-handoff check-sdc-readback check-chip-context || status=1; \
+	$(MAKE) power-idle POWER_TOP=rsu_eco POWER_BUILD=$(BUILD)/power-eco && $(MAKE) check-eco-idle || status=1; \
 	exit $$status
