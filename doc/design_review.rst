@@ -146,7 +146,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The used spare flip-flop's clock comes from a leaf net and its chain neighbours may hang on other branches. A metal-only change can add no buffer, and release 1.1 saw such hops miss hold by 2 ps after routing.
      - serious
      - The flip-flop joins the chain between two neighbours on its own leaf of ``clk``, never inside a synchronizer, and each new hop passes one of the island's hold buffers. Only the changed nets are routed again.
-     - the ECO stage's timing report (hold on the new hops +47.7 and +60.2 ps at FF) and flat hold in both modes on the ECO'd unit
+     - the ECO stage's timing report (hold on the new hops +52.2 and +62.9 ps at FF) and flat hold in both modes on the ECO'd unit
    * - E5
      - ASAP7 has no MUX2, so a lookup of it fails and the spare stage stops at both levels.
      - minor

@@ -69,6 +69,21 @@ least budget margin, max and min    +89.6, +31.2 ps      +40.5, +21.3 ps
 
 The slice's whole sign-off on its base layout ended SIGNOFF PASS with 28 checks (setup +22.9 ps, hold +6.0 ps, 43.23 mW, IR drop 0.50%, mutants 27 of 30 and 19 of 20, coverage 99.40% and 98.25%). Excerpts are in runs/excerpts.
 
+Register data of the operand file
+---------------------------------
+
+Release 1.1 inferred from its breakdown that the operand file's register data power (0.01 mW in 1.0, 0.97 mW in 1.1) came from data pins that follow the write-back data while their gates are closed. ``scripts/trace_register_data.py`` splits it on the workload activity of the base's slice sign-off run, by whether each register's output toggles:
+
+::
+
+    register data of u_backend.u_file.: 0.965 mW
+      registers whose output toggles: 4210, 0.664 mW
+      registers that hold: 2030, 0.301 mW, 1720 of them with toggling data pins
+      data pin toggles at holding registers: median 4.17e+08/s, most 4.22e+08/s
+        0.2961 mW at holding registers of u_backend.u_file.g_slot[*].g_word[*].g_target[*].coupling_word[*]$_DFF_P_
+
+So 0.30 mW is at closed registers, almost all in the coupling words, whose data pins sit on the shared write-back data and toggle about 4.2 x 10^8 times a second. The other 0.66 mW is at registers that load. The script first failed on the activity's names (6,240 registers without activity), which name a register's pins rather than its nets, and was mended to read them. The 1.0 figure was not traced, so why the loading registers drew so little there is not known.
+
 Not done
 --------
 

@@ -3,6 +3,8 @@ Configuration pins at idle, a metal-only ECO
 
 Release 1.1's idle breakdown put the spine's register file at 1.18 mW against 0.35 mW on the workload. In ``rsu_regs`` the 416 configuration pin registers toward the slices (``slice_cfg_huber``, ``slice_cfg_prior``, ``slice_cfg_floor``, ``slice_cfg_width``, ``slice_cfg_height``) sit behind ``u_configuration_gate``, whose enable is ``!cfg_hold``. At idle no run holds the pins, so the gate opens in every cycle and the registers reload values that have not changed.
 
+The cause was confirmed on the idle activity of release 1.1 (``make power-idle`` on its release run): the gate's output net toggles at 2.2 x 10^9 a second, twice the clock frequency, so the gated clock runs in every cycle, and the register file's 1.175 mW at idle are 0.471 mW of clock network and 0.702 mW of register clock pins, with no data power.
+
 Change
 ------
 
