@@ -1,14 +1,15 @@
 RSU project checks
 ==================
 
-Nine checks of the project's own stand beside the sign-off command. The equivalence check proves the last layout netlist of each level equal to the RTL. The scan shift simulation passes a pattern through every scan chain of each level. The four-state reset simulation starts the RTL top from an unknown state and looks for unknown outputs once the resets have acted. The flat timing check times both levels as one design, with the clock insertion and skew from the unit's ``clk`` pin and the slice's port budgets in all four placed contexts. The IR-drop check of the top spreads each slice's power over the vias that feed it. The floorplan check holds each placed level to the floorplan, scan and SLVT targets, the hand-off check holds the unit's views to each other, the chip context check places, routes and times them in a chip of its own, and the flow gate holds each layout run to what continuous integration requires. Each is a make target, and each fails the target on any result other than a pass, including a check that can't run.
+The project's own checks stand beside the sign-off command. The equivalence check proves the last layout netlist of each level equal to the RTL. The scan shift simulation passes a pattern through every scan chain of each level. The four-state reset simulation starts the RTL top from an unknown state and looks for unknown outputs once the resets have acted. The flat timing check times both levels as one design, with the clock insertion and skew from the unit's ``clk`` pin and the slice's port budgets in all four placed contexts. The IR-drop check of the top spreads each slice's power over the vias that feed it. The floorplan check holds each placed level to the floorplan, scan and SLVT targets, the hand-off check holds the unit's views to each other, the chip context check places, routes and times them in a chip of its own, and the flow gate holds each layout run to what continuous integration requires. Each is a make target, and each fails the target on any result other than a pass, including a check that can't run.
 
 ================================  =========================================================  ================================
 Target                            Checks                                                     Results
 ================================  =========================================================  ================================
 ``make equiv-slice``              slice netlist against the slice RTL                        ``build/checks/equiv/rsu_slice``
 ``make equiv-top``                top netlist against the top RTL                            ``build/checks/equiv/rsu``
-``make ci-equiv``                 both of the above, after the CI flow                       as above
+``make equiv-eco``                the ECO'd top netlist against the patched RTL              ``build/checks/equiv/rsu_eco``
+``make ci-equiv``                 the three above, after the CI flow                         as above
 ``make scan-sim-slice``           the eight chains of the slice                              ``build/checks/scan/rsu_slice``
 ``make scan-sim-top``             the 36 chains at the top                                   ``build/checks/scan/rsu``
 ``make scan-sim``                 both levels                                                as above
@@ -20,8 +21,17 @@ Target                            Checks                                        
 ``make check-handoff``            the hand-off views against each other and the layout       printed
 ``make check-chip-context``       the hand-off views placed, routed and timed in a chip      ``build/chip-context``
 ``make check-chip-context-bad``   the chip context check on two bad inputs                   ``build/chip-context/bad``
-``scripts/flow_gate.py``          the flow's gate reports of both levels                     printed
+``scripts/flow_gate.py``          the flow's gate reports of both levels and the ECO         printed
+``make spare-report-slice``       the slice's spare islands, their cells and reach           ``reports/spares.rpt``
+``make spare-report-top``         the top's spare islands                                    ``reports/spares.rpt``
+``make test-spare-faults``        the own checks on a register planted like a spare          ``build/spare-faults``
+``make test-eco``                 the ECO's pins against the released RTL's, cycle by cycle  ``build/eco/test``
+``make test-eco-first``           the same test, which must fail on the plan's first version ``build/eco/first``
+``make check-sdc-readback``       written constraints against the source ones, by slack      ``build/handoff/readback``
+``make check-eco-idle``           the ECO's idle targets on the two idle breakdowns          printed
 ================================  =========================================================  ================================
+
+Spare cells are set aside by name where a check meets them. The threshold-voltage stage skips them and requires the clock pins without a clock to be exactly those of the spare flip-flops placed. The floorplan check and the scan tracer set aside spare flip-flops outside every chain and require exactly two in each island, so that a spare used by an ECO counts as a chain member. The flow gate and flat timing never meet a spare, whose inputs are constants, and the chip context check reads only the unit's views. ``make test-spare-faults`` plants a register left unclocked and one tied like a spare under its own name in a copy of the slice's layout, and each check above must fail on them. The ECO's proof names the spare flip-flop that holds ``cfg_stale`` to eqcheck by putting a copy of the netlist with that one instance under its RTL name last in the chain of synthesis stages, which eqcheck takes as a hint only.
 
 Every target uses ``THREADS`` threads (4 by default), except the chip context check, which uses ``CHIP_THREADS`` (4).
 
@@ -165,7 +175,7 @@ The check does not cover the inside of the slices, whose own 1% share the slice'
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.py`` reads the placed DEF of a level and its flow settings. At the slice it holds the start and placed utilization, the macro keep-outs, macro places and orientations, pin sides and layers, the scan chains and the routing layers. At the top it holds the aspect ratio, the slice places and orientations, the channels, the spine's logic utilization, pin edges and order, the spine's scan chains and the layers, and that every supply wire, via, cell pin and port pin lies inside the die, since the unit's abstract blocks the whole extent of its shapes. The last item failed on the placed top of commit 45decf5 (2 M1, 2 M2, 166 M3 and 162 M5 shapes, 500 vias and 65 cells beyond the north and south edges) and passes since commit c2ed0eb, in the run at dea207f as well. At both levels the share of SLVT cells among the standard cells must be at most 28%. A miss listed in signoff/pending under ``floorplan.LEVEL.ITEM`` stays open, and a listed item that passes fails. With ``--slvt-limit 0.01`` the check failed on the placed slice of commit dea207f (4.9%, in a scratch run).
+``scripts/check_floorplan.py`` reads the placed DEF of a level, spares included (``3_1_spares.def``), and its flow settings. At the slice it holds the starting utilization, measured from the synthesized netlist's cells and macros over the core (57.4% against 62%, a listed miss; the item compared the settings' 0.62 until release 1.2 and could not fail), the placed utilization, the macro keep-outs, macro places and orientations, pin sides and layers, the scan chains and the routing layers. At the top it holds the aspect ratio, the slice places and orientations, the channels, the spine's logic utilization, pin edges and order, the spine's scan chains and the layers, and that every supply wire, via, cell pin and port pin lies inside the die, since the unit's abstract blocks the whole extent of its shapes. The last item failed on the placed top of commit 45decf5 (2 M1, 2 M2, 166 M3 and 162 M5 shapes, 500 vias and 65 cells beyond the north and south edges) and passes since commit c2ed0eb, in the run at dea207f as well. At both levels the share of SLVT cells among the standard cells must be at most 28%. A miss listed in signoff/pending under ``floorplan.LEVEL.ITEM`` stays open, and a listed item that passes fails. With ``--slvt-limit 0.01`` the check failed on the placed slice of commit dea207f (4.9%, in a scratch run).
 
 Hand-off views
 --------------

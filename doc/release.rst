@@ -1,10 +1,31 @@
 RSU releases
 ============
 
-The RSU is released by commit. Each release is built from its commit with the installed tools, and no netlist, layout, GDS, SPEF or log is committed. Release 1.1 is the unit's power recovery, and release 1.0 the first hand-off.
+The RSU is released by commit. Each release is built from its commit with the installed tools, and no netlist, layout, GDS, SPEF or log is committed. Release 1.2, in preparation, adds spare cells to the base layers and makes the unit's first change as a metal-only ECO. Release 1.1 is the unit's power recovery, and release 1.0 the first hand-off.
 
-Release 1.1
------------
+Release 1.2, in preparation
+---------------------------
+
+Release 1.2 is release 1.1's design with spare-cell islands in the base layers of both levels (RSU floorplan and clocking, section Spare cells), and on top of that base a metal-only ECO of the top that stops the configuration pins' clock gate from opening in every idle cycle (run record Configuration pins at idle, a metal-only ECO). The RTL, outlines, pin map and abstract of 1.1 are kept, the ECO's RTL change stands as a patch in ``eco/``, and ``make flow`` builds the base and then the ECO. The figures below come from the build folder of this work, in which both levels and the ECO were built and signed off (commits named in each row). The release runs from a clean checkout (``.ci/run``, ``make signoff`` and ``make handoff``) have not been made yet, so 1.2 is not released.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+==================  ==================================================================================
+Item                Change
+==================  ==================================================================================
+flow                a spare-cell stage at both levels after placement, the top's tree stage given only
+                    gate outputs with loads, the top's threshold-voltage floor at 45 ps, and the ECO
+                    stage (connect, hold, route, splice, finish) with its proof
+RTL                 unchanged; the ECO's change of ``rsu_regs`` is ``eco/rsu_regs.patch``
+checks              spares set aside by name and count in the threshold-voltage stage, floorplan
+                    check and scan tracer, with ``make test-spare-faults``; the floorplan check's
+                    starting utilization measured from the netlist; ``make spare-report-slice`` and
+                    ``-top``; ``make test-eco`` and ``test-eco-first``; the ECO's sign-off
+                    configuration ``signoff/rsu_eco.toml`` with its frozen table; ``make
+                    check-sdc-readback``; ``make check-eco-idle``
+==================  ==================================================================================
+
 
 Release 1.1 is commit 95d5000. It is release 1.0's design with clock gates in the RTL, clock trees built through them at both levels, and a threshold-voltage recovery stage on each routed database. The outlines, the pin map and the abstract are those of 1.0. The layouts and figures below come from a clean rebuild of commit 95d5000 (run record Clean rebuild and release runs of 1.1). Both levels are signed off. The slice's and the top's ``--release`` runs ended SIGNOFF PASS, and the project's own checks passed on the same layouts, apart from the spine's starting utilization, which is listed as open.
 
