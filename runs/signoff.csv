@@ -1,31 +1,31 @@
 name,figure,value
 rsu,bench_cycles_per_point,1097
 rsu,bench_lanes,1
-rsu,cell_area_um2,3785.14
+rsu,cell_area_um2,3860.43
 rsu,core_area_um2,171327
 rsu,die_area_um2,171563
 rsu,excepted_endpoints,790
 rsu,exceptions,9
-rsu,hold_slack_ns,0.009865
+rsu,hold_slack_ns,0.00337
 rsu,lane_cycles_per_point,1097
 rsu,max_delays_ns,26.818
 rsu,period_ns,0.909
-rsu,power_mw,183.131
-rsu,setup_slack_ns,0.024768
+rsu,power_mw,182.769
+rsu,setup_slack_ns,0.054552
 rsu,synth_cells,11338
 rsu,timed_endpoints,27410
-rsu,wire_length_um,336376
+rsu,wire_length_um,337412
 rsu_slice,bench_cycles_per_point,1097
 rsu_slice,bench_lanes,1
-rsu_slice,cell_area_um2,14850.5
+rsu_slice,cell_area_um2,14805.4
 rsu_slice,core_area_um2,38206.7
 rsu_slice,die_area_um2,38206.7
 rsu_slice,excepted_endpoints,0
 rsu_slice,exceptions,2
-rsu_slice,hold_slack_ns,0.006
+rsu_slice,hold_slack_ns,0.006046
 rsu_slice,period_ns,0.909
-rsu_slice,power_mw,43.2362
-rsu_slice,setup_slack_ns,0.024521
+rsu_slice,power_mw,43.2305
+rsu_slice,setup_slack_ns,0.022916
 rsu_slice,synth_cells,75415
-rsu_slice,timed_endpoints,85058
-rsu_slice,wire_length_um,727010
+rsu_slice,timed_endpoints,85698
+rsu_slice,wire_length_um,724383

@@ -19,3 +19,8 @@ reason = "the spare flip-flop that holds cfg_stale is the one new clock sink, on
 [[goal]]
 figure = "nets_rerouted"
 max = 20
+
+# and its workload power not above the base's (182.77 mW in the base's top sign-off at commit 85a9748)
+[[goal]]
+figure = "power_mw"
+max = 182.77
