@@ -27,6 +27,62 @@ checks              spares set aside by name and count in the threshold-voltage 
 ==================  ==================================================================================
 
 
+Results of 1.2
+~~~~~~~~~~~~~~
+
+The base columns come from the whole sign-off of each level in this work's build folder (slice layouts of commit 296e8ca, top layouts of commit 85a9748, both unchanged since), and the ECO column from the ECO's own sign-off configuration on its layout (commit 160654d). ``.ci/run`` in a clean checkout of commit 02e413a rebuilt the final DEF files of the slice, the top and the ECO'd top byte for byte. Flat timing, the scan and four-state simulations, the IR check, the hand-off and chip context checks ran on the same layouts (run records Spare cells in the base layers and Configuration pins at idle, a metal-only ECO).
+
+==========================================  ==============================  ==============================  ==============================
+Check or figure                             1.1, at commit 95d5000          1.2 base                        1.2 with the ECO
+==========================================  ==============================  ==============================  ==============================
+slice, whole sign-off                       SIGNOFF PASS with               SIGNOFF PASS, 28 checks         not touched
+                                            ``--release``, 29 checks
+top, whole sign-off                         SIGNOFF PASS with               SIGNOFF PASS, 29 checks         SIGNOFF PASS, 30 checks
+                                            ``--release``, 30 checks
+slice setup at SS, hold at FF               +24.5 ps, +6.0 ps               +22.9 ps, +6.0 ps               not touched
+top setup at SS, hold at FF                 +24.8 ps, +9.9 ps               +54.6 ps, +3.4 ps               +54.6 ps, +3.4 ps
+flat setup and hold, both modes             +17.0 ps, +5.6 ps;              +5.8 ps, +3.3 ps;               +11.5 ps, +3.3 ps;
+                                            shift +6,759.5 ps, +5.6 ps      shift +6,801.3 ps, +3.3 ps      shift +6,801.3 ps, +3.3 ps
+flat insertion, SS and FF                   398.3 ps, 266.7 ps              416.9 ps, 280.2 ps              416.9 ps, 280.2 ps
+flat skew, SS and FF                        58.7 ps, 39.7 ps                73.4 ps, 54.5 ps                73.4 ps, 54.5 ps
+slice budgets, four contexts                64 of 64, least +89.6 ps and    64 of 64, least +40.5 ps and    64 of 64, as the base
+                                            +31.2 ps                        +21.3 ps
+unit power, workload                        183.13 mW                       182.77 mW                       182.74 mW (goal: at most the base's 182.77 mW)
+unit power, idle                            133.72 mW                       134.03 mW (listed)              133.17 mW (below the base)
+register file power, idle                   1.175 mW                        1.111 mW                        0.251 mW (at most 0.40)
+top IR drop, sign-off                       1.826%, 1.911%                  1.825%, 1.911%                  1.825% on VDD and 1.911% on VSS by the sign-off command
+top IR drop, own check                      0.928%, 1.051%                  0.894%, 0.969%                  not run
+slice cells routed, spares among them       88,718                          87,973, 738                     not touched
+top cells routed, spares among them         25,239                          25,668, 396                     25,668, 396 (none added)
+SLVT share, slice and top                   3.6%, 2.3%                      3.5%, 2.6%                      as the base
+mutants, top (bars 26 and 14)               28 and 17                       28 and 17                       28 and 17, patched RTL
+coverage, top                               99.46%, 98.42%                  99.46%, 98.42%                  99.46%, 98.42%
+scan shift, four-state reset                8 and 36 chains; 15 of 15       8 and 36 chains; 15 of 15       8 and 36 chains; 15 of 15
+hand-off views, chip context                27 of 27; CHIP CONTEXT PASS     27 of 27; CHIP CONTEXT PASS     27 of 27; CHIP CONTEXT PASS
+constraints read back                       not repeated                    not run                         same slacks in both modes
+==========================================  ==============================  ==============================  ==============================
+
+Open in 1.2
+~~~~~~~~~~~
+
+- The release runs from a clean checkout: ``make signoff`` (the base at both levels, then the ECO's configuration) and ``make handoff`` have been run only in this work's build folder, whose layouts a clean checkout's CI run rebuilt byte for byte.
+- ``floorplan.slice.starting-utilization``: 57.4% at 1.0's outline against 62%, listed with its reason (signoff/pending). The floorplan check compared the setting until now, so the miss was not shown before.
+- ``floorplan.top.spine-logic-utilization``: 27.3% with the spares, as in 1.1.
+- No clock gate is cloned, as in 1.1.
+- The base's idle power is 134.03 mW against 1.1's 133.72 mW, 0.31 mW more where the spares' leakage accounts for about 0.005 mW. Each slice's clock network draws 3.73 mW at idle against 3.60 mW, because the tree was built again round the islands. Its workload power, 182.77 mW, is below 1.1's.
+
+Known weaknesses of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Flat timing keeps less than in 1.1: setup +5.8 ps and hold +3.3 ps on the base, and the slice budgets' least margins fell to +40.5 ps and +21.3 ps. The spine's tree came out later and wider with the islands (mean 397.9 against 384.5 ps, skew 44.3 against 25.6 ps), which was not traced further.
+- The top's sign-off hold is +3.4 ps, against +9.9 ps in 1.1.
+- The ECO's island and hops rest on this base's layout. The held-wire routing leaves a count of 23,495 in its own session, which counts the held shapes one by one and is not a figure of the layout, and the spliced layout is checked whole.
+- The operand file's register data power is now traced (0.30 mW at closed registers, 0.66 mW at registers that load, run record Spare cells in the base layers), but the 1.0 figure of 0.01 mW was not traced.
+- The idle figures count ``u_slice0``'s activity four times, from one seed and without delays, as in 1.1.
+
+Release 1.1
+-----------
+
 Release 1.1 is commit 95d5000. It is release 1.0's design with clock gates in the RTL, clock trees built through them at both levels, and a threshold-voltage recovery stage on each routed database. The outlines, the pin map and the abstract are those of 1.0. The layouts and figures below come from a clean rebuild of commit 95d5000 (run record Clean rebuild and release runs of 1.1). Both levels are signed off. The slice's and the top's ``--release`` runs ended SIGNOFF PASS, and the project's own checks passed on the same layouts, apart from the spine's starting utilization, which is listed as open.
 
 Later commits change only the documents, the run records, the wording of a row in signoff/pending, and two make rules that neither the flow nor the sign-off reads (``make gate-spread`` and the cloning trial ``make clone-trial-slice``).

@@ -38,6 +38,34 @@ Proof
 
 eqcheck could not pair the spare flip-flop with ``cfg_stale``. With the synthesis stages of the patched RTL as hints, and again with those of the base, the proof ended INCONCLUSIVE after 524 and 423 s. ``equiv-eco`` now puts a copy of the ECO's netlist with the flip-flop under its RTL name last in the chain of stages, which eqcheck takes as a hint only, and the proof ends EQUIVALENT in 11 s. A copy of the netlist whose AOI22 ignores ``cfg_hold`` is NOT-EQUIVALENT under the same job.
 
+Sign-off and idle power
+-----------------------
+
+The ECO's configuration (``signoff/rsu_eco.toml``: the locked top limits, the top's settings, the patched RTL and its synthesis, a frozen table against the base's final DEF and the goals below) ended SIGNOFF PASS with 30 checks (excerpt in runs/excerpts):
+
+::
+
+    PASS  frozen       8 of 8 items passed
+            pass base_layers: 0 changes  pins: 0  outline: 0  clock_tree: 0 (one change excepted)
+            pass layer/M8, layer/V8, layer/M9: 0 changes
+    figures: cells_added=1 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=20
+    PASS  goals        4 of 4: nets_rerouted 20 (at most 20), power_mw 182.74 (at most 182.77)
+    SIGNOFF PASS rsu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The one cell added is the new sink of the clock tree, which the table excepts; the base layers hold the same cells in the same places. The testbench (14 of 14 items on the patched RTL and the ECO's netlist), ``equiv`` against the patched synthesis, ``rtl`` against the patched RTL, the mutants (28 of 30 and 17 of 20 on the patched RTL) and coverage (99.46% and 98.42%) pass. Setup and hold at sign-off are +54.6 ps and +3.4 ps, as in the base, and the IR drop 1.825% and 1.911%.
+
+``make power-idle`` on the ECO's sign-off inputs (``POWER_TOP=rsu_eco``) shows the gate's output net still at idle, and ``make check-eco-idle`` passes:
+
+===========================  ==========  ==========  ==========
+Idle, mW                     1.1         1.2 base    1.2 ECO
+===========================  ==========  ==========  ==========
+register file                1.175       1.111       0.251
+spine and port bands         5.57        5.48        4.62
+unit                         133.72      134.03      133.17
+===========================  ==========  ==========  ==========
+
+On the workload the unit draws 182.74 mW against the base's 182.77 mW.
+
 Not done
 --------
 

@@ -516,3 +516,93 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - 1,253 chip flip-flops
      - r16-release-1.1.rst
+   * - spare islands, first places (uncommitted, 03:19)
+     - slice
+     - spare stage, spare report
+     - n/a
+     - n/a
+     - n/a
+     - -
+     - -
+     - 36 islands; farthest register 37.27 um (FAIL)
+     - r17-spare-cells.rst
+   * - spare islands, reach 25 um along x and y (stopped)
+     - slice
+     - spare stage
+     - n/a
+     - n/a
+     - n/a
+     - -
+     - -
+     - 71 islands, 1,278 spare cells
+     - r17-spare-cells.rst
+   * - base of 1.2, slice (296e8ca)
+     - slice
+     - sign-off, SIGNOFF PASS (28 checks)
+     - +22.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 87,973 with 738 spares
+     - r17-spare-cells.rst
+   * - base of 1.2, top with the common 20 ps floor (296e8ca)
+     - top
+     - GDS; flat timing FAIL
+     - +24.7 (flat -10.4)
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 25,668 with 396 spares
+     - r17-spare-cells.rst
+   * - base of 1.2, top with a 45 ps floor (85a9748)
+     - top
+     - sign-off, SIGNOFF PASS (29 checks); flat 116 of 116
+     - +54.6 (flat +5.8)
+     - 0
+     - +3.4 (flat +3.3)
+     - 0
+     - 0
+     - 25,668 with 396 spares
+     - r17-spare-cells.rst
+   * - ECO routed with the whole layout (e218412)
+     - top
+     - ECO; four neighbours moved
+     - +46.5
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - no cell added
+     - r18-metal-eco.rst
+   * - ECO with held wires, leaf rerouted whole (uncommitted)
+     - top
+     - ECO; 3 end-of-line markers
+     - +46.5
+     - 0
+     - +3.3
+     - 0
+     - 3
+     - no cell added
+     - r18-metal-eco.rst
+   * - ECO with held wires, leaf extended (160654d)
+     - top
+     - ECO, equivalence proved; sign-off SIGNOFF PASS (30 checks)
+     - +46.5 (flat +11.5)
+     - 0
+     - +3.3 (flat +3.3)
+     - 0
+     - 0
+     - no cell added; 20 nets routed
+     - r18-metal-eco.rst
+   * - CI in a clean checkout of 02e413a
+     - both and the ECO
+     - .ci/run passed in 78 minutes beside two sign-off runs (flow gate, three proofs, function checks of three configurations); final DEFs identical to the build folder's
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - r18-metal-eco.rst

@@ -15,6 +15,22 @@ rsu,setup_slack_ns,0.054552
 rsu,synth_cells,11338
 rsu,timed_endpoints,27410
 rsu,wire_length_um,337412
+rsu_eco,bench_cycles_per_point,1097
+rsu_eco,bench_lanes,1
+rsu_eco,cell_area_um2,3860.43
+rsu_eco,core_area_um2,171327
+rsu_eco,die_area_um2,171563
+rsu_eco,excepted_endpoints,794
+rsu_eco,exceptions,9
+rsu_eco,hold_slack_ns,0.00337
+rsu_eco,lane_cycles_per_point,1097
+rsu_eco,max_delays_ns,26.818
+rsu_eco,period_ns,0.909
+rsu_eco,power_mw,182.741
+rsu_eco,setup_slack_ns,0.054552
+rsu_eco,synth_cells,11359
+rsu_eco,timed_endpoints,27414
+rsu_eco,wire_length_um,337579
 rsu_slice,bench_cycles_per_point,1097
 rsu_slice,bench_lanes,1
 rsu_slice,cell_area_um2,14805.4
