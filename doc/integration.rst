@@ -5,7 +5,7 @@ The RSU is placed in the chip as one hard macro, ``rsu``, 437.616 um wide and 39
 
 The outline is that of release 1.0 (layouts of commit 4583534, in which the spine is 18 um wide), and release 1.1 keeps it and every pin position, which the hand-off check holds against 1.0's pin map and abstract. The height is two slices of 681 rows, two port bands and one channel, and the width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice's width is fixed at 207.792 um.
 
-These notes describe release 1.1, commit 95d5000 (RSU releases). In the whole sign-off of a clean rebuild of that commit, with the release bars, the slice and the top both ended SIGNOFF PASS, so the unit and the views below are signed off. The project's own checks passed on the same layouts, apart from the spine's starting utilization, which is listed as open.
+These notes describe release 1.1, commit 95d5000 (RSU releases). In the whole sign-off of a clean rebuild of that commit, with the release bars, the slice and the top both ended SIGNOFF PASS, so the unit and the views below are signed off. The project's own checks passed on the same layouts, apart from the spine's starting utilization, which is listed as open. Release 1.2, in preparation, keeps the outline, pins and abstract, adds spare cells to both levels' base layers and a metal-only ECO of the top (section Spare cells and metal-only changes). From 1.2 on ``make handoff`` writes the views of the unit with its ECO, and the hand-off check passed 27 of 27 items on those views and on the base's.
 
 Hand-off views
 --------------
