@@ -46,13 +46,15 @@ Both levels were rebuilt from floorplan with the spares in place (commit 85a9748
 ==========================  ===============  ===============  ===============  ===============
 Stage (setup / hold, ps)    Slice 1.1        Slice 1.2 base   Top 1.1          Top 1.2 base
 ==========================  ===============  ===============  ===============  ===============
-after the tree              +26.3 / +6.6     +23.1 / +6.3     n/a              +17.1 / -33.5
-detailed route              n/a              +24.0 / +4.2     n/a              +61.5 / -1.0
-routed repair (top)                                           n/a              +61.4 / +3.3
-threshold-voltage recovery  +20.0 / +5.6     +20.1 / +5.2     +24.8 / +9.9     +46.5 / +3.3
+after the tree              +26.3 / +6.6     +23.1 / +6.3     +31.9 / -36.2    +17.1 / -33.5
+detailed route              +32.3 / +5.6     +24.0 / +4.2     +62.5 / +0.4     +61.5 / -1.0
+routed repair (top)                                           not read         +61.4 / +3.3
+threshold-voltage recovery  +20.0 / +5.6     +20.1 / +5.2     +32.2 / +10.0    +46.5 / +3.3
 router markers, overflow    0, 0             0, 0             0, 0             0, 0
-SLVT share                  3.6%             3.5%             2.3%             2.5%
+SLVT share                  3.6%             3.5%             2.3%             2.6%
 ==========================  ===============  ===============  ===============  ===============
+
+The 1.1 figures are the stage reports of its release build (commit 95d5000), and the 1.2 ones those of this work's build. The top's hold after the tree is negative in both, before its routed repair.
 
 At first the top went through the threshold-voltage stage with the common floor of 20 ps and ended at +24.7 ps. Flat timing then failed setup at SS by 10.4 ps on the spine's ``sol_data`` outputs: the register of ``sol_data[239]`` sits 100 um from its pin and its clock arrives at 440.5 ps, while flat timing takes the port budget from the mean arrival of all 88,503 registers (375.4 ps), the slices' included, and the top's own timing from the spine's (397.9 ps). The spine's tree came out later and wider than in 1.1 (mean 397.9 against 384.5 ps, skew 44.3 against 25.6 ps), the islands taking room beside the spine's trunk. The top now keeps 45 ps through the stage, and flat timing passes all 116 items:
 
