@@ -500,7 +500,7 @@ every instance of the multiplier
 
 The unit tests were built with the makefiles' own options, which keep the RTL's assertions, while the sign-off check reads the RTL without them. For survivor 6 the back end was also built with ``--no-assert``. Survivors 17, 97 and 102 were not simulated again, and their verdicts rest on the reasons of 1.0 and on reading the gated RTL. The effect of survivor 111 at the unit was found by reading the RTL of the slice and the spine and was not simulated, because the bench has no case that writes a command while a drain's last beat waits. The sign-off mutant check was not run again with the new tests, since it runs only the bench, so its figures above are unchanged.
 
-The ECO's sign-off configuration of release 1.2 draws the same 50 mutants from the patched RTL as the top's configuration does from the released RTL, so ``rsu_regs`` and its new flag get no mutant of their own. Both runs caught 28 of 30 and 17 of 20, with the same survivors (11 and 17 in the main draw, 97, 102 and 109 in the control draw). The flag is covered instead by ``make test-eco``, which compares the configuration pins of patched and released ``rsu_regs`` cycle by cycle, and by ``make test-eco-first``, which shows that test failing on the plan's first version.
+The ECO's sign-off configuration of release 1.2 draws the same 50 mutants from the patched RTL as the top's configuration does from the released RTL. Three of them lie in ``rsu_regs`` and are caught in both runs, and none lies on the new flag. Both runs caught 28 of 30 and 17 of 20, with the same survivors (11 and 17 in the main draw, 97, 102 and 109 in the control draw). The flag is covered instead by ``make test-eco``, which compares the configuration pins of patched and released ``rsu_regs`` cycle by cycle, and by ``make test-eco-first``, which shows that test failing on the plan's first version.
 
 Not checked
 -----------

@@ -52,7 +52,7 @@ The ECO's configuration (``signoff/rsu_eco.toml``: the locked top limits, the to
     PASS  goals        4 of 4: nets_rerouted 20 (at most 20), power_mw 182.74 (at most 182.77)
     SIGNOFF PASS rsu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The one cell added is the new sink of the clock tree, which the table excepts; the base layers hold the same cells in the same places. The testbench (14 of 14 items on the patched RTL and the ECO's netlist), ``equiv`` against the patched synthesis, ``rtl`` against the patched RTL, the mutants (28 of 30 and 17 of 20 on the patched RTL, the same 50 mutants as the top's draw with the same five survivors, none of them in ``rsu_regs``) and coverage (99.46% and 98.42%) pass. Setup and hold at sign-off are +54.6 ps and +3.4 ps, as in the base, and the IR drop 1.825% and 1.911%.
+The one cell added is the new sink of the clock tree, which the table excepts; the base layers hold the same cells in the same places. The testbench (14 of 14 items on the patched RTL and the ECO's netlist), ``equiv`` against the patched synthesis, ``rtl`` against the patched RTL, the mutants (28 of 30 and 17 of 20 on the patched RTL, the same 50 mutants as the top's draw with the same five survivors; the three in ``rsu_regs`` are caught, and none lies on the new flag) and coverage (99.46% and 98.42%) pass. Setup and hold at sign-off are +54.6 ps and +3.4 ps, as in the base, and the IR drop 1.825% and 1.911%.
 
 ``make power-idle`` on the ECO's sign-off inputs (``POWER_TOP=rsu_eco``) shows the gate's output net still at idle, and ``make check-eco-idle`` passes:
 
