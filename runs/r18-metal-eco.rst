@@ -31,7 +31,7 @@ nets routed again                                     20
 Own checks on the ECO'd unit
 ----------------------------
 
-Flat timing passes all 116 items on the ECO'd top with the base slice: setup +11.5 ps and hold +16.9 ps at SS, hold +3.3 ps at FF, shift +6,801.3 ps and +3.3 ps, insertion 416.9 ps and skew 73.4 ps at SS (280.2 and 54.5 ps at FF), least budget margins +40.5 ps and +21.3 ps. Setup is 5.7 ps better than on the base on the same ``sol_data[239]`` path, whose cells and wires are the same; the difference is on the capture side (347.1 against 347.6 ps of clock and a smaller pessimism removal), whose reference pin the port budget takes from the registers' mean arrival, which the new sink moves. The scan simulation passes 8 and 36 chains, with 43 spare flip-flops set aside and one in a chain (chain 33, 1,913 flip-flops against 1,912 in the base, now inverting). The four-state reset simulation passes 15 of 15 with the patched ``rsu_regs``. The hand-off views of the ECO'd unit pass the hand-off check, 27 of 27, against release 1.0's pin map and abstract.
+Flat timing passes all 116 items on the ECO'd top with the base slice: setup +11.5 ps and hold +16.9 ps at SS, hold +3.3 ps at FF, shift +6,801.3 ps and +3.3 ps, insertion 416.9 ps and skew 73.4 ps at SS (280.2 and 54.5 ps at FF), least budget margins +40.5 ps and +21.3 ps. Setup is 5.7 ps better than on the base on the same ``sol_data[239]`` path, whose cells and wires are the same; the difference is on the capture side. The port budget's reference pin, taken at the registers' mean arrival, moved with the new sink to another register (``u_slice2/u_points.host_bits[278]`` instead of ``u_slice0/u_backend.u_file.g_temp[19].temp_word[0]``), whose clock path shares more of the tree with the launch (22.1 against 15.9 ps of pessimism removed). The scan simulation passes 8 and 36 chains, with 43 spare flip-flops set aside and one in a chain (chain 33, 1,913 flip-flops against 1,912 in the base, now inverting). The four-state reset simulation passes 15 of 15 with the patched ``rsu_regs``. The hand-off views of the ECO'd unit pass the hand-off check, 27 of 27, against release 1.0's pin map and abstract.
 
 Proof
 -----
