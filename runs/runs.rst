@@ -606,3 +606,13 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - as above
      - r18-metal-eco.rst
+   * - CI in a clean checkout of 674b499
+     - both and the ECO
+     - .ci/run passed in 72 minutes (flow gate, three proofs, function checks of three configurations); final DEFs identical to the build folder's
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - r18-metal-eco.rst
