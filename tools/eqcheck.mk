@@ -26,5 +26,4 @@ ci-equiv: ci-flow
 	@status=0; \
 	$(MAKE) --no-print-directory equiv-slice || status=1; \
 	$(MAKE) --no-print-directory equiv-top || status=1; \
-	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	exit $$status

@@ -180,8 +180,7 @@ $(TOP_DIR)/final_gds.png: $(TOP_DIR)/final.gds flow/common/gds_picture.py
 
 gds-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/final_gds.png
 
-# Both levels as far as they go, then the top's metal-only ECO. The top is made by a second call,
-# which finds the slice views that the first has written; the call fails if any part does.
+# Both levels as far as they go. The top is made by a second call, which finds the slice views that
+# the first has written; the call fails if either part does.
 flow:
-	@$(MAKE) -k views-slice gds-slice; status=$$?; $(MAKE) gds-top || status=1; \
-	  $(MAKE) eco-layout gds-eco || status=1; exit $$status
+	@$(MAKE) -k views-slice gds-slice; status=$$?; $(MAKE) gds-top || status=1; exit $$status

@@ -1,5 +1,7 @@
 # metal-only ECO of the top: patched RTL synthesized by gatesyn, spares connected by laypnr on the
 # base's final database, pictures by openroad, GDS by KLayout, proof by eqcheck
+# The layouts of commit b54745a are its base. Later layouts carry the change in their RTL, so these
+# targets are outside make flow and CI, and run at that commit.
 
 ECO_DIR := $(BUILD)/flow/rsu_eco
 ECO_RTL_DIR := $(BUILD)/eco/rtl

@@ -5,8 +5,8 @@ HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_SCRIPTS := flow/rsu/views.tcl flow/common/kit.tcl
-# the unit as handed over: the top with its metal-only ECO
-UNIT_DIR ?= $(ECO_DIR)
+# the unit as handed over: the top's final layout
+UNIT_DIR ?= $(TOP_DIR)
 HANDOFF_ENV = FLOW_OUT=$(UNIT_DIR) HANDOFF_OUT=$(HANDOFF_DIR)
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,rsu.gds rsu.lef $(HANDOFF_CORNERS:%=rsu_%.lib) rsu.v rsu.spef \
