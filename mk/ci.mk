@@ -1,5 +1,5 @@
-# continuous integration: function checks, the flow and the top's ECO as far as they reach, early
-# sign-off, floorplan targets, the flow gate and equivalence
+# continuous integration: function checks, the flow as far as it reaches, early sign-off, floorplan
+# targets, the flow gate and equivalence
 
 CI_OUT := $(BUILD)/ci
 CI_FLOW_TARGETS ?= flow
@@ -9,12 +9,11 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci: ci-function ci-flow ci-early ci-floorplan ci-gate ci-equiv
 
-# the ECO's patched RTL gets the same function checks, and its unit test runs on both versions
+# the configuration pins' unit test runs on the register block and on the first version of its gate
 ci-function:
 	signoff run signoff/rsu_slice.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rsu_slice.function
 	signoff run signoff/rsu.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rsu.function
-	$(MAKE) $(BUILD)/eco/design.json test-eco test-eco-first
-	signoff run signoff/rsu_eco.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rsu_eco.function
+	$(MAKE) test-configuration-pins test-configuration-pins-first
 
 ci-flow:
 	$(MAKE) $(CI_FLOW_TARGETS) SLICE_THREADS=$(THREADS) TOP_THREADS=$(THREADS)
@@ -27,7 +26,7 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan-slice check-floorplan-top
 
 ci-gate: ci-flow
-	python3 scripts/flow_gate.py rsu_slice rsu rsu_eco
+	python3 scripts/flow_gate.py rsu_slice rsu
 
 check-floorplan-top: $(BUILD)/flow/rsu/3_1_spares.odb
 	openroad -python -exit scripts/check_floorplan.py --level top --def $(BUILD)/flow/rsu/3_1_spares.def \

@@ -102,3 +102,9 @@ ECO_IDLE_REGISTER_FILE_MW ?= 0.40
 check-eco-idle:
 	python3 scripts/check_eco_idle.py --base-unit $(ECO_IDLE_BASE)/unit.csv --unit $(ECO_IDLE)/unit.csv \
 	  --spine $(ECO_IDLE)/spine.csv --register-file-mw $(ECO_IDLE_REGISTER_FILE_MW)
+
+# the register file's idle target on the unit as built, whose configuration gate opens only after a write
+.PHONY: check-idle-register-file
+check-idle-register-file:
+	python3 scripts/check_eco_idle.py --unit $(BUILD)/power/idle/unit.csv --spine $(BUILD)/power/idle/spine.csv \
+	  --register-file-mw $(ECO_IDLE_REGISTER_FILE_MW)
