@@ -91,7 +91,9 @@
       "+test=reject",
       "+test=window_pending",
       "+test=drain_backpressure",
-      "+test=limits"
+      "+test=limits",
+      "+test=packet_edges",
+      "+test=precision"
     ],
     "timescale": "1ns/1ps"
   },

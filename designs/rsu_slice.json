@@ -79,7 +79,9 @@
       "+test=reject",
       "+test=window_pending",
       "+test=drain_backpressure",
-      "+test=limits"
+      "+test=limits",
+      "+test=packet_edges",
+      "+test=precision"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -1,7 +1,8 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_RTL := rtl/rsu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/spine/*.sv) \
 	rtl/rsu.sv $(wildcard rtl/macro_models/*.sv) $(wildcard rtl/cell_models/*.sv)
-BENCH_TESTS := workload backpressure loads apb core_reset apb_reset reject window_pending drain_backpressure limits
+BENCH_TESTS := workload backpressure loads apb core_reset apb_reset reject window_pending drain_backpressure limits \
+	packet_edges precision
 BENCH_VECTORS := $(wildcard tb/vectors/*.hex)
 
 .PHONY: bench vectors

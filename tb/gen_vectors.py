@@ -4,6 +4,7 @@
 import argparse
 import copy
 import math
+from fractions import Fraction
 import os
 import sys
 
@@ -141,6 +142,9 @@ class Script:
         self.records = []
         self.phase = 0
         self.worst = 0.0
+        self.marks = []
+        self.bounds = []
+        self.own_image = False
 
     @property
     def models(self):
@@ -193,17 +197,24 @@ class Script:
                         raise SystemExit(f"{self.name}: slice {s} packet {e[0] >> 231:#x} moves {ratio:.2f} "
                                          f"of the tolerance under unit rounding")
 
-    def run(self, exact_phase=False):
+    def begin_case(self):
+        """Marks where a case starts; every case after the first starts after a core reset."""
+        if self.marks:
+            self.reset()
+        self.marks.append((len(self.win), len(self.records), self.phase))
+
+    def run(self, exact_phase=False, probe=False):
         exact = self.exact.start()
         for s, result in enumerate(exact):
-            if result["flags"]:
+            if result["flags"] and not probe:
                 raise SystemExit(f"{self.name}: slice {s} point near a limit: {result['flags'][:3]}")
-        # exact phases are held to FP32 instead, since their positions are whole pixels
+        # exact phases are held to FP32 instead, since their positions are whole pixels, and probe
+        # phases to bounds of their own
         design = [m.start() for m in self.design]
         single = self.single.start()
         if exact_phase:
             self.check_exact(exact, single)
-        else:
+        elif not probe:
             self.check_margin(exact, design)
         self.expect(exact, exact_phase)
         addresses = (rm.REG_HUBER, rm.REG_PRIOR, rm.REG_FLOOR, rm.REG_IMAGE,
@@ -214,13 +225,13 @@ class Script:
         self.records.append(record)
         return exact
 
-    def drain(self, exact_phase=False):
+    def drain(self, exact_phase=False, probe=False):
         exact = self.exact.drain()
         design = [m.drain() for m in self.design]
         single = self.single.drain()
         if exact_phase:
             self.check_exact(exact, single)
-        else:
+        elif not probe:
             self.check_margin(exact, design)
         self.expect(exact, exact_phase)
         return exact
@@ -243,9 +254,25 @@ class Script:
                 out.write(f"{(int(exact) << 264) | (phase << 259) | (s << 257) | (int(last) << 256) | data:067x}\n")
         with open(os.path.join(folder, f"{self.name}_chk.hex"), "w") as out:
             out.write(note)
-            head = [len(self.win), len(self.sol), len(self.records)] + [0] * (RECORD_WORDS - 3)
+            starts = [w for mark in self.marks for w in mark]
+            if len(starts) > RECORD_WORDS - 3:
+                raise SystemExit(f"{self.name}: too many cases")
+            head = [len(self.win), len(self.sol), len(self.records)] + starts + [0] * (RECORD_WORDS - 3 - len(starts))
             for record in [head] + self.records:
                 out.write(" ".join(f"{w & 0xFFFFFFFF:08x}" for w in record) + "\n")
+        if self.own_image:
+            with open(os.path.join(folder, f"{self.name}_image.hex"), "w") as out:
+                out.write(note)
+                out.write(" ".join(f"{w:08x}" for w in self.scene.image.words()) + "\n")
+            with open(os.path.join(folder, f"{self.name}_tiles.hex"), "w") as out:
+                out.write(note)
+                for word in self.scene.image.tile_words():
+                    out.write(f"{word:09x}\n")
+        if self.bounds:
+            with open(os.path.join(folder, f"{self.name}_bounds.hex"), "w") as out:
+                out.write(note)
+                for index, word, low, high in self.bounds:
+                    out.write(f"{index:04x}{word:04x}{low:08x}{high:08x}\n")
 
 
 class PointMaker:
@@ -1011,8 +1038,406 @@ def limits(scene, seed, margin):
     return script
 
 
+RELEASE_OFFSETS = range(13)
+
+
+def steady(script, packets, slice_index, index, record):
+    """Whether a point's depth packet stays within the margin under the unit's rounding."""
+    exact = rm.Rsu(script.scene.image)
+    design = [rm.Rsu(script.scene.image, arith="design", seed=s) for s in (1, 2)]
+    for model in [exact] + design:
+        model.regs = dict(script.exact.regs)
+        model.load(as_stream(packets))
+    want = exact.evaluate(slice_index, index, record).packet
+    return all(margin_ratio(want, m.evaluate(slice_index, index, record).packet) <= script.margin for m in design)
+
+
+def packet_edges(scene, seed, margin):
+    script = Script("packet_edges", scene, margin)
+    rng = np.random.default_rng(seed)
+    maker = PointMaker(script, rng)
+    allowed = two_target_pairs()
+    pairs = pair_packets(scene, [(h, t) for h in range(8) for t in allowed[h]])
+
+    # status_held_drain: a drain written while a point packet waits after its first record
+    script.begin_case()
+    script.configure(**STANDARD)
+    window = []
+    for host in (0, 3, 4, 7):
+        records = [maker.make(host // 2, n, host, mask_of(allowed[host]), allowed[host]) for n in range(2)]
+        window.append(points_packet(host, 0, records))
+    script.send(pairs + window)
+    script.run()
+    held = points_packet(2, 10, [maker.make(1, 10 + n, 2, mask_of(allowed[2]), allowed[2]) for n in range(5)])
+    script.send([], tail=held[:2])
+    script.send([held[2:]])
+    script.drain()
+    script.run()
+
+    # status_held_start: the held packet's last beat comes at each offset after a STATUS read begins
+    script.begin_case()
+    script.configure(**STANDARD)
+    held = points_packet(5, 20, [maker.make(2, 20, 5, mask_of(allowed[5]), allowed[5])])
+    prefix = pairs
+    for _ in RELEASE_OFFSETS:
+        script.send(prefix, tail=held[:1])
+        script.send([held[1:]])
+        script.run()
+        prefix = []
+
+    # pair_low_half: a pair packet of (1, 4) that ends after the low half of entry 2, whose doubled fx and
+    # fy and moved cx and cy meet the old 1/fx, 1/fy, kx and ky of the first packet. The new principal
+    # point is the point's own centre, so un and vn are zero whichever way 1/fx and 1/fy enter the
+    # Jacobian. The floor keeps the Schur update, which nearly cancels the lone target's block, out of
+    # the drain.
+    script.begin_case()
+    script.configure(huber=STANDARD["huber"], prior=STANDARD["prior"], floor=f32(2.0 ** 40))
+    whole = rm.pair_packet(1, 4, scene.entries(1, 4))
+    for _ in range(50):
+        point = maker.make(0, 30, 1, 1 << 4, [4], region=(405, 430, 290, 310, 3.0, 9.0))
+        centre_x, centre_y = maker.model.evaluate(0, 30, point).positions[4][rm.CENTRE]
+        moved = (f32(2 * FX), f32(2 * FY), f32(centre_x), f32(centre_y))
+        cut = whole[:5] + [sum(w << (32 * n) for n, w in enumerate(moved))]
+        if steady(script, pairs + [whole, cut], 0, 30, point):
+            break
+    else:
+        raise SystemExit("packet_edges: no steady point for the cut pair")
+    script.send([whole, cut, points_packet(1, 30, [point])])
+    script.run()
+    script.drain()
+    return script
+
+
+class TiledImage(rm.SyntheticImage):
+    """Synthetic image with tiles of 8 x 8 given pixels laid over it."""
+
+    def __init__(self, coeffs, flat_x):
+        super().__init__(coeffs, flat_x)
+        self.tiles = []
+        self.lookup = {}
+
+    def add_tile(self, slot, x0, y0, pixels):
+        self.tiles.append((slot, x0, y0, pixels))
+        for dy in range(TILE):
+            for dx in range(TILE):
+                self.lookup[slot, x0 + dx, y0 + dy] = pixels[dy][dx]
+
+    def pixel(self, slot, x, y):
+        if (slot, x, y) in self.lookup:
+            return self.lookup[slot, x, y]
+        return super().pixel(slot, x, y)
+
+    def tile_words(self):
+        words = []
+        for slot, x0, y0, pixels in self.tiles:
+            words.append((slot << 24) | (y0 << 12) | x0)
+            for row in pixels:
+                words += [((gy & 0xFFF) << 24) | ((gx & 0xFFF) << 12) | intensity for intensity, gx, gy in row]
+        return words
+
+
+TILE = 8
+PROBE_ROWS = (416, 438, 460)
+PROBE_COLUMNS = tuple(range(30, 591, 40))
+PROBE_FLOOR = 0x7F800000
+SUM_STEP = Fraction(1, 256)
+WEIGHT_STEP = Fraction(1, 1 << 14)
+SUM_NAMES = ("xx", "xy", "yy", "xa", "xb", "ya", "yb", "aa", "ab", "bb", "rx", "ry", "ra", "rb", "rr")
+
+
+def fp32_nearest(value):
+    """FP32 bits of an exact rational, rounded to nearest even."""
+    if value == 0:
+        return 0
+    sign = 1 if value < 0 else 0
+    size = abs(Fraction(value))
+    exponent = size.numerator.bit_length() - size.denominator.bit_length()
+    if Fraction(2) ** exponent > size:
+        exponent -= 1
+    if Fraction(2) ** (exponent + 1) <= size:
+        exponent += 1
+    scaled = size / Fraction(2) ** (exponent - 23)
+    whole, rest = divmod(scaled.numerator, scaled.denominator)
+    if 2 * rest > scaled.denominator or (2 * rest == scaled.denominator and whole & 1):
+        whole += 1
+    if whole == 1 << 24:
+        whole >>= 1
+        exponent += 1
+    if not -126 <= exponent <= 127:
+        raise SystemExit(f"{float(value)} is outside the normal FP32 range")
+    return (sign << 31) | ((exponent + 127) << 23) | (whole - (1 << 23))
+
+
+def probe_terms(sums):
+    """Diagonal block and gradient of a probe, with Jx = [1,0,0,0,1,0] and Jy = [0,1,0,-1,0,0]."""
+    jac = [[1, 0, 0, 0, 1, 0], [0, 1, 0, -1, 0, 0]]
+    g = [[sums["xx"], sums["xy"]], [sums["xy"], sums["yy"]]]
+    pose_ab = [[sums["xa"], sums["xb"]], [sums["ya"], sums["yb"]]]
+    hess = [[Fraction(0)] * 8 for _ in range(8)]
+    for i in range(6):
+        for j in range(6):
+            hess[i][j] = sum(jac[a][i] * g[a][b] * jac[b][j] for a in range(2) for b in range(2))
+        for j in range(2):
+            hess[i][6 + j] = sum(jac[a][i] * pose_ab[a][j] for a in range(2))
+    hess[6][6], hess[6][7], hess[7][7] = sums["aa"], sums["ab"], sums["bb"]
+    grad = [sum(jac[a][i] * (sums["rx"], sums["ry"])[a] for a in range(2)) for i in range(6)]
+    grad += [sums["ra"], sums["rb"]]
+    words = [hess[row][col] for row in range(8) for col in range(row, 8)]
+    return words + grad
+
+
+class Probe:
+    """One point of one host seen in one target, whose drained block holds the image-space sums themselves.
+
+    M is the identity and k a translation of tens of pixels whose fractions are odd multiples of 2^-10, so
+    every warped position lies a quarter step from the nearest 1/256 and floors alike within the warp's
+    error. pz is one, fx, fy, 1/fx and 1/fy are one and cx, cy sit on the centre's warped position, so
+    rho' is one and un and vn are zero.
+    """
+
+    def __init__(self, image, number, host, target, rng, gradient, level, fraction=None, affine=(1.0, None),
+                 residual=None):
+        self.host, self.target = host, target
+        centre_x, centre_y = PROBE_COLUMNS[number % len(PROBE_COLUMNS)], PROBE_ROWS[number // len(PROBE_COLUMNS)]
+        if fraction is None:
+            fraction = tuple(int(f) | 1 for f in rng.integers(0, 1024, size=2))
+        steps = []
+        for centre, size in ((centre_x, 640), (centre_y, 480)):
+            step = int(rng.integers(10, 61)) * int(rng.choice((-1, 1)))
+            if not 2 <= centre - step <= size - 3:
+                step = -step
+            steps.append(step)
+        self.u, self.v = centre_x - steps[0], centre_y - steps[1]
+        kvec = np.array([steps[0] + fraction[0] / 1024, steps[1] + fraction[1] / 1024, 0.0])
+        self.fx, self.fy = fraction[0] // 4, fraction[1] // 4
+        cx, cy = centre_x + self.fx / 256, centre_y + self.fy / 256
+
+        pixels = [[self.draw(rng, gradient, level, residual) for _ in range(TILE)] for _ in range(TILE)]
+        image.add_tile(target, centre_x - 2, centre_y - 2, pixels)
+        gain, bias = affine
+        if residual is not None:
+            bias = level - residual["span"]
+        elif bias is None:
+            bias = float(rng.integers(-200, 200)) + float(rng.integers(0, 1 << 16)) / 65536
+        self.a = Fraction(rm.signed(rm.to_fixed(gain, 28), 32), 1 << 28)
+        self.b = Fraction(rm.signed(rm.to_fixed(bias, 16), 32), 1 << 16)
+        entries = rm.pair_entries(np.eye(3), kvec, (gain, bias), (1.0, 1.0, cx, cy))
+        self.pair = rm.pair_packet(host, target, entries)
+
+        # the host intensities: near the target's for full weights, or residuals of a power of two
+        self.values = []
+        weights = [(256 - self.fx) * (256 - self.fy), self.fx * (256 - self.fy), (256 - self.fx) * self.fy,
+                   self.fx * self.fy]
+        self.samples = []
+        for du, dv in rm.PATTERN:
+            corners = image.neighbours(target, centre_x + du, centre_y + dv)
+            sample = [Fraction(sum(wt * c[n] for wt, c in zip(weights, corners)), 65536) for n in range(3)]
+            self.samples.append(sample)
+            if residual is None:
+                value = int(min(max(round(float((sample[0] - self.b) / self.a) / 16), 0), 255))
+                value = int(min(max(value + int(rng.integers(-1, 2)), 0), 255))
+            else:
+                choices = [n for n in range(256) if abs(sample[0] - self.a * 16 * n - self.b) in residual["sizes"]]
+                value = int(rng.choice(choices))
+            self.values.append(value)
+        self.record = rm.point_record(host % 2, 1 << target, self.u, self.v, 4096, self.values)
+
+    @staticmethod
+    def draw(rng, gradient, level, residual):
+        def one(spec, low, high):
+            if isinstance(spec, int):
+                return spec
+            if spec[0] == "pick":
+                return int(rng.choice(spec[1]))
+            return int(min(max(rng.integers(spec[0], spec[1] + 1), low), high))
+        gx = one(gradient[0], -2048, 2047)
+        gy = one(gradient[1], -2048, 2047)
+        intensity = level if residual is not None else one(level, 0, 4095)
+        return intensity, gx, gy
+
+    def sums(self, huber):
+        sums = dict.fromkeys(SUM_NAMES, Fraction(0))
+        for (intensity, gx, gy), value in zip(self.samples, self.values):
+            ih = 16 * value
+            r = intensity - (self.a * ih + self.b)
+            w = Fraction(1) if abs(r) <= huber else huber / abs(r)
+            if w % WEIGHT_STEP:
+                raise SystemExit(f"probe ({self.host}, {self.target}): weight {w} is not a multiple of 2^-14")
+            for name, term in (("xx", gx * gx), ("xy", gx * gy), ("yy", gy * gy), ("xa", -gx * ih),
+                               ("xb", -gx), ("ya", -gy * ih), ("yb", -gy), ("aa", ih * ih), ("ab", ih),
+                               ("bb", 1), ("rx", r * gx), ("ry", r * gy), ("ra", -r * ih), ("rb", -r),
+                               ("rr", r * r)):
+                sums[name] += w * term
+        return sums
+
+
+def bound_probes(script, probes, huber):
+    """Bounds of every word of each probe's diagonal block and gradient in the drain just expected."""
+    phase = script.phase - 1
+    heads = {}
+    for n, (beat, _, _, beat_phase, _) in enumerate(script.sol):
+        if beat_phase == phase and (n == 0 or script.sol[n - 1][1]) and rm.field(beat, 252, 4) == rm.SOL_DRAIN:
+            heads[rm.field(beat, 249, 3)] = n
+    for probe in probes:
+        j = rm.target_number(probe.host, probe.target)
+        values = probe_terms(probe.sums(huber))
+        for n, value in enumerate(values):
+            index = j * rm.TARGET_SUMS + n
+            line = heads[probe.host] + 1 + index // 8
+            word = index % 8
+            if value == 0:
+                low = high = 0
+            else:
+                low, high = fp32_nearest(value - SUM_STEP), fp32_nearest(value + SUM_STEP)
+            got = rm.bits_f32(rm.field(script.sol[line][0], 32 * word, 32))
+            if not rm.bits_f32(low) <= got <= rm.bits_f32(high):
+                raise SystemExit(f"probe ({probe.host}, {probe.target}) word {n}: model {got} outside its bounds")
+            script.bounds.append((line, word, low, high))
+
+
+class QuietMaker(PointMaker):
+    """Points whose residuals are a few units of either sign, with SCENE_OUTLIERS pixels beyond the threshold.
+
+    The residuals of the other pixels are what the rounding of the host intensity leaves, so their sums
+    nearly cancel, and an image-space sum that loses the residual's low bits moves the gradient by more
+    than the comparison tolerance.
+    """
+
+    def intensities(self, host, targets, u, v, rho):
+        huber = self.script.exact.regs[rm.REG_HUBER] / 16.0
+        target = targets[0]
+        a, b = self.scene.affine[host, target]
+        x, y, _ = self.scene.project(host, target, u, v, rho / 4096.0)
+        far = set(int(k) for k in self.rng.choice(8, size=SCENE_OUTLIERS, replace=False))
+        values = []
+        for k, (du, dv) in enumerate(rm.PATTERN):
+            intensity = self.scene.image.pixel(target, int(min(max(x + du, 0), 639)), int(min(max(y + dv, 0), 479)))[0]
+            value = (intensity - b) / a / 16.0
+            if k in far:
+                value += self.rng.choice((-1, 1)) * 1.5 * huber / 16.0
+            values.append(int(min(max(round(value), 0), 255)))
+        return values
+
+
+SCENE_OUTLIERS = 1
+SCENE_POINTS = 4
+SCENE = dict(huber=10 * 16, prior=f32(1.0e9), floor=f32(100.0))
+
+
+def strong_image(rng):
+    """Bright, gently sloped intensity up to 4,000, and gradients down to -620."""
+    coeffs = []
+    for _ in range(8):
+        coeffs.append([int(rng.integers(3300, 3500)), int(rng.integers(2, 8)), int(rng.integers(2, 8)),
+                       int(rng.integers(50, 64)), int(rng.integers(10, 30)), int(rng.integers(550, 620)),
+                       int(rng.integers(10, 30)), int(rng.integers(50, 64)), int(rng.integers(550, 620))])
+    image = TiledImage(coeffs, 4096)
+    for slot in range(8):
+        for x, y in ((0, 0), (639, 0), (0, 479), (639, 479)):
+            intensity, gx, gy = rm.SyntheticImage.pixel(image, slot, x, y)
+            if not (0 <= intensity <= 4095 and -2048 <= min(gx, gy) and max(gx, gy) <= 2047):
+                raise SystemExit(f"slot {slot} leaves the cache's ranges at ({x}, {y})")
+    return image
+
+
+FINE_PROBES = (
+    ((-3, 3), (-3, 3), (980, 1020), (1, 1023)),
+    ((-12, 12), (-12, 12), (2460, 2540), (1023, 1)),
+    ((-60, 60), (-60, 60), (540, 660), (513, 511)),
+    ((20, 90), (-90, -20), (2990, 3010), None),
+    ((-90, -20), (20, 90), (1400, 1600), None),
+    ((-300, 300), (-300, 300), (3800, 4095), None),
+    ((-2048, 2047), (-2048, 2047), (0, 4095), None),
+    (("pick", (-2048, 2047)), ("pick", (-2048, 2047)), ("pick", (0, 4095)), None),
+    (-2048, -2048, 4095, (3, 1021)),
+    (2047, 2047, 4095, (1021, 3)),
+    ((-1, 1), (-1, 1), (4000, 4095), None),
+    ((-6, 2), (-2, 6), (100, 140), None),
+    ((-200, 200), (-200, 200), (1800, 2200), (5, 7)),
+    ((-30, 30), (-2048, 2047), (3000, 3400), None),
+)
+RESIDUAL_SIZES = {1.0: 2048, 2.0: 4096, 0.5: 1024}
+RESIDUAL_PROBES = (
+    ((-8, 8), (-8, 8), 3000, 1.0),
+    ((-80, 80), (-80, 80), 1200, 2.0),
+    ((-2048, 2047), (-2048, 2047), 4095, 1.0),
+    (("pick", (-2048, 2047)), ("pick", (-2048, 2047)), 600, 2.0),
+    ((-400, 400), (-3, 3), 2000, 0.5),
+    ((-2, 2), (-500, 500), 3500, 1.0),
+)
+PROBE_HUBER = 16 * 16
+
+
+def precision(scene, seed, margin):
+    rng = np.random.default_rng(seed)
+    scene = copy.copy(scene)
+    scene.image = strong_image(rng)
+    scene.affine = {}
+    for h in range(8):
+        for t in range(8):
+            gain = 1.0 + rng.uniform(-0.004, 0.004)
+            coeffs = scene.image.coeffs
+            scene.affine[h, t] = (gain, coeffs[t][0] - gain * coeffs[h][0] + rng.uniform(-2.0, 2.0))
+    script = Script("precision", scene, margin)
+    script.own_image = True
+    maker = PointMaker(script, rng)
+    number = 0
+
+    # sum_probes: full weights, every sum drained alone
+    script.begin_case()
+    script.configure(huber=0xFFFF, prior=0, floor=PROBE_FLOOR)
+    probes = []
+    for n, (gx, gy, level, fraction) in enumerate(FINE_PROBES):
+        host = n % 8
+        target = (host + 1 + n // 8) % 8
+        probes.append(Probe(scene.image, number, host, target, rng, (gx, gy), level, fraction))
+        number += 1
+    script.send([p.pair for p in probes] + [points_packet(p.host, 8 * n, [p.record]) for n, p in enumerate(probes)])
+    script.run(probe=True)
+    script.drain(probe=True)
+    bound_probes(script, probes, Fraction(0xFFFF, 16))
+
+    # residual_probes: residuals of powers of two far beyond a small threshold, so that w r is h exactly
+    script.begin_case()
+    script.configure(huber=PROBE_HUBER, prior=0, floor=PROBE_FLOOR)
+    probes = []
+    for n, (gx, gy, level, gain) in enumerate(RESIDUAL_PROBES):
+        host = (n + 3) % 8
+        target = (host + 2 + n // 8) % 8
+        span = RESIDUAL_SIZES[gain]
+        sizes = {Fraction(1 << k) for k in range(3, 13) if (1 << k) <= 2 * span}
+        probes.append(Probe(scene.image, number, host, target, rng, (gx, gy), level, affine=(gain, None),
+                            residual={"span": span, "sizes": sizes}))
+        number += 1
+    script.send([p.pair for p in probes] + [points_packet(p.host, 8 * n, [p.record]) for n, p in enumerate(probes)])
+    script.run(probe=True)
+    script.drain(probe=True)
+    bound_probes(script, probes, Fraction(PROBE_HUBER, 16))
+
+    # scene: points with strong gradients and bright pixels, held to the accuracy rule
+    script.begin_case()
+    script.configure(**SCENE)
+    allowed = two_target_pairs()
+    pairs = pair_packets(scene, [(h, t) for h in range(8) for t in allowed[h]])
+    maker = QuietMaker(script, rng)
+    maker.model.load(as_stream(pairs))
+    window = []
+    for host in range(8):
+        records = [maker.make(host // 2, 4 * (host % 2) + n, host, mask_of(allowed[host]), allowed[host],
+                              region=(24, 540, 24, 360, 3.0, 9.0)) for n in range(SCENE_POINTS)]
+        window.append(points_packet(host, 4 * (host % 2), records))
+    script.send(pairs + window)
+    results = script.run()
+    for result in results:
+        if any((target, x + dx, y + dy) in scene.image.lookup for target, y, x in result["requests"]
+               for dx in (0, 1) for dy in (0, 1)):
+            raise SystemExit("precision: a scene point reads a probe tile")
+    script.drain()
+    return script
+
+
 TESTS = [workload, backpressure, loads, apb, core_reset, apb_reset, reject, window_pending, drain_backpressure,
-         limits]
+         limits, packet_edges, precision]
 
 
 def main():

@@ -5,8 +5,11 @@ module rsu_tb;
   localparam int WIN_DEPTH = 8192;
   localparam int SOL_DEPTH = 8192;
   localparam int RECORD_WORDS = 16;
-  localparam int MAX_RECORDS = 8;
+  localparam int MAX_RECORDS = 32;
   localparam int IMAGE_WORDS = 73;
+  localparam int TILE = 8;
+  localparam int TILE_WORDS = 65 * 64;
+  localparam int BOUND_DEPTH = 4096;
   localparam int MAX_PACKETS = 2048;
   localparam int MAX_PHASES = 32;
   localparam int RESET_SETTLE = 8;
@@ -29,6 +32,7 @@ module rsu_tb;
   localparam logic [31:0] IMAGE_RESET = 32'h01E0_0280;
   localparam logic [31:0] STATUS_ACTIVE = 32'h0000_005F;
   localparam int PENDING_GAPS [5] = '{0, 1, 2, 3, 6};
+  localparam int RELEASE_OFFSETS = 13;
   localparam logic [3:0] UNKNOWN_TYPES [13] = '{4'd0, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12,
                                                4'd13, 4'd14, 4'd15};
 
@@ -115,6 +119,12 @@ module rsu_tb;
   logic [31:0] check_mem [(MAX_RECORDS + 1) * RECORD_WORDS];
   logic [31:0] image_mem [IMAGE_WORDS];
   real sol_tolerance [SOL_DEPTH][8];
+  logic [35:0] tile_mem [TILE_WORDS];
+  logic [95:0] bound_mem [BOUND_DEPTH];
+  bit sol_bounded [SOL_DEPTH][8];
+  real sol_low [SOL_DEPTH][8];
+  real sol_high [SOL_DEPTH][8];
+  int tile_count;
   int win_count;
   int sol_count;
   int record_count;
@@ -154,6 +164,8 @@ module rsu_tb;
   int win_taken;
   bit sink_hold;
   bit segment_done;
+  string case_names [$];
+  int case_pick;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
@@ -195,6 +207,17 @@ module rsu_tb;
     int intensity;
     int gx;
     int gy;
+    for (int t = 0; t < tile_count; t++) begin
+      logic [35:0] head;
+      int left;
+      int top;
+      head = tile_mem[65 * t];
+      left = int'(head[11:0]);
+      top = int'(head[23:12]);
+      if (int'(head[26:24]) == slot && x >= left && x < left + TILE && y >= top && y < top + TILE) begin
+        return tile_mem[65 * t + 1 + TILE * (y - top) + (x - left)];
+      end
+    end
     base = 1 + 9 * slot;
     intensity = image_mem[base] + ((x * image_mem[base + 1] + y * image_mem[base + 2]) >>> 6);
     if (x >= int'(image_mem[0])) begin
@@ -404,6 +427,14 @@ module rsu_tb;
       end
       got = fp32(data[32 * w +: 32]);
       want = fp32(expected[32 * w +: 32]);
+      if (sol_bounded[packet_index][w]) begin
+        if (!(got >= sol_low[packet_index][w] && got <= sol_high[packet_index][w])) begin
+          fail($sformatf("beat %0d word %0d of packet %h: got %h (%.9g), expected %h (%.9g), bounds %.9g to %.9g",
+                         packet_beat, w, sol_mem[packet_index - packet_beat][255:224], data[32 * w +: 32], got,
+                         expected[32 * w +: 32], want, sol_low[packet_index][w], sol_high[packet_index][w]));
+        end
+        continue;
+      end
       if (!(magnitude(got - want) <= sol_tolerance[packet_index][w])) begin
         fail($sformatf("beat %0d word %0d of packet %h: got %h (%g), expected %h (%g), tolerance %g",
                        packet_beat, w, sol_mem[packet_index - packet_beat][255:224], data[32 * w +: 32], got,
@@ -462,7 +493,18 @@ module rsu_tb;
     $readmemh({folder, "/", test_name, "_win.hex"}, win_mem);
     $readmemh({folder, "/", test_name, "_sol.hex"}, sol_mem);
     $readmemh({folder, "/", test_name, "_chk.hex"}, check_mem);
-    $readmemh({folder, "/image.hex"}, image_mem);
+    if (vector_file(folder, "_image")) begin
+      $readmemh({folder, "/", test_name, "_image.hex"}, image_mem);
+    end else begin
+      $readmemh({folder, "/image.hex"}, image_mem);
+    end
+    tile_count = 0;
+    if (vector_file(folder, "_tiles")) begin
+      $readmemh({folder, "/", test_name, "_tiles.hex"}, tile_mem);
+      while (tile_count < TILE_WORDS / 65 && !$isunknown(tile_mem[65 * tile_count + 64])) begin
+        tile_count = tile_count + 1;
+      end
+    end
     win_count = int'(check_mem[0]);
     sol_count = int'(check_mem[1]);
     record_count = int'(check_mem[2]);
@@ -525,7 +567,29 @@ module rsu_tb;
       end
       start = stop + 1;
     end
+    if (vector_file(folder, "_bounds")) begin
+      $readmemh({folder, "/", test_name, "_bounds.hex"}, bound_mem);
+      for (int n = 0; n < BOUND_DEPTH && !$isunknown(bound_mem[n]); n++) begin
+        int index;
+        int w;
+        index = int'(bound_mem[n][95:80]);
+        w = int'(bound_mem[n][79:64]);
+        if (index >= sol_count || w > 7) fail("solver bound outside the vectors");
+        sol_bounded[index][w] = 1'b1;
+        sol_low[index][w] = fp32(bound_mem[n][63:32]);
+        sol_high[index][w] = fp32(bound_mem[n][31:0]);
+      end
+    end
   endtask
+
+  // optional vector files of a test
+  function automatic bit vector_file(input string folder, input string suffix);
+    int fd;
+    fd = $fopen({folder, "/", test_name, suffix, ".hex"}, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
 
   function automatic bit phase_done(input int upto);
     for (int s = 0; s < 4; s++) begin
@@ -1250,6 +1314,154 @@ module rsu_tb;
     expect_reg(ADDR_ERRORS, 32'h0000_FFFF, "ERRORS after 65,536 unknown packets");
   endtask
 
+  // cases of one run, each selectable with +case; the vectors' head row holds where each case starts
+  function automatic int case_start(input int number, input int item);
+    return int'(check_mem[3 + 3 * number + item]);
+  endfunction
+
+  task automatic pick_case();
+    string name;
+    int next;
+    case_pick = -1;
+    if (!$value$plusargs("case=%s", name)) return;
+    foreach (case_names[n]) begin
+      if (case_names[n] == name) case_pick = n;
+    end
+    if (case_pick < 0) fail({"unknown case ", name});
+    win_next = case_start(case_pick, 0);
+    record_next = case_start(case_pick, 1);
+    phase = case_start(case_pick, 2) - 1;
+    skip_to_phase(phase + 1);
+    next = case_pick + 1;
+    if (next < case_names.size()) begin
+      win_count = case_start(next, 0);
+      record_count = case_start(next, 1);
+      for (int s = 0; s < 4; s++) begin
+        while (packet_total[s] > 0 && phase_of(packet_heads[s][packet_total[s] - 1]) >= case_start(next, 2)) begin
+          packet_total[s] = packet_total[s] - 1;
+        end
+      end
+    end
+  endtask
+
+  function automatic bit case_wanted(input int number);
+    return case_pick < 0 || case_pick == number;
+  endfunction
+
+  // every case after the first starts from a core reset, as its vectors do
+  task automatic enter_case(input int number);
+    if (case_pick < 0 && number > 0) begin
+      core_reset(8);
+      wait_idle();
+    end
+    begin_case(case_names[number]);
+  endtask
+
+  task automatic status_held_drain();
+    configure();
+    send_segment(0);
+    issue(32'd1);
+    finish_phase();
+    check_record();
+
+    // the packet waits after its first record
+    send_segment(0);
+    phase = phase + 1;
+    apb_write(ADDR_CTRL, 32'd2);
+    expect_reg(ADDR_STATUS, 32'h60, "STATUS with a drain held inside a packet");
+    send_segment(0);
+    repeat (4) @(posedge clk);
+    window_closed = 1'b1;
+    finish_phase();
+    run_phase();
+  endtask
+
+  task automatic status_held_start();
+    logic [31:0] status;
+    for (int offset = 0; offset < RELEASE_OFFSETS; offset++) begin
+      configure();
+      send_segment(0);
+      phase = phase + 1;
+      run_open = 1'b1;
+      apb_write(ADDR_CTRL, 32'd1);
+      expect_reg(ADDR_STATUS, 32'h60, $sformatf("STATUS with a start held inside a packet (offset %0d)", offset));
+
+      // the last beat comes a given number of cycles after the next read's setup phase
+      segment_done = 1'b0;
+      fork
+        automatic int delay = offset;
+        begin
+          @(posedge apb_psel);
+          repeat (delay) @(negedge clk);
+          send_segment(0, 1'b1);
+          repeat (4) @(posedge clk);
+          window_closed = 1'b1;
+          segment_done = 1'b1;
+        end
+      join_none
+      do begin
+        apb_read(ADDR_STATUS, status);
+        if ((status & 32'h4F) == 0) begin
+          for (int s = 0; s < 4; s++) begin
+            if (beats_left(s) > SPINE_BEATS) begin
+              fail($sformatf("STATUS %h after a held start, offset %0d, with %0d solver beats of slice %0d to come",
+                             status, offset, beats_left(s), s));
+            end
+          end
+        end
+      end while ((status & STATUS_ACTIVE) != 0);
+      wait (segment_done);
+      wait_phase();
+      window_closed = 1'b0;
+      wait_idle();
+      run_open = 1'b0;
+      check_record();
+    end
+  endtask
+
+  task automatic pair_low_half();
+    configure();
+    send_segment(0);
+    issue(32'd1);
+    finish_phase();
+    check_record();
+    drain_phase();
+  endtask
+
+  task automatic test_packet_edges();
+    case_names = '{"status_held_drain", "status_held_start", "pair_low_half"};
+    pick_case();
+    if (case_wanted(0)) begin
+      enter_case(0);
+      status_held_drain();
+    end
+    if (case_wanted(1)) begin
+      enter_case(1);
+      status_held_start();
+    end
+    if (case_wanted(2)) begin
+      enter_case(2);
+      pair_low_half();
+    end
+  endtask
+
+  // probes whose drained words are the image-space sums, then a scene under the accuracy rule
+  task automatic test_precision();
+    case_names = '{"sum_probes", "residual_probes", "scene"};
+    pick_case();
+    for (int n = 0; n < 3; n++) begin
+      if (case_wanted(n)) begin
+        enter_case(n);
+        configure();
+        send_segment(0);
+        issue(32'd1);
+        finish_phase();
+        check_record();
+        drain_phase();
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     longint limit;
@@ -1275,6 +1487,7 @@ module rsu_tb;
     headers_seen = 0;
     phase_headers = 0;
     sink_hold = 1'b0;
+    case_pick = -1;
     for (int s = 0; s < 4; s++) begin
       depth_count[s] = 0;
     end
@@ -1295,6 +1508,8 @@ module rsu_tb;
       "window_pending": test_window_pending();
       "drain_backpressure": test_drain_backpressure();
       "limits": test_limits();
+      "packet_edges": test_packet_edges();
+      "precision": test_precision();
       default: fail({"unknown test ", test_name});
     endcase
     if (win_next != win_count) fail("window vectors left unsent");
