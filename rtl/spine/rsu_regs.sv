@@ -298,7 +298,7 @@ module rsu_regs (
         reg_rdata = '0;
       end
       ADDR_STATUS: begin
-        reg_rdata = {25'd0, start_pending, loader_in_packet, clearing, busy};
+        reg_rdata = {25'd0, start_pending | drain_pending | launch, loader_in_packet, clearing, busy};
         reg_error = reg_write;
       end
       ADDR_HUBER: begin
