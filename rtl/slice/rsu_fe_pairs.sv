@@ -15,30 +15,52 @@ module rsu_fe_pairs import rsu_pkg::*; (
 
   logic load_half;
   logic write_entry;
+  logic read_entry;
+  logic merge_pending;
+  logic write_merged;
   logic [127:0] low_half;
+  logic [5:0] low_addr;
   logic [5:0] memory_addr;
   logic memory_enable;
+  logic memory_write;
+  logic [127:0] high_half;
   logic low_clk;
 
   assign load_half = load_valid & (load_kind == LD_PAIR);
   assign write_entry = load_half & load_addr[0];
+  assign read_entry = load_half & !load_addr[0];
 
-  // the memory has no write mask, so the low half waits here for its high half
+  // the memory has no write mask, so a low half is held and its entry read; the next cycle writes the
+  // whole entry, with the old high half unless the new one arrives in that cycle, so that a packet which
+  // ends after a low half still leaves it written
   rsu_clock_gate u_low_gate (
     .clk(clk),
-    .enable(load_half & !load_addr[0]),
+    .enable(read_entry),
     .scan_en(scan_en),
     .gated_clk(low_clk)
   );
 
   always_ff @(posedge low_clk) begin
     low_half <= load_data;
+    low_addr <= load_addr[6:1];
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_pending <= 1'b0;
+    end else begin
+      merge_pending <= read_entry;
+    end
+  end
+
+  assign write_merged = merge_pending & !write_entry;
+  assign memory_write = write_entry | write_merged;
+  assign high_half = write_entry ? load_data : read_data[255:128];
 
   // fixed priority, lowest index first, writes above all
   always_comb begin
     read_grant = '0;
-    if (!write_entry) begin
+    if (!memory_write & !read_entry) begin
       if (read_request[0]) begin
         read_grant[0] = 1'b1;
       end else if (read_request[1]) begin
@@ -50,8 +72,10 @@ module rsu_fe_pairs import rsu_pkg::*; (
   end
 
   always_comb begin
-    if (write_entry) begin
+    if (write_entry | read_entry) begin
       memory_addr = load_addr[6:1];
+    end else if (write_merged) begin
+      memory_addr = low_addr;
     end else if (read_grant[0]) begin
       memory_addr = read_addr[0];
     end else if (read_grant[1]) begin
@@ -61,15 +85,15 @@ module rsu_fe_pairs import rsu_pkg::*; (
     end
   end
 
-  assign memory_enable = write_entry | (read_grant != '0);
+  assign memory_enable = memory_write | read_entry | (read_grant != '0);
 
   rsu_sram_64x256 u_table (
     .clk(clk),
     .scan_en(scan_en),
     .ce(memory_enable),
-    .we(write_entry),
+    .we(memory_write),
     .addr(memory_addr),
-    .wdata({load_data, low_half}),
+    .wdata({high_half, low_half}),
     .rdata(read_data)
   );
 
@@ -80,5 +104,23 @@ module rsu_fe_pairs import rsu_pkg::*; (
       read_data_valid <= read_grant;
     end
   end
+
+`ifndef SYNTHESIS
+  // Registers power up at random, so the check starts once a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the loader sends a header between packets, so no low half follows a low half directly, and the
+  // tables are loaded only while no run reads them
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(merge_pending & read_entry))
+    else $error("pair low half in the cycle after a low half");
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !((load_half | merge_pending) & (read_request != '0)))
+    else $error("pair table read during a load");
+`endif
 
 endmodule
