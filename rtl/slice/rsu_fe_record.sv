@@ -12,7 +12,7 @@ module rsu_fe_record import rsu_pkg::*; (
   input  logic [19:0] snapshot_xc,
   input  logic [19:0] snapshot_yc,
   input  logic [31:0] snapshot_zinv,
-  input  logic [14:0][45:0] snapshot_sums,
+  input  logic [14:0][49:0] snapshot_sums,
   output logic snapshot_take,
   output logic pair_request,
   output logic [5:0] pair_addr,
@@ -50,7 +50,7 @@ module rsu_fe_record import rsu_pkg::*; (
   logic entry_pending;
   logic take_snapshot;
 
-  logic signed [45:0] convert_in;
+  logic signed [49:0] convert_in;
   logic [31:0] convert_out;
   logic [2:0] convert_valid;
   logic [2:0][4:0] convert_index;
@@ -80,9 +80,9 @@ module rsu_fe_record import rsu_pkg::*; (
 
   always_ff @(posedge convert_in_clk) begin
     case (feed_index)
-      5'd15: convert_in <= 46'({rho});
-      5'd16: convert_in <= 46'({centre_x, 4'd0});
-      5'd17: convert_in <= 46'({centre_y, 4'd0});
+      5'd15: convert_in <= 50'({rho, 4'd0});
+      5'd16: convert_in <= 50'({centre_x, 8'd0});
+      5'd17: convert_in <= 50'({centre_y, 8'd0});
       default: convert_in <= snapshot_sums[feed_index[3:0]];
     endcase
   end
@@ -92,8 +92,8 @@ module rsu_fe_record import rsu_pkg::*; (
   end
 
   rsu_fix_to_fp #(
-    .WIDTH(46),
-    .FRAC(12)
+    .WIDTH(50),
+    .FRAC(16)
   ) u_convert (
     .clk(clk),
     .a(convert_in),

@@ -16,8 +16,8 @@ module rsu_fe_residual (
   output logic desc_space,
   input  logic result_valid,
   input  logic [28:0] result_intensity,
-  input  logic signed [21:0] result_gradient_x,
-  input  logic signed [21:0] result_gradient_y,
+  input  logic signed [27:0] result_gradient_x,
+  input  logic signed [27:0] result_gradient_y,
   input  logic [7:0] result_byte,
   output logic result_pop,
   output logic pair_request,
@@ -35,7 +35,7 @@ module rsu_fe_residual (
   output logic [19:0] snapshot_xc,
   output logic [19:0] snapshot_yc,
   output logic [31:0] snapshot_zinv,
-  output logic [14:0][45:0] snapshot_sums,
+  output logic [14:0][49:0] snapshot_sums,
   input  logic snapshot_take,
   output logic idle
 );
@@ -69,8 +69,8 @@ module rsu_fe_residual (
   logic unit_select;
 
   logic [28:0] intensity_0;
-  logic signed [21:0] gradient_x_0;
-  logic signed [21:0] gradient_y_0;
+  logic signed [27:0] gradient_x_0;
+  logic signed [27:0] gradient_y_0;
   logic [7:0] byte_0;
   logic last_0;
 
@@ -78,22 +78,23 @@ module rsu_fe_residual (
   logic signed [36:0] prediction_high_1;
   logic signed [31:0] offset_1;
   logic [28:0] intensity_1;
-  logic signed [21:0] gradient_x_1;
-  logic signed [21:0] gradient_y_1;
+  logic signed [27:0] gradient_x_1;
+  logic signed [27:0] gradient_y_1;
   logic [7:0] byte_1;
   logic last_1;
 
   logic signed [42:0] difference_2;
   logic signed [34:0] residual_2;
-  logic signed [21:0] gradient_x_2;
-  logic signed [21:0] gradient_y_2;
+  logic [7:0] residual_low_2;
+  logic signed [27:0] gradient_x_2;
+  logic signed [27:0] gradient_y_2;
   logic [7:0] byte_2;
   logic last_2;
 
   logic [33:0] magnitude_3;
-  logic signed [27:0] residual_3;
-  logic signed [21:0] gradient_x_3;
-  logic signed [21:0] gradient_y_3;
+  logic signed [41:0] residual_3;
+  logic signed [27:0] gradient_x_3;
+  logic signed [27:0] gradient_y_3;
   logic [7:0] byte_3;
   logic last_3;
 
@@ -101,21 +102,21 @@ module rsu_fe_residual (
   logic inlier_4;
   logic [5:0] top_bit_4;
   logic [5:0] top_bit;
-  logic signed [27:0] residual_4;
-  logic signed [21:0] gradient_x_4;
-  logic signed [21:0] gradient_y_4;
+  logic signed [41:0] residual_4;
+  logic signed [27:0] gradient_x_4;
+  logic signed [27:0] gradient_y_4;
   logic [7:0] byte_4;
   logic last_4;
 
   logic [27:0] threshold;
   logic [16:0] divisor;
   logic [30:0] dividend;
-  logic [80:0] huber_side;
+  logic [106:0] huber_side;
   logic [1:0] huber_start;
   logic [1:0] huber_done;
   logic [1:0][14:0] huber_weight;
-  logic [1:0][80:0] huber_side_out;
-  logic [80:0] weighted_side;
+  logic [1:0][106:0] huber_side_out;
+  logic [106:0] weighted_side;
   logic [14:0] weight;
   logic sums_done;
   logic pixel_load;
@@ -310,13 +311,14 @@ module rsu_fe_residual (
 
   always_ff @(posedge r2_clk) begin
     residual_2 <= 35'(difference_2 >>> 8);
+    residual_low_2 <= difference_2[7:0];
     gradient_x_2 <= gradient_x_1;
     gradient_y_2 <= gradient_y_1;
     byte_2 <= byte_1;
     last_2 <= last_1;
   end
 
-  // r3: magnitude
+  // r3: magnitude, and for the sums the exact r with 24 fractional bits, the 255 taken back
   rsu_clock_gate u_r3_gate (
     .clk(clk),
     .enable(stage_valid[2]),
@@ -326,7 +328,7 @@ module rsu_fe_residual (
 
   always_ff @(posedge r3_clk) begin
     magnitude_3 <= residual_2[34] ? 34'(-residual_2) : 34'(residual_2);
-    residual_3 <= 28'(residual_2 >>> 6);
+    residual_3 <= 42'({residual_2, residual_low_2} - 43'd255);
     gradient_x_3 <= gradient_x_2;
     gradient_y_3 <= gradient_y_2;
     byte_3 <= byte_2;
@@ -381,7 +383,7 @@ module rsu_fe_residual (
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_huber
     rsu_fe_huber #(
-      .SIDE_WIDTH(81)
+      .SIDE_WIDTH(107)
     ) u_huber (
       .clk(clk),
       .rst_n(rst_n),
@@ -408,11 +410,11 @@ module rsu_fe_residual (
     .scan_en(scan_en),
     .pixel_load(pixel_load),
     .pixel_weight(weight),
-    .pixel_gradient_x(weighted_side[21:0]),
-    .pixel_gradient_y(weighted_side[43:22]),
-    .pixel_residual(weighted_side[71:44]),
-    .pixel_byte(weighted_side[79:72]),
-    .pixel_last(weighted_side[80]),
+    .pixel_gradient_x(weighted_side[27:0]),
+    .pixel_gradient_y(weighted_side[55:28]),
+    .pixel_residual(weighted_side[97:56]),
+    .pixel_byte(weighted_side[105:98]),
+    .pixel_last(weighted_side[106]),
     .sums_done(sums_done),
     .sums(snapshot_sums)
   );

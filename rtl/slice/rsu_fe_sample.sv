@@ -16,8 +16,8 @@ module rsu_fe_sample #(
   input  logic [143:0] response,
   output logic result_valid,
   output logic [28:0] result_intensity,
-  output logic signed [21:0] result_gradient_x,
-  output logic signed [21:0] result_gradient_y,
+  output logic signed [27:0] result_gradient_x,
+  output logic signed [27:0] result_gradient_y,
   output logic [7:0] result_byte,
   input  logic result_pop,
   output logic idle
@@ -52,11 +52,14 @@ module rsu_fe_sample #(
   logic [11:0] value3;
   logic [7:0] frac_x;
   logic [7:0] frac_y;
+  // every interpolated quantity fits in 28 bits, so the top bit is never read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [28:0] interpolated;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [INTERPOLATE_LATENCY+1:0] interpolate_valid;
   logic [27:0] intensity;
   logic [27:0] result_intensity_held;
-  logic signed [21:0] gradient_x;
+  logic signed [27:0] gradient_x;
   logic [COUNT_WIDTH-1:0] result_count;
   logic [3:0] interpolate_enable;
   logic ring_clk;
@@ -206,7 +209,7 @@ module rsu_fe_sample #(
     end
   end
 
-  // results gather over three cycles; gradients keep ten fractional bits
+  // results gather over three cycles, each with sixteen fractional bits
   rsu_clock_gate u_byte_late_gate (
     .clk(clk),
     .enable(interpolate_valid[2]),
@@ -237,18 +240,18 @@ module rsu_fe_sample #(
   end
 
   always_ff @(posedge gradient_x_clk) begin
-    gradient_x <= 22'(interpolated >>> 6);
+    gradient_x <= interpolated[27:0];
   end
 
   rsu_fe_fifo #(
-    .WIDTH(80),
+    .WIDTH(92),
     .DEPTH(RESULT_DEPTH)
   ) u_results (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(interpolate_valid[INTERPOLATE_LATENCY+1]),
-    .push_data({byte_late, 22'(interpolated >>> 6), gradient_x, intensity}),
+    .push_data({byte_late, interpolated[27:0], gradient_x, intensity}),
     .pop(result_pop),
     .head({result_byte, result_gradient_y, result_gradient_x, result_intensity_held}),
     .not_empty(result_valid),

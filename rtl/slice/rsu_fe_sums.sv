@@ -4,13 +4,13 @@ module rsu_fe_sums (
   input  logic scan_en,
   input  logic pixel_load,
   input  logic [14:0] pixel_weight,
-  input  logic signed [21:0] pixel_gradient_x,
-  input  logic signed [21:0] pixel_gradient_y,
-  input  logic signed [27:0] pixel_residual,
+  input  logic signed [27:0] pixel_gradient_x,
+  input  logic signed [27:0] pixel_gradient_y,
+  input  logic signed [41:0] pixel_residual,
   input  logic [7:0] pixel_byte,
   input  logic pixel_last,
   output logic sums_done,
-  output logic [14:0][45:0] sums
+  output logic [14:0][49:0] sums
 );
 
   localparam int SXX = 0;
@@ -39,38 +39,38 @@ module rsu_fe_sums (
   logic [PHASES-1:0] last_phase;
 
   logic [14:0] weight_a;
-  logic signed [21:0] gradient_x_a;
-  logic signed [21:0] gradient_y_a;
-  logic signed [27:0] residual_a;
+  logic signed [27:0] gradient_x_a;
+  logic signed [27:0] gradient_y_a;
+  logic signed [41:0] residual_a;
   logic [7:0] byte_a;
 
-  logic signed [21:0] gradient_x_b;
-  logic signed [21:0] gradient_y_b;
-  logic signed [27:0] residual_b;
+  logic signed [27:0] gradient_x_b;
+  logic signed [27:0] gradient_y_b;
+  logic signed [41:0] residual_b;
   logic [7:0] byte_b;
 
   logic signed [15:0] scale_a;
-  logic signed [27:0] scale_b;
-  logic signed [43:0] scale_product;
-  logic signed [26:0] weighted_x;
-  logic signed [26:0] weighted_y;
-  logic signed [26:0] weighted_r;
+  logic signed [41:0] scale_b;
+  logic signed [57:0] scale_product;
+  logic signed [41:0] weighted_x;
+  logic signed [41:0] weighted_y;
+  logic signed [43:0] weighted_r;
   logic [22:0] weight_byte;
 
-  logic signed [26:0] main_a;
-  logic signed [27:0] main_b;
-  logic signed [54:0] main_product;
-  logic signed [26:0] byte_lane_a;
+  logic signed [43:0] main_a;
+  logic signed [41:0] main_b;
+  logic signed [85:0] main_product;
+  logic signed [43:0] byte_lane_a;
   logic signed [8:0] byte_lane_b;
-  logic signed [35:0] byte_product;
+  logic signed [52:0] byte_product;
 
-  logic signed [45:0] accumulator [15];
+  logic signed [49:0] accumulator [15];
   logic [14:0] update_last;
-  logic signed [45:0] update_value [15];
+  logic signed [49:0] update_value [15];
 
-  logic signed [45:0] main_lane_sum;
-  logic signed [45:0] byte_lane_sum;
-  logic signed [45:0] trivial_lane_sum;
+  logic signed [49:0] main_lane_sum;
+  logic signed [49:0] byte_lane_sum;
+  logic signed [49:0] trivial_lane_sum;
 
   logic operand_a_clk;
   logic operand_b_clk;
@@ -122,25 +122,26 @@ module rsu_fe_sums (
     byte_b <= byte_a;
   end
 
-  // weighted terms w gx, w gy, w r and w Ih, three cycles through the multiplier
+  // weighted terms w gx, w gy, w r and w Ih, three cycles through the multiplier; w gx and w gy are
+  // exact with 30 fractional bits, and w r is floored from 38 to 30
   assign scale_a = {1'b0, weight_a};
 
   always_comb begin
     if (phase[0]) begin
-      scale_b = 28'(gradient_x_a);
+      scale_b = 42'(gradient_x_a);
     end else if (phase[1]) begin
-      scale_b = 28'(gradient_y_a);
+      scale_b = 42'(gradient_y_a);
     end else if (phase[2]) begin
       scale_b = residual_a;
     end else begin
-      scale_b = {20'd0, byte_a};
+      scale_b = {34'd0, byte_a};
     end
   end
 
   rsu_fe_mul #(
     .A_WIDTH(16),
-    .B_WIDTH(28),
-    .SLICES(4)
+    .B_WIDTH(42),
+    .SLICES(6)
   ) u_scale (
     .clk(clk),
     .rst_n(rst_n),
@@ -180,38 +181,39 @@ module rsu_fe_sums (
   );
 
   always_ff @(posedge weighted_x_clk) begin
-    weighted_x <= 27'(scale_product >>> 12);
+    weighted_x <= 42'(scale_product);
   end
 
   always_ff @(posedge weighted_y_clk) begin
-    weighted_y <= 27'(scale_product >>> 12);
+    weighted_y <= 42'(scale_product);
   end
 
   always_ff @(posedge weighted_r_clk) begin
-    weighted_r <= 27'(scale_product >>> 12);
+    weighted_r <= 44'(scale_product >>> 8);
   end
 
   always_ff @(posedge weight_byte_clk) begin
     weight_byte <= scale_product[22:0];
   end
 
-  // products of the weighted terms with gx, gy and r
+  // products of the weighted terms with gx, gy and r, the gradients moved up to the 24 fractional
+  // bits of r so that every product has 54
   always_comb begin
     if (phase[4]) begin
-      main_a = weighted_x;
-      main_b = 28'(gradient_x_b);
+      main_a = 44'(weighted_x);
+      main_b = 42'(signed'({gradient_x_b, 8'd0}));
     end else if (phase[5]) begin
-      main_a = weighted_x;
-      main_b = 28'(gradient_y_b);
+      main_a = 44'(weighted_x);
+      main_b = 42'(signed'({gradient_y_b, 8'd0}));
     end else if (phase[6]) begin
-      main_a = weighted_y;
-      main_b = 28'(gradient_y_b);
+      main_a = 44'(weighted_y);
+      main_b = 42'(signed'({gradient_y_b, 8'd0}));
     end else if (phase[7]) begin
       main_a = weighted_r;
-      main_b = 28'(gradient_x_b);
+      main_b = 42'(signed'({gradient_x_b, 8'd0}));
     end else if (phase[8]) begin
       main_a = weighted_r;
-      main_b = 28'(gradient_y_b);
+      main_b = 42'(signed'({gradient_y_b, 8'd0}));
     end else begin
       main_a = weighted_r;
       main_b = residual_b;
@@ -219,9 +221,9 @@ module rsu_fe_sums (
   end
 
   rsu_fe_mul #(
-    .A_WIDTH(27),
-    .B_WIDTH(28),
-    .SLICES(4)
+    .A_WIDTH(44),
+    .B_WIDTH(42),
+    .SLICES(6)
   ) u_main (
     .clk(clk),
     .rst_n(rst_n),
@@ -235,19 +237,19 @@ module rsu_fe_sums (
   // products with the host byte
   always_comb begin
     if (phase[4]) begin
-      byte_lane_a = weighted_x;
+      byte_lane_a = 44'(weighted_x);
     end else if (phase[5]) begin
-      byte_lane_a = weighted_y;
+      byte_lane_a = 44'(weighted_y);
     end else if (phase[6]) begin
       byte_lane_a = weighted_r;
     end else begin
-      byte_lane_a = 27'(weight_byte);
+      byte_lane_a = 44'(weight_byte);
     end
     byte_lane_b = {1'b0, byte_b};
   end
 
   rsu_fe_mul #(
-    .A_WIDTH(27),
+    .A_WIDTH(44),
     .B_WIDTH(9),
     .SLICES(3)
   ) u_byte (
@@ -260,42 +262,42 @@ module rsu_fe_sums (
     .product(byte_product)
   );
 
-  // one adder a lane, each sum fixed to one lane and phase, twelve fractional bits
+  // one adder a lane, each sum fixed to one lane and phase, sixteen fractional bits
   always_comb begin
     if (phase[7]) begin
-      main_lane_sum = accumulator[SXX] + 46'(main_product >>> 10);
+      main_lane_sum = accumulator[SXX] + 50'(main_product >>> 38);
     end else if (phase[8]) begin
-      main_lane_sum = accumulator[SXY] + 46'(main_product >>> 10);
+      main_lane_sum = accumulator[SXY] + 50'(main_product >>> 38);
     end else if (phase[9]) begin
-      main_lane_sum = accumulator[SYY] + 46'(main_product >>> 10);
+      main_lane_sum = accumulator[SYY] + 50'(main_product >>> 38);
     end else if (phase[10]) begin
-      main_lane_sum = accumulator[SRX] + 46'(main_product >>> 10);
+      main_lane_sum = accumulator[SRX] + 50'(main_product >>> 38);
     end else if (phase[11]) begin
-      main_lane_sum = accumulator[SRY] + 46'(main_product >>> 10);
+      main_lane_sum = accumulator[SRY] + 50'(main_product >>> 38);
     end else begin
-      main_lane_sum = accumulator[SRR] + 46'(main_product >>> 10);
+      main_lane_sum = accumulator[SRR] + 50'(main_product >>> 38);
     end
 
     if (phase[7]) begin
-      byte_lane_sum = accumulator[SXA] - 46'(byte_product) * 16;
+      byte_lane_sum = accumulator[SXA] - 50'(byte_product >>> 10);
     end else if (phase[8]) begin
-      byte_lane_sum = accumulator[SYA] - 46'(byte_product) * 16;
+      byte_lane_sum = accumulator[SYA] - 50'(byte_product >>> 10);
     end else if (phase[9]) begin
-      byte_lane_sum = accumulator[SRA] - 46'(byte_product) * 16;
+      byte_lane_sum = accumulator[SRA] - 50'(byte_product >>> 10);
     end else begin
-      byte_lane_sum = accumulator[SAA] + 46'(byte_product) * 64;
+      byte_lane_sum = accumulator[SAA] + 50'(byte_product) * 1024;
     end
 
     if (phase[2]) begin
-      trivial_lane_sum = accumulator[SBB] + 46'(weight_a[14:2]);
+      trivial_lane_sum = accumulator[SBB] + 50'({weight_a, 2'b00});
     end else if (phase[5]) begin
-      trivial_lane_sum = accumulator[SXB] - 46'(weighted_x);
+      trivial_lane_sum = accumulator[SXB] - 50'(weighted_x >>> 14);
     end else if (phase[6]) begin
-      trivial_lane_sum = accumulator[SYB] - 46'(weighted_y);
+      trivial_lane_sum = accumulator[SYB] - 50'(weighted_y >>> 14);
     end else if (phase[7]) begin
-      trivial_lane_sum = accumulator[SRB] - 46'(weighted_r);
+      trivial_lane_sum = accumulator[SRB] - 50'(weighted_r >>> 14);
     end else begin
-      trivial_lane_sum = accumulator[SAB] + 46'({weight_byte, 2'b00});
+      trivial_lane_sum = accumulator[SAB] + 50'(weight_byte) * 64;
     end
   end
 
@@ -362,8 +364,8 @@ module rsu_fe_sums (
   end
 
   for (genvar lane = 0; lane < 15; lane++) begin : g_lane
-    logic signed [45:0] running;
-    logic [45:0] total;
+    logic signed [49:0] running;
+    logic [49:0] total;
 
     always_ff @(posedge accumulator_clk[LANE_PHASE[lane]]) begin
       if (!rst_n) begin

@@ -109,8 +109,8 @@ module rsu_slice import rsu_pkg::*; #(
   logic [31:0] request;
   logic result_valid;
   logic [28:0] result_intensity;
-  logic signed [21:0] result_gradient_x;
-  logic signed [21:0] result_gradient_y;
+  logic signed [27:0] result_gradient_x;
+  logic signed [27:0] result_gradient_y;
   logic [7:0] result_byte;
   logic result_pop;
   logic sample_idle;
@@ -125,7 +125,7 @@ module rsu_slice import rsu_pkg::*; #(
   logic [19:0] snapshot_xc;
   logic [19:0] snapshot_yc;
   logic [31:0] snapshot_zinv;
-  logic [14:0][45:0] snapshot_sums;
+  logic [14:0][49:0] snapshot_sums;
   logic snapshot_take;
   logic residual_idle;
   logic record_idle;
