@@ -46,7 +46,7 @@ Operation
 
 Software loads the window, starts a run, waits for it to end, and then drains the accumulated blocks.
 
-1. After reset, software waits until STATUS shows that the clear pass has ended, and writes HUBER, PRIOR, FLOOR and IMAGE.
+1. After reset, software waits until STATUS shows that the clear pass has ended, and writes HUBER, PRIOR, FLOOR and IMAGE. FLOOR or PRIOR is set to at least 2^-126, so that a point whose H_dd is zero (a textureless patch, or every weight zero) stays below the floor. With both below 2^-126 such a point's Schur update uses an infinite scale and turns its host's sums to NaN until the next drain.
 2. The window source sends pair packets for every (host, target) pair that the points use, point packets, and host clear packets where a host's earlier points are to be dropped. Packets take effect in stream order, and pairs and points can come in any order before the start.
 3. Software writes CTRL with start set. The start is taken once the loader is between packets and every record it has taken is written. All four slices then start in the same cycle.
 4. During the run each slice processes its valid points in index order and sends one depth packet for every point with at least one used target. The window port takes no new packet.
@@ -69,7 +69,7 @@ Handshake
 - A start or drain is held back and the loader is between packets.
 - A run or drain is in progress, or packets of it are still in the spine on their way to the solver port.
 
-The loader takes one beat in every cycle in which ``win_ready`` is high. A start or drain written while the loader is inside a packet waits for the packet's last beat, and ``win_ready`` stays high until that beat is taken. Because ``win_ready`` is registered, up to two beats can be taken after a start or drain has been written. They stay in the loader's input buffer and are decoded only after the run or drain has ended, so the tables and points never change during a run.
+The loader takes one beat in every cycle in which ``win_ready`` is high. A start or drain written while the loader is inside a packet waits for the packet's last beat, and ``win_ready`` stays high until that beat is taken. Because ``win_ready`` is registered, up to two beats can be taken after the end of the CTRL write's APB transfer, or after the held packet's last beat where the command waited for it. They stay in the loader's input buffer and are decoded only after the run or drain has ended, so the tables and points never change during a run.
 
 Packets
 ~~~~~~~
@@ -182,7 +182,7 @@ Order
 
 Packets never interleave. The packets of one slice leave in the order in which the slice made them. Its depth packets follow the ascending point index of its shared store, whatever the host. Its drained blocks are those of host slot 2i, then 2i+1.
 
-The slices share the port by packet in rotation. The merge serves the waiting slice that comes first after the slice it last served, in the order 0, 1, 2, 3. Once a slice has a packet waiting, at most one packet from each other slice is sent before it. The solver must place every packet by its header, because the order between slices depends on timing.
+The slices share the port by packet in rotation. The merge serves the waiting slice that comes first after the slice it last served, in the order 0, 1, 2, 3. After a core reset it serves slice 0 first. Once a slice has a packet waiting, at most one packet from each other slice is sent before it. The solver must place every packet by its header, because the order between slices depends on timing.
 
 STATUS shows a slice idle once its last packet beat has left the slice. Up to three solver beats of that slice, two in its merge buffer and one in the port register, can still wait in the spine until ``sol_ready`` lets them go. The solver therefore counts the packets of a drain, and does not rely on STATUS to tell it that the stream has ended.
 
