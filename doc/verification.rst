@@ -65,6 +65,8 @@ File                  Line contents
                       each slice
 ====================  ============================================================================================
 
+A test can have three more files. ``NAME_image.hex`` takes the place of ``image.hex``, ``NAME_tiles.hex`` holds 8x8 tiles of pixels (a header with the slot and the tile's corner, then 64 pixels of a 12-bit intensity and two 12-bit gradients) that the cache serves ahead of the synthetic image, and ``NAME_bounds.hex`` gives low and high limits for single solver words, which then take the place of the tolerance. Where a run has several cases, the first row of its ``NAME_chk.hex`` also gives the first phase and window beat of each, and ``+case=NAME`` runs one of them alone. In a run of all its cases, every case after the first starts with a core reset of eight cycles, so each stands alone.
+
 A phase is one start or drain command. The vectors take 2.7 MB in all. Two stimuli of the ``limits`` run are made by the bench instead, because as vectors they would be large: the further starts that saturate SKIPPED, and 65,536 single-beat packets that cycle through the unknown types 0 and 4 to 15.
 
 Testbench
@@ -138,6 +140,8 @@ Run                     Stimulus and checks
 ``drain_backpressure``  the case ``drain_backpressure``, after a run under the same solver stalls, then a run and a drain of the
                         points that waited at the window
 ``limits``              the cases ``window_corners``, ``fp32_specials`` and ``counter_saturation`` below
+``packet_edges``        the cases ``status_held_drain``, ``status_held_start`` and ``pair_low_half`` below
+``precision``           the cases ``sum_probes``, ``residual_probes`` and ``scene`` below
 ======================  ==========================================================================================================
 
 Every run starts from the random memory contents of the memory models.
@@ -188,6 +192,33 @@ Case                           Run                     Stimulus and checks
                                                        lanes ever meet on a word. With three lanes or more the updates of
                                                        ``workload`` would reach both lane pairs
 =============================  ======================  =====================================================================
+
+The ``packet_edges`` and ``precision`` runs hold the unit to rules of a packet that is held or ends early and to the precision of the image-space sums.
+
+======================  =======================================================================================================
+Case                    Stimulus and checks
+======================  =======================================================================================================
+``status_held_drain``   the header of a point packet (type 2, five records) and one record, then ``win_valid`` low and
+                        CTRL.drain. STATUS must read 0x60 while the drain is held, and the drain that follows the packet's
+                        last beat is checked
+``status_held_start``   CTRL.start after the header of a point packet, STATUS 0x60, then a STATUS read whose setup phase comes
+                        0 to 12 ``clk`` cycles before the packet's last beat, one run for each offset. Every STATUS read from
+                        the command to the run's end must show bit 6 or a busy bit
+``pair_low_half``       a whole pair packet for host 1 and target 4, then one for the same pair that ends with entry 2's low
+                        half, which holds fx and fy doubled and a principal point on the point's own centre, then one point
+                        of host 1 in target 4 and a run. H_pd must follow the new low half with the old high half
+``sum_probes``          HUBER 0xFFFF, PRIOR 0 and FLOOR +infinity; pairs with M the identity, a translation whose fraction is
+                        an odd multiple of 2^-10 pixel, fx = fy = 1/fx = 1/fy = 1 and the principal point on the centre pixel,
+                        one point with rho of 1.0 each, over tiles with intensities up to 4095 and gradients over the whole
+                        signed 12-bit range. The drained diagonal block and gradient then hold the image-space sums
+                        themselves, and each must lie within 2^-8 of the exact sum plus half an FP32 step of it
+``residual_probes``     probes as above with a and b far from the intensities and a small HUBER, so that residuals are large
+                        and weights below one. Srx, Sry, Sra and Srb are bounded as above
+``scene``               several points and targets with weights below one, intensities up to 4095 and gradients up to 600 in
+                        magnitude, checked by the accuracy rule
+======================  =======================================================================================================
+
+Srr reaches no output of the unit, so no run of this bench checks its precision. The ``scene`` case fails on the RTL with ten-bit gradients by only 1.3 times its tolerance, and with another draw of points that RTL passes it, so the probes carry the check.
 
 The accumulator checks its own spacing rule (no word updated one, two or four cycles after another update of it) and its bank port claims with assertions, which end any run that breaks them. The model's ``merge_credit`` and ``source_not_reset`` cases are the ``backpressure`` and ``core_reset`` runs.
 
