@@ -218,7 +218,7 @@ Case                    Stimulus and checks
                         magnitude, checked by the accuracy rule
 ======================  =======================================================================================================
 
-Srr reaches no output of the unit, so no run of this bench checks its precision. The ``scene`` case fails on the RTL with ten-bit gradients by only 1.3 times its tolerance, and with another draw of points that RTL passes it, so the probes carry the check.
+Srr reaches no output of the unit, so no run of this bench checks its precision. ``make test-sums-bound`` drives the residual unit alone with 400 targets at the edges of the legal inputs (gradients of -2048 and 2047 with odd fractions, intensities near 4095, Ih of 4080, a and b at their limits, residuals near 65,000, weights from zero to one) and compares each of the 15 sums with its exact value, and every weight with min(1, h/\|r\|) to 2^-14. The worst sum is Srr at 0.134 x 2^-8. ``make test-sums-bound-fault`` floors the main products to ten fractional bits and must see the check fail. The ``scene`` case fails on the RTL with ten-bit gradients by only 1.3 times its tolerance, and with another draw of points that RTL passes it, so the probes carry the check.
 
 The accumulator checks its own spacing rule (no word updated one, two or four cycles after another update of it) and its bank port claims with assertions, which end any run that breaks them. The model's ``merge_credit`` and ``source_not_reset`` cases are the ``backpressure`` and ``core_reset`` runs.
 

@@ -9,11 +9,12 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci: ci-function ci-flow ci-early ci-floorplan ci-gate ci-equiv
 
-# the configuration pins' unit test runs on the register block and on the first version of its gate
+# the configuration pins' unit test runs on the register block and on the first version of its gate, and
+# the image-space sums' bound check on the residual unit and on a deliberate fault
 ci-function:
 	signoff run signoff/rsu_slice.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rsu_slice.function
 	signoff run signoff/rsu.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rsu.function
-	$(MAKE) test-configuration-pins test-configuration-pins-first
+	$(MAKE) test-configuration-pins test-configuration-pins-first test-sums-bound test-sums-bound-fault
 
 ci-flow:
 	$(MAKE) $(CI_FLOW_TARGETS) SLICE_THREADS=$(THREADS) TOP_THREADS=$(THREADS)
