@@ -51,6 +51,11 @@ if {![info exists timing_views]} {
 }
 set_load 5 $outputs
 
+# The top's channel wire and repair buffer at a slice pin add load beyond the 5 fF above, and an
+# output driven across the slice reached 357 ps there against the top's 320 ps. Outputs therefore
+# keep their slew at 220 ps inside the slice.
+set_max_transition 220 $outputs
+
 # port budgets
 # Every slice pin has a flop on both sides. The spine flop's clock-to-output, the channel wire and the
 # spine-to-slice skew take 400 ps of the period, which leaves the slice 479 ps after uncertainty.
