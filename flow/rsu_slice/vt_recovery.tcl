@@ -4,7 +4,7 @@ source flow/common/clock.tcl
 source flow/common/vt_recovery.tcl
 
 read_recovery_corners
-read_db $out/5_route.odb
+read_db $out/5_2_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
