@@ -11,7 +11,7 @@ SLICE_SDC := constraints/rsu_slice.sdc constraints/rsu_slice_views.sdc constrain
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 SLICE_SETUP := flow/rsu_slice/setup.tcl $(FLOW_COMMON) $(SLICE_SDC) /opt/signoff/sdc.tcl
 
-.PHONY: flow synth-slice floorplan-slice place-slice spares-slice cts-slice global-route-slice route-slice vt-slice finish-slice views-slice gds-slice check-floorplan-slice early-slice clone-trial-slice FORCE
+.PHONY: flow synth-slice floorplan-slice place-slice spares-slice cts-slice global-route-slice route-slice eco-slice vt-slice finish-slice views-slice gds-slice check-floorplan-slice early-slice clone-trial-slice FORCE
 
 # A stage reruns when the hash of its input files and settings changes, not their dates: the stamp
 # is rewritten only then.
@@ -109,9 +109,19 @@ $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/stamps/route
 route-slice: $(SLICE_DIR)/5_route.odb
 	@cat $(SLICE_DIR)/reports/5_route.slack.rpt $(SLICE_DIR)/reports/5_route.gate
 
-# threshold-voltage recovery on the routed database
-$(SLICE_DIR)/stamps/vt: $(SLICE_DIR)/5_route.odb FORCE
-	$(call stamp,$(SLICE_DIR)/5_route.def $(SLICE_SETUP) flow/rsu_slice/vt_recovery.tcl,$(SLICE_THREADS) $(shell laypnr -version))
+# hold repair on the routed database's extracted wires, and the touched nets routed again
+$(SLICE_DIR)/stamps/eco: $(SLICE_DIR)/5_route.odb FORCE
+	$(call stamp,$(SLICE_DIR)/5_route.def $(SLICE_DIR)/5_route.spef $(SLICE_SETUP) flow/rsu_slice/eco.tcl,$(SLICE_THREADS) $(shell laypnr -version))
+
+$(SLICE_DIR)/5_2_eco.odb: $(SLICE_DIR)/stamps/eco
+	$(call logged,5_2_eco,env $(LAYPNR_ENV) laypnr -threads $(SLICE_THREADS) -exit flow/rsu_slice/eco.tcl)
+
+eco-slice: $(SLICE_DIR)/5_2_eco.odb
+	@cat $(SLICE_DIR)/reports/5_2_eco.slack.rpt $(SLICE_DIR)/reports/5_2_eco.gate
+
+# threshold-voltage recovery on the repaired database
+$(SLICE_DIR)/stamps/vt: $(SLICE_DIR)/5_2_eco.odb FORCE
+	$(call stamp,$(SLICE_DIR)/5_2_eco.def $(SLICE_SETUP) flow/rsu_slice/vt_recovery.tcl,$(SLICE_THREADS) $(shell laypnr -version))
 
 $(SLICE_DIR)/5_3_vt.odb: $(SLICE_DIR)/stamps/vt
 	$(call logged,5_3_vt,env $(LAYPNR_ENV) laypnr -threads $(SLICE_THREADS) -exit flow/rsu_slice/vt_recovery.tcl)

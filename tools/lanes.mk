@@ -1,7 +1,7 @@
 # lane-count trial: the whole slice synthesized by gatesyn with the flow's own script and settings,
 # the back end's throughput test and the testbench's workload run, at each lane count
 
-LANE_TRIAL_COUNTS ?= 1 2 4
+LANE_TRIAL_COUNTS ?= 1 2 3 4 5
 LANE_DIR := $(BUILD)/lanes
 
 .PHONY: lane-trial
