@@ -3,7 +3,9 @@
 TOP_DIR := $(BUILD)/flow/rsu
 TOP_RTL ?= rtl/rsu_pkg.sv $(filter-out rtl/common/rsu_sram_%,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/spine/*.sv) rtl/rsu.sv
-TOP_SETUP := flow/rsu/setup.tcl $(FLOW_COMMON) constraints/rsu.sdc /opt/signoff/sdc.tcl
+# Every stage times through the slice's abstract and views, so each stage's stamp holds them.
+TOP_SETUP = flow/rsu/setup.tcl $(FLOW_COMMON) constraints/rsu.sdc /opt/signoff/sdc.tcl $(TOP_SLICE_LEF) \
+  $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST)
 
 .PHONY: slice-views-top synth-top floorplan-top place-top spares-top cts-top global-route-top route-top eco-top vt-top finish-top gds-top
 
