@@ -47,10 +47,12 @@ foreach inst [$block getInsts] {
   dict set leaf_buffers $buffer [$buffer getLocation]
 }
 set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set sram_choices {}
 foreach gate $sram_gates {
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lassign [$iterm getAvgXY] found x y
+      set macro_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
   set nearest {}
@@ -65,21 +67,54 @@ foreach gate $sram_gates {
   set parent [buffer_input_net $buffer]
   # The gate is about 50 ps slower than a leaf buffer at SS, so it hangs one level higher where
   # the tree has one.
+  set candidates [list [[$buffer findITerm Y] getNet] $parent]
   set upper [clock_driver $parent]
   if {$upper ne "NULL" && ![string match ICG* [[$upper getMaster] getName]] && [free_clock_net [buffer_input_net $upper]]} {
     set parent [buffer_input_net $upper]
+    lappend candidates $parent
   }
   $gate swapMaster $sram_gate_master
   $gate setLocation {*}[$buffer getLocation]
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect $parent
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
-  puts [format "clock: gate %s from %s beside %s" [$gate getName] [$parent getName] [$buffer getName]]
+  dict set sram_choices $gate [list $macro_pin $candidates]
 }
 global_connect
 
-# port budgets now count from the mean register arrival
+# Where the nearest leaf buffer hangs high in the tree, the net one level up clocked its SRAM up to
+# 100 ps ahead of the registers, and the slice's skew measured flat rose to 136 ps. Each gate is
+# therefore tried on the leaf buffer's output net, its input net and the net one level up, and
+# stays where its SRAM's arrival at the slow corner comes nearest the registers' mean.
 set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  if {[get_property [get_property $pin instance] is_macro]} continue
+  lappend register_arrivals [get_property $pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "clock: registers' mean arrival %.1f ps" $register_mean]
+dict for {gate choice} $sram_choices {
+  lassign $choice macro_pin candidates
+  set best {}
+  foreach net $candidates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
+    if {![llength $best] || abs($arrival - $register_mean) < abs([lindex $best 1] - $register_mean)} {
+      set best [list $net $arrival]
+    }
+  }
+  lassign $best net arrival
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $net
+  puts [format "clock: gate %s from %s, SRAM at %.1f ps" [$gate getName] [$net getName] $arrival]
+}
+
+# port budgets now count from the mean register arrival
 read_sdc $sdc
 
 # timing and hold repair
