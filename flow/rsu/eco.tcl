@@ -25,7 +25,14 @@ global_route -start_incremental
 repair_design
 # Scan hops between registers behind different clock gates can miss hold by a few ps once the
 # wires are extracted, so hold is repaired here too, on the same extracted wires.
+# A slice promises its outputs no earlier than 25 ps before its mean register arrival, which at SS is
+# about 0.6 of the clock-to-output that its view gives. The spine's registers behind the north
+# slices' outputs are clocked late enough that flat timing read 2.9 ps short of that budget, while
+# their hold through the view kept 200 ps. For the repair alone the slices' early cell delays are
+# therefore taken at 0.6, so that each such path gets the delay that the budget needs.
+set_timing_derate -early -cell_delay 0.6 [get_cells u_slice*]
 repair_timing -hold -hold_margin 2
+set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
 detailed_placement
 set touched [dict create]
 foreach inst [$block getInsts] {
