@@ -190,7 +190,7 @@ For pattern pixel k at (uk, vk) = (u + du_k, v + dv_k), the projection is
 
     p = M [uk, vk, 1]^T + k rho,
 
-computed exactly in fixed point. The warped position is x = px / pz, y = py / pz, with an error below 2^-10 pixel, held with eight fractional bits. The integer parts (floor) address the cache and the fractional parts fx, fy (0 to 255, in 256ths) weight the bilinear interpolation.
+computed exactly in fixed point. The warped position is x = px / pz, y = py / pz, with an error below 2^-10 pixel, truncated to eight fractional bits. The integer parts (floor) address the cache and the fractional parts fx, fy (0 to 255, in 256ths) weight the bilinear interpolation.
 
 The target is rejected for this point, and counted in REJECTED, when any pattern pixel has pz below 2^-8, or floor(x) outside 0 to W-2, or floor(y) outside 0 to H-2. A rejected target makes no residual, no sum and no depth term, and is not a used target. A point whose targets are all rejected counts as skipped.
 
@@ -224,16 +224,20 @@ Srr        sum w r r
 
 Each is formed in fixed point to 2^-8 of its unit or better, and converted to FP32 with round to nearest even.
 
+The sums take I, gx and gy with their 16 fractional bits and r exactly. Because Ih is a multiple of 16, r has 24 fractional bits, and |r| < 2^17. The terms w gx and w gy are kept exactly with 30 fractional bits, and w r is truncated to 30 fractional bits, where |w r| < 2^12 since w = h/|r| for |r| above h. Each product of these terms with gx, gy, r or Ih is truncated to 16 fractional bits, and the sums are accumulated with 16 fractional bits in 50 bits. A pixel's term is then within 2^-16 of exact for Sxx to Syb, and within 2^-16 + 2^-30 |r| for Srr, the largest case. Over the eight pixels Srr stays within 8 (2^-16 + 69,504 x 2^-30), below 0.17 x 2^-8, and Saa, Sab and Sbb are exact.
+
 Expansion
 ~~~~~~~~~
 
 The rest is FP32 arithmetic. Multiplications and additions round to nearest even. Subnormal inputs are taken as zero with their sign. A result is rounded first, and is flushed to zero with its sign when its rounded magnitude is below 2^-126. A NaN result is 0x7FC00000.
 
-The centre pixel (k = 4) gives xc, yc and zinv = 1 / pz. With rho' = rho zinv, un = (xc - cx) / fx and vn = (yc - cy) / fy (using the table's 1/fx and 1/fy), the geometric Jacobian is
+The centre pixel (k = 4) gives xc, yc and zinv = 1 / pz. With rho' = rho zinv, dx = xc - cx, dy = yc - cy, un = dx (1/fx) and vn = dy (1/fy) (the table's 1/fx and 1/fy), the geometric Jacobian is
 
-    Jx = fx [rho', 0, -rho' un, -un vn, 1 + un^2, -vn]
-    Jy = fy [0, rho', -rho' vn, -(1 + vn^2), un vn, un]
+    Jx = [fx rho', 0, -rho' dx, -dx vn, fx + dx un, -fx vn]
+    Jy = [0, fy rho', -rho' dy, -(fy + dy vn), dy un, fy un]
     Jd = zinv [kx - xc kz, ky - yc kz]
+
+This is fx [rho', 0, -rho' un, -un vn, 1 + un^2, -vn] and fy [0, rho', -rho' vn, -(1 + vn^2), un vn, un] with fx un and fy vn formed as dx and dy, so 1/fx and 1/fy enter only through un and vn. For a table whose 1/fx and 1/fy are the reciprocals of fx and fy the two forms agree to rounding. The warp takes kx, ky and kz from entry 1 (Q16.16), and Jd takes them from entries 2 and 3 (FP32).
 
 The parameters of a target are its six pose terms and the affine terms a and b, in that order. With G = [[Sxx, Sxy], [Sxy, Syy]] and J = [Jx; Jy]:
 
@@ -256,7 +260,7 @@ The upper triangle of the 8x8 H of the target is added to the host's diagonal bl
 Schur update
 ~~~~~~~~~~~~
 
-After the point's last used target, H_dd' = H_dd + PRIOR. If H_dd' is below FLOOR, or is not finite, the point makes no Schur update, its depth packet has the below-floor bit set, and FLAGGED counts it. Otherwise, with s = 1 / H_dd', for every pair of used targets t1 <= t2:
+After the point's last used target, H_dd' = H_dd + PRIOR. FLOOR must not be a NaN. If H_dd' is below FLOOR, or is not finite, the point makes no Schur update, its depth packet has the below-floor bit set, and FLAGGED counts it. Otherwise, with s = 1 / H_dd', for every pair of used targets t1 <= t2:
 
     D(t1, t2) -= H_pd(t1) (s H_pd(t2))^T      (upper triangle where t1 = t2)
     g(t) -= H_pd(t) (s b_d)
@@ -338,12 +342,24 @@ While the core is in reset, ``win_ready``, ``sol_valid`` and every ``smpN_req_va
 Accuracy
 --------
 
-The reference model computes the unit's results in double precision from the same inputs, with the warped positions held to eight fractional bits. A drained sum is correct when it lies within 2^-10 of the largest magnitude of its block (or gradient) in the model, and a depth term when it lies within 2^-10 of the largest magnitude among the terms of its packet. Test points are chosen away from the rejection and floor limits, so both sides decide alike.
+The reference model computes the unit's results in double precision from the same inputs, with the warped positions held to eight fractional bits. A drained sum is correct when it lies within 2^-10 of the largest magnitude of its block (or gradient) in the model, and a depth term when it lies within 2^-10 of the largest magnitude among the terms of its packet. A sum or term is also correct when it lies within the FP32 rounding of the operations that formed it, 2^-24 of the magnitude of each operation's result summed over those operations, since no FP32 evaluation meets the first bound where the Schur update nearly cancels a block (a point with one target, whose pose block cancels almost whole). Test points are chosen away from the rejection and floor limits, so both sides decide alike.
 
 Size and throughput
 -------------------
 
-The design is built with ``LANES`` = 1. A stream of points, each seen in four targets, retires a point every 1,097 cycles in every slice, which is 1,097 lane cycles against the limit of 1,126. Trial synthesis of the whole slice gave 95,135 cells at one lane, 98,720 at two and 110,001 at four, and one lane comes nearest the estimate of 68,000 cells (run record Lane count at the specification's size).
+The design is built with ``LANES`` = 1. A stream of points, each seen in four targets, retires a point every 1,097 cycles in every slice, which is 1,097 lane cycles against the limit of 1,126. The figure and the limit are means over a stream of points, since a single point's time depends on its targets. The lane trial (run record Lane counts one to five) synthesized the whole slice and ran the testbench's ``workload`` at every count that the specification allows. The limit is met at one, two and four lanes and missed at three and five, where the unpaired lane has no partner for the paired word updates and takes only operations that update no sum.
+
+=====  ======================  ===========  ==================
+Lanes  Cycles a point (mean)   Lane cycles  Slice cells
+=====  ======================  ===========  ==================
+1      1,097                   1,097        80,991
+2      556                     1,112        89,401
+3      508                     1,524 (miss) 102,025
+4      281                     1,124        104,867
+5      265                     1,325 (miss) 120,190
+=====  ======================  ===========  ==================
+
+One lane comes nearest the estimate of 68,000 cells. The unit table below is release 1.0's slice, whose narrower front end and hold multiplexers gave 95,135 cells at one lane (run record Lane count at the specification's size).
 
 =================================  ===============  =========
 Unit                               Cells            Estimate
