@@ -3,35 +3,36 @@ RSU project checks
 
 The project's own checks stand beside the sign-off command. The equivalence check proves the last layout netlist of each level equal to the RTL. The scan shift simulation passes a pattern through every scan chain of each level. The four-state reset simulation starts the RTL top from an unknown state and looks for unknown outputs once the resets have acted. The flat timing check times both levels as one design, with the clock insertion and skew from the unit's ``clk`` pin and the slice's port budgets in all four placed contexts. The IR-drop check of the top spreads each slice's power over the vias that feed it. The floorplan check holds each placed level to the floorplan, scan and SLVT targets, the hand-off check holds the unit's views to each other, the chip context check places, routes and times them in a chip of its own, and the flow gate holds each layout run to what continuous integration requires. Each is a make target, and each fails the target on any result other than a pass, including a check that can't run.
 
-================================  =========================================================  ================================
-Target                            Checks                                                     Results
-================================  =========================================================  ================================
-``make equiv-slice``              slice netlist against the slice RTL                        ``build/checks/equiv/rsu_slice``
-``make equiv-top``                top netlist against the top RTL                            ``build/checks/equiv/rsu``
-``make equiv-eco``                the ECO'd top netlist against the patched RTL              ``build/checks/equiv/rsu_eco``
-``make ci-equiv``                 the three above, after the CI flow                         as above
-``make scan-sim-slice``           the eight chains of the slice                              ``build/checks/scan/rsu_slice``
-``make scan-sim-top``             the 36 chains at the top                                   ``build/checks/scan/rsu``
-``make scan-sim``                 both levels                                                as above
-``make xprop-sim``                unknown outputs of the RTL after reset                     ``build/checks/xprop``
-``make flat-timing``              both levels timed flat, clock tree, slice budgets          ``build/flat``
-``make ir-top``                   static IR drop of the top                                  ``build/checks/ir``
-``make check-floorplan-slice``    placed slice against the floorplan, scan and SLVT targets  printed
-``make check-floorplan-top``      placed top against the same targets                        printed
-``make check-handoff``            the hand-off views against each other and the layout       printed
-``make check-chip-context``       the hand-off views placed, routed and timed in a chip      ``build/chip-context``
-``make check-chip-context-bad``   the chip context check on two bad inputs                   ``build/chip-context/bad``
-``scripts/flow_gate.py``          the flow's gate reports of both levels and the ECO         printed
-``make spare-report-slice``       the slice's spare islands, their cells and reach           ``reports/spares.rpt``
-``make spare-report-top``         the top's spare islands                                    ``reports/spares.rpt``
-``make test-spare-faults``        the own checks on a register planted like a spare          ``build/spare-faults``
-``make test-eco``                 the ECO's pins against the released RTL's, cycle by cycle  ``build/eco/test``
-``make test-eco-first``           the same test, which must fail on the plan's first version ``build/eco/first``
-``make check-sdc-readback``       written constraints against the source ones, by slack      ``build/handoff/readback``
-``make check-eco-idle``           the ECO's idle targets on the two idle breakdowns          printed
-================================  =========================================================  ================================
+======================================  =========================================================  ================================
+Target                                  Checks                                                     Results
+======================================  =========================================================  ================================
+``make equiv-slice``                    slice netlist against the slice RTL                        ``build/checks/equiv/rsu_slice``
+``make equiv-top``                      top netlist against the top RTL                            ``build/checks/equiv/rsu``
+``make ci-equiv``                       the two above, after the CI flow                           as above
+``make scan-sim-slice``                 the eight chains of the slice                              ``build/checks/scan/rsu_slice``
+``make scan-sim-top``                   the 36 chains at the top                                   ``build/checks/scan/rsu``
+``make scan-sim``                       both levels                                                as above
+``make xprop-sim``                      unknown outputs of the RTL after reset                     ``build/checks/xprop``
+``make flat-timing``                    both levels timed flat, clock tree, slice budgets          ``build/flat``
+``make ir-top``                         static IR drop of the top                                  ``build/checks/ir``
+``make check-floorplan-slice``          placed slice against the floorplan, scan and SLVT targets  printed
+``make check-floorplan-top``            placed top against the same targets                        printed
+``make check-handoff``                  the hand-off views against each other and the layout       printed
+``make check-chip-context``             the hand-off views placed, routed and timed in a chip      ``build/chip-context``
+``make check-chip-context-bad``         the chip context check on two bad inputs                   ``build/chip-context/bad``
+``scripts/flow_gate.py``                the flow's gate reports of both levels                     printed
+``make spare-report-slice``             the slice's spare islands, their cells and reach           ``reports/spares.rpt``
+``make spare-report-top``               the top's spare islands                                    ``reports/spares.rpt``
+``make test-spare-faults``              the own checks on a register planted like a spare          ``build/spare-faults``
+``make test-configuration-pins``        configuration pins against the block without cfg_stale     ``build/config_pins/test``
+``make test-configuration-pins-first``  the same test, which must fail on the first version        ``build/config_pins/first``
+``make test-sums-bound``                the residual unit's 15 sums against their exact values     ``build/sums``
+``make test-sums-bound-fault``          the same check, which must fail on a deliberate fault      ``build/sums/fault``
+``make check-sdc-readback``             written constraints against the source ones, by slack      ``build/handoff/readback``
+``make check-idle-register-file``       the register file's idle power, at most 0.40 mW            printed
+======================================  =========================================================  ================================
 
-Spare cells are set aside by name where a check meets them. The threshold-voltage stage skips them and requires the clock pins without a clock to be exactly those of the spare flip-flops placed. The floorplan check and the scan tracer set aside spare flip-flops outside every chain and require exactly two in each island, so that a spare used by an ECO counts as a chain member. The flow gate and flat timing never meet a spare, whose inputs are constants, and the chip context check reads only the unit's views. ``make test-spare-faults`` plants a register left unclocked and one tied like a spare under its own name in a copy of the slice's layout, and each check above must fail on them. The ECO's proof names the spare flip-flop that holds ``cfg_stale`` to eqcheck by putting a copy of the netlist with that one instance under its RTL name last in the chain of synthesis stages, which eqcheck takes as a hint only.
+Spare cells are set aside by name where a check meets them. The threshold-voltage stage skips them and requires the clock pins without a clock to be exactly those of the spare flip-flops placed. The floorplan check and the scan tracer set aside spare flip-flops outside every chain and require exactly two in each island, so that a spare used by an ECO counts as a chain member. The flow gate and flat timing never meet a spare, whose inputs are constants, and the chip context check reads only the unit's views. ``make test-spare-faults`` plants a register left unclocked and one tied like a spare under its own name in a copy of the slice's layout, and each check above must fail on them. The metal-only ECO of commit b54745a (``make equiv-eco``, ``make test-eco``, ``make check-eco-idle``) runs at that commit, whose layouts are its base.
 
 Every target uses ``THREADS`` threads (4 by default), except the chip context check, which uses ``CHIP_THREADS`` (4).
 

@@ -357,11 +357,11 @@ The islands are placed by ``flow/rsu_slice/spares.tcl`` and ``flow/rsu/spares.tc
 =====  =======  =====  ==========  =======================  =================
 Level  Islands  Cells  Area (um2)  Leakage, TT and SS (uW)  Farthest register
 =====  =======  =====  ==========  =======================  =================
-slice  41       738    94.45       0.89, 8.60               24.78 um
-top    22       396    50.68       0.48, 4.61               17.51 um
+slice  41       738    94.45       0.89, 8.60               24.53 um
+top    23       414    52.98       0.50, 4.82               19.76 um
 =====  =======  =====  ==========  =======================  =================
 
-The figures are from ``make spare-report-slice`` and ``make spare-report-top`` on the final layouts. The leakage is the kit's state-averaged figure, which is above that of tied-low cells.
+The figures are from ``make spare-report-slice`` and ``make spare-report-top`` on the final layouts of commit e1c56b8. The leakage is the kit's state-averaged figure, which is above that of tied-low cells.
 
 Threshold voltage
 -----------------

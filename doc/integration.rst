@@ -5,7 +5,7 @@ The RSU is placed in the chip as one hard macro, ``rsu``, 437.616 um wide and 39
 
 The outline is that of release 1.0 (layouts of commit 4583534, in which the spine is 18 um wide), and release 1.1 keeps it and every pin position, which the hand-off check holds against 1.0's pin map and abstract. The height is two slices of 681 rows, two port bands and one channel, and the width two slices, two channels and the least spine, as the RSU floorplan and clocking derives in its sections Height and Width and spine. The slice's width is fixed at 207.792 um.
 
-These notes describe release 1.1, commit 95d5000 (RSU releases). In the whole sign-off of a clean rebuild of that commit, with the release bars, the slice and the top both ended SIGNOFF PASS, so the unit and the views below are signed off. The project's own checks passed on the same layouts, apart from the spine's starting utilization, which is listed as open. Release 1.2, in preparation, keeps the outline, pins and abstract, adds spare cells to both levels' base layers and a metal-only ECO of the top (section Spare cells and metal-only changes). From 1.2 on ``make handoff`` writes the views of the unit with its ECO, and the hand-off check passed 27 of 27 items on those views and on the base's.
+These notes describe release 1.1, commit 95d5000 (RSU releases). In the whole sign-off of a clean rebuild of that commit, with the release bars, the slice and the top both ended SIGNOFF PASS, so the unit and the views below are signed off. The project's own checks passed on the same layouts, apart from the spine's starting utilization, which is listed as open. Release 1.2, in preparation, keeps the outline, pins and abstract, adds spare cells to both levels' base layers (section Spare cells and metal-only changes), and carries the configuration pins' ``cfg_stale`` flag and three RTL repairs in new layouts of both levels (RSU releases, section Release 1.2, in preparation). ``make handoff`` writes the views of the top's own final layout.
 
 Hand-off views
 --------------
@@ -128,25 +128,25 @@ The check does not cover the supply connection, a chip clock tree with its skew 
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.2 the base layers of both levels hold spare cells in islands (RSU floorplan and clocking, section Spare cells), so that a change of function can be made in metal on the released base layers. Each slice carries the slice's islands, so the unit as a whole has the following spare capacity.
+From release 1.2 the base layers of both levels hold spare cells in islands (RSU floorplan and clocking, section Spare cells), so that a change of function can be made in metal on the released base layers. Each slice carries the slice's islands, so the unit as a whole has the following spare capacity, all of it unused in the layouts of 1.2.
 
 ==============================  ==================  ================  =======================
-Cell                            Slice (41 islands)  Top (22 islands)  Unit (4 slices and top)
+Cell                            Slice (41 islands)  Top (23 islands)  Unit (4 slices and top)
 ==============================  ==================  ================  =======================
-scan flip-flop (SDFHx1)         82                  44                372
-clock gate (ICGx1)              41                  22                186
-NAND2                           82                  44                372
-NOR2                            82                  44                372
-inverter (INVx1)                82                  44                372
-buffer (BUFx2)                  41                  22                186
-hold buffer (HB1xp67)           82                  44                372
-AOI22, OAI22, AO22, XOR2        41 of each          22 of each        186 of each
-tie-low, tie-high               41 of each          22 of each        186 of each
+scan flip-flop (SDFHx1)         82                  46                374
+clock gate (ICGx1)              41                  23                187
+NAND2                           82                  46                374
+NOR2                            82                  46                374
+inverter (INVx1)                82                  46                374
+buffer (BUFx2)                  41                  23                187
+hold buffer (HB1xp67)           82                  46                374
+AOI22, OAI22, AO22, XOR2        41 of each          23 of each        187 of each
+tie-low, tie-high               41 of each          23 of each        187 of each
 ==============================  ==================  ================  =======================
 
-The AO22 with an inverter stands for a multiplexer, which the kit lacks. After the ECO of release 1.2 the top has one island fewer in full: island ``a2`` has used a flip-flop, both NOR2, a NAND2, both inverters, the OAI22, the AOI22, both hold buffers and its tie-high cell.
+The AO22 with an inverter stands for a multiplexer, which the kit lacks.
 
-A change inside the slice is made the same way on the slice's database, and all four instances take it with the slice's new views and GDS. A metal-only change is made in this order, as the release 1.2 ECO of the top was made (run record Configuration pins at idle, a metal-only ECO):
+A change inside the slice is made the same way on the slice's database, and all four instances take it with the slice's new views and GDS. A metal-only change is made in this order, as the ECO of the top was made on the layouts of commit b54745a, whose scripts, patch and sign-off configuration stay in the tree and run at that commit (run record Configuration pins at idle, a metal-only ECO):
 
 1. The RTL change and its test stand as a patch in ``eco/``, which make applies to a copy of rtl/ under ``build/eco``. The released RTL and scripts are not changed, so ``make flow`` still builds the released base.
 2. The patched RTL is synthesized as the reference of the proof and of the sign-off's ``equiv``.
