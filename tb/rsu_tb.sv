@@ -498,10 +498,15 @@ module rsu_tb;
     end else begin
       $readmemh({folder, "/image.hex"}, image_mem);
     end
+    // Words that the files leave out keep a value that no header has, because a netlist run fills
+    // every variable at random first.
     tile_count = 0;
     if (vector_file(folder, "_tiles")) begin
+      foreach (tile_mem[n]) begin
+        tile_mem[n] = '1;
+      end
       $readmemh({folder, "/", test_name, "_tiles.hex"}, tile_mem);
-      while (tile_count < TILE_WORDS / 65 && !$isunknown(tile_mem[65 * tile_count + 64])) begin
+      while (tile_count < TILE_WORDS / 65 && tile_mem[65 * tile_count][35:27] == '0) begin
         tile_count = tile_count + 1;
       end
     end
@@ -567,9 +572,15 @@ module rsu_tb;
       end
       start = stop + 1;
     end
+    foreach (sol_bounded[index, w]) begin
+      sol_bounded[index][w] = 1'b0;
+    end
     if (vector_file(folder, "_bounds")) begin
+      foreach (bound_mem[n]) begin
+        bound_mem[n] = '1;
+      end
       $readmemh({folder, "/", test_name, "_bounds.hex"}, bound_mem);
-      for (int n = 0; n < BOUND_DEPTH && !$isunknown(bound_mem[n]); n++) begin
+      for (int n = 0; n < BOUND_DEPTH && bound_mem[n][95:80] != '1; n++) begin
         int index;
         int w;
         index = int'(bound_mem[n][95:80]);
