@@ -164,7 +164,7 @@ Offset   Name         Acc   Fields
 =======  ===========  ====  ==============================================================
 0x000    ID           RO    0x52535501
 0x004    CTRL         WO    bit 0 start, bit 1 drain
-0x008    STATUS       RO    bits 3:0 slice busy, bit 4 clear pass, bit 5 loader in a packet, bit 6 start pending
+0x008    STATUS       RO    bits 3:0 slice busy, bit 4 clear pass, bit 5 loader in a packet, bit 6 start or drain held back
 0x00C    HUBER        RW    bits 15:0 Huber threshold h, unsigned Q12.4 intensity units
 0x010    PRIOR        RW    FP32 prior added to every H_dd
 0x014    FLOOR        RW    FP32 floor of H_dd' below which no Schur update is made

@@ -531,7 +531,9 @@ every instance of the multiplier
 
 The unit tests were built with the makefiles' own options, which keep the RTL's assertions, while the sign-off check reads the RTL without them. For survivor 6 the back end was also built with ``--no-assert``. Survivors 17, 97 and 102 were not simulated again, and their verdicts rest on the reasons of 1.0 and on reading the gated RTL. The effect of survivor 111 at the unit was found by reading the RTL of the slice and the spine and was not simulated, because the bench has no case that writes a command while a drain's last beat waits. The sign-off mutant check was not run again with the new tests, since it runs only the bench, so its figures above are unchanged.
 
-The ECO's sign-off configuration of release 1.2 draws the same 50 mutants from the patched RTL as the top's configuration does from the released RTL. Three of them lie in ``rsu_regs`` and are caught in both runs, and none lies on the new flag. Both runs caught 28 of 30 and 17 of 20, with the same survivors (11 and 17 in the main draw, 97, 102 and 109 in the control draw). The flag is covered instead by ``make test-eco``, which compares the configuration pins of patched and released ``rsu_regs`` cycle by cycle, and by ``make test-eco-first``, which shows that test failing on the plan's first version.
+The metal-only ECO of commit b54745a drew the same 50 mutants from its patched RTL as the top's configuration did from the released RTL, none of them on ``cfg_stale``. The flag, now in the RTL, is covered by ``make test-configuration-pins``, which compares the configuration pins of ``rsu_regs`` with a copy that has the flag taken back out, cycle by cycle, and by ``make test-configuration-pins-first``, which shows that test failing on the plan's first version of the gate.
+
+The repaired RTL of commit 76c9187 moved the draws. With the runs ``packet_edges`` and ``precision`` added, the slice's check caught 28 of 30 and 19 of 20 (survivors 6 and 33, and 111 in control logic), and the top's 29 of 30 and 17 of 20 (survivor 16, and 97, 102 and 109 in control logic), in the function checks that CI runs (``signoff run --only lock,design,bench,mutants,coverage``). Survivors 6, 97, 102, 109 and 111 are the changes analysed above. Two are new and were not analysed in this work: slice 33, bit 5 of ``scale_word`` of the point sequencer's second scale slot inverted (line 227 of ``rtl/slice/rsu_be_point.sv``), and top 16, ``packet_head`` of slice 0's merge buffer stuck at zero (line 108 of ``rtl/spine/rsu_merge_buffer.sv``).
 
 Not checked
 -----------
@@ -541,7 +543,4 @@ Not checked
 - The exact value of a drained sum beyond the tolerance, which also covers the order of accumulator updates.
 - Scan, and any clock other than the functional ``clk`` and ``pclk``.
 - Saturation of FLAGGED and REJECTED, because 65,535 flagged points or rejected targets take several hundred thousand cycles of expansion or warp in each slice.
-- A pair packet that ends between the two halves of an entry. The RTL keeps a lone low half in a register until its high half comes, so the entry keeps both old halves, where the RSU interface says the low half is written. The ``limits`` run cuts its pair packet after a whole entry until the two agree.
-- STATUS bit 6 for a drain held back by an open window packet. The RSU interface sets it for a start or a drain, the specification names it start pending, and the RTL sets it for a start alone. The bench checks bit 5 and the busy bits there.
-- A STATUS read in the cycles between a command leaving the register block and the slices' busy coming back.
 - APB accesses that overlap a rising edge of ``rst_n``, which may complete either way.

@@ -616,3 +616,53 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - as above
      - r18-metal-eco.rst
+   * - lane trial at one to five lanes (76c9187)
+     - slice
+     - synthesis, ``workload`` and back-end throughput at each count
+     - -96.1 to -364.7 (synthesis)
+     - -
+     - -
+     - -
+     - -
+     - 80,991 to 120,190
+     - r19-lane-counts-one-to-five.rst
+   * - rebuild with the RTL repairs (76c9187)
+     - both
+     - GDS; flow gate FAIL at both levels (slice hold -2.7 after routing, 24 slew violations at the top's slice pins)
+     - slice +20.0, top +54.1
+     - 0
+     - slice -2.7, top +3.7
+     - 0
+     - 0
+     - slice 80,991 at synthesis
+     - r20-rtl-repairs.rst
+   * - slice hold repair after routing, output slew 220 ps, top stamps with the slice views (bbcd9dc, 915beef)
+     - both
+     - GDS; flow gate PASS; flat skew 140.6 ps at SS (FAIL)
+     - slice +20.0, top +20.9; flat -13.3
+     - 0
+     - slice +8.7, top +4.0
+     - 0
+     - 0
+     - slice 98,474 routed
+     - r20-rtl-repairs.rst
+   * - SRAM gates by arrival (0bf0077)
+     - both
+     - GDS; flat skew 94.1 ps; flat budget u_slice2 output minimum -2.7 ps (FAIL)
+     - slice +20.0, top +46.7; flat +7.9
+     - 0
+     - slice +8.1, top +5.3; flat +5.3
+     - 0
+     - 0
+     - slice 98,474
+     - r20-rtl-repairs.rst
+   * - top hold repair against the slice budgets (e1c56b8)
+     - both
+     - GDS; flow gate PASS; flat timing every item passes
+     - slice +20.0, top +46.2; flat +3.4
+     - 0
+     - slice +8.1, top +5.4; flat +5.4
+     - 0
+     - 0
+     - slice 98,474, top 26,909 routed
+     - r20-rtl-repairs.rst
