@@ -1,12 +1,12 @@
 RSU releases
 ============
 
-The RSU is released by commit. Each release is built from its commit with the installed tools, and no netlist, layout, GDS, SPEF or log is committed. Release 1.2, in preparation, adds spare cells to the base layers and makes the unit's first change as a metal-only ECO. Release 1.1 is the unit's power recovery, and release 1.0 the first hand-off.
+The RSU is released by commit. Each release is built from its commit with the installed tools, and no netlist, layout, GDS, SPEF or log is committed. Release 1.2, in preparation, adds spare cells to the base layers, the configuration pins' idle flag and three RTL repairs. Release 1.1 is the unit's power recovery, and release 1.0 the first hand-off.
 
 Release 1.2, in preparation
 ---------------------------
 
-Release 1.2 is release 1.1's design with spare-cell islands in the base layers of both levels (RSU floorplan and clocking, section Spare cells), and on top of that base a metal-only ECO of the top that stops the configuration pins' clock gate from opening in every idle cycle (run record Configuration pins at idle, a metal-only ECO). The RTL, outlines, pin map and abstract of 1.1 are kept, the ECO's RTL change stands as a patch in ``eco/``, and ``make flow`` builds the base and then the ECO. The figures below come from the build folder of this work, in which both levels and the ECO were built and signed off (commits named in each row). The release runs from a clean checkout (``.ci/run``, ``make signoff`` and ``make handoff``) have not been made yet, so 1.2 is not released.
+Release 1.2 is release 1.1's design with spare-cell islands in the base layers of both levels (RSU floorplan and clocking, section Spare cells), the configuration pins' flag ``cfg_stale`` in the register block, and three repairs of the RTL: STATUS bit 6 shows a held drain and the release of a held start, a pair packet that ends after an entry's low half writes that half with the entry's old high half, and the image-space sums are formed to 2^-8 of their unit (run record RTL repairs and new layouts of both levels). The outlines, pin map and abstract of 1.0 are kept. ``cfg_stale`` was first made as a metal-only ECO on the base layers of commit b54745a (run record Configuration pins at idle, a metal-only ECO). The repairs widen the slice's front end, which no metal change could carry, so both levels were laid out again with the flag in their RTL, and the ECO's scripts, patch and sign-off configuration stay in the tree for the layouts of b54745a. The figures below come from this work's build folder (layouts of commit e1c56b8, built at THREADS=6). The release runs from a clean checkout (``.ci/run``, ``make signoff`` and ``make handoff``) have not been made, so 1.2 is not released.
 
 Changes from 1.1
 ~~~~~~~~~~~~~~~~
@@ -14,71 +14,87 @@ Changes from 1.1
 ==================  ==================================================================================
 Item                Change
 ==================  ==================================================================================
-flow                a spare-cell stage at both levels after placement, the top's tree stage given only
-                    gate outputs with loads, the top's threshold-voltage floor at 45 ps, and the ECO
-                    stage (connect, hold, route, splice, finish) with its proof
-RTL                 unchanged; the ECO's change of ``rsu_regs`` is ``eco/rsu_regs.patch``
-checks              spares set aside by name and count in the threshold-voltage stage, floorplan
-                    check and scan tracer, with ``make test-spare-faults``; the floorplan check's
-                    starting utilization measured from the netlist; ``make spare-report-slice`` and
-                    ``-top``; ``make test-eco`` and ``test-eco-first``; the ECO's sign-off
-                    configuration ``signoff/rsu_eco.toml`` with its frozen table; ``make
-                    check-sdc-readback``; ``make check-eco-idle``
+RTL                 ``cfg_stale`` in ``rsu_regs``; STATUS bit 6 is a held start, a held drain or a
+                    command on its way to the slices; each pair low half reads its entry and writes
+                    it whole in the next cycle; gradients with 16 fractional bits, the exact residual
+                    and sums with 16 fractional bits in 50 bits
+flow                a spare-cell stage at both levels, the top's tree stage given only gate outputs
+                    with loads, the top's threshold-voltage floor at 45 ps, a hold repair stage on
+                    the slice's routed database, each SRAM gate hung where its arrival comes nearest
+                    the registers' mean, the top's post-route hold repair held to the slices'
+                    minimum-delay budget, and every top stage rerun when the slice's views change
+constraints         the slice's outputs keep their slew at 220 ps
+testbench           runs ``packet_edges`` and ``precision``
+checks              ``make test-sums-bound`` and its fault; ``make test-configuration-pins`` and
+                    ``-first``; ``make check-idle-register-file``; spares set aside by name and
+                    count in the threshold-voltage stage, floorplan check and scan tracer, with
+                    ``make test-spare-faults``; the floorplan check's starting utilization measured
+                    from the netlist; ``make spare-report-slice`` and ``-top``; ``make
+                    check-sdc-readback``
 ==================  ==================================================================================
-
 
 Results of 1.2
 ~~~~~~~~~~~~~~
 
-The base columns come from the whole sign-off of each level in this work's build folder (slice layouts of commit 296e8ca, top layouts of commit 85a9748, both unchanged since), and the ECO column from the ECO's own sign-off configuration on its layout (commit 160654d). ``.ci/run`` in a clean checkout of commit 02e413a rebuilt the final DEF files of the slice, the top and the ECO'd top byte for byte. Flat timing, the scan and four-state simulations, the IR check, the hand-off and chip context checks ran on the same layouts (run records Spare cells in the base layers and Configuration pins at idle, a metal-only ECO).
+Both levels were built in this work's build folder to the layouts of commit e1c56b8 and signed off there with ``--record``. Flat timing, the scan and four-state simulations, the IR check, the floorplan, hand-off, read-back and chip context checks, the idle power and the configuration pins' test ran on the same layouts (run record RTL repairs and new layouts of both levels).
 
-==========================================  ==============================  ==============================  ==============================
-Check or figure                             1.1, at commit 95d5000          1.2 base                        1.2 with the ECO
-==========================================  ==============================  ==============================  ==============================
-slice, whole sign-off                       SIGNOFF PASS with               SIGNOFF PASS, 28 checks         not touched
+==========================================  ==============================  ==============================
+Check or figure                             1.1, at commit 95d5000          1.2, layouts of e1c56b8
+==========================================  ==============================  ==============================
+slice, whole sign-off                       SIGNOFF PASS with               SIGNOFF PASS, 28 checks passed
                                             ``--release``, 29 checks
-top, whole sign-off                         SIGNOFF PASS with               SIGNOFF PASS, 29 checks         SIGNOFF PASS, 30 checks
+top, whole sign-off                         SIGNOFF PASS with               SIGNOFF FAIL, 28 checks passed
                                             ``--release``, 30 checks
-slice setup at SS, hold at FF               +24.5 ps, +6.0 ps               +22.9 ps, +6.0 ps               not touched
-top setup at SS, hold at FF                 +24.8 ps, +9.9 ps               +54.6 ps, +3.4 ps               +54.6 ps, +3.4 ps
-flat setup and hold, both modes             +17.0 ps, +5.6 ps;              +5.8 ps, +3.3 ps;               +11.5 ps, +3.3 ps;
-                                            shift +6,759.5 ps, +5.6 ps      shift +6,801.3 ps, +3.3 ps      shift +6,801.3 ps, +3.3 ps
-flat insertion, SS and FF                   398.3 ps, 266.7 ps              416.9 ps, 280.2 ps              416.9 ps, 280.2 ps
-flat skew, SS and FF                        58.7 ps, 39.7 ps                73.4 ps, 54.5 ps                73.4 ps, 54.5 ps
-slice budgets, four contexts                64 of 64, least +89.6 ps and    64 of 64, least +40.5 ps and    64 of 64, as the base
-                                            +31.2 ps                        +21.3 ps
-unit power, workload                        183.13 mW                       182.77 mW                       182.74 mW (goal: at most the base's 182.77 mW)
-unit power, idle                            133.72 mW                       134.03 mW (listed)              133.17 mW (below the base)
-register file power, idle                   1.175 mW                        1.111 mW                        0.251 mW (at most 0.40)
-top IR drop, sign-off                       1.826%, 1.911%                  1.825%, 1.911%                  1.825% on VDD and 1.911% on VSS by the sign-off command
-top IR drop, own check                      0.928%, 1.051%                  0.894%, 0.969%                  not run
-slice cells routed, spares among them       88,718                          87,973, 738                     not touched
-top cells routed, spares among them         25,239                          25,668, 396                     25,668, 396 (none added)
-SLVT share, slice and top                   3.6%, 2.3%                      3.5%, 2.6%                      as the base
-mutants, top (bars 26 and 14)               28 and 17                       28 and 17                       28 and 17, patched RTL
-coverage, top                               99.46%, 98.42%                  99.46%, 98.42%                  99.46%, 98.42%
-scan shift, four-state reset                8 and 36 chains; 15 of 15       8 and 36 chains; 15 of 15       8 and 36 chains; 15 of 15
-hand-off views, chip context                27 of 27; CHIP CONTEXT PASS     27 of 27; CHIP CONTEXT PASS     27 of 27; CHIP CONTEXT PASS
-constraints read back                       not repeated                    not run                         same slacks in both modes
-==========================================  ==============================  ==============================  ==============================
+slice setup at SS, hold at FF               +24.5 ps, +6.0 ps               +20.9 ps, +7.8 ps
+top setup at SS, hold at FF                 +24.8 ps, +9.9 ps               +57.2 ps, +6.3 ps
+flat setup and hold, both modes             +17.0 ps, +5.6 ps;              +3.4 ps, +5.4 ps;
+                                            shift +6,759.5 ps, +5.6 ps      shift +6,730.2 ps, +5.4 ps
+flat insertion, SS and FF                   398.3 ps, 266.7 ps              435.5 ps, 296.6 ps
+flat skew, SS and FF                        58.7 ps, 39.7 ps                94.1 ps, 72.7 ps
+slice budgets, four contexts                64 of 64, least +89.6 ps and    64 of 64, least +69.5 ps and
+                                            +31.2 ps                        +2.8 ps
+unit power, workload                        183.13 mW                       184.36 mW
+unit power, idle                            133.72 mW                       133.12 mW
+register file power, idle                   1.175 mW                        0.293 mW (at most 0.40)
+top IR drop, sign-off                       1.826%, 1.911%                  1.842%, 1.929%
+top IR drop, own check                      0.928%, 1.051%                  0.846%, 0.990%
+slice cells at synthesis, routed            75,415; 88,718                  80,991; 98,474 with 738 spares
+top cells routed                            25,239                          26,909 with 414 spares
+SLVT share, slice and top                   3.6%, 2.3%                      4.1%, 2.5%
+mutants, slice and top                      27 and 19; 28 and 17            28 and 19; 29 and 17
+coverage, top                               99.46%, 98.42%                  99.53%, 98.54%
+lane cycles, one to five lanes              1,097 at one lane; 1,112 and    1,097, 1,112, 1,524, 1,124,
+                                            1,124 at two and four           1,325
+image-space sums, worst of 15 against       not checked                     0.134 x 2^-8 (Srr)
+exact
+scan shift, four-state reset                8 and 36 chains; 15 of 15       8 and 36 chains; 15 of 15
+hand-off views, chip context                27 of 27; CHIP CONTEXT PASS     27 of 27; CHIP CONTEXT PASS
+constraints read back                       not repeated                    same slacks in both modes
+                                                                            (func +46.2 ps, +34.6 ps)
+==========================================  ==============================  ==============================
 
 Open in 1.2
 ~~~~~~~~~~~
 
-- The release runs from a clean checkout: ``make signoff`` (the base at both levels, then the ECO's configuration) and ``make handoff`` have been run only in this work's build folder, whose layouts a clean checkout's CI run rebuilt byte for byte.
-- ``floorplan.slice.starting-utilization``: 57.4% at 1.0's outline against 62%, listed with its reason (signoff/pending). The floorplan check compared the setting until now, so the miss was not shown before.
-- ``floorplan.top.spine-logic-utilization``: 27.3% with the spares, as in 1.1.
+- The release runs from a clean checkout have not been made.
+- Lane cycles at three and five lanes, 1,524 and 1,325 against 1,126, where the odd lane has no partner for the paired word updates. The design is built with one lane, which meets the limit (run record Lane counts one to five).
+- ``floorplan.slice.starting-utilization``: 59.6% at 1.0's outline against 62%, listed with its reason (signoff/pending).
+- ``floorplan.top.spine-logic-utilization``: 27.5% with the spares.
 - No clock gate is cloned, as in 1.1.
-- The base's idle power is 134.03 mW against 1.1's 133.72 mW, 0.31 mW more where the spares' leakage accounts for about 0.005 mW. Each slice's clock network draws 3.73 mW at idle against 3.60 mW, because the tree was built again round the islands. Its workload power, 182.77 mW, is below 1.1's.
 
 Known weaknesses of 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- Flat timing keeps less than in 1.1: setup +5.8 ps and hold +3.3 ps on the base, and the slice budgets' least margins fell to +40.5 ps and +21.3 ps. The spine's tree came out later and wider with the islands (mean 397.9 against 384.5 ps, skew 44.3 against 25.6 ps), which was not traced further.
-- The top's sign-off hold is +3.4 ps, against +9.9 ps in 1.1.
-- The ECO's island and hops rest on this base's layout. The held-wire routing leaves a count of 23,495 in its own session, which counts the held shapes one by one and is not a figure of the layout, and the spliced layout is checked whole.
-- The operand file's register data power is now traced (0.30 mW at closed registers, 0.66 mW at registers that load, run record Spare cells in the base layers), but the 1.0 figure of 0.01 mW was not traced.
-- The idle figures count ``u_slice0``'s activity four times, from one seed and without delays, as in 1.1.
+- Flat timing keeps +3.4 ps of setup and +5.4 ps of hold, and the least minimum-delay budget margin is +2.8 ps (u_slice2's outputs at SS). The unit's skew at SS is 94.1 ps, inside the specification's 120 ps but over the plan's 80 ps, with the slices' SRAMs now hung where their arrival comes nearest the registers' mean. The spine's registers arrive about 30 ps after the slices' mean at SS.
+- The top's post-route hold repair takes the slices' early cell delays at 0.6, a factor derived at SS, so it pads more than the budget needs at FF.
+- The slice's hold repair after routing touches 3,355 nets for a worst hold of +2.3 ps before it (flow log of 5_2_eco).
+- The ``scene`` case of the ``precision`` run failed the RTL before the repair by only 1.3 times its tolerance, and Srr reaches no output, so the sums' precision rests mainly on the probes and on ``make test-sums-bound``.
+- Mutant survivors slice 33 and top 16 of the repaired RTL's draw have no analysis yet (RSU verification, section Results).
+- The unit's port registers stay where the placer puts them, up to 174 um from their pins.
+- Timing through the SRAMs rests on a typical-only model, so it is an estimate at every corner. SRAM power is the specification's fixed allowance plus the Liberty figure, also an estimate.
+- The idle figures count ``u_slice0``'s activity four times, from one seed and a simulation without delays.
+- The sign-off's DRC runs on a sample of windows, and the SRAMs are empty cells in the GDS.
+- The chip context check places, routes and times the hand-off views in a chip of flip-flops, but without a power grid or a chip clock tree, and in functional mode only (RSU integration notes, section Chip context).
 
 Release 1.1
 -----------

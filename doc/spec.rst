@@ -224,7 +224,7 @@ Srr        sum w r r
 
 Each is formed in fixed point to 2^-8 of its unit or better, and converted to FP32 with round to nearest even.
 
-The sums take I, gx and gy with their 16 fractional bits and r exactly. Because Ih is a multiple of 16, r has 24 fractional bits, and |r| < 2^17. The terms w gx and w gy are kept exactly with 30 fractional bits, and w r is truncated to 30 fractional bits, where |w r| < 2^12 since w = h/|r| for |r| above h. Each product of these terms with gx, gy, r or Ih is truncated to 16 fractional bits, and the sums are accumulated with 16 fractional bits in 50 bits. A pixel's term is then within 2^-16 of exact for Sxx to Syb, and within 2^-16 + 2^-30 |r| for Srr, the largest case. Over the eight pixels Srr stays within 8 (2^-16 + 69,504 x 2^-30), below 0.17 x 2^-8, and Saa, Sab and Sbb are exact.
+The sums take I, gx and gy with their 16 fractional bits and r exactly. Because Ih is a multiple of 16, r has 24 fractional bits, and \|r\| < 2^17. The terms w gx and w gy are kept exactly with 30 fractional bits, and w r is truncated to 30 fractional bits, where \|w r\| < 2^12 since w = h/\|r\| for \|r\| above h. Each product of these terms with gx, gy, r or Ih is truncated to 16 fractional bits, and the sums are accumulated with 16 fractional bits in 50 bits. A pixel's term is then within 2^-16 of exact for Sxx to Syb, and within 2^-16 + 2^-30 \|r\| for Srr, the largest case. Over the eight pixels Srr stays within 8 (2^-16 + 69,504 x 2^-30), below 0.17 x 2^-8, and Saa, Sab and Sbb are exact.
 
 Expansion
 ~~~~~~~~~
@@ -349,15 +349,15 @@ Size and throughput
 
 The design is built with ``LANES`` = 1. A stream of points, each seen in four targets, retires a point every 1,097 cycles in every slice, which is 1,097 lane cycles against the limit of 1,126. The figure and the limit are means over a stream of points, since a single point's time depends on its targets. The lane trial (run record Lane counts one to five) synthesized the whole slice and ran the testbench's ``workload`` at every count that the specification allows. The limit is met at one, two and four lanes and missed at three and five, where the unpaired lane has no partner for the paired word updates and takes only operations that update no sum.
 
-=====  ======================  ===========  ==================
-Lanes  Cycles a point (mean)   Lane cycles  Slice cells
-=====  ======================  ===========  ==================
-1      1,097                   1,097        80,991
-2      556                     1,112        89,401
-3      508                     1,524 (miss) 102,025
-4      281                     1,124        104,867
-5      265                     1,325 (miss) 120,190
-=====  ======================  ===========  ==================
+=====  ======================  ============  ===========
+Lanes  Cycles a point (mean)   Lane cycles   Slice cells
+=====  ======================  ============  ===========
+1      1,097                   1,097         80,991
+2      556                     1,112         89,401
+3      508                     1,524 (miss)  102,025
+4      281                     1,124         104,867
+5      265                     1,325 (miss)  120,190
+=====  ======================  ============  ===========
 
 One lane comes nearest the estimate of 68,000 cells. The unit table below is release 1.0's slice, whose narrower front end and hold multiplexers gave 95,135 cells at one lane (run record Lane count at the specification's size).
 
