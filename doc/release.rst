@@ -43,7 +43,7 @@ Check or figure                             1.1, at commit 95d5000          1.2,
 ==========================================  ==============================  ==============================
 slice, whole sign-off                       SIGNOFF PASS with               SIGNOFF PASS, 28 checks passed
                                             ``--release``, 29 checks
-top, whole sign-off                         SIGNOFF PASS with               SIGNOFF FAIL, 28 checks passed
+top, whole sign-off                         SIGNOFF PASS with               SIGNOFF PASS, 29 checks passed
                                             ``--release``, 30 checks
 slice setup at SS, hold at FF               +24.5 ps, +6.0 ps               +20.9 ps, +7.8 ps
 top setup at SS, hold at FF                 +24.8 ps, +9.9 ps               +57.2 ps, +6.3 ps
@@ -87,7 +87,7 @@ Known weaknesses of 1.2
 
 - Flat timing keeps +3.4 ps of setup and +5.4 ps of hold, and the least minimum-delay budget margin is +2.8 ps (u_slice2's outputs at SS). The unit's skew at SS is 94.1 ps, inside the specification's 120 ps but over the plan's 80 ps, with the slices' SRAMs now hung where their arrival comes nearest the registers' mean. The spine's registers arrive about 30 ps after the slices' mean at SS.
 - The top's post-route hold repair takes the slices' early cell delays at 0.6, a factor derived at SS, so it pads more than the budget needs at FF.
-- The slice's hold repair after routing touches 3,355 nets for a worst hold of +2.3 ps before it (flow log of 5_2_eco).
+- The slice's hold repair after routing routes 3,479 nets again for a worst hold of +3.0 ps before it, and the top's 2,257 (flow logs of 5_2_eco).
 - The ``scene`` case of the ``precision`` run failed the RTL before the repair by only 1.3 times its tolerance, and Srr reaches no output, so the sums' precision rests mainly on the probes and on ``make test-sums-bound``.
 - Mutant survivors slice 33 and top 16 of the repaired RTL's draw have no analysis yet (RSU verification, section Results).
 - The unit's port registers stay where the placer puts them, up to 174 um from their pins.

@@ -45,7 +45,7 @@ slice utilization placed, routed            63.1%, 65.2%              65%       
 Sign-off
 --------
 
-The whole sign-off of the slice ended SIGNOFF PASS (28 checks passed) and that of the top SIGNOFF FAIL (28 checks passed), both at ``-j 8`` with ``--record`` on the layouts of commit e1c56b8 (excerpts in runs/excerpts). A first slice run failed ``gatesim`` on the ``precision`` run alone: the netlist runs start every variable of the bench at random, and the bench read its tile and bound files up to the first unknown word, so it read random bounds. The bench now fills both memories with a sentinel first (commit 9ad7862), and the first top run, 28 checks passed, failed only ``levels`` on that slice report. Both levels were run again whole.
+The whole sign-off of the slice ended SIGNOFF PASS (28 checks passed) and that of the top SIGNOFF PASS (29 checks passed), at ``-j 8`` and ``-j 10`` with ``--record`` on the layouts of commit e1c56b8 (excerpts in runs/excerpts). A first slice run failed ``gatesim`` on the ``precision`` run alone: the netlist runs start every variable of the bench at random, and the bench read its tile and bound files up to the first unknown word, so it read random bounds. The bench now fills both memories with a sentinel first (commit 9ad7862), and the first top run, 28 checks passed, failed only ``levels`` on that slice report. Both levels were run again whole.
 
 ====================  ====================  ====================
 Figure                slice                 top

@@ -666,3 +666,13 @@ Each row is one layout or synthesis run that decided something. Slack is at the 
      - 0
      - slice 98,474, top 26,909 routed
      - r20-rtl-repairs.rst
+   * - whole sign-off of both levels (layouts of e1c56b8)
+     - both
+     - slice SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), after a first slice run failed ``gatesim`` on the bench's bound file
+     - slice +20.9, top +57.2
+     - 0
+     - slice +7.8, top +6.3
+     - 0
+     - 0
+     - slice 98,474, top 26,909
+     - r20-rtl-repairs.rst
