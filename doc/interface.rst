@@ -46,7 +46,7 @@ Operation
 
 Software loads the window, starts a run, waits for it to end, and then drains the accumulated blocks.
 
-1. After reset, software waits until STATUS shows that the clear pass has ended, and writes HUBER, PRIOR, FLOOR and IMAGE. FLOOR or PRIOR is set to at least 2^-126, so that a point whose H_dd is zero (a textureless patch, or every weight zero) stays below the floor. With both below 2^-126 such a point's Schur update uses an infinite scale and turns its host's sums to NaN until the next drain.
+1. After reset, software waits until STATUS shows that the clear pass has ended, and writes HUBER, PRIOR, FLOOR and IMAGE. FLOOR or PRIOR is set to at least 2^-126, so that a point whose H_dd is zero (a textureless patch, or every weight zero) makes no Schur update with an infinite scale. With FLOOR set so, such a point is below the floor unless PRIOR reaches FLOOR, and with PRIOR set so, its scale 1 / PRIOR is finite. With both below 2^-126 such a point's Schur update uses an infinite scale and turns its host's sums to NaN until the next drain.
 2. The window source sends pair packets for every (host, target) pair that the points use, point packets, and host clear packets where a host's earlier points are to be dropped. Packets take effect in stream order, and pairs and points can come in any order before the start.
 3. Software writes CTRL with start set. The start is taken once the loader is between packets and every record it has taken is written. All four slices then start in the same cycle.
 4. During the run each slice processes its valid points in index order and sends one depth packet for every point with at least one used target. The window port takes no new packet.
